@@ -1,0 +1,337 @@
+==========================================
+Onaga-SSBI beat-interference canceller
+==========================================
+
+The block cancels signal-signal beat interference in a twin-SSB
+direct-detection OFDM receiver. It takes the equalized spectra of both
+sidebands for one symbol pair, runs three cancellation passes and returns
+the cleaned subcarriers with their Gray 16-QAM decisions. It is built as two
+levels: ``bic_tile``, one lane of sixteen, hardened once and placed sixteen
+times, and ``bic_top``, the center strip with the cross-lane networks, the
+pass sequencer, ten SRAMs and the APB registers. Everything runs on ``clk`` at
+1.47 GHz (0.680 ns) except the APB registers on ``pclk`` (100 MHz).
+
+This document is the reference for the RTL, the reference model
+(``model/``) and the testbench. Where they disagree, this document wins and
+the others are fixed.
+
+Data layout
+===========
+
+A pass works on 256-point transforms. Subcarrier ``s`` (0 to 111) of either
+sideband sits in bin ``k = 16 + s``, so the data fills bins 16 to 127. Every
+other bin is zero on the way in and ignored on the way out.
+
+Each transform is split as 16 x 16 with bin ``k = k1 + 16*k2`` and time
+sample ``n = 16*n1 + n2``.
+
+=====================  ===============  =========================================
+index                  meaning          where it lives
+=====================  ===============  =========================================
+``k1 = k mod 16``      frequency lane   tile ``k1``
+``k2 = k div 16``      row              cycle within a frame; data rows are 1 to 7
+``n1 = n div 16``      time lane        tile ``br(n1)``
+``n2 = n mod 16``      column           cycle within a frame
+=====================  ===============  =========================================
+
+``br(x)`` reverses the four bits of ``x``. Tile ``j`` therefore holds bins
+``j, 16+j, ..., 240+j`` and the time samples ``16*br(j) + n2``.
+
+One row (16 bins of one ``k2``) is exactly two input beats of eight
+subcarriers. Beat ``b`` (0 to 13) of a pair carries subcarriers ``8b`` to
+``8b+7``, which are row ``k2 = b div 2 + 1``, lanes ``8*(b mod 2)`` to
+``8*(b mod 2) + 7``.
+
+Number formats
+==============
+
+Every sample, tap and intermediate value is a 12-bit two's complement
+integer unless stated. A complex value packs into 24 bits with the real part
+in bits 11:0 and the imaginary part in bits 23:12. Twiddles and the
+equalizer tap ``G`` carry 10 fraction bits (1.0 is 1024). The leakage
+coefficient ``a`` is a real 12-bit value with 10 fraction bits.
+
+Rounding is round half up everywhere, written here as
+
+``rnd(v, s) = (v + 2**(s-1)) >> s`` for ``s >= 1``, with an arithmetic
+(floor) shift.
+
+``sat12(v)`` clamps ``v`` to -2048 .. 2047. Saturation happens only in the
+mixer (``sat12`` of the mixed sample, clamp of the squarer) and in the slicer
+stage (``sat12`` of ``Z``). Elsewhere the scaling keeps every value inside 12
+bits, as the ranges below show; the RTL keeps 12 bits and the model asserts
+the range.
+
+Arithmetic of one pass
+======================
+
+The two sidebands ``l`` and ``r`` are processed identically and in lock
+step. Per sideband ``s`` and data bin ``k``, the stored values are the
+received spectrum ``Y``, the channel tap ``H``, the equalizer tap ``G`` and the
+current decision ``D``.
+
+Decision coding
+---------------
+
+A decision is four bits: bits 1:0 code the in-phase level and bits 3:2 the
+quadrature level, each in Gray code.
+
+=========  =====  =============================
+bits       level  slicer range of ``z`` (12 bit)
+=========  =====  =============================
+``2'b00``  -3     ``z < -512``
+``2'b01``  -1     ``-512 <= z < 0``
+``2'b11``  +1     ``0 <= z < 512``
+``2'b10``  +3     ``z >= 512``
+=========  =====  =============================
+
+The nominal constellation points of ``Y`` are at -768, -256, 256 and 768.
+
+Rebuild
+-------
+
+``X = H * d`` with ``d = dI + j*dQ`` the decision levels:
+
+* ``X.re = rnd(H.re*dI - H.im*dQ, 3)``
+* ``X.im = rnd(H.re*dQ + H.im*dI, 3)``
+
+Since ``|H| <= 2048*sqrt(2)`` and ``|d| <= 3*sqrt(2)``, ``|X| <= 1536``. Bins
+outside 16 to 127 have ``X = 0`` (the strip sends ``H = 0`` there).
+
+Radix-2 stage, trivial rotation and twiddle multiply
+----------------------------------------------------
+
+* A radix-2 butterfly on ``a`` and ``b`` gives ``rnd(a + b, 1)`` and
+  ``rnd(a - b, 1)``, separately for the real and imaginary parts.
+* Multiplication by ``-j`` (forward) or ``+j`` (inverse) is exact:
+  ``-j*(x + jy) = y - jx``.
+* A twiddle multiply by ``w = wr + j*wi`` (12 bits, 10 fraction bits) gives
+  ``re = rnd(x.re*wr - x.im*wi, 10)`` and ``im = rnd(x.re*wi + x.im*wr, 10)``:
+  one rounding after the complex sum. A twiddle of 1 (``1024 + 0j``) leaves
+  the value unchanged and may be skipped.
+* Twiddle ``W_N^m`` (forward) is ``exp(-2*pi*j*m/N)``; the inverse
+  transforms use its conjugate. Each stored component is
+  ``floor(1024*c + 0.5)`` of the exact cosine or sine ``c``.
+
+16-point transforms
+-------------------
+
+Both 16-point transforms are radix-2^2 with four radix-2 stages, trivial
+rotations after the first and third stage, and one rank of general twiddles
+``W16`` between the second and third stage. With the 1/2 in every stage each
+16-point transform scales by 1/16, and a 256-point transform by 1/256.
+``sgn`` is -1 for forward and +1 for inverse frames; ``W16^m`` below means
+``exp(sgn*2*pi*j*m/16)``, and ``J`` means ``-j`` (forward) or ``+j`` (inverse).
+
+**DIT16** (serial transform in the tile, both directions; forward network).
+Input ``x[n]``, output ``X[k]``. With ``n = 4m + r`` and
+``k = kb + 4*ka``:
+
+1. For each ``r`` and ``m0`` in 0..1: butterfly of ``x[4*m0 + r]`` and
+   ``x[4*m0 + r + 8]`` gives ``u[r][m0][0]`` (sum) and ``u[r][m0][1]``
+   (difference).
+2. ``u[r][1][1] = J*u[r][1][1]``.
+3. For each ``r`` and ``k0`` in 0..1: butterfly of ``u[r][0][k0]`` and
+   ``u[r][1][k0]`` gives ``P[r][k0]`` (sum) and ``P[r][k0 + 2]`` (difference).
+4. ``Q[r][kb] = P[r][kb] * W16^(r*kb)``, a twiddle multiply.
+5. For each ``kb`` and ``r0`` in 0..1: butterfly of ``Q[r0][kb]`` and
+   ``Q[r0 + 2][kb]`` gives ``v[kb][r0][0]`` and ``v[kb][r0][1]``.
+6. ``v[kb][1][1] = J*v[kb][1][1]``.
+7. For each ``kb`` and ``k0`` in 0..1: butterfly of ``v[kb][0][k0]`` and
+   ``v[kb][1][k0]`` gives ``X[kb + 4*k0]`` (sum) and ``X[kb + 4*k0 + 8]``
+   (difference).
+
+In the tile the input arrives one sample a cycle in bit-reversed order
+(cycle ``t`` carries ``x[br(t)]``) and the output leaves in natural order, so
+the four stages use delay lines of 1, 2, 4 and 8 samples.
+
+**DIF16** (inverse network). Input ``x[n]``, output ``X[k]``. With
+``n = s + 4t`` and ``k = v + 4u``:
+
+1. For each ``s`` and ``t0`` in 0..1: butterfly of ``x[s + 4*t0]`` and
+   ``x[s + 4*t0 + 8]`` gives ``u[s][t0][0]`` and ``u[s][t0][1]``.
+2. ``u[s][1][1] = J*u[s][1][1]``.
+3. For each ``s`` and ``v0`` in 0..1: butterfly of ``u[s][0][v0]`` and
+   ``u[s][1][v0]`` gives ``P[s][v0]`` and ``P[s][v0 + 2]``.
+4. ``Q[s][v] = P[s][v] * W16^(s*v)``.
+5. For each ``v`` and ``s0`` in 0..1: butterfly of ``Q[s0][v]`` and
+   ``Q[s0 + 2][v]`` gives ``y[v][s0][0]`` and ``y[v][s0][1]``.
+6. ``y[v][1][1] = J*y[v][1][1]``.
+7. For each ``v`` and ``u0`` in 0..1: butterfly of ``y[v][0][u0]`` and
+   ``y[v][1][u0]`` gives ``X[v + 4*u0]`` and ``X[v + 4*u0 + 8]``.
+
+Inverse half of a pass
+----------------------
+
+1. Tile ``k1`` computes ``A[k1][n2] = DIT16_inv(X[k1 + 16*k2] over k2)``.
+2. Inverse twiddle: ``B[k1][n2] = A[k1][n2] * conj(W256^(n2*k1))``.
+3. Inverse network, per column ``n2``: ``e[16*n1 + n2] = DIF16_inv(B[k1][n2]
+   over k1)`` evaluated at output ``n1``. Output ``n1`` goes to tile
+   ``br(n1)``.
+
+Mixer and squarer
+-----------------
+
+For each time sample, with ``eL`` and ``eR`` the two sidebands' samples:
+
+* ``mL = sat12(eL + a*eR)``, ``mR = sat12(eR + a*eL)``, where ``a*e`` is
+  ``rnd(a*e.re, 10)`` and ``rnd(a*e.im, 10)``; ``sat12`` applies to each part.
+* ``p = m.re**2 + m.im**2`` (up to 2**23).
+* ``q = min(2047, rnd(p, sh))`` for beat shift ``sh`` of 1 to 13, and
+  ``min(2047, p)`` for ``sh = 0``.
+
+``q`` is real and in 0 to 2047.
+
+Forward half of a pass
+----------------------
+
+1. Forward network, per column ``n2``: ``C[k1][n2] = DIT16_fwd(q[16*n1 + n2]
+   over n1)``. The input from tile ``j`` is ``n1 = br(j)``; output ``k1`` goes
+   to tile ``k1``. The imaginary input parts are zero.
+2. Forward twiddle: ``F[k1][n2] = C[k1][n2] * W256^(n2*k1)``.
+3. Tile ``k1`` computes ``S[k1 + 16*k2] = DIT16_fwd(F[k1][n2] over n2)``.
+
+Equalize, subtract and slice
+----------------------------
+
+For each data bin: ``Z = sat12(Y - G*S)``, where ``G*S`` is a twiddle-style
+multiply (``rnd(..., 10)`` after the complex sum). The new decision is the
+slice of ``Z``. After the third pass ``Z`` is the cleaned value.
+
+Pass 0
+------
+
+The initial decisions are the slice of ``sat12(Y - 0) = Y``. They are formed
+by the tiles' slicer (the beat estimate held at zero) as the input rows
+arrive.
+
+Configuration per pair
+----------------------
+
+``a``, ``sh`` and the tap bank are latched when a pair starts its first pass
+and hold for all three passes of that pair.
+
+Ports of ``bic_tile``
+=====================
+
+All tile ports are synchronous to ``clk``. ``rst_n`` is the synchronous,
+already synchronized, active-low reset from the strip's reset pipeline.
+``_l`` and ``_r`` name the two sidebands. Complex ports are 24 bits packed as
+above.
+
+=====================  =====  ===  ===========================================
+port                   width  dir  content
+=====================  =====  ===  ===========================================
+``clk``                1      in   clock
+``rst_n``              1      in   synchronous reset, active low
+``scan_en``            1      in   scan shift enable
+``scan_in``            4      in   scan chain inputs
+``scan_out``           4      out  scan chain outputs
+``cfg_lane``           4      in   lane index ``k1`` of this tile (static)
+``cfg_leak``           12     in   leakage ``a`` of the frame at the mixer
+``cfg_shift``          4      in   beat shift ``sh`` of the frame at the mixer
+``seq_inv_valid``      1      in   a row of an inverse frame is on ``rb_``
+``seq_inv_first``      1      in   that row is the frame's first (position 0)
+``seq_init_valid``     1      in   ``eq_rx`` carries a row for initial slicing
+``rb_dec_l/_r``        4      in   decision of this lane's bin in the row
+``rb_tap_l/_r``        24     in   channel tap ``H`` (zero for rows 0, 8-15)
+``xi_out_l/_r``        24     out  ``B[k1][n2]`` to the inverse network
+``xi_in_l/_r``         24     in   time sample ``e`` from the inverse network
+``xf_out_l/_r``        12     out  squarer output ``q`` to the forward network
+``xf_in_l/_r``         24     in   ``C[k1][n2]`` from the forward network
+``eq_rx_l/_r``         24     in   received value ``Y`` of the row
+``eq_tap_l/_r``        24     in   equalizer tap ``G`` of the row
+``res_dec_l/_r``       4      out  new decision
+``res_z_l/_r``         24     out  ``Z``
+=====================  =====  ===  ===========================================
+
+The tile is a fixed-latency pipeline. Its latencies are constants of the
+package ``bic_pkg`` and are listed with the schedule.
+
+Ports of ``bic_top``
+====================
+
+=================  =====  ===  ====================================  =====
+port               width  dir  content                               edge
+=================  =====  ===  ====================================  =====
+``clk``            1      in   datapath clock, 1.47 GHz              south
+``pclk``           1      in   APB clock, 100 MHz, asynchronous      south
+``rst_n``          1      in   datapath reset, active low, async     south
+``presetn``        1      in   APB reset, active low, async          south
+``scan_en``        1      in   scan shift enable                     south
+``scan_in``        9      in   scan chains (8 on clk, 1 on pclk)     south
+``scan_out``       9      out  scan chains                           south
+``in_valid``       1      in   input beat valid                      west
+``in_ready``       1      out  input beat accepted                   west
+``in_first``       1      in   first beat of a pair                  west
+``in_data``        384    in   8 subcarriers of each sideband        west
+``out_valid``      1      out  output beat valid                     east
+``out_ready``      1      in   output beat accepted                  east
+``out_first``      1      out  first beat of a pair                  east
+``out_data``       448    out  cleaned subcarriers and decisions     east
+``apb_psel``       1      in   APB select                            south
+``apb_penable``    1      in   APB enable                            south
+``apb_pwrite``     1      in   APB write                             south
+``apb_paddr``      13     in   APB byte address                      south
+``apb_pwdata``     32     in   APB write data                        south
+``apb_prdata``     32     out  APB read data                         south
+``apb_pready``     1      out  APB ready                             south
+``apb_pslverr``    1      out  APB error                             south
+=================  =====  ===  ====================================  =====
+
+Input beat: sideband ``l`` subcarrier ``8b + i`` in ``in_data[24i+23:24i]``,
+sideband ``r`` in ``in_data[192+24i+23:192+24i]``.
+Output beat: cleaned ``Z`` as the input layout in bits 383:0, decisions of
+sideband ``l`` in bits ``384+4i+3:384+4i`` and of ``r`` in
+``416+4i+3:416+4i``.
+
+APB registers
+=============
+
+``apb_paddr`` is a byte address; data is 32 bits, unused bits read as zero.
+
+==========  ===========  ====  =====  ==========================================
+address     name         acc   reset  content
+==========  ===========  ====  =====  ==========================================
+``0x000``   ``LEAK``     RW    0      ``[11:0]`` leakage ``a``
+``0x004``   ``SHIFT``    RW    8      ``[3:0]`` beat shift, 0 to 13
+``0x008``   ``BANK``     RW    0      ``[0]`` tap bank for new pairs
+``0x00C``   ``STATUS``   RO    0      ``[0]`` datapath ready (``clk`` side out
+                                      of reset and configuration received)
+``0x010``   ``BUSY``     RO    --     ``[0]`` bank 0 busy, ``[1]`` bank 1 busy
+``0x014``   ``LATENCY``  RO    0      ``[7:0]`` pass latency of the last
+                                      completed pass, in ``clk`` cycles
+``0x1000``  ``TAP``      RW    --     tap table, 1,024 words, below
+==========  ===========  ====  =====  ==========================================
+
+Tap word address ``0x1000 + 4*i`` with ``i[9]`` the sideband (0 ``l``,
+1 ``r``), ``i[8]`` the bank, ``i[7]`` the kind (0 channel ``H``, 1 equalizer
+``G``) and ``i[6:0]`` the subcarrier. Data bits 23:0 are the complex tap.
+
+``LEAK``, ``SHIFT``, ``BANK`` and ``STATUS`` live in the ``pclk`` domain and
+answer without wait states. ``BUSY``, ``LATENCY`` and ``TAP`` live in the
+``clk`` domain and answer after a handshake across the domains.
+
+``apb_pslverr`` is asserted for: an unmapped address; a write to a read-only
+register; a write of 14 or 15 to ``SHIFT`` (the register keeps its value); a
+tap subcarrier of 112 to 127; any access to a ``clk``-domain register while
+the datapath is not ready; a tap write to a busy bank.
+
+A bank is busy while it is selected (the ``clk``-domain copy of ``BANK``) or
+latched by any pair that has not finished its third pass. Busy is decided
+in the ``clk`` domain when the write arrives there.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are asynchronous at the pin. Each enters a reset synchronizer with
+asynchronous assertion and synchronous release in its own domain, and each is
+also synchronized into the other domain the same way, to clear that
+domain's half of the APB handshake. The ``clk``-domain reset then runs
+through a reset pipeline to every tile and strip unit as a synchronous
+reset. The local reset forces every clock gate open, so gated flops see it.
+
+The details (minimum lengths, what each reset alone does, and the order of
+events at release) are in the section on reset behaviour, which the top's
+RTL owner completes.

@@ -1,0 +1,24 @@
+// 64x64 register file, one read and one write port on the same clock; read data is valid the cycle after a read
+module bic_regfile_64x64 (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out(read_data),
+    .raddr_in (read_address),
+    .ren_in   (read),
+    .rclk     (clk),
+    .waddr_in (write_address),
+    .wen_in   (write),
+    .wdata_in (write_data),
+    .wmask_in ({64{1'b1}}),
+    .wclk     (clk)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+# Lane tile of the beat-interference canceller, hardened once and placed sixteen times.
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the 17,000-cell estimate of one tile
+cells = 34000
+
+[limits]
+# 2.5% per rail in total, of which the tile takes 0.3% and the top 2.2%
+ir_drop_pct = 0.3
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Functional clock, 1.47 GHz at SS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.680
+uncertainty_ns = [0.008, 0.020]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
