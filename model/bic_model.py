@@ -4,13 +4,10 @@ One pass rebuilds each sideband's spectrum from the channel taps and the
 current decisions, takes it to the time domain with the 16 x 16 split of the
 256-point inverse transform, mixes and squares the two sidebands' samples,
 returns to the frequency domain and subtracts the equalized beat estimate
-from the received values before slicing again. Every value is an exact
-integer with the rounding and saturation points of the specification, and
-every value the RTL holds in 12 bits is checked for range.
-
-A complex value is a tuple (re, im) of ints. Spectra are lists of 256 bins,
-subcarrier lists hold the 112 data bins, and tile-level arrays are indexed
-[k1][n2] (lane, column).
+from the received values before slicing again. Values are exact integers
+with the specification's rounding and saturation points, and every value
+the RTL keeps in 12 bits is range-checked. A complex value is a tuple
+(re, im), and tile arrays are indexed [k1][n2].
 """
 
 import math
