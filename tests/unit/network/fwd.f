@@ -1,0 +1,7 @@
+rtl/bic_pkg.sv
+rtl/bic_clock_gate.sv
+rtl/bic_net_butterfly.sv
+rtl/bic_net_twiddle.sv
+rtl/bic_fwd_network.sv
+tests/models/ICGx1_ASAP7_75t_R.sv
+tests/unit/network/tb_bic_fwd_network.sv
