@@ -248,6 +248,246 @@ port                   width  dir  content
 The tile is a fixed-latency pipeline. Its latencies are constants of the
 package ``bic_pkg`` and are listed with the schedule.
 
+Schedule
+========
+
+The strip runs a fixed schedule with a period of 128 cycles, divided into
+eight slots of 16 cycles. Four positions share the tiles. Slot ``p`` (0 to
+3) carries the inverse frame of position ``p``, and slot ``4 + p`` its
+forward frame, ``FRAME_DISTANCE`` (64) cycles later. A position runs one
+pass per period, so a pair takes three periods (384 cycles, the
+hyperperiod) and four positions give one pair per 96 cycles at full load.
+
+Times below are in cycles relative to ``t = 0`` of a position's inverse
+frame, which is cycle ``16p`` of the period. The tile's latencies come from
+``bic_pkg``:
+
+=================  =====  ==============================================
+constant           value  meaning
+=================  =====  ==============================================
+``TILE_XI_LAT``    26     ``xi_out`` carries column ``n2`` at ``26 + n2``
+``NET_LAT``        7      network input register to the tiles' ``_in`` pins
+``TILE_CFG_LAT``   33     ``cfg_leak`` and ``cfg_shift`` sampled at the end
+                          of this cycle
+``TILE_XF_LAT``    57     ``xf_out`` carries the frame's column ``br(t)``
+                          at ``57 + t``
+``TILE_EQ_LAT``    87     ``eq_`` row ``k2`` on the pins at ``87 + k2``
+``TILE_RES_LAT``   4      ``res_`` follows its ``eq_`` cycle by 4
+=================  =====  ==============================================
+
+The strip reads a macro in cycle ``c``, and the row is on the tile pins in
+``c + 2`` (macro output, then the strip's read register). The ``res_`` pins
+are registered once, so a result row is written one cycle after it leaves
+the tiles.
+
+Taking a pair
+-------------
+
+Each position decides at ``t = -16`` what its next period does. A position
+with passes left starts its next pass. Otherwise it takes the oldest waiting
+pair if there is one, and it is idle for the period if there is none. A pair
+waits once all 14 beats have been received and its seven initial decision
+rows have been written. On taking a pair the position latches the
+``clk``-domain copies of ``LEAK``, ``SHIFT`` and ``BANK``, and uses them for
+all three passes. Every pass takes the same number of cycles, so pairs
+finish in the order they were taken, and they are taken in arrival order.
+
+Events of one pass
+------------------
+
+================================================  =======================
+event                                             ``t``
+================================================  =======================
+take or next pass                                 -16
+staged channel reads (position 0 only, below)     -1, 1, 3, 5
+decision and channel reads of row ``k2``          ``br(k2) - 2``
+``seq_inv_valid``, rows on ``rb_``                0 to 15
+``seq_inv_first``                                 0
+inverse networks active                           26 to 47
+``cfg_leak``, ``cfg_shift`` of the position       33
+forward networks active                           57 to 78
+received value and equalizer tap reads            ``85 + k2``
+``eq_rx``, ``eq_tap`` of row ``k2``               ``87 + k2``
+``res_dec``, ``res_z`` of row ``k2``              ``91 + k2``
+decision write, cleaned row write in pass 3       ``92 + k2``
+================================================  =======================
+
+Data rows 1 to 7 sit at row positions 8, 4, 12, 2, 10, 6 and 14, so the
+decision and channel reads fall on the even cycles 0 to 12 of the slot
+(rows 4, 2, 6, 1, 5, 3, 7). The strip drives ``rb_tap = 0`` on the other
+nine row positions. The decision rows of a pass are written by ``t = 99``,
+well before the next pass reads them at ``t = 128``.
+
+A network is active from the cycle its first column is on the tiles'
+``_out`` pins to the cycle before its last column reaches the ``_in`` pins,
+for every position with a pass in that period.
+
+Channel read-ahead
+------------------
+
+The equalizer reads of position 3 (``t = 86`` to 92) fall on cycles 6 to 12
+of the next period, where position 0 reads channel rows 1, 5, 3 and 7 from
+the same ``tap`` macros. Those four rows are read seven cycles early, in
+cycles 127, 1, 3 and 5, into a staging register of four rows, and they go to
+the ``rb_tap`` read register from there. Entry ``(t >> 1) mod 4`` holds the
+row whose slot read is at ``t``. No other position meets an equalizer read.
+
+Cleaned rows
+------------
+
+Cleaned rows of a third pass arrive at ``t = 93`` to 99, right after the
+position's own received-value reads (86 to 92) and before the next
+position's (102 to 108). They are written to ``rx`` in the cycle they arrive
+and need no write buffer. A longer ``TILE_RES_LAT`` would put them on the
+next position's reads; the schedule model then places them through a write
+buffer and reports its depth, so a latency change of the tile is caught
+there.
+
+Traffic in free cycles
+----------------------
+
+Input rows, initial slicing, output reads and APB tap accesses use only the
+cycles that the port table leaves free. They never delay a pass.
+
+* An input row is written to ``rx`` in cycle ``w`` only if ``rx`` is free in
+  ``w`` and no forward row is at the equalizer in ``w + 1``. The row goes to
+  ``eq_rx`` in ``w + 1`` with ``seq_init_valid`` high, and the slicer's
+  decisions are written to ``dec`` in ``w + 6``, a cycle that the forward
+  decision writes never use. ``in_ready`` is low for a second beat of a row
+  whose write cycle would not qualify.
+* An output read of ``rx`` and ``dec`` needs both ports free and no input
+  write in that cycle.
+* An APB tap read uses a free ``tap`` cycle. A tap write reads the word in
+  one free cycle and writes the merged word in a later one, because the
+  macro has no write mask.
+
+SRAM port table
+===============
+
+Each sideband has five macros. Both sidebands, and the west and east halves
+of ``rx`` and ``tap``, follow the same table, except that an APB access
+enables only the macro that holds the addressed tap.
+
+==============  =============================  ===================================
+instance        macro                          content
+==============  =============================  ===================================
+``rx_w_s``      64x256 single port             received values, west lanes
+``rx_e_s``      64x256 single port             received values, east lanes
+``tap_w_s``     64x256 single port             channel and equalizer taps, west
+``tap_e_s``     64x256 single port             channel and equalizer taps, east
+``dec_s``       64x64 register file, 1R1W      decisions, all 16 lanes
+==============  =============================  ===================================
+
+The west macros hold lanes 0 to 3 and 8 to 11, the east macros lanes 4 to 7
+and 12 to 15. Word slot ``i`` (bits ``24i+23:24i``) of a west word holds
+lane ``i`` for ``i < 4`` and lane ``i + 4`` otherwise, and of an east word
+lane ``i + 4`` and lane ``i + 8``. Bits 255:192 are written as zero. A
+``dec`` word holds lane ``k1`` in bits ``4k1+3:4k1``.
+
+Eight pair buffers ``b`` hold a pair's received values (``rx``) and
+decisions (``dec``) at row address ``7b + k2 - 1``. The cleaned values of a
+third pass overwrite the received values in place. Taps sit at row address
+``16*bank + 8*kind + k2 - 1`` with kind 0 for ``H`` and 1 for ``G``.
+
+The tables give the cycle of the period (``16p + t``, modulo 128) in which a
+port is used. Cycles that are not listed are free.
+
+``rx`` port:
+
+==================  ==================================================
+cycles              use
+==================  ==================================================
+0 to 3              cleaned rows 4 to 7 of position 2
+6 to 12             received rows 1 to 7 of position 3
+13 to 19            cleaned rows 1 to 7 of position 3
+86 to 92            received rows 1 to 7 of position 0
+93 to 99            cleaned rows 1 to 7 of position 0
+102 to 108          received rows 1 to 7 of position 1
+109 to 115          cleaned rows 1 to 7 of position 1
+118 to 124          received rows 1 to 7 of position 2
+125 to 127          cleaned rows 1 to 3 of position 2
+4, 5, 20 to 85,     input row writes, output reads
+100, 101, 116, 117
+==================  ==================================================
+
+Cleaned rows are written only in a third pass; the table reserves their
+cycles in every period.
+
+``tap`` port:
+
+==================  ==================================================
+cycles              use
+==================  ==================================================
+0, 2, 4             channel rows 4, 2, 6 of position 0
+1, 3, 5             staged channel rows 5, 3, 7 of position 0
+6 to 12             equalizer taps 1 to 7 of position 3
+16 to 28, even      channel rows 4, 2, 6, 1, 5, 3, 7 of position 1
+32 to 44, even      channel rows of position 2
+48 to 60, even      channel rows of position 3
+86 to 92            equalizer taps of position 0
+102 to 108          equalizer taps of position 1
+118 to 124          equalizer taps of position 2
+127                 staged channel row 1 of position 0
+others              APB tap reads and writes
+==================  ==================================================
+
+``dec`` read port:
+
+==================  ==================================================
+cycles              use
+==================  ==================================================
+``16p`` to          decision rows 4, 2, 6, 1, 5, 3, 7 of position
+``16p + 12``, even  ``p`` (``p`` = 0 to 3)
+others              output reads
+==================  ==================================================
+
+``dec`` write port:
+
+==================  ==================================================
+cycles              use
+==================  ==================================================
+93 to 99            decision rows 1 to 7 of position 0
+109 to 115          position 1
+125 to 127, 0 to 3  position 2
+13 to 19            position 3
+others              initial decisions, five cycles after the row's
+                    ``eq_rx`` cycle
+==================  ==================================================
+
+The equalizer pins carry forward rows in cycles 88 to 94, 104 to 110, 120
+to 126 and 8 to 14, and initial rows in any other cycle.
+
+``model/schedule.py`` builds this table from the package constants, checks
+that no port is used twice in any cycle of the period, and then runs the
+strip cycle by cycle: a full-load hyperperiod, and a long run with irregular
+input, output stalls, restarted pairs and APB tap traffic. It also checks
+that every decision row is written before the next pass reads it, that
+received values are read before they are overwritten and that pairs leave in
+arrival order. Its tests include tables with the read-ahead or the write
+buffer removed, which it must reject.
+
+Pass latency
+============
+
+The pass latency is counted from the decision read of the first data row of
+a pass (row 4 at row position 2, read at ``t = 0``) to the last decision
+write (row 7):
+
+=====================================  ====
+step                                   ``t``
+=====================================  ====
+decision read of row 4                 0
+row 4 on ``rb_dec``                    2
+row 7 read, on ``rb_dec`` at 14        12
+row 7 at the equalizer                 94
+row 7 on ``res_dec``                   98
+row 7 decision write                   99
+=====================================  ====
+
+That is 99 cycles against a limit of 112. The sequencer measures it for
+every pass that starts while no measurement is running and shows the last
+completed one in ``LATENCY``. With the fixed schedule it is always 99.
+
 Ports of ``bic_top``
 ====================
 
