@@ -42,6 +42,74 @@ subcarriers. Beat ``b`` (0 to 13) of a pair carries subcarriers ``8b`` to
 ``8b+7``, which are row ``k2 = b div 2 + 1``, lanes ``8*(b mod 2)`` to
 ``8*(b mod 2) + 7``.
 
+Overview of a pass
+==================
+
+A symbol pair arrives at the west end of the strip as fourteen beats. The
+input assembly joins each two beats into a row of sixteen bins and writes
+the row to the pair's buffer in ``rx``, the west lanes (0 to 3 and 8 to 11)
+to ``rx_w_s`` and the east lanes to ``rx_e_s``. In the next cycle the same
+row goes to the tiles' subtract stage with the beat estimate held at zero,
+and the slicer's decisions are written to ``dec_s`` as the pair's pass-0
+decisions. Once all seven rows are in, the pair waits for a free position,
+latches its leakage, beat shift and tap bank, and runs three passes.
+
+A pass is one inverse frame and, 64 cycles later, one forward frame, each
+16 cycles long. Every tile works on its own lane of both sidebands in lock
+step. In the inverse frame the strip reads one decision row and one
+channel-tap row a cycle, in bit-reversed row order, and sends each tile its
+lane on ``rb_``. The tile rebuilds the spectrum, runs its serial 16-point
+transform down the rows, applies the inverse twiddle and sends one column a
+cycle to the strip on ``xi_out``. The inverse network combines the sixteen
+lanes of each column and returns time samples on ``xi_in``. The tile mixes
+and squares the two sidebands' samples, reorders them into bit-reversed
+column order and sends them on ``xf_out``. The forward network returns
+them on ``xf_in`` as frequency lanes, and the tile applies the forward
+twiddle and runs the serial transform again, which gives the beat estimate
+``S`` one row a cycle in natural order. Meanwhile the strip reads each
+row's received value and equalizer tap and sends them on ``eq_``. The tile
+subtracts, slices and returns the new decision and ``Z`` on ``res_``.
+
+Decisions go back to ``dec_s`` after every pass, and after the third pass
+``Z`` overwrites the received row in ``rx``. The output stage at the east
+end then reads the pair back row by row and sends it as fourteen beats.
+The sections on the schedule and the SRAM port table give the exact cycles.
+
+Example: one bin through a pass
+-------------------------------
+
+Subcarrier 5 of sideband ``r`` is bin 21, which is lane ``k1 = 5`` and row
+``k2 = 1``. Its path through the block is:
+
+=====================  ===================================================
+step                   what happens to bin 21
+=====================  ===================================================
+input                  arrives in beat 0 of the pair, ``in_data[335:312]``
+row write              row 1 is complete after beat 1 and is written to
+                       ``rx_e_r``, since lane 5 is an east lane
+pass 0                 tile 5 slices ``Y`` and the decision goes to
+                       ``dec_r``
+inverse frame          the strip reads row 1 at row position ``br(1) = 8``,
+                       and tile 5 gets ``H`` and the decision on
+                       ``rb_tap_r`` and ``rb_dec_r`` in cycle 8 of the frame
+serial inverse         tile 5 combines bin 21 with bins 37 to 117 of its
+                       lane (the other rows are zero) into the sixteen
+                       columns ``A[5][n2]``
+inverse network        column ``n2`` of every lane meets in the strip, and
+                       tile ``j`` receives time lane ``br(j)``, so tile 5
+                       holds samples 160 to 175
+mixer and squarer      bin 21 now contributes to all 256 time samples, and
+                       each tile mixes and squares the sixteen it holds
+forward network        lane 5 of each column returns to tile 5
+serial forward         ``S`` of bin 21 leaves the pipeline as row 1
+subtract and slice     tile 5 forms ``Z = sat12(Y - G*S)`` with ``Y`` from
+                       ``rx_e_r`` and ``G`` from ``tap_e_r``, and the new
+                       decision is written to ``dec_r``
+output                 after pass 3 ``Z`` replaces ``Y`` in ``rx_e_r`` and
+                       leaves in beat 0, ``out_data[335:312]``, with its
+                       decision in ``out_data[439:436]``
+=====================  ===================================================
+
 Number formats
 ==============
 
