@@ -559,75 +559,11 @@ completed one in ``LATENCY``. With the fixed schedule it is always 99.
 Ports of ``bic_top``
 ====================
 
-=================  =====  ===  ====================================  =====
-port               width  dir  content                               edge
-=================  =====  ===  ====================================  =====
-``clk``            1      in   datapath clock, 1.47 GHz              south
-``pclk``           1      in   APB clock, 100 MHz, asynchronous      south
-``rst_n``          1      in   datapath reset, active low, async     south
-``presetn``        1      in   APB reset, active low, async          south
-``scan_en``        1      in   scan shift enable                     south
-``scan_in``        9      in   scan chains (8 on clk, 1 on pclk)     south
-``scan_out``       9      out  scan chains                           south
-``in_valid``       1      in   input beat valid                      west
-``in_ready``       1      out  input beat accepted                   west
-``in_first``       1      in   first beat of a pair                  west
-``in_data``        384    in   8 subcarriers of each sideband        west
-``out_valid``      1      out  output beat valid                     east
-``out_ready``      1      in   output beat accepted                  east
-``out_first``      1      out  first beat of a pair                  east
-``out_data``       448    out  cleaned subcarriers and decisions     east
-``apb_psel``       1      in   APB select                            south
-``apb_penable``    1      in   APB enable                            south
-``apb_pwrite``     1      in   APB write                             south
-``apb_paddr``      13     in   APB byte address                      south
-``apb_pwdata``     32     in   APB write data                        south
-``apb_prdata``     32     out  APB read data                         south
-``apb_pready``     1      out  APB ready                             south
-``apb_pslverr``    1      out  APB error                             south
-=================  =====  ===  ====================================  =====
-
-Input beat: sideband ``l`` subcarrier ``8b + i`` in ``in_data[24i+23:24i]``,
-sideband ``r`` in ``in_data[192+24i+23:192+24i]``.
-Output beat: cleaned ``Z`` as the input layout in bits 383:0, decisions of
-sideband ``l`` in bits ``384+4i+3:384+4i`` and of ``r`` in
-``416+4i+3:416+4i``.
-
-APB registers
-=============
-
-``apb_paddr`` is a byte address; data is 32 bits, unused bits read as zero.
-
-==========  ===========  ====  =====  ==========================================
-address     name         acc   reset  content
-==========  ===========  ====  =====  ==========================================
-``0x000``   ``LEAK``     RW    0      ``[11:0]`` leakage ``a``
-``0x004``   ``SHIFT``    RW    8      ``[3:0]`` beat shift, 0 to 13
-``0x008``   ``BANK``     RW    0      ``[0]`` tap bank for new pairs
-``0x00C``   ``STATUS``   RO    0      ``[0]`` datapath ready (``clk`` side out
-                                      of reset and configuration received)
-``0x010``   ``BUSY``     RO    --     ``[0]`` bank 0 busy, ``[1]`` bank 1 busy
-``0x014``   ``LATENCY``  RO    0      ``[7:0]`` pass latency of the last
-                                      completed pass, in ``clk`` cycles
-``0x1000``  ``TAP``      RW    --     tap table, 1,024 words, below
-==========  ===========  ====  =====  ==========================================
-
-Tap word address ``0x1000 + 4*i`` with ``i[9]`` the sideband (0 ``l``,
-1 ``r``), ``i[8]`` the bank, ``i[7]`` the kind (0 channel ``H``, 1 equalizer
-``G``) and ``i[6:0]`` the subcarrier. Data bits 23:0 are the complex tap.
-
-``LEAK``, ``SHIFT``, ``BANK`` and ``STATUS`` live in the ``pclk`` domain and
-answer without wait states. ``BUSY``, ``LATENCY`` and ``TAP`` live in the
-``clk`` domain and answer after a handshake across the domains.
-
-``apb_pslverr`` is asserted for: an unmapped address; a write to a read-only
-register; a write of 14 or 15 to ``SHIFT`` (the register keeps its value); a
-tap subcarrier of 112 to 127; any access to a ``clk``-domain register while
-the datapath is not ready; a tap write to a busy bank.
-
-A bank is busy while it is selected (the ``clk``-domain copy of ``BANK``) or
-latched by any pair that has not finished its third pass. Busy is decided
-in the ``clk`` domain when the write arrives there.
+The ports of ``bic_top``, the beat formats, the stream handshakes and
+framing, the APB register map with its error cases, and the outcome of
+requests that meet on one address or resource are specified in the
+interface document (Onaga-SSBI interface of bic_top). That document is the
+normative one for everything seen at the top's ports and registers.
 
 Resets
 ======
