@@ -579,3 +579,276 @@ reset. The local reset forces every clock gate open, so gated flops see it.
 The details (minimum lengths, what each reset alone does, and the order of
 events at release) are in the section on reset behaviour, which the top's
 RTL owner completes.
+
+Sizing
+======
+
+``TRANSFORM_DATAPATHS`` in ``bic_pkg`` is the number of serial transform
+pipelines in a tile, and with it the number of inverse and forward network
+pairs in the strip. It is 2, one for each sideband, and the RTL is built
+only at that value.
+
+At 1 the two sidebands would share one pipeline in every tile and one
+network of each kind in the strip. A pair would then occupy the datapath
+for 192 cycles instead of 96, which halves the throughput. The pass latency
+fails as well. The mixer needs both sidebands' samples of the same instant,
+so the first sideband's samples would wait one 16-cycle frame for the
+second's, and the last decision write of a pass would move 16 cycles later.
+That turns the 99 cycles of the pass latency table into about 115, over the
+limit of 112.
+
+The planned cell counts come from counting the units. A tile holds 36
+general 12 x 12 multipliers with two pipeline stages each, the delay lines
+of two serial pipelines, two reorder buffers, its port and stage registers,
+and about 3,000 scan flops in all. The strip's four networks with their
+prefix adders and constant twiddles, the tap staging, the SRAM read
+registers and the hold buffers on the SRAM inputs come to about 40,000
+cells before the sequencer and the APB block are added.
+
+========================  ============  =========================
+count (cells)             ``bic_tile``  ``bic_top`` own logic
+========================  ============  =========================
+hand-off estimate         17,000        35,000
+planned from the units    20,000        45,000
+cell limit                34,000        70,000
+first synthesis           pending       pending
+========================  ============  =========================
+
+As placed, the plan comes to 16 x 20,000 + 45,000 = 365,000 cells, against
+about 310,000 in the hand-off. The first synthesis replaces the planned
+counts in this table, and the tile outline below is corrected from it.
+Nothing is padded or cut to meet an estimate.
+
+Floorplan
+=========
+
+The top's outline (the die) is about 465 x 295 um. Sixteen tiles stand in two rows
+of eight, and the strip runs between the rows along the whole width of the
+die. Data enters at the west end of the strip and leaves at the east end,
+and the clock, APB, reset and scan pins come up from the south edge
+through a channel at the center of the south row.
+
+Tile outline
+------------
+
+At a mean cell area of 0.155 um2, the planned 20,000 cells take about
+3,100 um2, and at 66% utilization the tile needs a core of
+3,100 / 0.66 = 4,700 um2. The width is set by the die. With a tile height
+of ``4,700 / w``, a width of 52 um gives a die close to 1.6:1, and the
+height comes to 4,700 / 52 = 90.4 um. We round it up to 92 um, which is
+341 rows of 0.27 um, and the width snaps to 963 sites (52.002 um). At
+52 x 92 um the planned cells fill 65% of the tile.
+
+The outline is fixed at RTL freeze. The width stays at 52 um, because it
+sets the length of the die, and the height is taken again from the first
+synthesis area at 66%.
+
+The strip-facing edge must hold all of the tile's 410 signal pins. On M5,
+with a pitch of 0.048 um, the 52 um edge has 1,083 tracks, and at two
+tracks a pin the pins need 39 um of it.
+
+Rows and orientations
+---------------------
+
+Lanes 0 to 7 form the north row, west to east, in R0. Lanes 8 to 15 form
+the south row, west to east, in MX. Tile ``i`` therefore sits in the same
+column as tile ``i + 8`` and faces it across the strip. Mirroring about the
+x axis keeps the pin order along the edge, so the pins of the two tiles of a
+column line up, and the first network rank (lane ``i`` with lane ``i + 8``)
+runs straight across the strip.
+
+The channels between tiles are 5 um wide, except the one between columns 3
+and 4, which is 10 um. The south part of that channel carries the clock
+trunk, the APB, reset and scan nets from the south pins up to the strip.
+The north row keeps the same 10 um gap so that the columns line up. The
+channels hold no logic except the buffers of the nets that run through
+them.
+
+Die
+---
+
+The width is eight tiles and seven channels, 8 x 52 + 6 x 5 + 10 = 456 um,
+with 4.5 um at the west and east edges for the port pins. The height is two
+tiles and the strip, 92 + 100 + 92 = 284 um, with 5.5 um at the north and
+south edges. That gives 465 x 295 um (0.137 mm2), an aspect ratio of 1.58.
+
+Strip
+-----
+
+The strip is 100 um tall. Its height is set by the routing across its
+center and not by its cells. After the ten macros take 12,900 um2, about
+32,700 um2 are left, and the planned 45,000 cells (about 7,000 um2) fill
+only some 21% of it.
+
+The SRAM row lies on the strip's center line, one 64x256 macro
+(33.25 x 46.8 um) under each tile column. The west macros (``rx_w_s`` and
+``tap_w_s`` of both sidebands) sit under columns 0 to 3 and the east
+macros under columns 4 to 7, so every macro serves the lanes of its own
+half and no memory read bus crosses the center. All eight are in R0 with
+their pins on the west edge, and each is pushed to the east side of its
+column, which leaves a 23.75 um gap at its pin edge for the read and write
+registers. The gap west of column 4 is 28.75 um wide and holds both ``dec``
+register files (8.36 x 28 um each) back to back, ``dec_l`` in R0 with its
+pins to the west and ``dec_r`` in MY with its pins to the east. That leaves
+12 um in the gap for the pin escapes of the register files and of the
+column 4 macro. The register files' words carry all sixteen lanes, which
+suits the center.
+
+The macro row leaves a band of 26.6 um above and below it. The network
+ranks of lanes 0 to 7 sit in the north band and those of lanes 8 to 15 in
+the south band. The first rank crosses between the bands in the gaps
+between the macros. The four-column rank (lane ``i`` with lane ``i + 4``) is
+the only wide exchange across the center. The input assembly sits at the
+west end of the strip, the output stage at the east end, and the pass
+sequencer and the APB block in the middle, next to the center channel.
+
+The vertical cut through the center of the strip is the densest place of
+the top. It carries the four-column rank of all four networks (1,536
+wires) and the far half of every input and output beat (192 wires each
+way), about 1,900 wires in all. The strip's 100 um give 2,083 M4 and 1,562
+M6 tracks, less 583 M4 tracks where the register files block M4, so about
+3,060 horizontal tracks. If the router can use about two thirds of them,
+as we estimate, the margin is small, so the top's global route at placement
+is the check (design review, R11).
+
+Pins
+----
+
+================  ===========  ======  ==================================
+pins              count        edge    layers
+================  ===========  ======  ==================================
+input stream      387          west    M4, M6, within the strip's height
+output stream     451          east    M4, M6, within the strip's height
+clocks, resets,   105          south   M5, M7, within the center channel
+APB, scan
+tile signals      410 a tile   strip   M5, one fixed order for all tiles
+tile power        VDD, VSS     n/a     M6 straps
+================  ===========  ======  ==================================
+
+The north edge of the die has no pins. On the south edge the 10 um channel
+offers about 180 pin slots at two tracks a pin on M5 and M7, for 105 pins.
+
+Routing layers
+--------------
+
+Tiles route signals on M1 to M6 and the top on M1 to M7. Over a tile the
+top can use only M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The tile grid is M1 rails along every row, with vertical straps on M5 and
+horizontal straps on M6, and the tile's power pins are its M6 straps. The
+top uses the same rails and straps in the strip and crosses the macros'
+M4 supply stripes with its M5 straps. It adds vertical M7 straps over the
+whole die, which land on the tiles' M6 straps, and an M8/M9 mesh above.
+The bump grid is modelled as power sources on the M9 straps, at most 40 um
+apart for each rail, which over the die gives at least 12 x 8 sources per
+rail.
+
+The static IR drop is limited to 2.5% per rail in total. Because the drops
+of the two levels add, the limit is split as 0.3% inside a tile and 2.2%
+at the top (1.9 mV and 13.9 mV at 0.63 V). The top gets the larger share
+because its current crosses the whole mesh from the bumps to every tile
+pin, while a tile's current only runs from its M6 straps down to its rails.
+
+Clocking
+========
+
+The datapath runs on ``clk`` and the APB registers on ``pclk``. The two are
+asynchronous, and every signal between them passes a synchronizer wrapper
+or the APB handshake with held data.
+
+=========  ===========  ==========  ==========
+mode       ``scan_en``  ``clk``     ``pclk``
+=========  ===========  ==========  ==========
+``func``   0            0.680 ns    10 ns
+``shift``  1            10 ns       10 ns
+=========  ===========  ==========  ==========
+
+In ``shift`` both resets are held high and ``scan_en`` opens every clock
+gate through its test enable, so the chains shift at 100 MHz through every
+register. The ``pclk`` tree is small and local to the APB block, and it has
+no insertion target.
+
+Clock plan
+----------
+
+The ``clk`` pin sits on the south edge in the center channel. The trunk
+climbs the channel to the middle of the strip (about 148 um), splits west
+and east, runs along the strip's center, and branches north and south to
+the sixteen tile clock pins on the strip-facing edges, about 400 um from
+the pin to the farthest one. The branches to the tile pins are matched in
+length and load. The trunk also feeds the strip's own register tree.
+
+Every tile has its own tree from its clock pin. It is built once with the
+tile and placed sixteen times, and its insertion delay at the slow corner
+goes into the tile's timing view as the latency of its clock pin. The top's
+tree then balances the strip's registers against the tile pins plus that
+latency.
+
+The clock pins of the ten SRAMs are sinks of the strip's register tree and
+not of a separate macro tree. Each macro is clocked like the registers
+next to it that drive its inputs and take its read data, which keeps the
+hold buffers on the SRAM inputs few.
+
+Clock gating
+------------
+
+The trunk is never gated. In a tile each pipeline stage has its own gate
+just below the root of the tile's tree, enabled from the broadcast frame
+control (``seq_inv_valid``, ``seq_inv_first`` and ``seq_init_valid``)
+delayed to that stage. In the strip each network, each SRAM group with its
+read registers, the channel staging, the input assembly and the output
+stage has its own gate. Only the sequencer's state, the reset pipeline, the
+synchronizers and the APB registers run ungated, which keeps at least 95%
+of the flops behind a gate. The local reset and ``scan_en`` both force
+every gate open, the reset so that gated flops see it. With no pair in the block every gate is closed and
+only the trunk and the tiles' root buffers toggle.
+
+Idle power and insertion delay pull against each other. A gate high in a
+tree stops everything beneath it, so the higher the gates sit, the less an
+idle block burns. But a gate high in a tile's tree lies on the path to every
+register of its stage. It is slower than the buffer it replaces, and its
+enable must meet setup at the gate, whose clock arrives earlier than the
+registers' by the whole subtree below. We therefore use one level of gates
+in each tile, right below its root, and none in the trunk. The frame
+control is known cycles ahead, so each enable can be registered next to its
+gate, and the early clock at the gate costs no logic depth.
+
+The insertion delay from the ``clk`` pin to any register of either level
+must be at most 650 ps at the slow corner, and the skew over all registers
+of both levels at most 120 ps. Both are measured flat across the hierarchy.
+
+Targets
+=======
+
+==========================  ===========================================  ==========================
+target                      limit                                        measured by
+==========================  ===========================================  ==========================
+``clk``                     1.47 GHz (0.680 ns) at SS, 0.63 V, 100 C     sign-off timing
+``pclk`` and scan shift     100 MHz                                      sign-off timing
+setup and hold              met at SS and FF with 5% OCV, uncertainty    sign-off timing on
+                            20 ps for setup and 8 ps for hold            extracted parasitics
+input delay                 272 ps                                       sign-off port budgets
+output delay                340 ps                                       sign-off port budgets
+APB input and output delay  5 ns                                         sign-off port budgets
+``clk`` skew                120 ps over all registers of both levels     flat timing script
+``clk`` insertion delay     650 ps from the pin to any register          flat timing script
+SLVT cells                  at most 32% of cells                         own script
+idle power                  at most 15% of full load, standard cells     idle and workload runs
+gated flops                 at least 95%                                 own script
+pass latency                at most 112 cycles, decision read to         workload run
+                            decision write, without contention
+throughput                  one pair per 96 cycles, 13.7 Gb/s            workload run
+static IR drop              2.5% per rail, 0.3% tile and 2.2% top        sign-off at each level
+tile utilization            66%                                          floorplan check
+channels                    at most 10 um                                floorplan check
+die aspect ratio            near 1.6:1                                   floorplan check
+==========================  ===========================================  ==========================
+
+The throughput is 896 decided bits a pair (112 subcarriers, two sidebands,
+four bits) in 96 x 0.680 ns, which is 13.7 Gb/s. The idle ratio compares
+the standard-cell power of the idle run (clock running, no traffic) with
+that of the sustained workload, both from the testbench's activity. The
+measured figures, each with the run that made it, are kept with the runs.
