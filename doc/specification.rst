@@ -636,16 +636,18 @@ At a mean cell area of 0.155 um2, the planned 20,000 cells take about
 3,100 / 0.66 = 4,700 um2. The width is set by the die. With a tile height
 of ``4,700 / w``, a width of 52 um gives a die close to 1.6:1, and the
 height comes to 4,700 / 52 = 90.4 um. We round it up to 92 um, which is
-341 rows of 0.27 um, and the width snaps to 963 sites (52.002 um). At
-52 x 92 um the planned cells fill 65% of the tile.
+341 rows of 0.27 um (92.07 um), and the width snaps to 964 sites
+(52.056 um). At 52 x 92 um the planned cells fill 65% of the tile.
 
 The outline is fixed at RTL freeze. The width stays at 52 um, because it
 sets the length of the die, and the height is taken again from the first
 synthesis area at 66%.
 
-The strip-facing edge must hold all of the tile's 410 signal pins. On M5,
-with a pitch of 0.048 um, the 52 um edge has 1,083 tracks, and at two
-tracks a pin the pins need 39 um of it.
+The strip-facing edge must hold all of the tile's 410 signal pins. They
+are spread evenly over the edge, 1 um clear of each corner, on M5 and M3 in
+turn, so each layer gets a pin every 0.244 um. That is about every fifth
+M5 track (0.048 um pitch) and every seventh M3 track (0.036 um pitch),
+which leaves room for the wires that turn into the tile.
 
 Rows and orientations
 ---------------------
@@ -719,13 +721,14 @@ pins              count        edge    layers
 ================  ===========  ======  ==================================
 input stream      387          west    M4, M6, within the strip's height
 output stream     451          east    M4, M6, within the strip's height
-clocks, resets,   105          south   M5, M7, within the center channel
-APB, scan
-tile signals      410 a tile   strip   M5, one fixed order for all tiles
+south ports       105          south   M5, M7, within the center channel
+tile signals      410 a tile   strip   M5 and M3 in turn, in the order of
+                                       the tile's port table
 tile power        VDD, VSS     n/a     M6 straps
 ================  ===========  ======  ==================================
 
-The north edge of the die has no pins. On the south edge the 10 um channel
+The south ports are the clocks, resets, APB and scan. The north edge of
+the die has no pins. On the south edge the 10 um channel
 offers about 180 pin slots at two tracks a pin on M5 and M7, for 105 pins.
 
 Routing layers
@@ -737,8 +740,9 @@ top can use only M7. M8 and M9 carry power only.
 Power grid
 ----------
 
-The tile grid is M1 rails along every row, with vertical straps on M5 and
-horizontal straps on M6, and the tile's power pins are its M6 straps. The
+The tile grid is M1 and M2 rails along every row, with vertical straps on
+M5 and horizontal straps on M6 at a 5.4 um pitch, and the tile's power pins
+are its M6 straps. The
 top uses the same rails and straps in the strip and crosses the macros'
 M4 supply stripes with its M5 straps. It adds vertical M7 straps over the
 whole die, which land on the tiles' M6 straps, and an M8/M9 mesh above.
