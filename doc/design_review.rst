@@ -1,0 +1,224 @@
+=============
+Design review
+=============
+
+The plan of the canceller was reviewed before any design work by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and
+the design's own hazards. Every row below is a fault shown with a failing
+case, with the fix that the plan took and the test or flow step that covers
+it. Rows R15 to R18 came up later, when the specification was written from
+the plan.
+
+Severity is high where the fault gives wrong results, loses data or hangs
+a port, and medium where it misses a target or a budget without harming
+the function. Under "covered by", *pending* means that the check does not
+exist yet or has not run on the design. A check marked as passed was run on
+commit 2895486 (37 model tests, and the schedule model's own run, which
+reported no port conflict over the hyperperiod, 96 cycles a pair and a pass
+latency of 99 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ``rx`` macros are single-port. With a forward frame at ``F``, the
+       received value of row ``k2`` was read at ``F+15+k2`` and the cleaned
+       row written at ``F+26+k2``, so in pass 3 position 0 wrote rows 6 and
+       7 in cycles 96 and 97 while position 1 read rows 1 and 2.
+     - high
+     - Planned as a two-row write buffer. With the tile's final latencies
+       the cleaned rows land at ``t`` = 93 to 99, between the position's
+       own reads and the next position's, so the schedule needs no buffer.
+       The schedule model adds one and reports its depth if the result
+       latency grows.
+     - Port check of the schedule model over the 384-cycle hyperperiod and
+       a long run with traffic: passed. Bench run workload: pending.
+   * - R2
+     - Counted with registered butterflies, two-stage multipliers and two
+       dependent multiplies in the mixer, the steps of a pass took 9 to 10
+       of the 12 spare cycles that the 64-cycle frame distance was said to
+       leave. The alternative of 80 cycles puts the pass latency past 112.
+     - high
+     - Radix-2^2 serial pipeline and networks, with one general twiddle
+       multiplier and one rank of constant twiddles. The recounted cycle
+       table keeps the 64-cycle distance, and the spare cycles only pad the
+       12-bit squarer output.
+     - Schedule model's pass latency from the package latencies (99 against
+       the table's 99): passed. Bench figure ``pass_latency_cycles`` from
+       run workload: pending.
+   * - R3
+     - A 16-entry reorder buffer indexed by column loses samples. Sample 3
+       of frame ``f`` is written at ``16f+3`` and read at ``16f+21``, but
+       frame ``f+1`` writes its sample 3 at ``16f+19``.
+     - high
+     - The buffer is addressed so that back-to-back frames never overwrite
+       a sample that has not been read (about ten live entries).
+     - Bench run workload with four pairs in flight against the model, and
+       mutants of the buffer's addressing in sign-off: pending.
+   * - R4
+     - With one transform datapath a tile, the second sideband's inverse
+       frame comes 16 cycles after the first and the forward frames wait
+       for it, so the pass latency goes past 112.
+     - medium
+     - Built only at ``TRANSFORM_DATAPATHS`` = 2. The specification's
+       section Sizing gives the reason (about 115 cycles at 1, and half the
+       throughput).
+     - Specification, Sizing: written. First synthesis count: pending.
+   * - R5
+     - A synchronous reset does not reach flops behind a closed clock gate.
+       During reset the sequencer holds every frame enable low, so gated
+       valid flags and reorder pointers keep their power-up value, and a
+       stale valid can write a spurious decision row.
+     - high
+     - The local reset forces every clock gate open. The minimum reset
+       length covers the synchronizer, the reset pipeline and one more
+       cycle, the strip and all tiles leave reset in the same cycle, and
+       ``in_ready`` stays low until then.
+     - Bench runs reset_clk and reset_both at the minimum length from a
+       random start state, and the four-state check that no control
+       output is unknown after reset: pending.
+   * - R6
+     - The two resets were not coupled across the APB crossing. After
+       ``rst_n`` alone the ``clk``-side leakage and beat shift went back to
+       their defaults while APB still read the programmed values, an access
+       during a long ``clk`` reset hung ``apb_pready``, and a toggle
+       handshake took the reset for a completion.
+     - high
+     - Either reset clears both halves of the handshake. A flag that the
+       ``clk`` domain is out of reset is synchronized into ``pclk``, and
+       while it is low ``clk``-side accesses end at once with
+       ``apb_pslverr``. The registers are sent across again when it rises.
+     - Bench runs reset_clk, reset_apb and reset_both, each with an APB
+       access during the reset and in the first cycle after it, and
+       read-back checks: pending.
+   * - R7
+     - A configuration write landed on an unpredictable sample. A new
+       leakage value crosses in two or three ``clk`` edges while the mixer
+       runs, so one sample of a frame could use either value, and a bank
+       change between a pass's channel and equalizer reads mixed the
+       banks.
+     - high
+     - Each position latches leakage, beat shift and bank when it takes a
+       pair. Only a bank that is neither selected nor in use can be
+       written. A pair that starts within the crossing window may use
+       either value, and the interface document says so.
+     - Bench run apb_traffic, with the model taking either value for a
+       pair at the boundary: pending.
+   * - R8
+     - The ports carried no pair boundary. After a reset that the
+       neighbours do not share, a beat from the middle of a pair was taken
+       as beat 0 and every later pair came out lane-scrambled.
+     - high
+     - ``in_first`` and ``out_first`` mark beat 0 of a pair. After a reset
+       the input drops beats until ``in_first``.
+     - Bench run midpair, checking the next whole pair: pending.
+   * - R9
+     - The squarer output wrapped. A saturated mixer output reaches
+       ``|m|^2 = 2^23``, so any beat shift below 13 wraps on peaks (about
+       0.4 wraps a pair at shift 5), and each wrap adds about 16 LSB to
+       every bin after the forward transform.
+     - high
+     - The mixer stage also clamps the shifted square to 0 to 2047, the
+       model defines the clamp, and ``SHIFT`` takes only 0 to 13.
+     - Model unit tests of the mixer and squarer clamps: passed. Bench run
+       peaks and a directed test of the mixer at the clamp: pending.
+   * - R10
+     - The tile's units did not fit 17,000 cells or 44 x 80 um. Counting 36
+       general multipliers, delay lines, reorder buffers and the port and
+       stage registers gave 20,000 to 22,000 cells and about 4,700 um2 of
+       core at 66%.
+     - medium
+     - The tile is planned at 52 x 92 um, the strip at 100 um and the die
+       at about 465 x 295 um (1.58:1). The outline follows the first
+       synthesis.
+     - First synthesis count and the placed tile's utilization in the
+       floorplan check: pending.
+   * - R11
+     - Horizontal routing across the strip's center overflowed. With the
+       macros blocking M1 to M4 the center cut had about 2,000 usable
+       tracks for about 3,000 wires (1,536 of the four-column network rank
+       and the memory buses to the far half).
+     - high
+     - Every ``rx`` and ``tap`` word serves one half of the strip, so no
+       memory read bus crosses the center, and the strip is 100 um tall.
+       The input and output beats still cross at 192 wires each way, which
+       brings the cut to about 1,900 wires, as the specification's
+       floorplan shows.
+     - Global-route congestion of the top at placement and after routing:
+       pending.
+   * - R12
+     - The top's own logic exceeded 35,000 cells. Four networks, the tap
+       staging, the SRAM read registers and the hold buffers on the SRAM
+       inputs came to about 40,000 before the sequencer and APB block.
+     - medium
+     - The top is planned at 45,000 cells, the unused 64 bits of each SRAM
+       word are tied off, and the SRAM clocks hang on the register tree.
+     - First synthesis count and the hold-buffer count after the clock
+       tree: pending.
+   * - R13
+     - A 2.0% share of static drop at the top failed at the plan's power
+       density. At 2 to 4 W/mm2 with 50 um between bumps the top's drop was
+       estimated at 1.6 to 3.3%.
+     - high
+     - Bumps at most 40 um apart for each rail, given as sources on the
+       straps, and the split moved to 0.3% in the tile and 2.2% at the top.
+     - Sign-off IR analysis at both levels and the check of their sum:
+       pending.
+   * - R14
+     - The decision register files had no room at the strip's east end,
+       because eight macro columns and their pin gaps fill its length.
+     - medium
+     - Both register files stand back to back in the center gap, which
+       also suits their all-lane words.
+     - Floorplan check of macro placement and keep-outs: pending.
+   * - R15
+     - An ``rst_n`` pulse of the minimum length could fall between two
+       ``pclk`` edges. The ``clk`` half of the APB handshake would then be
+       cleared without the ``pclk`` half seeing it, so an access could hang
+       or the configuration would not be sent again.
+     - high
+     - Each reset is also synchronized into the other domain, with
+       asynchronous assertion, and the specification's section Reset
+       behaviour gives the minimum length of each reset.
+     - Bench runs reset_clk, reset_apb and reset_both at the minimum
+       length, alone and together, in each cycle of a transfer between the
+       clocks: pending.
+   * - R16
+     - After ``rst_n`` alone the ``clk``-domain copies of the registers
+       hold their reset values, and the first pair could run all three
+       passes on them before the programmed values arrive.
+     - high
+     - ``in_ready`` stays low until the registers have been sent again and
+       received in the ``clk`` domain. Input also waits while ``presetn``
+       is asserted.
+     - Bench runs reset_clk and reset_apb, checking ``in_ready`` and the
+       first pair after the reset against the model: pending.
+   * - R17
+     - The rules for tap writes conflicted when the selected bank and the
+       bank in use by pairs in flight differ, for example just after a
+       ``BANK`` write.
+     - high
+     - A bank is busy while it is selected or latched by a pair that has
+       not finished its third pass. Busy is decided in the ``clk`` domain,
+       every tap write to a busy bank gets ``apb_pslverr``, and ``BUSY``
+       shows both banks.
+     - Bench run apb_traffic, with tap writes to the selected, the
+       latched and the free bank: pending.
+   * - R18
+     - An ``in_first`` in the middle of a pair could shift the beat count
+       and misalign every later pair.
+     - high
+     - An accepted ``in_first`` always starts a new pair. The partial pair
+       is discarded and its buffer reused, and ``out_first`` marks beat 0
+       of every pair that leaves.
+     - Bench run midpair: pending.
+
+Changes to the architecture get the same review, and their findings are
+added to this table.
