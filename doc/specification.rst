@@ -56,9 +56,9 @@ latches its leakage, beat shift and tap bank, and runs three passes.
 
 A pass is one inverse frame and, 64 cycles later, one forward frame, each
 16 cycles long. Every tile works on its own lane of both sidebands in lock
-step. In the inverse frame the strip reads one decision row and one
-channel-tap row a cycle, in bit-reversed row order, and sends each tile its
-lane on ``rb_``. The tile rebuilds the spectrum, runs its serial 16-point
+step. In the inverse frame the strip presents one row position a cycle on
+``rb_``, in bit-reversed row order, with the decisions and channel taps of
+the seven data rows and zero taps on the other nine. The tile rebuilds the spectrum, runs its serial 16-point
 transform down the rows, applies the inverse twiddle and sends one column a
 cycle to the strip on ``xi_out``. The inverse network combines the sixteen
 lanes of each column and returns time samples on ``xi_in``. The tile mixes
