@@ -622,11 +622,11 @@ Nothing is padded or cut to meet an estimate.
 Floorplan
 =========
 
-The top's outline (the die) is about 465 x 295 um. Sixteen tiles stand in two rows
-of eight, and the strip runs between the rows along the whole width of the
-die. Data enters at the west end of the strip and leaves at the east end,
-and the clock, APB, reset and scan pins come up from the south edge
-through a channel at the center of the south row.
+The top's outline (the die) is about 465 x 295 um. Sixteen tiles stand in
+two rows of eight, and the strip runs between the rows along the whole
+width of the die. Data enters at the west end of the strip and leaves at
+the east end, and the clock, APB, reset and scan pins come up from the
+south edge through a channel at the center of the south row.
 
 Tile outline
 ------------
@@ -727,9 +727,9 @@ tile signals      410 a tile   strip   M5 and M3 in turn, in the order of
 tile power        VDD, VSS     n/a     M6 straps
 ================  ===========  ======  ==================================
 
-The south ports are the clocks, resets, APB and scan. The north edge of
-the die has no pins. On the south edge the 10 um channel
-offers about 180 pin slots at two tracks a pin on M5 and M7, for 105 pins.
+The south ports are the clocks, resets, APB and scan. The north edge of the
+die has no pins. On the south edge the 10 um channel offers about 180 pin
+slots at two tracks a pin on M5 and M7, for 105 pins.
 
 Routing layers
 --------------
@@ -742,13 +742,12 @@ Power grid
 
 The tile grid is M1 and M2 rails along every row, with vertical straps on
 M5 and horizontal straps on M6 at a 5.4 um pitch, and the tile's power pins
-are its M6 straps. The
-top uses the same rails and straps in the strip and crosses the macros'
-M4 supply stripes with its M5 straps. It adds vertical M7 straps over the
-whole die, which land on the tiles' M6 straps, and an M8/M9 mesh above.
-The bump grid is modelled as power sources on the M9 straps, at most 40 um
-apart for each rail, which over the die gives at least 12 x 8 sources per
-rail.
+are its M6 straps. The top uses the same rails and straps in the strip and
+crosses the macros' M4 supply stripes with its M5 straps. It adds vertical
+M7 straps over the whole die, which land on the tiles' M6 straps, and an
+M8/M9 mesh above. The bump grid is modelled as power sources on the M9
+straps, at most 40 um apart for each rail, which over the die gives at
+least 12 x 8 sources per rail.
 
 The static IR drop is limited to 2.5% per rail in total. Because the drops
 of the two levels add, the limit is split as 0.3% inside a tile and 2.2%
@@ -807,8 +806,9 @@ read registers, the channel staging, the input assembly and the output
 stage has its own gate. Only the sequencer's state, the reset pipeline, the
 synchronizers and the APB registers run ungated, which keeps at least 95%
 of the flops behind a gate. The local reset and ``scan_en`` both force
-every gate open, the reset so that gated flops see it. With no pair in the block every gate is closed and
-only the trunk and the tiles' root buffers toggle.
+every gate open, the reset so that gated flops see it. With no pair in the
+block every gate is closed and only the trunk and the tiles' root buffers
+toggle.
 
 Idle power and insertion delay pull against each other. A gate high in a
 tree stops everything beneath it, so the higher the gates sit, the less an
