@@ -1,0 +1,181 @@
+// Input assembly. Two beats make one row, which is written to the pair
+// buffer at the fill pointer and sent to the tiles' slicer for the pair's
+// initial decisions. An accepted in_first always starts a new pair in the
+// current buffer; other beats are dropped until one arrives. in_ready is a
+// register, low for a second beat whose write cycle the schedule has taken.
+module bic_input
+  import bic_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         cfg_ready,
+
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic [383:0] in_data,
+  output logic         in_ready,
+
+  // from the sequencer: a row whose second beat arrives next cycle may be written
+  input  logic         slot_ahead,
+  input  logic [3:0]   output_pointer,
+  output logic [3:0]   complete_pointer,
+
+  // row write into rx and the initial slicing
+  output logic         row_next,
+  output logic         row_write,
+  output logic [5:0]   row_address,
+  output logic [383:0] low_beat,
+  output logic [383:0] high_beat,
+  output logic         seq_init_valid,
+  output logic         init_capture,
+  output logic         init_write,
+  output logic [5:0]   init_address
+);
+
+  localparam int INIT_CAPTURE = 1 + TILE_RES_LAT;
+
+  logic       synced;
+  logic [3:0] beat;
+  logic [3:0] fill_pointer;
+  logic       accept;
+  logic       odd_beat;
+  logic       last_beat;
+
+  assign accept = in_valid && in_ready;
+  assign odd_beat = accept && !in_first && synced && beat[0];
+  assign last_beat = odd_beat && (beat == 4'd13);
+  assign row_next = odd_beat;
+
+  // framing
+  logic       synced_next;
+  logic [3:0] beat_next;
+  logic [3:0] fill_next;
+  logic [3:0] used_next;
+
+  always_comb begin
+    synced_next = synced;
+    beat_next = beat;
+    fill_next = fill_pointer;
+    if (accept && in_first) begin
+      synced_next = 1'b1;
+      beat_next = 4'd1;
+    end else if (accept && synced) begin
+      beat_next = beat + 4'd1;
+      if (last_beat) begin
+        synced_next = 1'b0;
+        beat_next = 4'd0;
+        fill_next = fill_pointer + 4'd1;
+      end
+    end
+  end
+
+  assign used_next = fill_next - output_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      beat <= '0;
+      fill_pointer <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      synced <= synced_next;
+      beat <= beat_next;
+      fill_pointer <= fill_next;
+      in_ready <= cfg_ready && !used_next[3] && !(synced_next && beat_next[0] && !slot_ahead);
+    end
+  end
+
+  // beat registers
+  logic low_clk;
+  logic high_clk;
+
+  bic_clock_gate u_low_gate (
+    .clk        (clk),
+    .enable     ((accept && (in_first || (synced && !beat[0]))) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (low_clk)
+  );
+
+  bic_clock_gate u_high_gate (
+    .clk        (clk),
+    .enable     (odd_beat || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_beat <= in_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_beat <= in_data;
+  end
+
+  // row write, then the row at the slicer one cycle later
+  logic row_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write <= 1'b0;
+      row_last <= 1'b0;
+      seq_init_valid <= 1'b0;
+    end else begin
+      row_write <= odd_beat;
+      row_last <= last_beat;
+      seq_init_valid <= row_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd_beat) begin
+      row_address <= 6'(fill_pointer[2:0]) * 6'd7 + 6'(beat[3:1]);
+    end
+  end
+
+  // initial decisions come back after the tile's result latency
+  logic       init_valid [INIT_CAPTURE];
+  logic       init_last [INIT_CAPTURE];
+  logic [5:0] init_row [INIT_CAPTURE];
+  logic       write_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < INIT_CAPTURE; i++) begin
+        init_valid[i] <= 1'b0;
+        init_last[i] <= 1'b0;
+      end
+      init_write <= 1'b0;
+      write_last <= 1'b0;
+    end else begin
+      init_valid[0] <= row_write;
+      init_last[0] <= row_last;
+      for (int i = 1; i < INIT_CAPTURE; i++) begin
+        init_valid[i] <= init_valid[i-1];
+        init_last[i] <= init_last[i-1];
+      end
+      init_write <= init_valid[INIT_CAPTURE-1];
+      write_last <= init_last[INIT_CAPTURE-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    init_row[0] <= row_address;
+    for (int i = 1; i < INIT_CAPTURE; i++) begin
+      init_row[i] <= init_row[i-1];
+    end
+    init_address <= init_row[INIT_CAPTURE-1];
+  end
+
+  assign init_capture = init_valid[INIT_CAPTURE-1];
+
+  // a pair waits for a position once its last initial decisions are written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_pointer <= '0;
+    end else if (init_write && write_last) begin
+      complete_pointer <= complete_pointer + 4'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// Pass sequencer of the strip. A free-running phase counter walks the
+// 128-cycle schedule of four positions, and every macro command, tile
+// broadcast and network enable is a fixed decode of the phase, qualified by
+// the position it belongs to. Each position takes the oldest waiting pair
+// 16 cycles before its inverse slot once its third pass is done. Commands
+// are decoded one cycle ahead and registered, so the macros and tile pins
+// see them from flops.
+module bic_sequencer
+  import bic_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // configuration, clk-domain copies
+  input  logic [11:0] cfg_leak,
+  input  logic [3:0]  cfg_shift,
+  input  logic        cfg_bank,
+
+  // pair ring: pairs up to complete_pointer are waiting for a position
+  input  logic [3:0]  complete_pointer,
+  output logic        pair_done,
+
+  // inverse frame reads, macro pins
+  output logic        inverse_read,
+  output logic        inverse_staged,
+  output logic [1:0]  inverse_entry,
+  output logic [5:0]  decision_read_address,
+  output logic [5:0]  channel_read_address,
+  output logic        ahead_read,
+  output logic [1:0]  ahead_entry,
+  output logic [5:0]  ahead_address,
+
+  // forward frame reads, macro pins
+  output logic        forward_read,
+  output logic [5:0]  received_read_address,
+  output logic [5:0]  equalizer_read_address,
+
+  // result row: capture from the res_ pins now, write in the next cycle
+  output logic        result_capture,
+  output logic        result_write,
+  output logic        cleaned_write,
+  output logic [5:0]  result_address,
+
+  // rb_tap register loads in this cycle (zero outside the data rows)
+  output logic        channel_load,
+
+  // free cycles for the traffic outside the passes
+  output logic        input_slot_ahead,
+  output logic        output_slot_next,
+  output logic        tap_slot_next,
+
+  // tile broadcast
+  output logic        seq_inv_valid,
+  output logic        seq_inv_first,
+  output logic [11:0] tile_leak,
+  output logic [3:0]  tile_shift,
+  output logic        inverse_active,
+  output logic        forward_active,
+
+  // status
+  output logic [1:0]  bank_busy,
+  output logic [7:0]  pass_latency
+);
+
+  localparam int READ_LATENCY = 2;
+  localparam int READ_AHEAD = 7;
+  localparam int TAKE_LEAD = 16;
+  localparam logic [6:0] FORWARD_READ_PHASE = 7'(TILE_EQ_LAT - READ_LATENCY + 1);
+  localparam logic [6:0] RESULT_PHASE = 7'(TILE_EQ_LAT + TILE_RES_LAT + 2);
+  localparam logic [6:0] EQUALIZER_PHASE = 7'(TILE_EQ_LAT + 1);
+  localparam logic [6:0] CONFIG_PHASE = 7'(TILE_CFG_LAT - 1);
+  localparam logic [6:0] INVERSE_NETWORK_START = 7'(TILE_XI_LAT);
+  localparam logic [6:0] FORWARD_NETWORK_START = 7'(TILE_XF_LAT);
+  localparam logic [6:0] NETWORK_WINDOW = 7'(15 + NET_LAT);
+
+  typedef struct packed {
+    logic       hit;
+    logic [1:0] position;
+    logic [2:0] row;
+  } slot_t;
+
+  logic [6:0]  phase;
+  logic [3:0]  take_q;
+  logic [3:0]  active;
+  logic [1:0]  passes [4];
+  logic [2:0]  buffer [4];
+  logic [11:0] leak [4];
+  logic [3:0]  shift [4];
+  logic [3:0]  bank;
+  logic [3:0]  holds_bank;
+
+  // schedule decode
+
+  function automatic logic [2:0] bit_reverse_row(input logic [3:0] row_position);
+    logic [3:0] reversed;
+    reversed = {row_position[0], row_position[1], row_position[2], row_position[3]};
+    return reversed[2:0];
+  endfunction
+
+  // decision and channel reads at the even cycles 0 to 12 of slots 0 to 3
+  function automatic slot_t inverse_at(input logic [6:0] x);
+    slot_t slot;
+    slot.hit = !x[6] && !x[0] && (x[3:0] <= 4'd12);
+    slot.position = x[5:4];
+    slot.row = bit_reverse_row(x[3:0] + 4'd2);
+    return slot;
+  endfunction
+
+  // a run of seven rows per position, 16 cycles apart, from a base phase
+  function automatic slot_t run_at(input logic [6:0] x, input logic [6:0] base);
+    logic [6:0] offset;
+    slot_t slot;
+    offset = x - base;
+    slot.hit = !offset[6] && (offset[3:0] < 4'd7);
+    slot.position = offset[5:4];
+    slot.row = offset[2:0] + 3'd1;
+    return slot;
+  endfunction
+
+  function automatic logic staged_at(input logic [6:0] x);
+    return inverse_at(x).hit && run_at(x, FORWARD_READ_PHASE).hit;
+  endfunction
+
+  function automatic logic rx_reserved(input logic [6:0] x);
+    return run_at(x, FORWARD_READ_PHASE).hit || run_at(x, RESULT_PHASE).hit;
+  endfunction
+
+  function automatic logic tap_reserved(input logic [6:0] x);
+    return (inverse_at(x).hit && !staged_at(x)) || run_at(x, FORWARD_READ_PHASE).hit
+           || staged_at(x + 7'(READ_AHEAD));
+  endfunction
+
+  // phase counter
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 7'd1;
+    end
+  end
+
+  // positions take pairs and count passes
+
+  logic [6:0] take_offset;
+  logic       take_now;
+  logic [1:0] take_position;
+  logic       waiting;
+
+  assign take_offset = phase + 7'(TAKE_LEAD);
+  assign take_now = (take_offset[3:0] == 4'd0) && !take_offset[6];
+  assign take_position = take_offset[5:4];
+  assign waiting = complete_pointer != take_q;
+
+  logic       last_result;
+  logic [1:0] capture_position_q;
+  logic [2:0] capture_row_q;
+  logic [1:0] result_position_q;
+  logic [2:0] result_row_q;
+
+  assign last_result = result_write && (result_row_q == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= '0;
+      active <= '0;
+      holds_bank <= '0;
+      for (int p = 0; p < 4; p++) begin
+        passes[p] <= '0;
+      end
+    end else begin
+      if (take_now) begin
+        if (active[take_position] && (passes[take_position] != 2'd3)) begin
+          passes[take_position] <= passes[take_position] + 2'd1;
+        end else if (waiting) begin
+          active[take_position] <= 1'b1;
+          holds_bank[take_position] <= 1'b1;
+          passes[take_position] <= 2'd1;
+          take_q <= take_q + 4'd1;
+        end else begin
+          active[take_position] <= 1'b0;
+        end
+      end
+      if (last_result && (passes[result_position_q] == 2'd3)) begin
+        holds_bank[result_position_q] <= 1'b0;
+      end
+    end
+  end
+
+  // the pair's configuration, latched once for its three passes
+  always_ff @(posedge clk) begin
+    if (take_now && !(active[take_position] && (passes[take_position] != 2'd3)) && waiting) begin
+      buffer[take_position] <= take_q[2:0];
+      leak[take_position] <= cfg_leak;
+      shift[take_position] <= cfg_shift;
+      bank[take_position] <= cfg_bank;
+    end
+  end
+
+  // macro commands for the next cycle
+
+  logic [6:0] next_phase;
+  slot_t      inverse_next;
+  slot_t      forward_next;
+  slot_t      capture_next;
+  slot_t      ahead_next;
+  logic [6:0] ahead_phase;
+
+  assign next_phase = phase + 7'd1;
+  assign inverse_next = inverse_at(next_phase);
+  assign forward_next = run_at(next_phase, FORWARD_READ_PHASE);
+  assign capture_next = run_at(next_phase + 7'd1, RESULT_PHASE);
+  assign ahead_phase = next_phase + 7'(READ_AHEAD);
+  assign ahead_next = inverse_at(ahead_phase);
+
+  function automatic logic [5:0] pair_row(input logic [2:0] pair, input logic [2:0] row);
+    return 6'(pair) * 6'd7 + 6'(row) - 6'd1;
+  endfunction
+
+  function automatic logic [5:0] tap_row(input logic tap_bank, input logic kind, input logic [2:0] row);
+    return {1'b0, tap_bank, kind, row - 3'd1};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_read <= 1'b0;
+      ahead_read <= 1'b0;
+      forward_read <= 1'b0;
+      result_capture <= 1'b0;
+      result_write <= 1'b0;
+      cleaned_write <= 1'b0;
+    end else begin
+      inverse_read <= inverse_next.hit && active[inverse_next.position];
+      ahead_read <= staged_at(ahead_phase) && active[ahead_next.position];
+      forward_read <= forward_next.hit && active[forward_next.position];
+      result_capture <= capture_next.hit && active[capture_next.position];
+      result_write <= result_capture;
+      cleaned_write <= result_capture && (passes[capture_position_q] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inverse_staged <= staged_at(next_phase);
+    inverse_entry <= next_phase[2:1];
+    decision_read_address <= pair_row(buffer[inverse_next.position], inverse_next.row);
+    channel_read_address <= tap_row(bank[inverse_next.position], 1'b0, inverse_next.row);
+    ahead_entry <= ahead_phase[2:1];
+    ahead_address <= tap_row(bank[ahead_next.position], 1'b0, ahead_next.row);
+    received_read_address <= pair_row(buffer[forward_next.position], forward_next.row);
+    equalizer_read_address <= tap_row(bank[forward_next.position], 1'b1, forward_next.row);
+    capture_position_q <= capture_next.position;
+    capture_row_q <= capture_next.row;
+    result_position_q <= capture_position_q;
+    result_row_q <= capture_row_q;
+    result_address <= pair_row(buffer[capture_position_q], capture_row_q);
+  end
+
+  // the pass of a position ends with its row 7 decision write
+  assign pair_done = last_result && (passes[result_position_q] == 2'd3);
+
+  // free cycles: rx for input one cycle after the slot (with the equalizer
+  // free the cycle after that), rx and dec for output and tap for APB
+  logic [6:0] input_phase;
+
+  assign input_phase = phase + 7'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_slot_ahead <= 1'b0;
+      output_slot_next <= 1'b0;
+      tap_slot_next <= 1'b0;
+    end else begin
+      input_slot_ahead <= !rx_reserved(input_phase + 7'd1) && !run_at(input_phase + 7'd2, EQUALIZER_PHASE).hit;
+      output_slot_next <= !rx_reserved(next_phase + 7'd1) && !inverse_at(next_phase + 7'd1).hit;
+      tap_slot_next <= !tap_reserved(next_phase + 7'd1);
+    end
+  end
+
+  // rb_tap loads in every cycle before a row of an active inverse frame
+  logic [6:0] frame_phase;
+
+  assign frame_phase = phase + 7'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_load <= 1'b0;
+      seq_inv_valid <= 1'b0;
+      seq_inv_first <= 1'b0;
+    end else begin
+      channel_load <= !frame_phase[6] && active[frame_phase[5:4]];
+      seq_inv_valid <= !next_phase[6] && active[next_phase[5:4]];
+      seq_inv_first <= !next_phase[6] && active[next_phase[5:4]] && (next_phase[3:0] == 4'd0);
+    end
+  end
+
+  // leakage and beat shift of the position whose mixer runs next
+  logic [6:0] config_offset;
+
+  assign config_offset = phase - CONFIG_PHASE;
+
+  always_ff @(posedge clk) begin
+    if (!config_offset[6] && (config_offset[3:0] == 4'd0) && active[config_offset[5:4]]) begin
+      tile_leak <= leak[config_offset[5:4]];
+      tile_shift <= shift[config_offset[5:4]];
+    end
+  end
+
+  // network clock enables over each active position's frame
+  logic [3:0] inverse_window;
+  logic [3:0] forward_window;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      inverse_window[p] = active[p] && ((next_phase - 7'(16 * p) - INVERSE_NETWORK_START) < NETWORK_WINDOW);
+      forward_window[p] = active[p] && ((next_phase - 7'(16 * p) - FORWARD_NETWORK_START) < NETWORK_WINDOW);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_active <= 1'b0;
+      forward_active <= 1'b0;
+    end else begin
+      inverse_active <= |inverse_window;
+      forward_active <= |forward_window;
+    end
+  end
+
+  // a bank is busy while selected or held by a pair before its last decision write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        bank_busy[b] <= (cfg_bank == 1'(b))
+                        || (holds_bank[0] && (bank[0] == 1'(b)))
+                        || (holds_bank[1] && (bank[1] == 1'(b)))
+                        || (holds_bank[2] && (bank[2] == 1'(b)))
+                        || (holds_bank[3] && (bank[3] == 1'(b)));
+      end
+    end
+  end
+
+  // pass latency: from a row 4 decision read to the same position's row 7 decision write
+  logic       measuring;
+  logic [1:0] measured_position;
+  logic [7:0] latency_count;
+  logic [1:0] read_position_q;
+  logic [2:0] read_row_q;
+
+  always_ff @(posedge clk) begin
+    read_position_q <= inverse_next.position;
+    read_row_q <= inverse_next.row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measuring <= 1'b0;
+      pass_latency <= '0;
+    end else if (!measuring) begin
+      if (inverse_read && (read_row_q == 3'd4)) begin
+        measuring <= 1'b1;
+      end
+    end else if (last_result && (result_position_q == measured_position)) begin
+      measuring <= 1'b0;
+      pass_latency <= latency_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!measuring) begin
+      measured_position <= read_position_q;
+      latency_count <= 8'd1;
+    end else begin
+      latency_count <= latency_count + 8'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+// APB tap access in the free cycles of the tap macros. A write is a read of
+// the whole word and a write of the merged word in a later free cycle,
+// because the macro has no write mask. A write to a busy bank is refused
+// before the macro is touched.
+module bic_tap_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         tap_req,
+  input  logic         tap_write,
+  input  logic [9:0]   tap_index,
+  input  logic [23:0]  tap_wdata,
+  output logic         tap_ack,
+  output logic [23:0]  tap_rdata,
+  output logic         tap_error,
+  input  logic [1:0]   bank_busy,
+
+  input  logic         slot_next,
+  output logic         tap_access,
+  output logic         tap_access_write,
+  output logic [3:0]   tap_select,
+  output logic [5:0]   tap_address,
+  output logic [191:0] tap_write_data,
+  input  logic [767:0] tap_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READING,
+    CAPTURE,
+    WRITE_WAIT,
+    WRITING
+  } state_t;
+
+  state_t     state;
+  logic       side;
+  logic       east;
+  logic [3:0] lane;
+  logic [2:0] slot;
+
+  // index {sideband, bank, kind, subcarrier}: subcarrier s is lane s[3:0] of row s[6:4] + 1
+  assign side = tap_index[9];
+  assign lane = tap_index[3:0];
+  assign east = lane[2];
+  assign slot = {lane[3], lane[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      tap_ack <= 1'b0;
+      tap_error <= 1'b0;
+      tap_access <= 1'b0;
+      tap_access_write <= 1'b0;
+    end else begin
+      tap_ack <= 1'b0;
+      tap_error <= 1'b0;
+      tap_access <= 1'b0;
+      tap_access_write <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (tap_req && !tap_ack) begin
+            if (tap_write && bank_busy[tap_index[8]]) begin
+              tap_ack <= 1'b1;
+              tap_error <= 1'b1;
+            end else if (slot_next) begin
+              tap_access <= 1'b1;
+              state <= READING;
+            end
+          end
+        end
+        READING: begin
+          state <= CAPTURE;
+        end
+        CAPTURE: begin
+          if (tap_write) begin
+            state <= WRITE_WAIT;
+          end else begin
+            tap_ack <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        WRITE_WAIT: begin
+          if (slot_next) begin
+            tap_access <= 1'b1;
+            tap_access_write <= 1'b1;
+            state <= WRITING;
+          end
+        end
+        default: begin
+          tap_ack <= 1'b1;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_select <= 4'b0001 << {side, east};
+    tap_address <= {1'b0, tap_index[8:7], tap_index[6:4]};
+  end
+
+  // the addressed word, with the new tap merged in for a write
+  logic         word_clk;
+  logic [383:0] side_lanes;
+  logic [191:0] word;
+
+  assign side_lanes = tap_read_data[384*side +: 384];
+  assign word = east ? {side_lanes[383:288], side_lanes[191:96]} : {side_lanes[287:192], side_lanes[95:0]};
+
+  bic_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     ((state == CAPTURE) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    tap_rdata <= word[24*slot +: 24];
+    tap_write_data <= word;
+    tap_write_data[24*slot +: 24] <= tap_wdata;
+  end
+
+endmodule
