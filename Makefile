@@ -1,0 +1,133 @@
+# Onaga-SSBI: synthesis and layout of the lane tile and the top
+#
+#   make synth-bic_tile floorplan-bic_tile place-bic_tile route-global-bic_tile abstract-bic_tile
+#   make synth-bic_top floorplan-bic_top place-bic_top route-global-bic_top
+#   make check-bic_tile check-bic_top    floorplan and scan targets of the placed level
+#   make early-bic_tile early-bic_top    early sign-off on the placed level
+#   make ci-flow                         all of the above, as far as each level goes
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/asap7.mk
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
+export FLOW_DIR := $(CURDIR)/flow
+
+# RTL of a level, from its design description
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Hash stamp: rewritten only when the content of its inputs or its words change, so a stage reruns on
+# content and not on dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+LAYOUT_SCRIPTS := flow/load.tcl flow/defread.py
+
+# ---- level settings ----
+
+bic_tile_FILES = $(call design_files,bic_tile)
+bic_tile_SDC := constraints/bic_tile_func.sdc constraints/bic_tile_ports.sdc
+bic_tile_MACRO_LEFS :=
+bic_tile_MACRO_SLOW :=
+bic_tile_MACRO_TYPICAL :=
+bic_tile_MACRO_FAST :=
+bic_tile_BLACKBOXES :=
+
+TILE_VIEWS := $(BUILD)/bic_tile/abstract
+bic_top_FILES = $(call design_files,bic_top)
+bic_top_SDC := constraints/bic_top_func.sdc constraints/bic_top_ports.sdc
+bic_top_MACRO_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/bic_tile.lef
+bic_top_MACRO_SLOW := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_slow.lib
+bic_top_MACRO_TYPICAL := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_typical.lib
+bic_top_MACRO_FAST := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_fast.lib
+bic_top_BLACKBOXES := bic_tile fakeram7_64x256 fakeregfile_64x64
+
+# ---- stages of one level ----
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV = LEVEL=$(1) SDC=$$(firstword $$($(1)_SDC)) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+  MACRO_SLOW_LIBS="$$($(1)_MACRO_SLOW)" MACRO_TYPICAL_LIBS="$$($(1)_MACRO_TYPICAL)" MACRO_FAST_LIBS="$$($(1)_MACRO_FAST)"
+
+$$($(1)_DIR)/synth/inputs.sha: $$($(1)_FILES) $$($(1)_SDC) $$(filter %.lib,$$($(1)_MACRO_SLOW)) tools/synth.tcl FORCE
+	$$(call stamp,$$(SLOW_LIBS) $$($(1)_BLACKBOXES))
+
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth/inputs.sha
+	THREADS=$$(THREADS) SLOW_LIBS="$$(SLOW_LIBS)" MACRO_LIBS="$$($(1)_MACRO_SLOW)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $$(SYNTH_RUN) $(1) $$(@D) $$(firstword $$($(1)_SDC)) $$($(1)_FILES) > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; false; }
+	$$(PYTHON) flow/cell_mix.py $$@ | tee $$(@D)/cell_mix.txt
+
+$$($(1)_DIR)/floorplan/inputs.sha: $$($(1)_DIR)/synth/synth.v $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/floorplan.tcl flow/place_objects.py flow/grid_$(1).tcl flow/scan_swap.tcl FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/floorplan/floorplan.odb: $$($(1)_DIR)/floorplan/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) NETLIST=$$($(1)_DIR)/synth/synth.v \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/floorplan.log flow/floorplan.tcl
+
+$$($(1)_DIR)/place/inputs.sha: $$($(1)_DIR)/floorplan/floorplan.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supplies.tcl FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/place/place.odb: $$($(1)_DIR)/place/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/floorplan \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/place.log flow/place.tcl
+
+$$($(1)_DIR)/route_global/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/route_global.tcl FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/route_global/route_global.odb: $$($(1)_DIR)/route_global/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/place \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/route_global.log flow/route_global.tcl
+
+$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/place CORNER=$$* \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/abstract_$$*.log flow/abstract.tcl
+
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract/$(1)_slow.lib
+
+synth-$(1): $$($(1)_DIR)/synth/synth.v
+floorplan-$(1): $$($(1)_DIR)/floorplan/floorplan.odb
+place-$(1): $$($(1)_DIR)/place/place.odb
+route-global-$(1): $$($(1)_DIR)/route_global/route_global.odb
+abstract-$(1): $$(foreach corner,slow typical fast,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib) $$($(1)_DIR)/abstract/$(1).lef
+
+check-$(1): $$($(1)_DIR)/place/place.odb
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PYTHON) flow/check_layout.py $(1) $$($(1)_DIR)/place/place.def $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
+
+early-$(1): $$($(1)_DIR)/place/place.odb
+	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/place.def --out $$(BUILD)/signoff/$(1).early
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-global-$(1) abstract-$(1) check-$(1) early-$(1)
+endef
+
+$(foreach level,bic_tile bic_top,$(eval $(call level_rules,$(level))))
+
+# The top places the tile by its abstract views
+$(TILE_VIEWS)/bic_tile_slow.lib $(TILE_VIEWS)/bic_tile.lef $(TILE_VIEWS)/bic_tile_typical.lib $(TILE_VIEWS)/bic_tile_fast.lib: \
+    | $(BUILD)/bic_tile/place/place.odb
+
+# ---- CI: the flow at full size as far as each level goes ----
+
+ci-flow: route-global-bic_tile check-bic_tile early-bic_tile abstract-bic_tile \
+    route-global-bic_top check-bic_top early-bic_top
+
+.PHONY: ci-flow

@@ -1,0 +1,16 @@
+# bic_tile ports, shared by both modes (ps, fF)
+
+# Port environment
+set_input_transition 30 [all_inputs]
+set_load 10 [all_outputs]
+
+# Strip interface
+# Every port meets a strip register a few tens of um away. Of the 660 ps left after uncertainty, the strip
+# gets 240 ps on each side (clock to output or setup 50, two buffers and 60 um of wire 80, skew between the
+# levels 60, margin 50), and the tile keeps 420 ps for its port register and buffer.
+set outside [at_mean_arrival clk]
+set strip_inputs [get_ports {rst_n scan_en scan_in[*] cfg_* seq_* rb_* xi_in_* xf_in_* eq_*}]
+set_input_delay {*}$outside -max 240 $strip_inputs
+set_input_delay {*}$outside -min 0 $strip_inputs
+set_output_delay {*}$outside -max 240 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,27 @@
+# Layout settings of the top
+
+# Outline: eight tile columns with 5 um channels and a 10 um center channel, two tile rows around a 100 um
+# strip, 4.5 um margins east and west for the stream pins and 5.4 um north and south
+set tile_width 52.056
+set tile_height 92.07
+set channel 5.0
+set center_channel 10.0
+set strip_height 99.9
+set margin_x 4.5
+set margin_y 5.4
+
+# Keep-outs: no rows within 0.54 um of a tile or memory, where the tile's rails would meet the top's, and no
+# cells within 2 um of a memory
+set row_halo {0.54 0.54}
+set memory_keepout 2.0
+
+# Routing: the top uses M1 to M7, M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Taps within 25 um of every cell, under the kit's 30
+set tap_distance 25
+set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+set place_density 0.6
+set scan_chains 9
