@@ -24,23 +24,8 @@ module bic_fwd_network (
   logic [11:0] rank1_diff_q [8];
   logic [23:0] rank1_v      [16];
 
-  logic [23:0] rank2_d        [16];
-  logic [10:0] rank2_even_q   [4];
-  logic [11:0] rank2_half_q   [4];
-  logic [11:0] rank2_odd_re_q [4];
-  logic [11:0] rank2_odd1_im_q[4];
-  logic [11:0] rank2_odd3_im_q[4];
-  logic [23:0] rank2_v        [16];
-
-  logic [23:0] twiddle_d [16];
-  logic [23:0] twiddle_q [16];
-  logic [10:0] twiddle_even_q [4];
-  logic [11:0] twiddle_odd_re_q;
-  logic [11:0] twiddle_lane1_im_q;
-  logic [11:0] twiddle_lane3_im_q;
-  logic [11:0] twiddle_lane2_q;
-  logic [11:0] twiddle_lane6_q;
-  logic [23:0] twiddle_v [16];
+  logic [25:0] rank2_d   [16];
+  logic [53:0] twiddle_v [16];
 
   logic [23:0] rank3_d [16];
   logic [23:0] rank3_q [16];
@@ -109,85 +94,160 @@ module bic_fwd_network (
     assign rank1_v[2*j+1] = {12'd0, rank1_diff_q[j]};
   end
 
-  // Rank 2, distance 2, -j on lanes 3, 7, 11 and 15
-  for (genvar j = 0; j < 8; j++) begin : g_rank2
-    localparam int A = j % 2 + 4 * (j / 2);
+  // Rank 2, distance 2, -j on lanes 3, 7, 11 and 15. Lanes 5 and 7 meet
+  // W16^2 and W16^6, whose parts are equal in size, so they leave this rank
+  // as re - im and re + im and each twiddle part needs one constant.
+  for (genvar p = 0; p < 16; p++) begin : g_rank2
+    localparam int A = p % 2 + 4 * (p / 4);
 
-    bic_net_butterfly #(
-      .ROTATE(-(j % 2))
+    bic_net_half_butterfly #(
+      .ROTATE(-(p % 2)),
+      .DIFF  ((p / 2) % 2 == 1),
+      .PREADD(p == 5 || p == 7)
     ) u_butterfly (
-      .a   (rank1_v[A]),
-      .b   (rank1_v[A+2]),
-      .sum (rank2_d[A]),
-      .diff(rank2_d[A+2])
+      .a(rank1_v[A]),
+      .b(rank1_v[A+2]),
+      .y(rank2_d[p])
     );
   end
 
-  // Lanes 4h and 4h+2 are real, and lanes 4h+1 and 4h+3 share the real part
-  always_ff @(posedge gated_clk) begin
-    for (int h = 0; h < 4; h++) begin
-      rank2_even_q[h]    <= rank2_d[4*h][10:0];
-      rank2_half_q[h]    <= rank2_d[4*h+2][11:0];
-      rank2_odd_re_q[h]  <= rank2_d[4*h+1][11:0];
-      rank2_odd1_im_q[h] <= rank2_d[4*h+1][23:12];
-      rank2_odd3_im_q[h] <= rank2_d[4*h+3][23:12];
+  // Rank 2 registers and twiddle rank, group by group of four lanes. Lane
+  // 4h+kb holds P[r][kb] with r = h[1] + 2*h[0] and is turned by W16^(r*kb).
+  // Lanes 4h and 4h+2 are real, and lanes 4h+1 and 4h+3 share the real part.
+  // The products stay in carry-save form, and rank 3 finishes their sums.
+  for (genvar h = 0; h < 4; h++) begin : g_group
+    localparam int R = h / 2 + 2 * (h % 2);
+
+    logic [10:0] rank2_even_q;
+    logic [11:0] rank2_half_q;
+    logic [10:0] twiddle_even_q;
+
+    always_ff @(posedge gated_clk) begin
+      rank2_even_q   <= rank2_d[4*h][10:0];
+      rank2_half_q   <= rank2_d[4*h+2][11:0];
+      twiddle_even_q <= rank2_even_q;
     end
-  end
 
-  for (genvar h = 0; h < 4; h++) begin : g_rank2_view
-    assign rank2_v[4*h]   = {13'd0, rank2_even_q[h]};
-    assign rank2_v[4*h+1] = {rank2_odd1_im_q[h], rank2_odd_re_q[h]};
-    assign rank2_v[4*h+2] = {12'd0, rank2_half_q[h]};
-    assign rank2_v[4*h+3] = {rank2_odd3_im_q[h], rank2_odd_re_q[h]};
-  end
+    assign twiddle_v[4*h] = {27'd0, 16'd0, twiddle_even_q};
 
-  // Twiddle rank, W16^(r*kb) with kb = p[1:0] and r = p[3] + 2*p[2]
-  for (genvar p = 0; p < 16; p++) begin : g_twiddle
-    localparam int M = (p % 4) * (p / 8 + 2 * ((p / 4) % 2));
+    // Lane 4h+2, real; W16^4 on lane 6 is exactly -j, which rank 3 applies
+    if (h < 2) begin : g_half_pass
+      logic [11:0] twiddle_half_q;
 
-    // W16^4 is exactly -j. Lane 6 passes unrotated and rank 3 applies the
-    // rotation inside its butterfly, which saves a negation here.
-    if (M == 0 || M == 4) begin : g_pass
-      assign twiddle_d[p] = rank2_v[p];
-    end else begin : g_multiply
-      bic_net_twiddle #(
-        .M      (M),
-        .INVERSE(1'b0)
-      ) u_twiddle (
-        .x(rank2_v[p]),
-        .y(twiddle_d[p])
-      );
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int h = 0; h < 4; h++) begin
-      twiddle_even_q[h] <= twiddle_d[4*h][10:0];
-    end
-    twiddle_odd_re_q   <= twiddle_d[1][11:0];
-    twiddle_lane1_im_q <= twiddle_d[1][23:12];
-    twiddle_lane3_im_q <= twiddle_d[3][23:12];
-    twiddle_lane2_q    <= twiddle_d[2][11:0];
-    twiddle_lane6_q    <= twiddle_d[6][11:0];
-  end
-
-  for (genvar p = 0; p < 16; p++) begin : g_twiddle_view
-    if (p % 4 == 0) begin : g_even
-      assign twiddle_v[p] = {13'd0, twiddle_even_q[p/4]};
-    end else if (p == 1) begin : g_lane1
-      assign twiddle_v[p] = {twiddle_lane1_im_q, twiddle_odd_re_q};
-    end else if (p == 3) begin : g_lane3
-      assign twiddle_v[p] = {twiddle_lane3_im_q, twiddle_odd_re_q};
-    end else if (p == 2) begin : g_lane2
-      assign twiddle_v[p] = {12'd0, twiddle_lane2_q};
-    end else if (p == 6) begin : g_lane6
-      assign twiddle_v[p] = {12'd0, twiddle_lane6_q};
-    end else begin : g_complex
       always_ff @(posedge gated_clk) begin
-        twiddle_q[p] <= twiddle_d[p];
+        twiddle_half_q <= rank2_half_q;
       end
 
-      assign twiddle_v[p] = twiddle_q[p];
+      assign twiddle_v[4*h+2] = {27'd0, 14'd0, twiddle_half_q[11], twiddle_half_q};
+    end else begin : g_half_multiply
+      logic [12:0] half;
+      logic [53:0] product;
+      logic [53:0] twiddle_q;
+
+      // W16^2 and W16^6 take re - im and re + im, both equal to re here
+      assign half = {rank2_half_q[11], rank2_half_q};
+
+      bic_net_twiddle #(
+        .M      (2 * R),
+        .INVERSE(1'b0)
+      ) u_twiddle (
+        .x({half, half}),
+        .y(product)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        twiddle_q <= product;
+      end
+
+      assign twiddle_v[4*h+2] = twiddle_q;
+    end
+
+    // Lanes 4h+1 and 4h+3
+    if (h == 0) begin : g_odd_pass
+      logic [11:0] rank2_odd_re_q;
+      logic [11:0] rank2_odd1_im_q;
+      logic [11:0] rank2_odd3_im_q;
+      logic [11:0] twiddle_odd_re_q;
+      logic [11:0] twiddle_odd1_im_q;
+      logic [11:0] twiddle_odd3_im_q;
+
+      always_ff @(posedge gated_clk) begin
+        rank2_odd_re_q    <= rank2_d[1][11:0];
+        rank2_odd1_im_q   <= rank2_d[1][24:13];
+        rank2_odd3_im_q   <= rank2_d[3][24:13];
+        twiddle_odd_re_q  <= rank2_odd_re_q;
+        twiddle_odd1_im_q <= rank2_odd1_im_q;
+        twiddle_odd3_im_q <= rank2_odd3_im_q;
+      end
+
+      assign twiddle_v[1] = {14'd0, twiddle_odd1_im_q[11], twiddle_odd1_im_q,
+                             14'd0, twiddle_odd_re_q[11], twiddle_odd_re_q};
+      assign twiddle_v[3] = {14'd0, twiddle_odd3_im_q[11], twiddle_odd3_im_q,
+                             14'd0, twiddle_odd_re_q[11], twiddle_odd_re_q};
+    end else if (h == 1) begin : g_odd_preadd
+      for (genvar k = 1; k < 4; k += 2) begin : g_lane
+        logic [12:0] difference_q;
+        logic [12:0] total_q;
+        logic [53:0] product;
+        logic [53:0] twiddle_q;
+
+        always_ff @(posedge gated_clk) begin
+          difference_q <= rank2_d[4+k][12:0];
+          total_q      <= rank2_d[4+k][25:13];
+        end
+
+        bic_net_twiddle #(
+          .M      (R * k),
+          .INVERSE(1'b0)
+        ) u_twiddle (
+          .x({total_q, difference_q}),
+          .y(product)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          twiddle_q <= product;
+        end
+
+        assign twiddle_v[4+k] = twiddle_q;
+      end
+    end else begin : g_odd_multiply
+      logic [11:0] rank2_odd_re_q;
+      logic [11:0] rank2_odd1_im_q;
+      logic [11:0] rank2_odd3_im_q;
+      logic [53:0] product1;
+      logic [53:0] product3;
+      logic [53:0] twiddle1_q;
+      logic [53:0] twiddle3_q;
+
+      always_ff @(posedge gated_clk) begin
+        rank2_odd_re_q  <= rank2_d[4*h+1][11:0];
+        rank2_odd1_im_q <= rank2_d[4*h+1][24:13];
+        rank2_odd3_im_q <= rank2_d[4*h+3][24:13];
+      end
+
+      bic_net_twiddle #(
+        .M      (R),
+        .INVERSE(1'b0)
+      ) u_twiddle1 (
+        .x({rank2_odd1_im_q[11], rank2_odd1_im_q, rank2_odd_re_q[11], rank2_odd_re_q}),
+        .y(product1)
+      );
+
+      bic_net_twiddle #(
+        .M      (3 * R),
+        .INVERSE(1'b0)
+      ) u_twiddle3 (
+        .x({rank2_odd3_im_q[11], rank2_odd3_im_q, rank2_odd_re_q[11], rank2_odd_re_q}),
+        .y(product3)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        twiddle1_q <= product1;
+        twiddle3_q <= product3;
+      end
+
+      assign twiddle_v[4*h+1] = twiddle1_q;
+      assign twiddle_v[4*h+3] = twiddle3_q;
     end
   end
 
@@ -195,7 +255,7 @@ module bic_fwd_network (
   for (genvar j = 0; j < 8; j++) begin : g_rank3
     localparam int A = j % 4 + 8 * (j / 4);
 
-    bic_net_butterfly #(
+    bic_net_carry_save_butterfly #(
       .ROTATE(A == 2 ? -1 : 0)
     ) u_butterfly (
       .a   (twiddle_v[A]),

@@ -16,10 +16,8 @@ module bic_inv_network (
   logic [23:0] in_q      [16];
   logic [23:0] rank1_d   [16];
   logic [23:0] rank1_q   [16];
-  logic [23:0] rank2_d   [16];
-  logic [23:0] rank2_q   [16];
-  logic [23:0] twiddle_d [16];
-  logic [23:0] twiddle_q [16];
+  logic [25:0] rank2_d   [16];
+  logic [53:0] twiddle_v [16];
   logic [23:0] rank3_d   [16];
   logic [23:0] rank3_q   [16];
   logic [23:0] rank4_d   [16];
@@ -55,56 +53,100 @@ module bic_inv_network (
     rank1_q <= rank1_d;
   end
 
-  // Rank 2, distance 4, +j on lanes 12 to 15
-  for (genvar j = 0; j < 8; j++) begin : g_rank2
-    localparam int A = j % 4 + 8 * (j / 4);
+  // Rank 2, distance 4, +j on lanes 12 to 15. Lanes 5, 7, 10 and 14 meet
+  // W16^2 or W16^6, whose parts are equal in size, so they leave this rank
+  // as re - im and re + im and each twiddle part needs one constant.
+  for (genvar p = 0; p < 16; p++) begin : g_rank2
+    localparam int A = p % 4 + 8 * (p / 8);
+    localparam int M = (p % 4) * (p / 8 + 2 * ((p / 4) % 2));
 
-    bic_net_butterfly #(
-      .ROTATE(j / 4)
+    bic_net_half_butterfly #(
+      .ROTATE(p / 8),
+      .DIFF  ((p / 4) % 2 == 1),
+      .PREADD(M % 4 == 2)
     ) u_butterfly (
-      .a   (rank1_q[A]),
-      .b   (rank1_q[A+4]),
-      .sum (rank2_d[A]),
-      .diff(rank2_d[A+4])
+      .a(rank1_q[A]),
+      .b(rank1_q[A+4]),
+      .y(rank2_d[p])
     );
   end
 
-  always_ff @(posedge gated_clk) begin
-    rank2_q <= rank2_d;
-  end
-
-  // Twiddle rank, W16^(s*v) with s = p[1:0] and v = p[3] + 2*p[2]
-  for (genvar p = 0; p < 16; p++) begin : g_twiddle
+  // Rank 2 registers and twiddle rank, W16^(s*v) with s = p[1:0] and
+  // v = p[3] + 2*p[2]. The products stay in carry-save form, and rank 3
+  // finishes their sums.
+  for (genvar p = 0; p < 16; p++) begin : g_lane
     localparam int M = (p % 4) * (p / 8 + 2 * ((p / 4) % 2));
 
     // W16^4 is exactly +j. Lane 6 passes unrotated and rank 3 applies the
     // rotation inside its butterfly, which saves a negation here.
     if (M == 0 || M == 4) begin : g_pass
-      assign twiddle_d[p] = rank2_q[p];
-    end else begin : g_multiply
+      logic [23:0] rank2_q;
+      logic [23:0] twiddle_q;
+
+      always_ff @(posedge gated_clk) begin
+        rank2_q   <= {rank2_d[p][24:13], rank2_d[p][11:0]};
+        twiddle_q <= rank2_q;
+      end
+
+      assign twiddle_v[p] = {14'd0, twiddle_q[23], twiddle_q[23:12], 14'd0, twiddle_q[11], twiddle_q[11:0]};
+    end else if (M % 4 == 2) begin : g_preadd
+      logic [12:0] difference_q;
+      logic [12:0] total_q;
+      logic [53:0] product;
+      logic [53:0] twiddle_q;
+
+      always_ff @(posedge gated_clk) begin
+        difference_q <= rank2_d[p][12:0];
+        total_q      <= rank2_d[p][25:13];
+      end
+
       bic_net_twiddle #(
         .M      (M),
         .INVERSE(1'b1)
       ) u_twiddle (
-        .x(rank2_q[p]),
-        .y(twiddle_d[p])
+        .x({total_q, difference_q}),
+        .y(product)
       );
-    end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    twiddle_q <= twiddle_d;
+      always_ff @(posedge gated_clk) begin
+        twiddle_q <= product;
+      end
+
+      assign twiddle_v[p] = twiddle_q;
+    end else begin : g_multiply
+      logic [23:0] rank2_q;
+      logic [53:0] product;
+      logic [53:0] twiddle_q;
+
+      always_ff @(posedge gated_clk) begin
+        rank2_q <= {rank2_d[p][24:13], rank2_d[p][11:0]};
+      end
+
+      bic_net_twiddle #(
+        .M      (M),
+        .INVERSE(1'b1)
+      ) u_twiddle (
+        .x({rank2_q[23], rank2_q[23:12], rank2_q[11], rank2_q[11:0]}),
+        .y(product)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        twiddle_q <= product;
+      end
+
+      assign twiddle_v[p] = twiddle_q;
+    end
   end
 
   // Rank 3, distance 2, +j on lane 6 for W16^4
   for (genvar j = 0; j < 8; j++) begin : g_rank3
     localparam int A = j % 2 + 4 * (j / 2);
 
-    bic_net_butterfly #(
+    bic_net_carry_save_butterfly #(
       .ROTATE(A == 4 ? 1 : 0)
     ) u_butterfly (
-      .a   (twiddle_q[A]),
-      .b   (twiddle_q[A+2]),
+      .a   (twiddle_v[A]),
+      .b   (twiddle_v[A+2]),
       .sum (rank3_d[A]),
       .diff(rank3_d[A+2])
     );

@@ -1,10 +1,13 @@
-// Constant W16^M twiddle multiply with one rounding after the complex sum
+// Constant W16^M twiddle multiply with one rounding after the complex sum. The
+// input holds u in 12:0 and v in 25:13. For W16^2 and W16^6, whose parts are
+// equal in size, u is re - im and v is re + im, so each output part takes a
+// single constant. Otherwise u and v are the sign-extended re and im.
 module bic_net_twiddle #(
   parameter int M       = 1,
   parameter bit INVERSE = 1'b0
 ) (
-  input  logic [23:0] x,
-  output logic [23:0] y
+  input  logic [25:0] x,
+  output logic [53:0] y
 );
 
   // floor(1024*c + 0.5) of cos and sin(2*pi*M/16)
@@ -30,20 +33,33 @@ module bic_net_twiddle #(
     endcase
   endfunction
 
-  localparam logic signed [11:0] WR = 12'(cosine(M));
-  localparam logic signed [11:0] WI = 12'(INVERSE ? sine(M) : -sine(M));
+  localparam int  WR       = cosine(M);
+  localparam int  WI       = INVERSE ? sine(M) : -sine(M);
+  localparam bit  PREADDED = M % 4 == 2;
+  localparam bit  SAME     = WR == WI;
 
-  logic signed [11:0] x_re;
-  logic signed [11:0] x_im;
-  logic signed [23:0] prod_re;
-  logic signed [23:0] prod_im;
+  // re = WR*re - WI*im and im = WI*re + WR*im, in terms of u and v
+  localparam int RE_U = !PREADDED ? WR  : (SAME ? WR : 0);
+  localparam int RE_V = !PREADDED ? -WI : (SAME ? 0 : WR);
+  localparam int IM_U = !PREADDED ? WI  : (SAME ? 0 : -WR);
+  localparam int IM_V = !PREADDED ? WR  : (SAME ? WR : 0);
 
-  assign x_re = x[11:0];
-  assign x_im = x[23:12];
+  bic_net_product #(
+    .CU(RE_U),
+    .CV(RE_V)
+  ) u_real (
+    .u(x[12:0]),
+    .v(x[25:13]),
+    .y(y[26:0])
+  );
 
-  assign prod_re = x_re * WR - x_im * WI + 24'sd512;
-  assign prod_im = x_re * WI + x_im * WR + 24'sd512;
-
-  assign y = {prod_im[21:10], prod_re[21:10]};
+  bic_net_product #(
+    .CU(IM_U),
+    .CV(IM_V)
+  ) u_imaginary (
+    .u(x[12:0]),
+    .v(x[25:13]),
+    .y(y[53:27])
+  );
 
 endmodule
