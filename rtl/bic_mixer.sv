@@ -1,4 +1,4 @@
-// Leakage mixer of both sidebands, m = sat12(e + a * e_other), three register stages
+// Leakage mixer of both sidebands, m = sat12(e + rnd(a * e_other, 10)), three register stages
 module bic_mixer (
   input  logic        clk,
   input  logic        clk_config,
@@ -20,14 +20,16 @@ module bic_mixer (
   logic signed [17:0] cross_r_re_low;
   logic signed [17:0] cross_r_im_high;
   logic signed [17:0] cross_r_im_low;
-  logic signed [24:0] sum_l_re;
-  logic signed [24:0] sum_l_im;
-  logic signed [24:0] sum_r_re;
-  logic signed [24:0] sum_r_im;
-  logic signed [13:0] wide_l_re;
-  logic signed [13:0] wide_l_im;
-  logic signed [13:0] wide_r_re;
-  logic signed [13:0] wide_r_im;
+  logic [23:0]        held_l;
+  logic [23:0]        held_r;
+  logic signed [24:0] cross_l_re;
+  logic signed [24:0] cross_l_im;
+  logic signed [24:0] cross_r_re;
+  logic signed [24:0] cross_r_im;
+  logic signed [13:0] rounded_l_re;
+  logic signed [13:0] rounded_l_im;
+  logic signed [13:0] rounded_r_re;
+  logic signed [13:0] rounded_r_im;
 
   // held for the whole frame
   always_ff @(posedge clk_config) begin
@@ -72,30 +74,34 @@ module bic_mixer (
     delayed_r <= sample_r;
   end
 
-  // e + rnd(a*e_other, 10) as one sum, since e * 1024 has no fraction bits
-  assign sum_l_re = (25'($signed(delayed_l[11:0])) <<< 10) + (25'(cross_l_re_high) <<< 6) + 25'(cross_l_re_low) + 25'sd512;
-  assign sum_l_im = (25'($signed(delayed_l[23:12])) <<< 10) + (25'(cross_l_im_high) <<< 6) + 25'(cross_l_im_low) + 25'sd512;
-  assign sum_r_re = (25'($signed(delayed_r[11:0])) <<< 10) + (25'(cross_r_re_high) <<< 6) + 25'(cross_r_re_low) + 25'sd512;
-  assign sum_r_im = (25'($signed(delayed_r[23:12])) <<< 10) + (25'(cross_r_im_high) <<< 6) + 25'(cross_r_im_low) + 25'sd512;
+  // rnd(a*e_other, 10)
+  assign cross_l_re = (25'(cross_l_re_high) <<< 6) + 25'(cross_l_re_low) + 25'sd512;
+  assign cross_l_im = (25'(cross_l_im_high) <<< 6) + 25'(cross_l_im_low) + 25'sd512;
+  assign cross_r_re = (25'(cross_r_re_high) <<< 6) + 25'(cross_r_re_low) + 25'sd512;
+  assign cross_r_im = (25'(cross_r_im_high) <<< 6) + 25'(cross_r_im_low) + 25'sd512;
 
   always_ff @(posedge clk) begin
-    wide_l_re <= sum_l_re[23:10];
-    wide_l_im <= sum_l_im[23:10];
-    wide_r_re <= sum_r_re[23:10];
-    wide_r_im <= sum_r_im[23:10];
+    held_l <= delayed_l;
+    held_r <= delayed_r;
+    rounded_l_re <= cross_l_re[23:10];
+    rounded_l_im <= cross_l_im[23:10];
+    rounded_r_re <= cross_r_re[23:10];
+    rounded_r_im <= cross_r_im[23:10];
   end
 
-  // saturation
+  // add and saturate
   always_ff @(posedge clk) begin
-    mixed_l <= {saturate(wide_l_im), saturate(wide_l_re)};
-    mixed_r <= {saturate(wide_r_im), saturate(wide_r_re)};
+    mixed_l <= {mix(held_l[23:12], rounded_l_im), mix(held_l[11:0], rounded_l_re)};
+    mixed_r <= {mix(held_r[23:12], rounded_r_im), mix(held_r[11:0], rounded_r_re)};
   end
 
-  function automatic logic [11:0] saturate(input logic signed [13:0] value);
-    if (value > 14'sd2047) begin
+  function automatic logic [11:0] mix(input logic [11:0] own, input logic signed [13:0] leaked);
+    logic signed [14:0] value;
+    value = 15'($signed(own)) + 15'(leaked);
+    if (value > 15'sd2047) begin
       return 12'h7ff;
     end
-    if (value < -14'sd2048) begin
+    if (value < -15'sd2048) begin
       return 12'h800;
     end
     return value[11:0];

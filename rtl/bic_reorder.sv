@@ -20,7 +20,7 @@ module bic_reorder (
   localparam int SLOTS = 10;
 
   logic [SLOTS-1:0] write_slot;
-  logic [3:0]       read_slot;
+  logic [SLOTS-1:0] read_slot;
   logic             bypass;
   logic [SLOTS-1:0] clk_slot;
   logic [21:0]      slot_data [SLOTS];
@@ -31,7 +31,9 @@ module bic_reorder (
     for (int s = 0; s < SLOTS; s++) begin
       write_slot[s] <= write_valid_next && (write_column_next != 4'd12) && (slot_of(write_parity_next, write_column_next) == 4'(s));
     end
-    read_slot <= slot_of(read_parity_next, reversed(read_position_next));
+    for (int s = 0; s < SLOTS; s++) begin
+      read_slot[s] <= (read_position_next != 4'd3) && (slot_of(read_parity_next, reversed(read_position_next)) == 4'(s));
+    end
     bypass <= read_position_next == 4'd3;
   end
 
@@ -53,7 +55,13 @@ module bic_reorder (
     assign slot_data[s] = data;
   end
 
-  assign read_data = bypass ? sample_in : slot_data[read_slot];
+  // one-hot read select, an and-or tree
+  always_comb begin
+    read_data = bypass ? sample_in : 22'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      read_data = read_data | (read_slot[s] ? slot_data[s] : 22'd0);
+    end
+  end
 
   always_ff @(posedge clk_output) begin
     sample_out <= read_data;
