@@ -9,8 +9,8 @@ module bic_equalize (
   output logic [23:0] cleaned
 );
 
-  logic [23:0]        estimate;
   logic [23:0]        received_delayed;
+  logic               held_zero;
   logic signed [17:0] re_re_high;
   logic signed [17:0] re_re_low;
   logic signed [17:0] im_im_high;
@@ -19,6 +19,8 @@ module bic_equalize (
   logic signed [17:0] re_im_low;
   logic signed [17:0] im_re_high;
   logic signed [17:0] im_re_low;
+  logic signed [25:0] real_product;
+  logic signed [25:0] imag_product;
   logic signed [25:0] real_sum;
   logic signed [25:0] imag_sum;
   logic signed [14:0] wide_re;
@@ -26,12 +28,9 @@ module bic_equalize (
   logic [11:0]        cleaned_re;
   logic [11:0]        cleaned_im;
 
-  // initial slicing runs with the beat estimate held at zero
-  assign estimate = hold_zero ? 24'd0 : beat;
-
   bic_partial_product u_re_re (
     .clk         (clk),
-    .multiplicand($signed(estimate[11:0])),
+    .multiplicand($signed(beat[11:0])),
     .multiplier  ($signed(tap[11:0])),
     .high        (re_re_high),
     .low         (re_re_low)
@@ -39,7 +38,7 @@ module bic_equalize (
 
   bic_partial_product u_im_im (
     .clk         (clk),
-    .multiplicand($signed(estimate[23:12])),
+    .multiplicand($signed(beat[23:12])),
     .multiplier  ($signed(tap[23:12])),
     .high        (im_im_high),
     .low         (im_im_low)
@@ -47,7 +46,7 @@ module bic_equalize (
 
   bic_partial_product u_re_im (
     .clk         (clk),
-    .multiplicand($signed(estimate[11:0])),
+    .multiplicand($signed(beat[11:0])),
     .multiplier  ($signed(tap[23:12])),
     .high        (re_im_high),
     .low         (re_im_low)
@@ -55,7 +54,7 @@ module bic_equalize (
 
   bic_partial_product u_im_re (
     .clk         (clk),
-    .multiplicand($signed(estimate[23:12])),
+    .multiplicand($signed(beat[23:12])),
     .multiplier  ($signed(tap[11:0])),
     .high        (im_re_high),
     .low         (im_re_low)
@@ -63,11 +62,17 @@ module bic_equalize (
 
   always_ff @(posedge clk) begin
     received_delayed <= received;
+    held_zero <= hold_zero;
   end
 
+  // Initial slicing holds the beat estimate at zero. The product is dropped here rather
+  // than zeroing S or G, so unknown taps in four-state simulation give a known zero.
+  assign real_product = held_zero ? 26'sd0 : ((26'(re_re_high) - 26'(im_im_high)) <<< 6) + 26'(re_re_low) - 26'(im_im_low);
+  assign imag_product = held_zero ? 26'sd0 : ((26'(re_im_high) + 26'(im_re_high)) <<< 6) + 26'(re_im_low) + 26'(im_re_low);
+
   // Y - rnd(P, 10) equals floor((Y * 1024 - P + 511) / 1024), one sum before the shift
-  assign real_sum = (26'($signed(received_delayed[11:0])) <<< 10) - ((26'(re_re_high) - 26'(im_im_high)) <<< 6) - 26'(re_re_low) + 26'(im_im_low) + 26'sd511;
-  assign imag_sum = (26'($signed(received_delayed[23:12])) <<< 10) - ((26'(re_im_high) + 26'(im_re_high)) <<< 6) - 26'(re_im_low) - 26'(im_re_low) + 26'sd511;
+  assign real_sum = (26'($signed(received_delayed[11:0])) <<< 10) - real_product + 26'sd511;
+  assign imag_sum = (26'($signed(received_delayed[23:12])) <<< 10) - imag_product + 26'sd511;
 
   always_ff @(posedge clk) begin
     wide_re <= real_sum[24:10];
