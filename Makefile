@@ -111,7 +111,7 @@ route-global-$(1): $$($(1)_DIR)/route_global/route_global.odb
 abstract-$(1): $$(foreach corner,slow typical fast,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib) $$($(1)_DIR)/abstract/$(1).lef
 
 check-$(1): $$($(1)_DIR)/place/place.odb
-	MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PYTHON) flow/check_layout.py $(1) $$($(1)_DIR)/place/place.def $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PYTHON) flow/check_layout.py $(1) $$($(1)_DIR)/floorplan/floorplan.def $$($(1)_DIR)/place/place.def $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
 
 early-$(1): $$($(1)_DIR)/place/place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/place.def --out $$(BUILD)/signoff/$(1).early

@@ -1,6 +1,7 @@
 # Abstract views of the placed block: LEF, and Liberty of one corner a session
 
 set corners [list $::env(CORNER)]
+set timing_view 1
 set from_db $::env(PREVIOUS_DIR)/place.odb
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)

@@ -1,6 +1,6 @@
 """Holds a placed level and its flow settings to the floorplan and scan targets.
 
-Usage: check_layout.py LEVEL PLACED_DEF LEF...  (exits 1 and lists each miss)
+Usage: check_layout.py LEVEL FLOORPLAN_DEF PLACED_DEF LEF...  (exits 1 and lists each miss)
 """
 
 import os
@@ -14,8 +14,9 @@ import place_objects
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# Tile targets
-TILE_UTILIZATION = (63.0, 69.0)
+# Tile targets: 66% at the floorplan, and room left for repair once placed
+TILE_UTILIZATION = (65.0, 67.0)
+TILE_PLACED_UTILIZATION = (65.0, 72.0)
 TILE_PIN_LAYERS = {"M3", "M5"}
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -43,7 +44,7 @@ def read_settings(level):
     return settings
 
 
-def check_utilization(report, design, lefs, bounds):
+def check_utilization(report, name, design, lefs, bounds):
     rows = design.rows
     row_height = sorted(set(round(b["y"] - a["y"], 4) for a, b in zip(rows, rows[1:]) if b["y"] > a["y"]))[0]
     row_area = sum(row["sites"] * row["step"] * row_height for row in rows)
@@ -57,7 +58,7 @@ def check_utilization(report, design, lefs, bounds):
             cells += width * height
     utilization = 100.0 * cells / row_area
     low, high = bounds
-    report.check("utilization", low <= utilization <= high,
+    report.check(name, low <= utilization <= high,
                  "%.1f%% of %.0f um2 of rows, target %.0f to %.0f%%" % (utilization, row_area, low, high))
 
 
@@ -186,8 +187,9 @@ def check_cells(report, design):
     report.check("slvt share", share <= 32.0, "%.1f%% of %d cells, limit 32%%" % (share, total))
 
 
-def tile(report, design, lefs, settings):
-    check_utilization(report, design, lefs, TILE_UTILIZATION)
+def tile(report, floorplan, design, lefs, settings):
+    check_utilization(report, "utilization", floorplan, lefs, TILE_UTILIZATION)
+    check_utilization(report, "placed use", design, lefs, TILE_PLACED_UTILIZATION)
     pins = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")]
     order = place_objects.ordered(pins, place_objects.TILE_PORTS)
     check_pins(report, design, lambda name: "south", {"south": order}, TILE_PIN_LAYERS)
@@ -199,15 +201,16 @@ def tile(report, design, lefs, settings):
 
 
 def main():
-    level, def_path = sys.argv[1:3]
-    lefs = read_lefs(sys.argv[3:])
+    level, floorplan_path, def_path = sys.argv[1:4]
+    lefs = read_lefs(sys.argv[4:])
+    floorplan = Def(floorplan_path)
     design = Def(def_path)
     settings = read_settings(level)
     report = Report()
     handlers = {"bic_tile": tile}
     if level not in handlers:
         sys.exit("check_layout: no targets for %s" % level)
-    handlers[level](report, design, lefs, settings)
+    handlers[level](report, floorplan, design, lefs, settings)
     print("\n".join(report.lines))
     if report.misses:
         print("check_layout: %d misses: %s" % (len(report.misses), ", ".join(report.misses)))

@@ -1,5 +1,7 @@
 # Floorplan: outline, rows, tracks, pins, taps, power grid and scan flops
 
+# The stage is not timed: the scan swap replaces every flop, and exceptions on the old cells would be lost
+set untimed 1
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 

@@ -35,5 +35,5 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: the M5 straps cross their M4 supply stripes
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}

@@ -32,7 +32,9 @@ if {[info exists from_db]} {
 
 # Constraints
 # Scan enable stays free, so the shift paths from flop to flop are timed and get hold repair.
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+if {![info exists untimed]} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports scan_en]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use

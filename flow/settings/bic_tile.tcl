@@ -1,8 +1,8 @@
 # Layout settings of the lane tile
 
-# Outline, 964 sites by 341 rows
-set die_width 52.056
-set die_height 92.07
+# Outline, 1056 sites by 376 rows
+set die_width 57.024
+set die_height 101.52
 
 # Routing: the tile uses M1 to M6 and leaves M7 and above to the top
 set signal_layers M2-M6

@@ -2,8 +2,8 @@
 
 # Outline: eight tile columns with 5 um channels and a 10 um center channel, two tile rows around a 100 um
 # strip, 4.5 um margins east and west for the stream pins and 5.4 um north and south
-set tile_width 52.056
-set tile_height 92.07
+set tile_width 57.024
+set tile_height 101.52
 set channel 5.0
 set center_channel 10.0
 set strip_height 99.9
