@@ -2,8 +2,8 @@
 """Write the tile bench's per-cycle vectors from the reference model.
 
 One tile (lane k1) gets the inverse rows of several passes of four pairs,
-back to back in the sequencer's slots and with some slots empty, and the
-bench plays both networks: xi_in and xf_in carry the model's network
+back to back in the sequencer's slots and with some slots empty, plus two
+directed frames that saturate the mixer, and the bench plays both networks: xi_in and xf_in carry the model's network
 outputs at the cycles the package latencies give. Initial-slicing rows
 fill cycles in which no forward data row is at the equalizer. Every input
 that the tile must ignore carries random values.
@@ -61,20 +61,60 @@ def make_pairs():
     ]
 
 
+# Directed mixer frames: the networks return these time samples (e_l, e_r) to
+# the tile's lane, with a leakage and shift that drive both clamps. Model pairs
+# never reach the mixer's own saturation.
+TOP = 2047
+BOTTOM = -2048
+DIRECTED_SAMPLES = [
+    ((TOP, TOP), (TOP, TOP)), ((BOTTOM, BOTTOM), (BOTTOM, BOTTOM)),
+    ((TOP, BOTTOM), (BOTTOM, TOP)), ((BOTTOM, TOP), (TOP, BOTTOM)),
+    ((TOP, 0), (1024, 0)), ((0, BOTTOM), (0, -1024)), ((1023, -1024), (513, 512)),
+    ((0, 0), (0, 0)), ((1, -1), (-1, 1)), ((45, 0), (0, 0)), ((46, 0), (0, 0)),
+    ((-45, -1), (0, 0)), ((TOP, TOP), (0, 0)), ((0, 0), (BOTTOM, BOTTOM)),
+    ((700, -700), (-700, 700)), ((-1, -1), (TOP, BOTTOM)),
+]
+DIRECTED_CONFIG = [(2047, 0), (-2048, 3)]
+
+
 def schedule():
-    """(start cycle, pair, pass) of each inverse frame; some slots stay empty."""
+    """(start cycle, pair, pass, directed) of each inverse frame; some slots stay empty."""
     frames = []
     for period, slots_and_passes in enumerate([
-            [(0, 1), (1, 1), (2, 1), (3, 1)],
-            [(0, 2), (1, 2), (2, 2), (3, 2)],
-            [(0, 3), None, (2, 3), None],
-            [None, (1, 3), None, (3, 3)],
+            [(0, 1, None), (1, 1, None), (2, 1, None), (3, 1, None)],
+            [(0, 2, None), (1, 2, None), (2, 2, None), (3, 2, None)],
+            [(0, 3, None), None, (2, 3, None), None],
+            [(0, 1, 0), (1, 3, None), (2, 1, 1), (3, 3, None)],
+            [None, None, None, None],
     ]):
         for slot, entry in enumerate(slots_and_passes):
             if entry is not None:
-                pair, pass_index = entry
-                frames.append((FIRST_FRAME + PERIOD * period + 16 * slot, pair, pass_index))
+                frames.append((FIRST_FRAME + PERIOD * period + 16 * slot,) + entry)
     return frames
+
+
+def directed_pass(detail, pair, n1, config):
+    """The pass with the mixer inputs of time lane n1 replaced by the directed samples."""
+    leak, shift = config
+    changed = dict(detail)
+    for side in ("l", "r"):
+        changed["e_" + side] = list(detail["e_" + side])
+        changed["q_" + side] = list(detail["q_" + side])
+    for n2, (e_l, e_r) in enumerate(DIRECTED_SAMPLES):
+        n = 16 * n1 + n2
+        changed["e_l"][n] = e_l
+        changed["e_r"][n] = e_r
+        changed["q_l"][n] = bm.square(bm.mix(e_l, e_r, leak), shift)
+        changed["q_r"][n] = bm.square(bm.mix(e_r, e_l, leak), shift)
+    for side in ("l", "r"):
+        c = bm.forward_network(changed["q_" + side])
+        s = bm.forward_serial(bm.forward_twiddle(c))
+        z = [bm.equalize(pair["y_" + side][i], pair["g_" + side][i], s[bm.FIRST_BIN + i])
+             for i in range(bm.SUBCARRIERS)]
+        changed["c_" + side] = c
+        changed["z_" + side] = z
+        changed["dec_" + side] = [bm.slice_decision(value) for value in z]
+    return changed
 
 
 def packed_row(values, index):
@@ -103,6 +143,7 @@ def main():
                           p["leak"], p["shift"], detail=True) for p in pairs]
     frames = schedule()
     cycles = frames[-1][0] + PERIOD + DRAIN
+    clamps = 0
 
     driven = [dict() for _ in range(cycles)]
     expected = [dict() for _ in range(cycles)]
@@ -122,10 +163,14 @@ def main():
         drive(cycle, "rst_n", int(cycle >= RESET_CYCLES))
 
     data_row_pins = set()
-    for start, pair_index, pass_index in frames:
+    for start, pair_index, pass_index, directed in frames:
         pair = pairs[pair_index]
         detail = passes[pair_index][pass_index]
         before = passes[pair_index][pass_index - 1]
+        leak, shift = pair["leak"], pair["shift"]
+        if directed is not None:
+            leak, shift = DIRECTED_CONFIG[directed]
+            detail = directed_pass(detail, pair, n1, DIRECTED_CONFIG[directed])
 
         # inverse rows in bit-reversed order, H = 0 outside the data rows
         for t in range(16):
@@ -141,8 +186,8 @@ def main():
                 else:
                     drive(cycle, "rb_tap_" + side, 0)
 
-        drive(start + lat["TILE_CFG_LAT"], "cfg_leak", pair["leak"] & 0xFFF)
-        drive(start + lat["TILE_CFG_LAT"], "cfg_shift", pair["shift"])
+        drive(start + lat["TILE_CFG_LAT"], "cfg_leak", leak & 0xFFF)
+        drive(start + lat["TILE_CFG_LAT"], "cfg_shift", shift)
 
         # inverse network out and back
         for n2 in range(16):
@@ -159,6 +204,7 @@ def main():
         for t in range(16):
             n2 = bm.br4(t)
             out_cycle = start + lat["TILE_XF_LAT"] + t
+            clamps += (detail["q_l"][16 * n1 + n2] == 2047) + (detail["q_r"][16 * n1 + n2] == 2047)
             expect(out_cycle, "check_xf", {
                 "xf_out_l": detail["q_l"][16 * n1 + n2],
                 "xf_out_r": detail["q_r"][16 * n1 + n2],
@@ -219,7 +265,8 @@ def main():
             handle.write(f"{word:x}\n")
     with open(os.path.join(args.out, "cycles.hex"), "w") as handle:
         handle.write(f"{cycles:08x}\n")
-    print(f"lane {k1}: {cycles} cycles, {len(frames)} frames, {initial_rows} initial-slicing rows")
+    print(f"lane {k1}: {cycles} cycles, {len(frames)} frames, {initial_rows} initial-slicing rows, "
+          f"{clamps} clamped squarer outputs")
 
 
 if __name__ == "__main__":
