@@ -78,6 +78,7 @@ module bic_tile_control
   logic [3:0]      second_next;
   logic [3:0]      third_next;
   logic [3:0]      fourth_next;
+  logic            inverse_entering;
 
   // frame phase and slot history
   always_ff @(posedge clk) begin
@@ -187,6 +188,15 @@ module bic_tile_control
     read_position_next = position(REORDER_IN + 8);
     read_parity_next = frame_parity(REORDER_IN + 8);
   end
+
+  // The strip's schedule must leave the serial pipeline and the equalizer free
+  assign inverse_entering = occupied(INVERSE_ENTRY, INVERSE_ENTRY);
+
+  a_serial_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take_forward && inverse_entering))
+    else $error("an inverse frame entered the serial pipeline together with a forward frame");
+
+  a_equalizer_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(init_seen && data_rows))
+    else $error("initial slicing met a forward data row at the equalizer");
 
   // Whether the register at a Q latency holds a sample of a valid frame in this cycle.
   // A frame that started lag slots ago covers latencies phase + 16 * lag - 14 to

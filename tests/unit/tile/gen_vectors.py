@@ -128,6 +128,9 @@ def main():
     parser.add_argument("--out", default="build/dp/tile_bench")
     parser.add_argument("--perturb-twiddle", type=int, metavar="M",
                         help="add 1 to the real part of W256^M in the model, to see the bench fail")
+    parser.add_argument("--misschedule", action="store_true",
+                        help="start an inverse frame beside a forward frame and an initial-slicing row "
+                             "on a data row, to see the tile's schedule assertions fail")
     args = parser.parse_args()
 
     if args.perturb_twiddle is not None:
@@ -227,6 +230,13 @@ def main():
                 "res_z_l": bm.pack_complex(detail["z_l"][subcarrier]),
                 "res_z_r": bm.pack_complex(detail["z_r"][subcarrier]),
             })
+
+    if args.misschedule:
+        start = frames[0][0] + lat["FRAME_DISTANCE"]
+        for t in range(16):
+            driven[start + t]["seq_inv_valid"] = 1
+            driven[start + t]["seq_inv_first"] = int(t == 0)
+        driven[frames[0][0] + lat["TILE_EQ_LAT"] + 1]["seq_init_valid"] = 1
 
     # initial slicing wherever no forward data row is at the equalizer
     initial_rows = 0
