@@ -22,7 +22,6 @@ module bic_input
   output logic [3:0]   complete_pointer,
 
   // row write into rx and the initial slicing
-  output logic         row_next,
   output logic         row_write,
   output logic [5:0]   row_address,
   output logic [383:0] low_beat,
@@ -44,45 +43,72 @@ module bic_input
 
   assign accept = in_valid && in_ready;
   assign odd_beat = accept && !in_first && synced && beat[0];
-  assign last_beat = odd_beat && (beat == 4'd13);
-  assign row_next = odd_beat;
+  assign last_beat = accept && !in_first && at_last;
 
-  // framing
-  logic       synced_next;
-  logic [3:0] beat_next;
-  logic [3:0] fill_next;
-  logic [3:0] used_next;
+  // framing: the next state for an accepted beat is worked out from
+  // registers, and the handshake only selects it
+  logic       at_last;
+  logic       synced_if_beat;
+  logic [3:0] beat_if_beat;
 
-  always_comb begin
-    synced_next = synced;
-    beat_next = beat;
-    fill_next = fill_pointer;
-    if (accept && in_first) begin
-      synced_next = 1'b1;
-      beat_next = 4'd1;
-    end else if (accept && synced) begin
-      beat_next = beat + 4'd1;
-      if (last_beat) begin
-        synced_next = 1'b0;
-        beat_next = 4'd0;
-        fill_next = fill_pointer + 4'd1;
-      end
-    end
-  end
-
-  assign used_next = fill_next - output_pointer;
+  assign at_last = synced && (beat == 4'd13);
+  assign synced_if_beat = synced && !at_last;
+  assign beat_if_beat = !synced ? beat : at_last ? 4'd0 : beat + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced <= 1'b0;
       beat <= '0;
+    end else if (accept) begin
+      synced <= in_first || synced_if_beat;
+      beat <= in_first ? 4'd1 : beat_if_beat;
+    end
+  end
+
+  // the fill pointer moves on in the row write cycle after the last beat,
+  // which keeps the handshake off its adder
+  logic row_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fill_pointer <= '0;
-      in_ready <= 1'b0;
+    end else if (row_last) begin
+      fill_pointer <= fill_pointer + 4'd1;
+    end
+  end
+
+  // in_ready of the next cycle, worked out for each outcome of this cycle's
+  // handshake so that in_valid and in_first only drive the final select
+  logic [3:0] used_now;
+  logic [3:0] used_after_pair;
+  logic       ready_idle;
+  logic       ready_first;
+  logic       ready_beat;
+
+  assign used_now = fill_pointer + 4'(row_last) - output_pointer;
+  assign used_after_pair = fill_pointer + 4'd1 - output_pointer;
+
+  always_comb begin
+    ready_idle = cfg_ready && !used_now[3] && !(synced && beat[0] && !slot_ahead);
+    ready_first = cfg_ready && !used_now[3] && slot_ahead;
+    if (!synced) begin
+      ready_beat = ready_idle;
+    end else if (beat == 4'd13) begin
+      ready_beat = cfg_ready && !used_after_pair[3];
     end else begin
-      synced <= synced_next;
-      beat <= beat_next;
-      fill_pointer <= fill_next;
-      in_ready <= cfg_ready && !used_next[3] && !(synced_next && beat_next[0] && !slot_ahead);
+      ready_beat = cfg_ready && !used_now[3] && (beat[0] || slot_ahead);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else if (!accept) begin
+      in_ready <= ready_idle;
+    end else if (in_first) begin
+      in_ready <= ready_first;
+    end else begin
+      in_ready <= ready_beat;
     end
   end
 
@@ -113,7 +139,6 @@ module bic_input
   end
 
   // row write, then the row at the slicer one cycle later
-  logic row_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,7 +154,7 @@ module bic_input
 
   always_ff @(posedge clk) begin
     if (odd_beat) begin
-      row_address <= 6'(fill_pointer[2:0]) * 6'd7 + 6'(beat[3:1]);
+      row_address <= {fill_pointer[2:0], beat[3:1]};
     end
   end
 

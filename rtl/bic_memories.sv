@@ -176,10 +176,11 @@ module bic_memories (
     assign tap_read_data[384*s +: 384] = lanes_of(tap_read_word[2*s][191:0], tap_read_word[2*s+1][191:0]);
   end
 
-  // read data is on the macro outputs one cycle after the command
+  // read data is on the macro outputs one cycle after the command; the
+  // rb_tap source is decoded to one-hot selects before that cycle
+  logic       channel_from_macro;
+  logic [3:0] channel_from_stage;
   logic       inverse_read_q;
-  logic       inverse_staged_q;
-  logic [1:0] inverse_entry_q;
   logic       ahead_read_q;
   logic [1:0] ahead_entry_q;
   logic       forward_read_q;
@@ -187,18 +188,22 @@ module bic_memories (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inverse_read_q <= 1'b0;
+      channel_from_macro <= 1'b0;
+      channel_from_stage <= '0;
       ahead_read_q <= 1'b0;
       forward_read_q <= 1'b0;
     end else begin
       inverse_read_q <= inverse_read;
+      channel_from_macro <= inverse_read && !inverse_staged;
+      for (int e = 0; e < 4; e++) begin
+        channel_from_stage[e] <= inverse_read && inverse_staged && (inverse_entry == 2'(e));
+      end
       ahead_read_q <= ahead_read;
       forward_read_q <= forward_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_staged_q <= inverse_staged;
-    inverse_entry_q <= inverse_entry;
     ahead_entry_q <= ahead_entry;
   end
 
@@ -206,7 +211,8 @@ module bic_memories (
   logic [767:0] staging [4];
 
   for (genvar e = 0; e < 4; e++) begin : g_staging
-    logic staging_clk;
+    logic         staging_clk;
+    logic [767:0] row;
 
     bic_clock_gate u_gate (
       .clk        (clk),
@@ -216,7 +222,19 @@ module bic_memories (
     );
 
     always_ff @(posedge staging_clk) begin
-      staging[e] <= tap_read_data;
+      row <= tap_read_data;
+    end
+
+    assign staging[e] = row;
+  end
+
+  // rows 0 and 8 to 15 carry no channel tap, so the rebuild gives zero there
+  logic [767:0] channel_row;
+
+  always_comb begin
+    channel_row = {768{channel_from_macro}} & tap_read_data;
+    for (int e = 0; e < 4; e++) begin
+      channel_row = channel_row | ({768{channel_from_stage[e]}} & staging[e]);
     end
   end
 
@@ -258,15 +276,8 @@ module bic_memories (
     rb_dec <= decision_read_data;
   end
 
-  // rows 0 and 8 to 15 carry no channel tap, so the rebuild gives zero there
   always_ff @(posedge rb_tap_clk) begin
-    if (!inverse_read_q) begin
-      rb_tap <= '0;
-    end else if (inverse_staged_q) begin
-      rb_tap <= staging[inverse_entry_q];
-    end else begin
-      rb_tap <= tap_read_data;
-    end
+    rb_tap <= channel_row;
   end
 
   always_ff @(posedge eq_rx_clk) begin

@@ -9,7 +9,6 @@ module bic_output (
 
   input  logic         pair_done,
   input  logic         slot_next,
-  input  logic         row_next,
   output logic         output_read,
   output logic [5:0]   output_address,
   output logic [3:0]   output_pointer,
@@ -32,10 +31,16 @@ module bic_output (
   logic       accept;
   logic       pair_sent;
 
+  logic [3:0] done_if_sent;
+  logic [3:0] done_if_held;
+
+  // out_ready only selects between two counts worked out from registers
+  assign done_if_held = done_count + 4'(pair_done);
+  assign done_if_sent = done_count + 4'(pair_done) - 4'd1;
   assign accept = out_valid && out_ready;
   assign pair_sent = accept && second_beat && last_row;
   assign read_next = (done_count != 4'd0) && !rows_read && !out_valid && !output_read && !capture
-                     && slot_next && !row_next;
+                     && slot_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +53,7 @@ module bic_output (
       out_valid <= 1'b0;
       second_beat <= 1'b0;
     end else begin
-      done_count <= done_count + 4'(pair_done) - 4'(pair_sent);
+      done_count <= pair_sent ? done_if_sent : done_if_held;
       output_read <= read_next;
       capture <= output_read;
       if (read_next) begin
@@ -74,7 +79,7 @@ module bic_output (
 
   always_ff @(posedge clk) begin
     if (read_next) begin
-      output_address <= 6'(output_pointer[2:0]) * 6'd7 + 6'(read_row) - 6'd1;
+      output_address <= {output_pointer[2:0], read_row - 3'd1};
       read_row_q <= read_row;
     end
     if (output_read) begin

@@ -107,10 +107,10 @@ module bic_sequencer
   endfunction
 
   // a run of seven rows per position, 16 cycles apart, from a base phase
-  function automatic slot_t run_at(input logic [6:0] x, input logic [6:0] base);
+  function automatic slot_t run_at(input logic [6:0] x, input logic [6:0] first);
     logic [6:0] offset;
     slot_t slot;
-    offset = x - base;
+    offset = x - first;
     slot.hit = !offset[6] && (offset[3:0] < 4'd7);
     slot.position = offset[5:4];
     slot.row = offset[2:0] + 3'd1;
@@ -197,25 +197,33 @@ module bic_sequencer
     end
   end
 
-  // macro commands for the next cycle
+  // macro commands: the slots of the cycle after next are decoded into
+  // registers, and the commands are built from those in the next cycle
 
-  logic [6:0] next_phase;
-  slot_t      inverse_next;
-  slot_t      forward_next;
-  slot_t      capture_next;
-  slot_t      ahead_next;
+  logic [6:0] slot_phase;
   logic [6:0] ahead_phase;
+  slot_t      inverse_slot;
+  slot_t      forward_slot;
+  slot_t      capture_slot;
+  slot_t      ahead_slot;
+  logic       inverse_slot_staged;
+  logic       ahead_slot_staged;
+  logic [1:0] inverse_slot_entry;
+  logic [1:0] ahead_slot_entry;
 
-  assign next_phase = phase + 7'd1;
-  assign inverse_next = inverse_at(next_phase);
-  assign forward_next = run_at(next_phase, FORWARD_READ_PHASE);
-  assign capture_next = run_at(next_phase + 7'd1, RESULT_PHASE);
-  assign ahead_phase = next_phase + 7'(READ_AHEAD);
-  assign ahead_next = inverse_at(ahead_phase);
+  assign slot_phase = phase + 7'd2;
+  assign ahead_phase = slot_phase + 7'(READ_AHEAD);
 
-  function automatic logic [5:0] pair_row(input logic [2:0] pair, input logic [2:0] row);
-    return 6'(pair) * 6'd7 + 6'(row) - 6'd1;
-  endfunction
+  always_ff @(posedge clk) begin
+    inverse_slot <= inverse_at(slot_phase);
+    inverse_slot_staged <= staged_at(slot_phase);
+    inverse_slot_entry <= slot_phase[2:1];
+    ahead_slot <= inverse_at(ahead_phase);
+    ahead_slot_staged <= staged_at(ahead_phase);
+    ahead_slot_entry <= ahead_phase[2:1];
+    forward_slot <= run_at(slot_phase, FORWARD_READ_PHASE);
+    capture_slot <= run_at(slot_phase + 7'd1, RESULT_PHASE);
+  end
 
   function automatic logic [5:0] tap_row(input logic tap_bank, input logic kind, input logic [2:0] row);
     return {1'b0, tap_bank, kind, row - 3'd1};
@@ -230,39 +238,42 @@ module bic_sequencer
       result_write <= 1'b0;
       cleaned_write <= 1'b0;
     end else begin
-      inverse_read <= inverse_next.hit && active[inverse_next.position];
-      ahead_read <= staged_at(ahead_phase) && active[ahead_next.position];
-      forward_read <= forward_next.hit && active[forward_next.position];
-      result_capture <= capture_next.hit && active[capture_next.position];
+      inverse_read <= inverse_slot.hit && active[inverse_slot.position];
+      ahead_read <= ahead_slot_staged && active[ahead_slot.position];
+      forward_read <= forward_slot.hit && active[forward_slot.position];
+      result_capture <= capture_slot.hit && active[capture_slot.position];
       result_write <= result_capture;
       cleaned_write <= result_capture && (passes[capture_position_q] == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_staged <= staged_at(next_phase);
-    inverse_entry <= next_phase[2:1];
-    decision_read_address <= pair_row(buffer[inverse_next.position], inverse_next.row);
-    channel_read_address <= tap_row(bank[inverse_next.position], 1'b0, inverse_next.row);
-    ahead_entry <= ahead_phase[2:1];
-    ahead_address <= tap_row(bank[ahead_next.position], 1'b0, ahead_next.row);
-    received_read_address <= pair_row(buffer[forward_next.position], forward_next.row);
-    equalizer_read_address <= tap_row(bank[forward_next.position], 1'b1, forward_next.row);
-    capture_position_q <= capture_next.position;
-    capture_row_q <= capture_next.row;
+    inverse_staged <= inverse_slot_staged;
+    inverse_entry <= inverse_slot_entry;
+    decision_read_address <= {buffer[inverse_slot.position], inverse_slot.row - 3'd1};
+    channel_read_address <= tap_row(bank[inverse_slot.position], 1'b0, inverse_slot.row);
+    ahead_entry <= ahead_slot_entry;
+    ahead_address <= tap_row(bank[ahead_slot.position], 1'b0, ahead_slot.row);
+    received_read_address <= {buffer[forward_slot.position], forward_slot.row - 3'd1};
+    equalizer_read_address <= tap_row(bank[forward_slot.position], 1'b1, forward_slot.row);
+    capture_position_q <= capture_slot.position;
+    capture_row_q <= capture_slot.row;
     result_position_q <= capture_position_q;
     result_row_q <= capture_row_q;
-    result_address <= pair_row(buffer[capture_position_q], capture_row_q);
+    result_address <= {buffer[capture_position_q], capture_row_q - 3'd1};
   end
 
   // the pass of a position ends with its row 7 decision write
   assign pair_done = last_result && (passes[result_position_q] == 2'd3);
 
-  // free cycles: rx for input one cycle after the slot (with the equalizer
-  // free the cycle after that), rx and dec for output and tap for APB
+  // free cycles: rx for input (even, with the equalizer free one cycle
+  // later) two cycles ahead, rx and dec for output (odd) and tap for APB
+  // one cycle ahead
+  logic [6:0] next_phase;
   logic [6:0] input_phase;
 
-  assign input_phase = phase + 7'd2;
+  assign next_phase = phase + 7'd1;
+  assign input_phase = phase + 7'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,24 +281,21 @@ module bic_sequencer
       output_slot_next <= 1'b0;
       tap_slot_next <= 1'b0;
     end else begin
-      input_slot_ahead <= !rx_reserved(input_phase + 7'd1) && !run_at(input_phase + 7'd2, EQUALIZER_PHASE).hit;
-      output_slot_next <= !rx_reserved(next_phase + 7'd1) && !inverse_at(next_phase + 7'd1).hit;
-      tap_slot_next <= !tap_reserved(next_phase + 7'd1);
+      input_slot_ahead <= !input_phase[0] && !rx_reserved(input_phase)
+                          && !run_at(input_phase + 7'd1, EQUALIZER_PHASE).hit;
+      output_slot_next <= slot_phase[0] && !rx_reserved(slot_phase) && !inverse_at(slot_phase).hit;
+      tap_slot_next <= !tap_reserved(slot_phase);
     end
   end
 
   // rb_tap loads in every cycle before a row of an active inverse frame
-  logic [6:0] frame_phase;
-
-  assign frame_phase = phase + 7'd2;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       channel_load <= 1'b0;
       seq_inv_valid <= 1'b0;
       seq_inv_first <= 1'b0;
     end else begin
-      channel_load <= !frame_phase[6] && active[frame_phase[5:4]];
+      channel_load <= !slot_phase[6] && active[slot_phase[5:4]];
       seq_inv_valid <= !next_phase[6] && active[next_phase[5:4]];
       seq_inv_first <= !next_phase[6] && active[next_phase[5:4]] && (next_phase[3:0] == 4'd0);
     end
@@ -349,8 +357,8 @@ module bic_sequencer
   logic [2:0] read_row_q;
 
   always_ff @(posedge clk) begin
-    read_position_q <= inverse_next.position;
-    read_row_q <= inverse_next.row;
+    read_position_q <= inverse_slot.position;
+    read_row_q <= inverse_slot.row;
   end
 
   always_ff @(posedge clk) begin

@@ -168,7 +168,6 @@ module bic_top (
   );
 
   // input assembly
-  logic         row_next;
   logic         row_write;
   logic [5:0]   row_address;
   logic [383:0] low_beat;
@@ -191,7 +190,6 @@ module bic_top (
     .slot_ahead      (input_slot_ahead),
     .output_pointer  (output_pointer),
     .complete_pointer(complete_pointer),
-    .row_next        (row_next),
     .row_write       (row_write),
     .row_address     (row_address),
     .low_beat        (low_beat),
@@ -214,7 +212,6 @@ module bic_top (
     .scan_en           (scan_en),
     .pair_done         (pair_done),
     .slot_next         (output_slot_next),
-    .row_next          (row_next),
     .output_read       (output_read),
     .output_address    (output_address),
     .output_pointer    (output_pointer),
