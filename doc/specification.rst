@@ -417,14 +417,17 @@ Traffic in free cycles
 Input rows, initial slicing, output reads and APB tap accesses use only the
 cycles that the port table leaves free. They never delay a pass.
 
-* An input row is written to ``rx`` in cycle ``w`` only if ``rx`` is free in
-  ``w`` and no forward row is at the equalizer in ``w + 1``. The row goes to
+* An input row is written to ``rx`` in cycle ``w`` only if ``w`` is even,
+  ``rx`` is free in ``w`` and no forward row is at the equalizer in
+  ``w + 1``. The row goes to
   ``eq_rx`` in ``w + 1`` with ``seq_init_valid`` high, and the slicer's
   decisions are written to ``dec`` in ``w + 6``, a cycle that the forward
   decision writes never use. ``in_ready`` is low for a second beat of a row
   whose write cycle would not qualify.
-* An output read of ``rx`` and ``dec`` needs both ports free and no input
-  write in that cycle.
+* An output read of ``rx`` and ``dec`` takes an odd cycle in which both
+  ports are free. Splitting the free cycles by parity keeps the input
+  handshake out of the output's read decision, which would not meet
+  timing behind the input delay.
 * An APB tap read uses a free ``tap`` cycle. A tap write reads the word in
   one free cycle and writes the merged word in a later one, because the
   macro has no write mask.
@@ -453,8 +456,9 @@ lane ``i + 4`` and lane ``i + 8``. Bits 255:192 are written as zero. A
 ``dec`` word holds lane ``k1`` in bits ``4k1+3:4k1``.
 
 Eight pair buffers ``b`` hold a pair's received values (``rx``) and
-decisions (``dec``) at row address ``7b + k2 - 1``. The cleaned values of a
-third pass overwrite the received values in place. Taps sit at row address
+decisions (``dec``) at row address ``8b + k2 - 1``, so an address is the
+buffer and row side by side and needs no adder. Row ``8b + 7`` is unused.
+The cleaned values of a third pass overwrite the received values in place. Taps sit at row address
 ``16*bank + 8*kind + k2 - 1`` with kind 0 for ``H`` and 1 for ``G``.
 
 The tables give the cycle of the period (``16p + t``, modulo 128) in which a

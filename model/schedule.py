@@ -156,11 +156,14 @@ class PortTable:
     def busy(self, phase, port):
         return bool(self.reserved.get((phase % PERIOD, port)))
 
+    # Input rows take the even free cycles and output reads the odd ones, so
+    # neither has to know what the other does in the same cycle.
     def input_write_allowed(self, phase):
-        return not self.busy(phase, "rx") and not self.busy(phase + INPUT_TO_EQUALIZER, "equalizer")
+        return (phase % 2 == 0 and not self.busy(phase, "rx")
+                and not self.busy(phase + INPUT_TO_EQUALIZER, "equalizer"))
 
     def output_read_allowed(self, phase):
-        return not self.busy(phase, "rx") and not self.busy(phase, "dec_read")
+        return phase % 2 == 1 and not self.busy(phase, "rx") and not self.busy(phase, "dec_read")
 
     def tap_free(self, phase):
         return not self.busy(phase, "tap")
@@ -341,7 +344,6 @@ class Strip:
     # input assembly
 
     def input_step(self):
-        self.input_writing = self.input_write is not None
         if self.input_write is not None:
             buffer, row, first_flag = self.input_write
             self.use("rx", f"input row {row}")
@@ -387,7 +389,7 @@ class Strip:
             return
         if not self.done:
             return
-        if self.input_writing or not self.table.output_read_allowed(self.cycle):
+        if not self.table.output_read_allowed(self.cycle):
             return
         buffer = self.done[0]
         row = self.output_rows + 1
