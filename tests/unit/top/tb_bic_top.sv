@@ -46,6 +46,8 @@ module tb_bic_top;
   int           sent = 0;
   int           received = 0;
   int           mismatches = 0;
+  int           failures = 0;
+  logic         start = 1'b0;
   longint       cycle = 0;
   longint       first_out [64];
 
@@ -80,7 +82,7 @@ module tb_bic_top;
   end
 
   always_comb begin
-    in_valid = (sent < beats) && rst_n;
+    in_valid = (sent < beats) && start;
     in_first = inputs[sent][384];
     in_data = inputs[sent][383:0];
   end
@@ -131,16 +133,20 @@ module tb_bic_top;
     // a tap write to the idle bank and its read-back (bank 1, sideband r, G, subcarrier 37)
     apb_access(1'b1, 13'h1000 + 13'(4 * 10'h3A5), 32'h00ABC123, read_data, error);
     if (error) begin
-      $error("tap write to bank 1 refused");
+      $display("FAIL tap write to bank 1 refused");
+      failures++;
     end
     apb_access(1'b0, 13'h1000 + 13'(4 * 10'h3A5), 32'h0, read_data, error);
     if (error || read_data[23:0] != 24'hABC123) begin
-      $error("tap read-back gave %h, error %0b", read_data, error);
+      $display("FAIL tap read-back gave %h, error %0b", read_data, error);
+      failures++;
     end
     apb_access(1'b1, 13'h1000 + 13'(4 * 10'h025), 32'h0, read_data, error);
     if (!error) begin
-      $error("tap write to the selected bank was accepted");
+      $display("FAIL tap write to the selected bank was accepted");
+      failures++;
     end
+    start = 1'b1;
 
     fork
       begin
@@ -148,7 +154,8 @@ module tb_bic_top;
       end
       begin
         repeat (TIMEOUT_CYCLES) @(posedge clk);
-        $error("timeout with %0d of %0d beats received", received, beats);
+        $display("FAIL timeout with %0d of %0d beats received", received, beats);
+        failures++;
       end
     join_any
 
@@ -158,7 +165,7 @@ module tb_bic_top;
     $display("FIGURE cycles_per_pair %0.1f", real'(span) / 4.0);
     $display("FIGURE pass_latency_cycles %0d", u_dut.pass_latency);
     $display("%0d beats, %0d mismatches", received, mismatches);
-    if (mismatches != 0 || received != beats) begin
+    if (failures != 0 || mismatches != 0 || received != beats) begin
       $error("top bench failed");
     end
     $finish;
