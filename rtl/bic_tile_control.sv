@@ -112,24 +112,24 @@ module bic_tile_control
 
   // stage clock enables
   always_ff @(posedge clk) begin
-    stage_enable[0] <= serial_window(1, STAGE1_OUT);
-    stage_enable[1] <= serial_window(STAGE1_OUT + 1, STAGE2_OUT);
-    stage_enable[2] <= serial_window(TWIDDLE16_OUT + 1, STAGE3_OUT);
-    stage_enable[3] <= serial_window(STAGE3_OUT + 1, STAGE4_OUT);
-    twiddle16_enable <= serial_window(STAGE2_OUT, TWIDDLE16_OUT);
-    inverse_twiddle_enable <= window(SERIAL_OUT - 2, TILE_XI_LAT);
-    xi_in_enable <= window(XI_IN, XI_IN);
-    config_enable <= first_column(TILE_CFG_LAT);
-    mixer_enable <= window(XI_IN + 1, MIXER_OUT);
-    round_enable <= first_column(MIXER_OUT);
-    limit_enable <= first_column(MIXER_OUT + 1);
-    squarer_enable <= window(MIXER_OUT + 1, SQUARER_OUT);
-    padding_enable <= window(SQUARER_OUT + 1, REORDER_IN);
-    xf_out_enable <= window(TILE_XF_LAT, TILE_XF_LAT);
-    xf_in_enable <= window(XF_IN, XF_IN);
-    forward_twiddle_enable <= window(XF_IN - 2, FORWARD_ENTRY);
-    eq_pin_enable <= data_row(TILE_EQ_LAT);
-    data_rows <= data_row(TILE_EQ_LAT + 1);
+    stage_enable[0] <= serial_window(phase, slot_flags, 1, STAGE1_OUT);
+    stage_enable[1] <= serial_window(phase, slot_flags, STAGE1_OUT + 1, STAGE2_OUT);
+    stage_enable[2] <= serial_window(phase, slot_flags, TWIDDLE16_OUT + 1, STAGE3_OUT);
+    stage_enable[3] <= serial_window(phase, slot_flags, STAGE3_OUT + 1, STAGE4_OUT);
+    twiddle16_enable <= serial_window(phase, slot_flags, STAGE2_OUT, TWIDDLE16_OUT);
+    inverse_twiddle_enable <= window(phase, slot_flags, SERIAL_OUT - 2, TILE_XI_LAT);
+    xi_in_enable <= window(phase, slot_flags, XI_IN, XI_IN);
+    config_enable <= first_column(phase, slot_flags, TILE_CFG_LAT);
+    mixer_enable <= window(phase, slot_flags, XI_IN + 1, MIXER_OUT);
+    round_enable <= first_column(phase, slot_flags, MIXER_OUT);
+    limit_enable <= first_column(phase, slot_flags, MIXER_OUT + 1);
+    squarer_enable <= window(phase, slot_flags, MIXER_OUT + 1, SQUARER_OUT);
+    padding_enable <= window(phase, slot_flags, SQUARER_OUT + 1, REORDER_IN);
+    xf_out_enable <= window(phase, slot_flags, TILE_XF_LAT, TILE_XF_LAT);
+    xf_in_enable <= window(phase, slot_flags, XF_IN, XF_IN);
+    forward_twiddle_enable <= window(phase, slot_flags, XF_IN - 2, FORWARD_ENTRY);
+    eq_pin_enable <= data_row(phase, slot_flags, TILE_EQ_LAT);
+    data_rows <= data_row(phase, slot_flags, TILE_EQ_LAT + 1);
   end
 
   assign rebuild_enable = valid_seen | valid_delayed;
@@ -151,46 +151,46 @@ module bic_tile_control
 
   // serial pipeline steering for the sample each stage puts out next
   always_comb begin
-    first_next = position(INVERSE_ENTRY + STAGE1_OUT - 2);
-    second_next = position(INVERSE_ENTRY + STAGE2_OUT - 2);
-    third_next = position(INVERSE_ENTRY + STAGE3_OUT - 2);
-    fourth_next = position(INVERSE_ENTRY + STAGE4_OUT - 2);
+    first_next = position(phase, INVERSE_ENTRY + STAGE1_OUT - 2);
+    second_next = position(phase, INVERSE_ENTRY + STAGE2_OUT - 2);
+    third_next = position(phase, INVERSE_ENTRY + STAGE3_OUT - 2);
+    fourth_next = position(phase, INVERSE_ENTRY + STAGE4_OUT - 2);
   end
 
   always_ff @(posedge clk) begin
-    take_forward <= occupied(FORWARD_ENTRY - 1, FORWARD_ENTRY - 1);
+    take_forward <= occupied(phase, slot_flags, FORWARD_ENTRY - 1, FORWARD_ENTRY - 1);
     take_sum[0] <= !first_next[0];
     take_sum[1] <= !second_next[1];
     take_sum[2] <= !third_next[2];
     take_sum[3] <= !fourth_next[3];
     rotate_first <= first_next[1:0] == 2'b11;
     rotate_third <= third_next[3:2] == 2'b11;
-    inverse_first <= occupied(INVERSE_ENTRY + STAGE1_OUT - 2, INVERSE_ENTRY + STAGE1_OUT - 2);
-    inverse_third <= occupied(INVERSE_ENTRY + STAGE3_OUT - 2, INVERSE_ENTRY + STAGE3_OUT - 2);
+    inverse_first <= occupied(phase, slot_flags, INVERSE_ENTRY + STAGE1_OUT - 2, INVERSE_ENTRY + STAGE1_OUT - 2);
+    inverse_third <= occupied(phase, slot_flags, INVERSE_ENTRY + STAGE3_OUT - 2, INVERSE_ENTRY + STAGE3_OUT - 2);
   end
 
   // W16 rank, for the sample at the second stage's output
   always_ff @(posedge clk_twiddle16) begin
-    twiddle16 <= rank_twiddle(position(INVERSE_ENTRY + STAGE2_OUT - 1), occupied(INVERSE_ENTRY + STAGE2_OUT - 1, INVERSE_ENTRY + STAGE2_OUT - 1));
+    twiddle16 <= rank_twiddle(position(phase, INVERSE_ENTRY + STAGE2_OUT - 1), occupied(phase, slot_flags, INVERSE_ENTRY + STAGE2_OUT - 1, INVERSE_ENTRY + STAGE2_OUT - 1));
   end
 
   // lane twiddle columns, four cycles ahead of the multiplier input
   always_ff @(posedge clk) begin
-    inverse_column <= position(SERIAL_OUT - 4);
-    forward_column <= reversed(position(XF_IN - 4));
+    inverse_column <= position(phase, SERIAL_OUT - 4);
+    forward_column <= reversed(position(phase, XF_IN - 4));
   end
 
   // reorder addressing, registered in the buffer
   always_comb begin
-    write_valid_next = occupied(REORDER_IN - 1, REORDER_IN - 1);
-    write_column_next = position(REORDER_IN - 1);
-    write_parity_next = frame_parity(REORDER_IN - 1);
-    read_position_next = position(REORDER_IN + 8);
-    read_parity_next = frame_parity(REORDER_IN + 8);
+    write_valid_next = occupied(phase, slot_flags, REORDER_IN - 1, REORDER_IN - 1);
+    write_column_next = position(phase, REORDER_IN - 1);
+    write_parity_next = frame_parity(phase, parity, REORDER_IN - 1);
+    read_position_next = position(phase, REORDER_IN + 8);
+    read_parity_next = frame_parity(phase, parity, REORDER_IN + 8);
   end
 
   // The strip's schedule must leave the serial pipeline and the equalizer free
-  assign inverse_entering = occupied(INVERSE_ENTRY, INVERSE_ENTRY);
+  assign inverse_entering = occupied(phase, slot_flags, INVERSE_ENTRY, INVERSE_ENTRY);
 
   a_serial_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take_forward && inverse_entering))
     else $error("an inverse frame entered the serial pipeline together with a forward frame");
@@ -201,13 +201,13 @@ module bic_tile_control
   // Whether the register at a Q latency holds a sample of a valid frame in this cycle.
   // A frame that started lag slots ago covers latencies phase + 16 * lag - 14 to
   // phase + 16 * lag + 1.
-  function automatic logic occupied(input int first_latency, input int last_latency);
+  function automatic logic occupied(input logic [3:0] now, input logic [LAGS:0] flags, input int first_latency, input int last_latency);
     logic result;
     result = 1'b0;
     for (int ph = 0; ph < 16; ph++) begin
       for (int lag = 0; lag <= LAGS; lag++) begin
-        if (phase == 4'(ph) && ph + 16 * lag - 14 <= last_latency && ph + 16 * lag + 1 >= first_latency) begin
-          result = result | slot_flags[lag];
+        if (now == 4'(ph) && ph + 16 * lag - 14 <= last_latency && ph + 16 * lag + 1 >= first_latency) begin
+          result = result | flags[lag];
         end
       end
     end
@@ -215,43 +215,42 @@ module bic_tile_control
   endfunction
 
   // column or row position held at a Q latency in this cycle
-  function automatic logic [3:0] position(input int latency);
-    return phase + 4'((1 - latency) & 15);
+  function automatic logic [3:0] position(input logic [3:0] now, input int latency);
+    return now + 4'((1 - latency) & 15);
   endfunction
 
   // slot parity of the frame held at a Q latency in this cycle
-  function automatic logic frame_parity(input int latency);
+  function automatic logic frame_parity(input logic [3:0] now, input logic slot_parity, input int latency);
     logic result;
-    result = parity;
+    result = slot_parity;
     for (int ph = 0; ph < 16; ph++) begin
-      if (phase == 4'(ph)) begin
-        result = parity ^ 1'(((14 - ph + latency) / 16) % 2);
+      if (now == 4'(ph)) begin
+        result = slot_parity ^ 1'(((14 - ph + latency) / 16) % 2);
       end
     end
     return result;
   endfunction
 
   // gate enable for registers with Q latencies first to last, one cycle before they load
-  function automatic logic window(input int first_latency, input int last_latency);
-    return occupied(first_latency - 2, last_latency - 2);
+  function automatic logic window(input logic [3:0] now, input logic [LAGS:0] flags, input int first_latency, input int last_latency);
+    return occupied(now, flags, first_latency - 2, last_latency - 2);
   endfunction
 
-  function automatic logic serial_window(input int first_offset, input int last_offset);
-    return window(INVERSE_ENTRY + first_offset, INVERSE_ENTRY + last_offset) | window(FORWARD_ENTRY + first_offset, FORWARD_ENTRY + last_offset);
+  function automatic logic serial_window(input logic [3:0] now, input logic [LAGS:0] flags, input int first_offset, input int last_offset);
+    return window(now, flags, INVERSE_ENTRY + first_offset, INVERSE_ENTRY + last_offset) | window(now, flags, FORWARD_ENTRY + first_offset, FORWARD_ENTRY + last_offset);
   endfunction
 
   // gate enable for a register that loads once a frame, in the cycle of column 0 at that latency
-  function automatic logic first_column(input int latency);
-    return occupied(latency - 1, latency - 1) && position(latency - 1) == 4'd0;
+  function automatic logic first_column(input logic [3:0] now, input logic [LAGS:0] flags, input int latency);
+    return occupied(now, flags, latency - 1, latency - 1) && position(now, latency - 1) == 4'd0;
   endfunction
 
   // gate enable for a forward data row (1 to 7) at a pin latency
-  function automatic logic data_row(input int latency);
+  function automatic logic data_row(input logic [3:0] now, input logic [LAGS:0] flags, input int latency);
     logic [3:0] row;
-    row = position(latency - 1);
-    return occupied(latency - 1, latency - 1) && row >= 4'd1 && row <= 4'd7;
+    row = position(now, latency - 1);
+    return occupied(now, flags, latency - 1, latency - 1) && row >= 4'd1 && row <= 4'd7;
   endfunction
-
   function automatic logic [3:0] reversed(input logic [3:0] value);
     return {value[0], value[1], value[2], value[3]};
   endfunction
