@@ -1,10 +1,11 @@
 # bic_top ports and clock crossings, shared by both modes (ps, fF)
 
 # Port environment
-# A BUFx4 drives every input. The abstract views are written without it, since the timing model would count
-# the driver's delay into every arc, so the flow sets timing_view in that session.
-set_input_transition 30 [all_inputs]
-if {![info exists ::timing_view]} {
+# A BUFx4 drives every input. The abstract views are written with a plain input slew instead, since the timing
+# model would count the driver's delay into every arc, so the flow sets timing_view in that session.
+if {[info exists ::timing_view]} {
+    set_input_transition 30 [all_inputs]
+} else {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
