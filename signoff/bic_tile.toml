@@ -1,0 +1,30 @@
+include = "signoff/bic_tile.limits.toml"
+design = "designs/bic_tile.json"
+
+[files]
+synth = "build/bic_tile/synth/synth.v"
+def = "build/bic_tile/place/place.def"
+gds = "build/bic_tile/final/bic_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bic_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bic_tile_shift.sdc"]
+
+# the tile is tested where it stands, in the top's bench, which needs the strip's memories
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

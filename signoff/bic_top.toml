@@ -1,0 +1,36 @@
+include = "signoff/bic_top.limits.toml"
+design = "designs/bic_top.json"
+patience = 3
+
+[files]
+synth = "build/bic_top/synth/synth.v"
+def = "build/bic_top/place/place.def"
+gds = "build/bic_top/final/bic_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bic_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "bic_tile"
+lef = "build/bic_tile/abstract/bic_tile.lef"
+gds = "build/bic_tile/final/bic_tile.gds"
+lib = { slow = "build/bic_tile/abstract/bic_tile_slow.lib", typical = "build/bic_tile/abstract/bic_tile_typical.lib", fast = "build/bic_tile/abstract/bic_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
