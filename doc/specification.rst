@@ -584,6 +584,274 @@ The details (minimum lengths, what each reset alone does, and the order of
 events at release) are in the section on reset behaviour, which the top's
 RTL owner completes.
 
+Reset behaviour
+===============
+
+``bic_reset_ctrl`` holds four reset synchronizers. Each one clears its two
+flops as soon as its pin falls and releases its output on the second edge of
+its clock after the pin rises, or on the third when the first flop resolves
+late.
+
+=====================  ========  ===========  ======================================
+output                 clock     pin          clears
+=====================  ========  ===========  ======================================
+``clk_rst_n``          ``clk``   ``rst_n``    the reset pipeline to every tile and
+                                              strip unit, and the ``clk`` half of
+                                              the APB block
+``pclk_rst_n``         ``pclk``  ``presetn``  the APB registers and the ``pclk``
+                                              half
+``clk_rst_in_pclk_n``  ``pclk``  ``rst_n``    the ``pclk`` half
+``pclk_rst_in_clk_n``  ``clk``   ``presetn``  the ``clk`` half
+=====================  ========  ===========  ======================================
+
+Each half of the APB handshake is cleared by both resets of its domain, so
+either pin clears both halves. These four synchronizers and the four in the
+APB block (sixteen flops) clear asynchronously and are not scan flops.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be held low for at least 7 ``clk`` periods (4.76 ns) and
+``presetn`` for at least 3 ``pclk`` periods (30 ns).
+
+The ``rst_n`` figure is two cycles for the synchronizer, four for the reset
+pipeline and one for the clock gates. We assume that the pipeline from
+``clk_rst_n`` to the tiles and strip units has at most four stages, and the
+sequencer's RTL has to keep to that. With the pin held this long every
+pipeline stage is in reset at the same time, and every clock gate, which the
+local reset forces open, passes at least one edge to its registers while
+they see the reset. The pin needs no ``pclk`` edge. ``clk_rst_in_pclk_n``
+falls with the pin and stays low until the second ``pclk`` edge after the
+pin rises, so a pulse of 7 ``clk`` periods that falls between two ``pclk``
+edges still clears the ``pclk`` half on the next edge.
+
+The ``pclk`` domain has no reset pipeline, so ``presetn`` needs the
+synchronizer and one more cycle. ``pclk_rst_in_clk_n`` falls with the pin,
+which holds the ``clk`` half in reset for the whole pulse.
+
+Each reset alone
+----------------
+
+===============================  ================================  ================================
+item                             ``rst_n`` alone                   ``presetn`` alone
+===============================  ================================  ================================
+datapath and pairs in flight     reset, every pair is dropped      keep running, and pairs in
+                                                                   flight finish
+``LEAK``, ``SHIFT``, ``BANK``    keep their values                 go to 0, 8 and 0
+copies ``cfg_*``                 0, 8 and 0 until the bundle       0, 8 and 0 until the bundle
+                                 arrives                           arrives
+``cfg_ready``, ``STATUS[0]``     low until the bundle arrives      low until the bundle arrives
+APB access, ``pclk`` registers   answered as usual                 waits for the end of the reset
+APB access, ``clk`` side         ``apb_pslverr`` at once           ``apb_pslverr`` after the reset
+tap access at the sequencer      dropped with the sequencer        runs to ``tap_ack``, and the
+                                                                   result is dropped
+tap table                        kept                              kept
+===============================  ================================  ================================
+
+The sequencer keeps ``in_ready`` low while ``cfg_ready`` is low, so input
+waits in both cases until the bundle has arrived.
+
+After either reset the registers are sent to the ``clk`` domain again as the
+configuration bundle (section APB crossing), so the datapath never runs on
+values that APB no longer reads back. After ``rst_n`` alone the bundle
+carries the programmed values, after ``presetn`` the reset values.
+
+A ``clk``-side access that is waiting for the handshake when either reset is
+asserted ends with ``apb_pslverr`` on the next ``pclk`` edge. The reset
+clears the command and the ready flag together, and the waiting transfer is
+decoded again and finds the ``clk`` side not ready. A tap write ended this
+way may or may not have reached the table, because the sequencer may have
+taken it before the reset.
+
+A transfer may start in the first ``pclk`` cycle after ``presetn`` rises.
+Its setup edge then falls while ``pclk_rst_n`` is still low, and it is
+decoded on its first access edge after the release instead, which costs one
+or two wait states.
+
+Order of events at release
+--------------------------
+
+Edges are counted from the rise of the later pin, and ``t`` is the ``clk``
+period. The last column holds when every synchronizer on the way resolves
+late.
+
+============================================  ================  =================
+event                                         normal            at the latest
+============================================  ================  =================
+the ``clk`` half leaves reset                 ``clk`` edge 2    ``clk`` edge 3
+the ``clk`` half is ready for commands        ``clk`` edge 5    ``clk`` edge 6
+datapath out of reset (``rst_n`` only)        ``clk`` edge 6    ``clk`` edge 7
+the ``pclk`` half leaves reset                ``pclk`` edge 2   ``pclk`` edge 3
+the bundle's request rises                    ``pclk`` edge 6   ``pclk`` edge 7
+``cfg_ready`` rises                           5 ``t`` after     6 ``t`` after
+                                              the request       the request
+``STATUS[0]`` reads 1                         ``pclk`` edge 8   ``pclk`` edge 10
+============================================  ================  =================
+
+``STATUS[0]`` is therefore 1 at most 100 ns after the later pin rises.
+After ``presetn`` alone the ``clk`` half also waits for a tap access that the
+sequencer is still running, and the figures grow by the time the sequencer
+takes to acknowledge it.
+
+APB crossing
+============
+
+The register block ``bic_apb`` has a ``pclk`` half, ``bic_apb_pclk``, with
+the APB decoder and ``LEAK``, ``SHIFT`` and ``BANK``, and a ``clk`` half,
+``bic_apb_clk``, which holds the ``clk``-domain copies of those registers
+and drives the sequencer's tap port. The halves share one channel that
+carries one command at a time over a four-phase request and acknowledge
+handshake. A command is either the configuration bundle or one access to
+``BUSY``, ``LATENCY`` or ``TAP``.
+
+==================  =====  ===============================================
+command field       width  content
+==================  =====  ===============================================
+``command_config``  1      the command is the bundle
+``command_tap``     1      an access to ``TAP``, else ``BUSY`` or
+                           ``LATENCY``
+``command_write``   1      tap write
+``command_index``   10     tap index ``i``, whose bit 0 selects
+                           ``LATENCY`` over ``BUSY``
+``command_data``    24     tap write data, or the bundle with ``LEAK`` in
+                           bits 11:0, ``SHIFT`` in 15:12 and ``BANK`` in 16
+==================  =====  ===============================================
+
+A round trip goes like this:
+
+1. The ``pclk`` half loads the command on one edge and raises ``request``
+   on the next, so the command is stable for a full ``pclk`` period before
+   the request rises.
+2. The ``clk`` half sees the request through a synchronizer and captures
+   the command into its own registers. On the next edge it loads
+   ``cfg_leak``, ``cfg_shift`` and ``cfg_bank``, or reads ``bank_busy`` or
+   ``pass_latency``, or raises ``tap_req`` and waits for ``tap_ack``.
+3. It loads the response (24 data bits and an error bit) and raises
+   ``acknowledge`` one cycle later.
+4. The ``pclk`` half sees the acknowledge through a synchronizer, takes the
+   response into ``apb_prdata`` and ``apb_pslverr``, raises ``apb_pready``
+   and lowers the request.
+5. The ``clk`` half sees the request low and lowers the acknowledge. The
+   ``pclk`` half loads its next command only once it sees the acknowledge
+   low.
+
+The command and the response are held data. Each is sampled only on an edge
+enabled by the synchronized handshake signal that follows it, and each stays
+unchanged from one cycle before that signal rises until the other side has
+answered. Two flags also cross from ``clk`` to ``pclk``: ``clk_up``, which
+says that the ``clk`` half takes commands, and ``cfg_ready``, which is
+``STATUS[0]``.
+
+=======================================  ========  ========  ==============================
+signal                                   from      to        crossing
+=======================================  ========  ========  ==============================
+``request``                              ``pclk``  ``clk``   ``bic_sync``
+``acknowledge``                          ``clk``   ``pclk``  ``bic_sync``
+``clk_up``                               ``clk``   ``pclk``  ``bic_sync``
+``cfg_ready``                            ``clk``   ``pclk``  ``bic_sync``
+``command_*``                            ``pclk``  ``clk``   held, enabled by ``request``
+``response_data``, ``response_error``    ``clk``   ``pclk``  held, enabled by
+                                                             ``acknowledge``
+=======================================  ========  ========  ==============================
+
+The constraints must bound the command and response paths to 10 ns. The
+command is captured at least one ``pclk`` period and two ``clk`` periods
+after it changes, and the response at least one ``pclk`` period after it
+changes, so that bound keeps the handshake correct. The inputs of the four
+synchronizers must be bounded to one period of their destination clock.
+
+Configuration bundle
+--------------------
+
+The bundle is sent after every write to ``LEAK``, ``SHIFT`` or ``BANK`` that
+ends without ``apb_pslverr`` and after every reset of either domain. A write
+sets a flag that is cleared when the bundle is loaded. A write on that same
+edge sets it again, so the last value written is always sent. The bundle
+goes ahead of an access that waits for the channel, which keeps APB writes
+in their bus order in the ``clk`` domain. For example a tap write that
+follows a ``BANK`` write reaches the sequencer after ``cfg_bank`` has taken
+the new bank.
+
+The ``clk`` half raises ``cfg_ready`` once it has received a bundle since its
+last reset and ``datapath_out_of_reset`` is high. ``datapath_out_of_reset``
+may fall only while ``clk_rst_n`` is low.
+
+Crossing window
+---------------
+
+A value written to ``LEAK``, ``SHIFT`` or ``BANK`` reaches ``cfg_leak``,
+``cfg_shift`` or ``cfg_bank`` at most one ``pclk`` period and five ``clk``
+periods (13.4 ns) after the write's last APB cycle when the channel is free.
+At worst the write lands on the edge that loads the previous bundle and
+waits for that round trip of 7 ``pclk`` periods. With every synchronizer
+late the value then arrives 9 ``pclk`` and 5 ``clk`` periods (93.4 ns) after
+the write. The crossing window is therefore 100 ns from the end of the
+write, and a pair that starts within it may use the old or the new value.
+
+Wait states
+-----------
+
+=====================================  ===================================
+access                                 wait states
+=====================================  ===================================
+``pclk`` registers, refused at decode  0
+``BUSY``, ``LATENCY``                  at most 7
+``TAP``                                at most 6 + ceil((6 + L) t / T)
+``clk`` side, behind a bundle          up to 14 more
+=====================================  ===================================
+
+An access is behind a bundle when it comes right after a configuration
+write or right after ``STATUS[0]`` rises.
+
+``L`` is the sequencer's tap latency, the number of ``clk`` cycles from the
+edge that raises ``tap_req`` to the edge that samples ``tap_ack``, and ``t``
+and ``T`` are the ``clk`` and ``pclk`` periods. The ``clk`` half answers
+``(6 + L) t`` after the request rises, where ``L`` is 0 for ``BUSY`` and
+``LATENCY``. The access then takes 4 wait states, plus one for every
+started ``pclk`` period of that answer, one more if the acknowledge's
+synchronizer resolves late and one more if the previous command's release
+was late. At 0.680 ns and 10 ns a tap access with ``L`` up to 8 has at most
+7 wait states. With the channel free and no late synchronizer, ``BUSY`` and
+``LATENCY`` take 5.
+
+Right after a configuration write the access may first wait for the bundle
+in flight and for one more bundle queued by a later write, each a round trip
+of 7 ``pclk`` periods, or 9 with late synchronizers. Right after
+``STATUS[0]`` rises the bundle that raised it may still be releasing the
+channel, which fits in the same allowance.
+
+Reset of the channel
+--------------------
+
+The two halves do not leave reset together. The ``clk`` half is released
+about two ``clk`` periods after the pin and the ``pclk`` half two ``pclk``
+periods after it, so a request that the ``pclk`` half left high can still be
+high when the ``clk`` half starts. To avoid taking it for a new one,
+the ``clk`` half waits two cycles after its reset for the request
+synchronizer to fill, because a cleared synchronizer reads low whatever the
+request is. It then waits for the request to read low and for the tap port
+to be idle, and only then raises ``clk_up``. The ``pclk`` half sends nothing
+before it sees ``clk_up``, and it always sends the bundle first. This holds
+for any order and distance of the two releases. It needs only one ``clk``
+edge between a pin falling and the ``pclk`` half's release, so that the
+``clk`` half has cleared ``clk_up`` by then, which the two synchronizer
+cycles of ``pclk`` give many times over.
+
+While a transfer waits, the ``pclk`` half decodes it again on every edge. A
+``clk``-side access whose command a reset has cleared therefore meets the
+cleared ready flag and ends with ``apb_pslverr`` on the next edge, and
+``apb_pready`` never hangs.
+
+``tap_req`` is cleared by ``clk_rst_n`` alone. ``presetn`` alone never
+withdraws a tap access that the sequencer has not acknowledged, and a
+command captured on the ``clk`` edge before ``presetn`` arrives does not
+start. ``tap_write``, ``tap_index`` and ``tap_wdata`` are valid only while
+``tap_req`` is high, and they do not change while it is.
+
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers.
+``apb_pready`` is high only in the last access cycle of a transfer and
+``apb_pslverr`` only with it.
+
 Sizing
 ======
 

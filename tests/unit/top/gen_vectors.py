@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--pairs", type=int, default=8)
     parser.add_argument("--seed", type=int, default=100)
     parser.add_argument("--out", default="build/top")
+    parser.add_argument("--leak-offset", type=int, default=0,
+                        help="program a leakage this far from the one the expected beats use")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -77,7 +79,7 @@ def main():
     with open(os.path.join(args.out, "taps.hex"), "w") as f:
         f.writelines(f"{word:064x}\n" for word in taps)
     with open(os.path.join(args.out, "settings.hex"), "w") as f:
-        f.write(f"{args.pairs:08x}\n{leak & 0xFFF:08x}\n{shift:08x}\n")
+        f.write(f"{args.pairs:08x}\n{(leak + args.leak_offset) & 0xFFF:08x}\n{shift:08x}\n")
     print(f"{args.pairs} pairs, leakage {leak}, beat shift {shift}, written to {args.out}")
 
 

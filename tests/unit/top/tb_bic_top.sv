@@ -48,6 +48,7 @@ module tb_bic_top;
   int           mismatches = 0;
   int           failures = 0;
   logic         start = 1'b0;
+  string        folder;
   longint       cycle = 0;
   longint       first_out [64];
 
@@ -109,10 +110,13 @@ module tb_bic_top;
   longint      span;
 
   initial begin
-    $readmemh("build/top/input.hex", inputs);
-    $readmemh("build/top/expected.hex", expected);
-    $readmemh("build/top/taps.hex", taps);
-    $readmemh("build/top/settings.hex", settings);
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/top";
+    end
+    $readmemh({folder, "/input.hex"}, inputs);
+    $readmemh({folder, "/expected.hex"}, expected);
+    $readmemh({folder, "/taps.hex"}, taps);
+    $readmemh({folder, "/settings.hex"}, settings);
     pairs = settings[0];
     beats = 14 * pairs;
 
@@ -164,7 +168,7 @@ module tb_bic_top;
     span = first_out[pairs - 1] - first_out[pairs - 1 - 4];
     $display("FIGURE cycles_per_pair %0.1f", real'(span) / 4.0);
     $display("FIGURE pass_latency_cycles %0d", u_dut.pass_latency);
-    $display("%0d beats, %0d mismatches", received, mismatches);
+    $display("%0d passed, %0d failed", received - mismatches + 3 - failures, mismatches + failures);
     if (failures != 0 || mismatches != 0 || received != beats) begin
       $error("top bench failed");
     end
