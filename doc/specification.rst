@@ -580,9 +580,8 @@ domain's half of the APB handshake. The ``clk``-domain reset then runs
 through a reset pipeline to every tile and strip unit as a synchronous
 reset. The local reset forces every clock gate open, so gated flops see it.
 
-The details (minimum lengths, what each reset alone does, and the order of
-events at release) are in the section on reset behaviour, which the top's
-RTL owner completes.
+Minimum lengths, what each reset alone does and the order of events at
+release are given under "Reset behaviour" below.
 
 Reset behaviour
 ===============
