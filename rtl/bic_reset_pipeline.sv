@@ -8,9 +8,9 @@ module bic_reset_pipeline (
 
   logic       trunk_q;
   logic [1:0] row_q;
+  logic [1:0] strip_q;
 
-  // Stage 1 at the strip center, stage 2 per tile row, stage 3 per tile.
-  // The strip's copy sits at the same depth, so everything leaves reset together.
+  // Stage 1 at the strip center, stage 2 per tile row, stage 3 per tile
   always_ff @(posedge clk) begin
     trunk_q <= clk_rst_n;
   end
@@ -25,7 +25,14 @@ module bic_reset_pipeline (
       tile_rst_n[i] <= row_q[0];
       tile_rst_n[i+8] <= row_q[1];
     end
-    strip_rst_n <= row_q[0];
+    strip_q[0] <= row_q[0];
+  end
+
+  // Each tile registers rst_n twice more inside, so the strip's copy takes
+  // two extra stages to release in the same cycle as the tiles' logic.
+  always_ff @(posedge clk) begin
+    strip_q[1] <= strip_q[0];
+    strip_rst_n <= strip_q[1];
   end
 
 endmodule
