@@ -7,25 +7,18 @@ module bic_reset_pipeline (
 );
 
   logic       trunk_q;
-  logic [1:0] row_q;
   logic [1:0] strip_q;
 
-  // Stage 1 at the strip center, stage 2 per tile row, stage 3 per tile
+  // Stage 1 at the strip center, stage 2 beside each tile
   always_ff @(posedge clk) begin
     trunk_q <= clk_rst_n;
   end
 
   always_ff @(posedge clk) begin
-    row_q[0] <= trunk_q;
-    row_q[1] <= trunk_q;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      tile_rst_n[i] <= row_q[0];
-      tile_rst_n[i+8] <= row_q[1];
+    for (int i = 0; i < 16; i++) begin
+      tile_rst_n[i] <= trunk_q;
     end
-    strip_q[0] <= row_q[0];
+    strip_q[0] <= trunk_q;
   end
 
   // Each tile registers rst_n twice more inside, so the strip's copy takes
