@@ -147,9 +147,18 @@ module bic_sequencer
   logic [1:0] take_position;
   logic       waiting;
 
-  assign take_offset = phase + 7'(TAKE_LEAD);
-  assign take_now = (take_offset[3:0] == 4'd0) && !take_offset[6];
-  assign take_position = take_offset[5:4];
+  // the take cycle is decoded one cycle ahead
+  assign take_offset = phase + 7'(TAKE_LEAD + 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_now <= 1'b0;
+    end else begin
+      take_now <= (take_offset[3:0] == 4'd0) && !take_offset[6];
+    end
+    take_position <= take_offset[5:4];
+  end
+
   assign waiting = complete_pointer != take_q;
 
   logic       last_result;
