@@ -59,6 +59,7 @@ bic_top_BLACKBOXES := bic_tile fakeram7_64x256 fakeregfile_64x64
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_VIEWS = $$($(1)_MACRO_LEFS) $$(filter %.lib,$$($(1)_MACRO_SLOW) $$($(1)_MACRO_FAST))
 $(1)_ENV = LEVEL=$(1) SDC=$$(firstword $$($(1)_SDC)) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
   MACRO_SLOW_LIBS="$$($(1)_MACRO_SLOW)" MACRO_TYPICAL_LIBS="$$($(1)_MACRO_TYPICAL)" MACRO_FAST_LIBS="$$($(1)_MACRO_FAST)"
 
@@ -71,23 +72,24 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth/inputs.sha
 	  || { tail -20 $$(@D)/synth.log; false; }
 	$$(PYTHON) flow/cell_mix.py $$@ | tee $$(@D)/cell_mix.txt
 
-$$($(1)_DIR)/floorplan/inputs.sha: $$($(1)_DIR)/synth/synth.v $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$(LAYOUT_SCRIPTS) \
-    flow/settings/$(1).tcl flow/floorplan.tcl flow/place_objects.py flow/grid_$(1).tcl flow/scan_swap.tcl FORCE
+$$($(1)_DIR)/floorplan/inputs.sha: $$($(1)_DIR)/synth/synth.v $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/floorplan.tcl flow/place_objects.py flow/keep_out.tcl flow/grid_$(1).tcl \
+    flow/scan_swap.tcl FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/floorplan/floorplan.odb: $$($(1)_DIR)/floorplan/inputs.sha
 	$$($(1)_ENV) STAGE_DIR=$$(@D) NETLIST=$$($(1)_DIR)/synth/synth.v \
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/floorplan.log flow/floorplan.tcl
 
-$$($(1)_DIR)/place/inputs.sha: $$($(1)_DIR)/floorplan/floorplan.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) \
-    flow/settings/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supplies.tcl FORCE
+$$($(1)_DIR)/place/inputs.sha: $$($(1)_DIR)/floorplan/floorplan.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/place.tcl flow/scan_order.tcl flow/scan_stitch_$(1).tcl flow/check_supplies.tcl FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/place/place.odb: $$($(1)_DIR)/place/inputs.sha
 	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/floorplan \
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/place.log flow/place.tcl
 
-$$($(1)_DIR)/route_global/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) \
+$$($(1)_DIR)/route_global/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
     flow/settings/$(1).tcl flow/route_global.tcl FORCE
 	$$(call stamp)
 

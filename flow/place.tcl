@@ -6,7 +6,7 @@ set out $::env(STAGE_DIR)
 
 # First global placement, to stitch the scan chains by location
 global_placement -density $place_density
-source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/scan_stitch_$::env(LEVEL).tcl
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density -incremental

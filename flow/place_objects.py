@@ -147,13 +147,14 @@ def macro(name, x, y, orient):
 
 
 def keepout(x, y, width, height, margin):
-    return "create_blockage -region {%.4f %.4f %.4f %.4f}" % (x - margin, y - margin, x + width + margin, y + height + margin)
+    return "::keep_out %.4f %.4f %.4f %.4f" % (x - margin, y - margin, x + width + margin, y + height + margin)
 
 
 def top(design):
     settings = read_settings("bic_top")
     plan = top_plan(settings)
-    lines = ["# Tiles: lanes 0 to 7 north in R0, lanes 8 to 15 south in MX, so tile i faces tile i + 8"]
+    lines = ["source $::env(FLOW_DIR)/keep_out.tcl",
+             "# Tiles: lanes 0 to 7 north in R0, lanes 8 to 15 south in MX, so tile i faces tile i + 8"]
     for lane in range(16):
         name = find(design, r"g_tile\[%d\]\.u_tile$" % lane, "bic_tile")
         column = lane % 8
@@ -168,9 +169,11 @@ def top(design):
     file_width, file_height = sizes["fakeregfile_64x64"]["size"]
     center = (plan["strip"][0] + plan["strip"][1]) / 2
     sram_y = snap(center - sram_height / 2, GRID_Y)
-    lines.append("# SRAMs: rx at the stream ends, tap next to the center, west half under columns 0 to 3")
-    order = [("rx", 0, 0), ("rx", 1, 0), ("tap", 0, 0), ("tap", 1, 0),
-             ("tap", 0, 1), ("tap", 1, 1), ("rx", 0, 1), ("rx", 1, 1)]
+    # The input stage at the west end writes both rx halves and the output stage at the east end reads both, so
+    # the rx macros go next to the center and the tap macros to the ends.
+    lines.append("# SRAMs: tap at the ends, rx next to the center, west half under columns 0 to 3")
+    order = [("tap", 0, 0), ("tap", 1, 0), ("rx", 0, 0), ("rx", 1, 0),
+             ("rx", 0, 1), ("rx", 1, 1), ("tap", 0, 1), ("tap", 1, 1)]
     for column, (kind, side, half) in enumerate(order):
         name = find(design, r"g_side\[%d\]\.g_half\[%d\]\.u_%s\." % (side, half, kind), "fakeram7_64x256")
         x = snap(plan["columns"][column] + settings["tile_width"] - sram_width, GRID_X)

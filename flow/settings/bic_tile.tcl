@@ -1,8 +1,8 @@
 # Layout settings of the lane tile
 
-# Outline, 1056 sites by 376 rows
-set die_width 57.024
-set die_height 101.52
+# Outline, 1120 sites by 357 rows
+set die_width 60.48
+set die_height 96.39
 
 # Routing: the tile uses M1 to M6 and leaves M7 and above to the top
 set signal_layers M2-M6

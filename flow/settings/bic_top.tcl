@@ -1,12 +1,14 @@
 # Layout settings of the top
 
-# Outline: eight tile columns with 5 um channels and a 10 um center channel, two tile rows around a 100 um
-# strip, 4.5 um margins east and west for the stream pins and 5.4 um north and south
-set tile_width 57.024
-set tile_height 101.52
+# Outline: eight tile columns with 5 um channels and a 10 um center channel, two tile rows around a 130 um
+# strip, 4.5 um margins east and west for the stream pins and 5.4 um north and south. The strip is 130 um and
+# not 100, because at 100 um the horizontal demand over the memory row, where only M6 runs across, exceeded the
+# tracks by a fifth.
+set tile_width 60.48
+set tile_height 96.39
 set channel 5.0
 set center_channel 10.0
-set strip_height 99.9
+set strip_height 129.87
 set margin_x 4.5
 set margin_y 5.4
 
