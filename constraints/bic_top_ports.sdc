@@ -37,21 +37,12 @@ set clk_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] 
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$datapath -max 100 $clk_scan_in
 set_input_delay {*}$datapath -min 0 $clk_scan_in
-set_input_delay {*}$register_bus -max 100 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_bus -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$datapath -max 100 $clk_scan_out
 set_output_delay {*}$datapath -min 0 $clk_scan_out
 set_input_delay {*}$register_bus -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$register_bus -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$register_bus -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_bus -min 0 [get_ports {scan_out[8]}]
-
-# scan_en enters both domains and is timed in each against that domain's clock. It changes only while both
-# clocks are stopped between shift and capture, so the paths from one clock's copy of its input delay into the
-# other domain's registers are not timed.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-# The same, from pclk's copy of the input delay into the clk domain.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets, south, asynchronous at the pin
 set_input_delay -clock clk 0 [get_ports rst_n]

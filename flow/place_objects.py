@@ -187,8 +187,9 @@ def top(design):
     file_y = snap(center - file_height / 2, GRID_Y)
     file_x = snap(middle - file_width, GRID_X)
     lines.append(macro(find(design, r"g_side\[0\]\.u_dec\.", "fakeregfile_64x64"), file_x, file_y, "R0"))
-    lines.append(macro(find(design, r"g_side\[1\]\.u_dec\.", "fakeregfile_64x64"), file_x + file_width, file_y, "MY"))
-    lines.append(keepout(file_x, file_y, 2 * file_width, file_height, settings["memory_keepout"]))
+    second_x = math.ceil((file_x + file_width) / GRID_X) * GRID_X
+    lines.append(macro(find(design, r"g_side\[1\]\.u_dec\.", "fakeregfile_64x64"), second_x, file_y, "MY"))
+    lines.append(keepout(file_x, file_y, second_x + file_width - file_x, file_height, settings["memory_keepout"]))
 
     # Pins
     signal = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")]
