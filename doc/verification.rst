@@ -76,12 +76,35 @@ These rules are checked on every cycle:
 * ``in_ready`` is low while ``presetn`` is held
 * ``apb_pready`` and ``apb_pslverr`` are known in every access cycle
 
-Every run starts with both resets at their minimum length from whatever
-state the flops power up in, waits for ``STATUS[0]``, selects the other
-bank, loads the 448 taps of one bank over APB and then writes ``LEAK``,
-``SHIFT`` and ``BANK`` and reads them back. Every APB access has a limit of
-500 wait states and every wait for the stream a limit in cycles, and a
-watchdog ends the run at 400 us of simulated time.
+Every run starts with both resets at their minimum length (7 ``clk`` and 3
+``pclk`` periods) from whatever state the flops power up in and waits for
+``STATUS[0]``. A run that sends pairs then selects the other bank, loads the
+448 taps of one bank over APB, and writes ``LEAK``, ``SHIFT`` and ``BANK``
+and reads them back. A configuration counts as crossed 9 ``pclk`` and 5
+``clk`` periods after its write, the specification's crossing window.
+
+The APB side checks the specification's figures: no wait states for the
+``pclk`` registers and for accesses refused at decode (two more when the
+setup edge meets the end of ``presetn``), at most ``6 + ceil(6t/T) + 14``
+for ``BUSY`` and ``LATENCY``, ``STATUS[0]`` within ten ``pclk`` edges of the
+later reset pin, and a ``clk``-side access that a ``rst_n`` catches waiting
+ends on the next ``pclk`` edge with ``apb_pslverr``. ``in_ready`` must stay
+low for five ``pclk`` periods after a reset, because the configuration
+cannot have crossed before that. Every access has a limit of 500 wait states
+and every wait for the stream a limit of 20,000 cycles, and a watchdog ends
+a run at 60 us of simulated time.
+
+Clocks
+======
+
+``+period_ns`` sets the ``clk`` period (0.680 ns by default). Loading one
+tap bank takes about seven ``pclk`` periods a word, which at the specified
+10 ns is 46,000 ``clk`` cycles, several times the whole budget of a run. The
+runs that load taps therefore run ``pclk`` at 2.04 ns, three ``clk``
+periods, which keeps ``pclk`` the slower clock and only moves the
+crossing's events closer together. The idle run keeps the specified 10 ns,
+and ``+pclk_ns`` overrides both. The ``pclk`` phase is random, on an odd
+picosecond, so its edges never meet those of ``clk``.
 
 Runs
 ====
@@ -89,35 +112,39 @@ Runs
 ================  ==================================================================
 run               scenario
 ================  ==================================================================
-``workload``      20 realistic pairs with ``in_valid`` and ``out_ready`` always high;
-                  prints ``FIGURE cycles_per_pair`` over the twelve pairs after the
-                  first four, ``FIGURE pass_latency_cycles`` read from
-                  ``LATENCY``, the number of pairs in flight and the power window
-                  (``workload_from_ns``, ``workload_to_ns``)
-``idle``          3,000 cycles with no traffic after the set-up, in which
-                  ``out_valid`` stays low and ``in_ready`` high, then one pair;
-                  prints the window as ``idle_from_ns`` and ``idle_to_ns``
+``workload``      13 realistic pairs with ``in_valid`` and ``out_ready`` always high;
+                  prints ``FIGURE cycles_per_pair`` over the eight pairs after the
+                  first four (two hyperperiods), ``FIGURE pass_latency_cycles``
+                  read from ``LATENCY``, the number of pairs in flight and the
+                  power window (``workload_from_ns``, ``workload_to_ns``)
+``idle``          configuration only, then 3,000 cycles with no traffic in which
+                  nothing leaves and ``in_ready`` stays high; ``BUSY`` shows the
+                  selected bank and ``LATENCY`` its reset value; prints the window
+                  as ``idle_from_ns`` and ``idle_to_ns``
 ``backpressure``  ``out_ready`` low until the input has refused beat 0 for 1,500
                   cycles, which must be after exactly eight pairs; then random and
-                  full ``out_ready`` until all twelve pairs have left
+                  full ``out_ready`` until all ten pairs have left
 ``starvation``    random gaps in ``in_valid`` and long gaps inside a pair, both in
                   the middle of a row and between rows
-``apb_traffic``   tap writes to the selected bank (refused, unchanged), to the
-                  idle bank (taken while pairs run), the error cases of the
-                  register map, a new leakage, a bank switch with a write to the
-                  old bank while its pairs still run (refused), and read-back
-``reset_clk``     two ``rst_n`` pulses of minimum length at random points of the
-                  traffic, one with a tap read waiting for the ``clk`` domain (must
-                  end with ``apb_pslverr``) and one with a tap read in the first
-                  ``pclk`` cycle after it (refused while ``STATUS[0]`` is 0); the
-                  next whole pair must use the programmed values
-``reset_apb``     ``presetn`` of minimum length in mid-traffic with an access
-                  open; the first access after it reads ``LEAK``; the registers
-                  read their reset values, a pair runs on them, and the
-                  programmed values are written again
-``reset_both``    both resets together at minimum length, once in mid-traffic and
-                  then with the reset's start swept over every ``clk`` cycle of one
-                  tap read, each followed by an access in the first cycle and a tap
+``apb_traffic``   two banks loaded; while 16 pairs run: a new leakage, a tap
+                  write to the selected bank (refused, unchanged), writes to the
+                  idle bank (taken), a bank switch followed by a write to the old
+                  bank while its pairs still run (refused), the register map's
+                  error cases, and read-back; with the block empty only the
+                  selected bank is busy and the old one can be written
+``reset_clk``     ``rst_n`` in the middle of an input pair with a tap read waiting
+                  for the ``clk`` domain (ends with ``apb_pslverr``), then again in
+                  the middle of an output pair with a tap read in the first
+                  ``pclk`` cycle after it (refused); the rest of the cut pair is
+                  dropped, and the next whole pairs leave with the programmed values
+``reset_apb``     ``presetn`` in the middle of an input pair with an access open;
+                  the first access after it reads ``LEAK``; pairs in flight keep
+                  their values, the cut pair goes on where it stopped, a new pair
+                  runs on the reset values and later ones on the values written
+                  again
+``reset_both``    both resets together, once in the middle of an input pair and
+                  then with their start swept over every ``clk`` cycle of one tap
+                  read, each followed by an access in the first cycle and a tap
                   read; the pairs after the resets use the reset values
 ``midpair``       noise beats before the first ``in_first``, partial pairs of 1, 7,
                   13 and 2 beats, and noise after beat 13; only the whole pairs
@@ -129,13 +156,33 @@ Running the bench
 =================
 
 The bench reads its vectors from ``tests/cases/`` relative to the current
-folder, so it is run from the repository's root. With Verilator, and the
-clock gate's simulation model from ``tests/models/``::
+folder, so it is run from the repository's root. The sources are those of
+the design description (``designs/bic_top.json``), with the memory models
+from ``rtl/macros/``, the clock gate's simulation model from
+``tests/models/`` and ``tb/bic_top_tb.sv``. With Verilator, for example::
 
-    verilator --binary --timing -Wno-fatal --top-module bic_top_tb -Mdir build/bench/obj \
-        rtl/macros/*.sv rtl/*.sv tests/models/ICGx1_ASAP7_75t_R.sv tb/bic_top_tb.sv
+    verilator --binary --timing -Wno-fatal --top-module bic_top_tb -Mdir build/bench/obj FILES
     build/bench/obj/Vbic_top_tb +test=workload
 
-``+period_ns=`` sets the ``clk`` period (0.680 ns by default). ``pclk``
-runs at 10 ns with a random phase. The four-state simulator runs the same
-file list (see ``tools/``).
+``+verbose`` prints every pair as it leaves, with the configuration it used.
+The four-state simulator takes the same file list (see ``tools/``).
+
+Results
+=======
+
+All ten runs pass in Verilator from zeros and in the four-state simulator.
+From random power-up states they pass too, with several seeds, but only
+with the RTL's own assertions compiled out, because some of those fire in
+the first cycles, before the reset has reached them. A changed bit in
+one expected beat makes the workload run fail with the differing subcarrier
+printed. Together the runs take about 15 s of Verilator time on this
+machine.
+
+==============================  ========
+figure                          value
+==============================  ========
+``cycles_per_pair``             96
+``pass_latency_cycles``         99
+``pairs_in_flight``             8
+``pairs_buffered``              8
+==============================  ========

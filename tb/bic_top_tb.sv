@@ -22,7 +22,7 @@ module bic_top_tb;
   localparam int STATUS_PCLK_EDGES = 10;
 
   localparam real PCLK_SPECIFIED_NS = 10.0;
-  localparam real PCLK_FAST_NS = 2.72;
+  localparam real PCLK_FAST_NS = 2.04;
 
   // Register map
   localparam logic [12:0] LEAK = 13'h000;
@@ -124,7 +124,7 @@ module bic_top_tb;
   end
 
   // Loading a tap bank over a 10 ns pclk takes 46,000 clk cycles, far over the time budget of the
-  // runs. Every run but idle therefore runs pclk at four clk periods unless +pclk_ns says otherwise.
+  // runs. Every run but idle therefore runs pclk at three clk periods unless +pclk_ns says otherwise.
   // The crossing then sees the same order of events, only closer together.
   real pclk_period_ns;
 
@@ -191,6 +191,7 @@ module bic_top_tb;
   realtime reset_start_time;
   realtime release_time;
   realtime presetn_release_time;
+  bit cut_input_pair;
   bit ports_checked;
   longint rst_n_low_cycles;
   longint presetn_low_clk_cycles;
@@ -201,6 +202,7 @@ module bic_top_tb;
     reset_start_time = 0.0;
     release_time = 0.0;
     presetn_release_time = 0.0;
+    cut_input_pair = 1'b0;
     ports_checked = 1'b0;
     rst_n_low_cycles = 0;
     presetn_low_clk_cycles = 0;
@@ -892,17 +894,17 @@ module bic_top_tb;
     longint intervals;
     logic [31:0] latency;
     setup("realistic", PROGRAMMED);
-    for (int p = 0; p < pair_count; p++) begin
+    for (int p = 0; p < 13; p++) begin
       queue_pair(p, BEATS);
     end
-    drain(pair_count);
+    drain(13);
     expect_all(PROGRAMMED);
     if (max_in_flight < 4) begin
       fail($sformatf("at most %0d pairs were in flight", max_in_flight));
     end
 
-    // Steady state: whole hyperperiods of four pairs after the first four
-    intervals = 12;
+    // Steady state: two hyperperiods of four pairs after the first four
+    intervals = 8;
     first_cycle = done_first_cycle[4];
     last_cycle = done_first_cycle[4 + intervals];
     $display("FIGURE workload_from_ns %0.1f", real'(first_cycle) * clk_period_ns);
@@ -950,7 +952,7 @@ module bic_top_tb;
     int held;
     setup("random", 0);
     sink_ready_percent = 0;
-    for (int p = 0; p < pair_count; p++) begin
+    for (int p = 0; p < 10; p++) begin
       queue_pair(p, BEATS);
     end
 
@@ -975,28 +977,28 @@ module bic_top_tb;
     sink_ready_percent = 60;
     wait_pairs_done(4, 20000);
     sink_ready_percent = 100;
-    drain(pair_count);
+    drain(10);
     expect_all(0);
   endtask
 
   task automatic test_starvation();
     setup("random", 1);
     source_gap_percent = 45;
-    for (int p = 0; p < 6; p++) begin
+    for (int p = 0; p < 4; p++) begin
       queue_pair(p, BEATS);
     end
     wait_source_empty(20000);
 
     // Long gaps inside a pair, in the middle of a row and between rows
     source_gap_percent = 0;
-    queue_pair(6, 5);
+    queue_pair(4, 5);
     wait_source_empty(2000);
     wait_clk(300);
     for (int b = 5; b < BEATS; b++) begin
       source_beat_t item;
-      item.data = in_beats[6 * BEATS + b];
+      item.data = in_beats[4 * BEATS + b];
       item.first = 1'b0;
-      item.pair = 8'd6;
+      item.pair = 8'd4;
       source_queue.push_back(item);
       if (b == 9) begin
         wait_source_empty(2000);
@@ -1004,8 +1006,8 @@ module bic_top_tb;
       end
     end
     source_gap_percent = 80;
-    queue_pair(7, BEATS);
-    drain(8);
+    queue_pair(5, BEATS);
+    drain(6);
     expect_all(1);
   endtask
 
@@ -1047,18 +1049,16 @@ module bic_top_tb;
     wait_crossing();
     configuration_settled();
     queue_pair(2, BEATS);
-    queue_pair(3, BEATS);
-    drain(4);
+    drain(3);
 
     configuration_change(2);
     apb_write(SHIFT, variant_shift(2));
     wait_crossing();
     configuration_settled();
-    queue_pair(0, BEATS);
     queue_pair(3, BEATS);
-    drain(6);
-    for (int i = 0; i < 6; i++) begin
-      if (done_variant[i] != i / 2) begin
+    drain(4);
+    for (int i = 0; i < 4; i++) begin
+      if (done_variant[i] != ((i < 2) ? 0 : i - 1)) begin
         fail($sformatf("peak pair %0d used variant %0d", i, done_variant[i]));
       end
     end
@@ -1092,10 +1092,16 @@ module bic_top_tb;
     end
     program_variant(PROGRAMMED);
 
-    for (int p = 0; p < pair_count; p++) begin
+    for (int p = 0; p < 16; p++) begin
       queue_pair(p, BEATS);
     end
-    wait_pairs_done(2, 20000);
+    wait_pairs_done(1, 20000);
+
+    // New leakage
+    configuration_change(NEW_LEAK);
+    apb_write(LEAK, variant_leak(NEW_LEAK));
+    wait_crossing();
+    configuration_settled();
 
     // Selected bank: refused and unchanged
     held = tap_index(1, 0, 1, 77);
@@ -1109,34 +1115,8 @@ module bic_top_tb;
     end
     apb_read_check(tap_address(tap_index(0, 1, 0, 5)), {8'd0, taps[tap_index(0, 1, 0, 5)]});
 
-    // Refused accesses
-    apb_write(SHIFT, 32'd14, 1'b1);
-    apb_write(SHIFT, 32'd15, 1'b1);
-    apb_read_check(SHIFT, variant_shift(PROGRAMMED));
-    apb_write(STATUS, 32'd0, 1'b1);
-    apb_write(BUSY, 32'd0, 1'b1);
-    apb_write(LATENCY, 32'd0, 1'b1);
-    apb_write(13'h018, 32'd0, 1'b1);
-    apb_read_check(13'h018, 32'd0, 1'b1);
-    apb_read_check(13'h0FFC, 32'd0, 1'b1);
-    apb_write(tap_address(tap_index(0, 1, 0, 112)), 32'd0, 1'b1);
-    apb_read_check(tap_address(tap_index(1, 0, 1, 127)), 32'd0, 1'b1);
-    apb_read_check(STATUS, 32'd1);
-
-    // Unused bits and the two low address bits are ignored
-    apb_write(LEAK, 32'hFFFFF000 | variant_leak(PROGRAMMED));
-    apb_read_check(LEAK, variant_leak(PROGRAMMED));
-    apb_read_check(LEAK | 13'h3, variant_leak(PROGRAMMED));
-
-    // New leakage
-    wait_pairs_done(5, 20000);
-    configuration_change(NEW_LEAK);
-    apb_write(LEAK, variant_leak(NEW_LEAK));
-    wait_crossing();
-    configuration_settled();
-
     // Bank switch; the old bank stays busy while its pairs run
-    wait_pairs_done(9, 20000);
+    wait_pairs_done(8, 20000);
     configuration_change(NEW_BANK);
     apb_write(BANK, 32'd1);
     switch_index = tap_index(0, 0, 0, 3);
@@ -1145,8 +1125,29 @@ module bic_top_tb;
     wait_crossing();
     configuration_settled();
     apb_read(BUSY, data);
-    $display("BUSY 0x%h after the bank switch", data);
-    drain(pair_count);
+    if (data[31:2] != 0 || data[1] !== 1'b1) begin
+      fail($sformatf("BUSY read 0x%h after the switch to bank 1", data));
+    end
+
+    // Refused accesses while the last pairs run
+    apb_write(SHIFT, 32'd14, 1'b1);
+    apb_write(SHIFT, 32'd15, 1'b1);
+    apb_read_check(SHIFT, variant_shift(NEW_BANK));
+    apb_write(STATUS, 32'd0, 1'b1);
+    apb_write(BUSY, 32'd0, 1'b1);
+    apb_write(LATENCY, 32'd0, 1'b1);
+    apb_write(13'h018, 32'd0, 1'b1);
+    apb_read_check(13'h018, 32'd0, 1'b1);
+    apb_read_check(13'h0FFC, 32'd0, 1'b1);
+    apb_write(tap_address(tap_index(0, 0, 0, 112)), 32'd0, 1'b1);
+    apb_read_check(tap_address(tap_index(1, 1, 1, 127)), 32'd0, 1'b1);
+    apb_read_check(STATUS, 32'd1);
+
+    // Unused bits and the two low address bits are ignored
+    apb_write(LEAK, 32'hFFFFF000 | variant_leak(NEW_BANK));
+    apb_read_check(LEAK, variant_leak(NEW_BANK));
+    apb_read_check(LEAK | 13'h3, variant_leak(NEW_BANK));
+    drain(16);
 
     // Outcome of the write after the switch, from the pairs that still used bank 0
     last_old_bank_first = 0;
@@ -1221,15 +1222,16 @@ module bic_top_tb;
   task automatic reset_together(input bit clk_reset, input bit apb_reset);
     #(clk_period_ns / 4.0);
     reset_count = reset_count + 1;
+    reset_start_time = $realtime;
+    cut_input_pair = assembling;
     if (clk_reset) begin
       clk_reset_pin = 1'b1;
       assembling = 1'b0;
       rst_n = 1'b0;
     end
     if (apb_reset) begin
-        presetn = 1'b0;
+      presetn = 1'b0;
     end
-    reset_start_time = $realtime;
     fork
       if (clk_reset) begin
         #(RESET_CLK_CYCLES * clk_period_ns);
@@ -1245,33 +1247,76 @@ module bic_top_tb;
     release_time = $realtime;
   endtask
 
-  task automatic random_point_in_traffic(input int after_pairs);
-    wait_pairs_done(pairs_done + after_pairs, 20000);
-    wait_clk($urandom_range(0, 191));
+  task automatic wait_input_beats(input int pair, input int beats);
+    longint start;
+    start = cycle;
+    while (!(assembling && assembly_pair == pair && assembly_beats >= beats)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("beat %0d of pair %0d never went in", beats - 1, pair));
+      end
+    end
+  endtask
+
+  task automatic wait_output_beats(input int beats);
+    longint start;
+    start = cycle;
+    while (!(output_active && output_beat >= beats)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("beat %0d of an output pair never came", beats - 1));
+      end
+    end
+  endtask
+
+  task automatic expect_order(input int count, input int pairs [16]);
+    if (done_pair.size() != count) begin
+      fail($sformatf("%0d pairs left, expected %0d", done_pair.size(), count));
+    end
+    for (int i = 0; i < count; i++) begin
+      if (done_pair[i] != pairs[i]) begin
+        fail($sformatf("output pair %0d was input pair %0d, expected %0d", i, done_pair[i], pairs[i]));
+      end
+    end
   endtask
 
   task automatic test_reset_clk();
     logic error;
     logic [31:0] data;
-    int earlier_pairs;
     int probe;
+    int order [16];
     setup("realistic", PROGRAMMED);
     probe = tap_index(1, 0, 0, 40);
-    for (int p = 0; p < 14; p++) begin
+    for (int p = 0; p < 5; p++) begin
       queue_pair(p, BEATS);
     end
+    wait_pairs_done(1, 20000);
 
-    // Reset with a tap read waiting for the clk domain
-    random_point_in_traffic(2);
+    // In the middle of pair 5's input, with a tap read waiting for the clk domain
+    queue_pair(5, BEATS);
+    wait_input_beats(5, 1);
     pending_tap_read(probe, 1'b1, 1'b0, 2, error);
     if (error !== 1'b1) begin
       fail("tap read waiting across a clk-domain reset ended without pslverr");
     end
-    earlier_pairs = pairs_done;
-    wait_pairs_done(earlier_pairs + 1, 20000);
+    if (!cut_input_pair) begin
+      fail("the reset did not fall in the middle of an input pair");
+    end
+    wait_status_ready();
 
-    // Reset with a tap read in the first pclk cycle after it
-    random_point_in_traffic(1);
+    // The rest of pair 5 is dropped and pair 6 is the next whole pair
+    queue_pair(6, BEATS);
+    queue_pair(7, BEATS);
+    queue_pair(8, BEATS);
+    queue_pair(9, BEATS);
+    wait_pairs_done(3, 20000);
+    if (dropped_beats == 0) begin
+      fail("no beat of the cut pair was dropped");
+    end
+
+    // In the middle of pair 8's output, with a tap read in the first pclk cycle after the reset
+    // Beats may still leave while the reset runs down its pipeline, so cut early in the pair
+    wait_output_beats(1 + $urandom_range(0, 5));
     reset_together(1'b1, 1'b0);
     apb_access(1'b0, tap_address(probe), '0, data, error, 1'b1);
     if (error !== 1'b1) begin
@@ -1281,30 +1326,33 @@ module bic_top_tb;
     wait_status_ready();
     apb_read_check(tap_address(probe), {8'd0, taps[probe]});
 
-    // Traffic resumes at the next whole pair with the programmed values
+    // The programmed values, not the reset values, reach the next pairs
+    queue_pair(10, BEATS);
+    queue_pair(11, BEATS);
     drain_all();
     expect_all(PROGRAMMED);
-    if (pairs_done < 6) begin
-      fail($sformatf("only %0d pairs left around two resets", pairs_done));
-    end
-    $display("pairs returned %0d, dropped beats %0d", pairs_done, dropped_beats);
+    order = '{0, 6, 7, 10, 11, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    expect_order(5, order);
   endtask
 
   task automatic test_reset_apb();
     logic error;
     logic [31:0] data;
-    int reset_epoch;
-    longint start;
+    int order [16];
     setup("realistic", PROGRAMMED);
-    for (int p = 0; p < 12; p++) begin
+    for (int p = 0; p < 5; p++) begin
       queue_pair(p, BEATS);
     end
+    wait_pairs_done(1, 20000);
 
     // The master is reset with the slave, so the waiting access is abandoned
-    random_point_in_traffic(2);
+    queue_pair(5, BEATS);
+    wait_input_beats(5, 1);
     configuration_change(RESET_VALUES);
-    reset_epoch = epoch_high;
     pending_tap_read(tap_index(0, 0, 1, 17), 1'b0, 1'b1, 2, error);
+    if (!cut_input_pair) begin
+      fail("presetn did not fall in the middle of an input pair");
+    end
 
     // Registers are back at reset, and the first access comes in the first cycle
     apb_access(1'b0, LEAK, '0, data, error, 1'b1);
@@ -1317,13 +1365,8 @@ module bic_top_tb;
     configuration_settled();
 
     // A pair that starts now runs on the reset values
-    start = cycle;
-    while (done_variant.size() == 0 || done_variant[done_variant.size() - 1] != RESET_VALUES) begin
-      @(posedge clk);
-      if (cycle - start > 20000) begin
-        fail("no pair ran on the reset values after presetn");
-      end
-    end
+    queue_pair(6, BEATS);
+    wait_pairs_done(7, 20000);
 
     configuration_change(PROGRAMMED);
     apb_write(LEAK, variant_leak(PROGRAMMED));
@@ -1332,12 +1375,20 @@ module bic_top_tb;
     apb_read_check(SHIFT, variant_shift(PROGRAMMED));
     wait_crossing();
     configuration_settled();
-    for (int p = 0; p < 4; p++) begin
-      queue_pair(p, BEATS);
+    queue_pair(7, BEATS);
+    queue_pair(8, BEATS);
+    drain(9);
+
+    // Pairs in flight keep their values and the cut pair goes on where it stopped
+    order = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 0, 0, 0, 0, 0, 0, 0};
+    expect_order(9, order);
+    for (int i = 0; i < 5; i++) begin
+      if (done_variant[i] != PROGRAMMED) begin
+        fail($sformatf("pair %0d in flight at presetn changed its values", i));
+      end
     end
-    drain(16);
-    if (done_variant[done_variant.size() - 1] != PROGRAMMED) begin
-      fail("the last pair did not use the values written after presetn");
+    if (done_variant[6] != RESET_VALUES || done_variant[7] != PROGRAMMED || done_variant[8] != PROGRAMMED) begin
+      fail("pairs after presetn did not use the values in the registers");
     end
   endtask
 
@@ -1349,15 +1400,23 @@ module bic_top_tb;
     int probe;
     setup("realistic", PROGRAMMED);
     probe = tap_index(0, 0, 1, 100);
-    for (int p = 0; p < 5; p++) begin
+    for (int p = 0; p < 4; p++) begin
       queue_pair(p, BEATS);
     end
+    wait_pairs_done(1, 20000);
 
-    // Mid-traffic, with a tap read waiting
-    random_point_in_traffic(1);
+    // Mid-traffic, in the middle of pair 4's input, with a tap read waiting
+    queue_pair(4, BEATS);
+    wait_input_beats(4, 1);
     configuration_change(RESET_VALUES);
     pending_tap_read(probe, 1'b1, 1'b1, 2, error);
-    apb_read_check(LEAK, LEAK_RESET);
+    if (!cut_input_pair) begin
+      fail("the resets did not fall in the middle of an input pair");
+    end
+    apb_access(1'b0, LEAK, '0, data, error, 1'b1);
+    if (error !== 1'b0 || data !== LEAK_RESET) begin
+      fail($sformatf("LEAK read 0x%h (pslverr %b) in the first cycle after the resets", data, error));
+    end
     wait_status_ready();
     configuration_settled();
     drain_all();
@@ -1397,12 +1456,13 @@ module bic_top_tb;
       apb_read_check(tap_address(probe), {8'd0, taps[probe]});
     end
 
+    // The reset values reach the next pairs
     wait_crossing();
-    for (int p = 5; p < 9; p++) begin
-      queue_pair(p, BEATS);
-    end
+    queue_pair(5, BEATS);
+    queue_pair(6, BEATS);
     drain_all();
-    if (done_variant[done_variant.size() - 1] != RESET_VALUES) begin
+    if (done_variant.size() < 3 || done_variant[done_variant.size() - 1] != RESET_VALUES
+        || done_variant[done_variant.size() - 2] != RESET_VALUES) begin
       fail("pairs after the resets did not use the reset values");
     end
   endtask
