@@ -548,7 +548,8 @@ module bic_top_tb;
         fail("in_ready or out_valid high late in a clk-domain reset");
       end
     end
-    if (!presetn && presetn_low_clk_cycles >= 3 * RESET_CLK_CYCLES && ports_checked) begin
+    // presetn clears the clk half at once, and in_ready follows within a few cycles
+    if (!presetn && presetn_low_clk_cycles >= 4 && ports_checked) begin
       if (in_ready !== 1'b0) begin
         fail("in_ready high while presetn is asserted");
       end
