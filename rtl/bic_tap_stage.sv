@@ -104,9 +104,21 @@ module bic_tap_stage (
   logic         word_clk;
   logic [383:0] side_lanes;
   logic [191:0] word;
+  logic [191:0] merged;
 
   assign side_lanes = tap_read_data[384*side +: 384];
   assign word = east ? {side_lanes[383:288], side_lanes[191:96]} : {side_lanes[287:192], side_lanes[95:0]};
+
+  // Each tap has its own constant select, because a variable part-select write comes back
+  // from a netlist rewrite as a select that starts below bit 0, which the simulator misreads.
+  always_comb begin
+    merged = word;
+    for (int s = 0; s < 8; s++) begin
+      if (slot == 3'(s)) begin
+        merged[24*s +: 24] = tap_wdata;
+      end
+    end
+  end
 
   bic_clock_gate u_word_gate (
     .clk        (clk),
@@ -117,8 +129,7 @@ module bic_tap_stage (
 
   always_ff @(posedge word_clk) begin
     tap_rdata <= word[24*slot +: 24];
-    tap_write_data <= word;
-    tap_write_data[24*slot +: 24] <= tap_wdata;
+    tap_write_data <= merged;
   end
 
 endmodule
