@@ -28,3 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Every tile port meets a strip register a few tens of um away; the budget split is derived in the run
+# record of the tile's first layout
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -34,3 +34,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Scan ports run at 100 MHz only; their budget leaves the shift clock most of its period
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Shift mode keeps the functional budgets of the streaming and APB ports
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.272]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
