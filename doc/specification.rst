@@ -430,7 +430,9 @@ cycles that the port table leaves free. They never delay a pass.
   timing behind the input delay.
 * An APB tap read uses a free ``tap`` cycle. A tap write reads the word in
   one free cycle and writes the merged word in a later one, because the
-  macro has no write mask.
+  macro has no write mask. The word is registered at the end of the strip
+  that holds its macro, and a read's tap reaches the APB block one cycle
+  later, so the datapath's own tap reads keep their cycles.
 
 SRAM port table
 ===============

@@ -41,12 +41,13 @@ module bic_memories (
   output logic [767:0] rx_read_data,
   output logic [127:0] decision_read_data,
 
-  // APB tap access, one macro at a time (bit order l west, l east, r west, r east)
+  // APB tap access, one macro at a time (bit order l west, l east, r west, r east);
+  // the write word of the west macros in the low half, of the east macros in the high half
   input  logic         tap_access,
   input  logic         tap_access_write,
   input  logic [3:0]   tap_select,
   input  logic [5:0]   tap_address,
-  input  logic [191:0] tap_write_data,
+  input  logic [383:0] tap_write_data,
   output logic [767:0] tap_read_data,
 
   // tile pins, lane vectors of both sidebands (l in the low half)
@@ -157,7 +158,7 @@ module bic_memories (
         .enable    (tap_enable[2*s+h]),
         .write     (tap_write),
         .address   (tap_row),
-        .write_data({64'd0, tap_write_data}),
+        .write_data({64'd0, tap_write_data[192*h +: 192]}),
         .read_data (tap_read_word[2*s+h])
       );
     end

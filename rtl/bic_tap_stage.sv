@@ -1,7 +1,8 @@
 // APB tap access in the free cycles of the tap macros. A write is a read of
 // the whole word and a write of the merged word in a later free cycle,
 // because the macro has no write mask. A write to a busy bank is refused
-// before the macro is touched.
+// before the macro is touched. The word is held in a register at the end of
+// the strip that holds its macros, and a read returns one cycle later.
 module bic_tap_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,7 +22,7 @@ module bic_tap_stage (
   output logic         tap_access_write,
   output logic [3:0]   tap_select,
   output logic [5:0]   tap_address,
-  output logic [191:0] tap_write_data,
+  output logic [383:0] tap_write_data,
   input  logic [767:0] tap_read_data
 );
 
@@ -29,6 +30,7 @@ module bic_tap_stage (
     IDLE,
     READING,
     CAPTURE,
+    RETURNING,
     WRITE_WAIT,
     WRITING
   } state_t;
@@ -76,9 +78,12 @@ module bic_tap_stage (
           if (tap_write) begin
             state <= WRITE_WAIT;
           end else begin
-            tap_ack <= 1'b1;
-            state <= IDLE;
+            state <= RETURNING;
           end
+        end
+        RETURNING: begin
+          tap_ack <= 1'b1;
+          state <= IDLE;
         end
         WRITE_WAIT: begin
           if (slot_next) begin
@@ -100,36 +105,61 @@ module bic_tap_stage (
     tap_address <= {1'b0, tap_index[8:7], tap_index[6:4]};
   end
 
-  // the addressed word, with the new tap merged in for a write
-  logic         word_clk;
+  // Word registers, one at each end of the strip next to its two macros:
+  // the addressed sideband's word, with the new tap merged in for a write.
+  // Each end's macros write from their own register.
   logic [383:0] side_lanes;
-  logic [191:0] word;
-  logic [191:0] merged;
+  logic [191:0] end_word [2];
 
   assign side_lanes = tap_read_data[384*side +: 384];
-  assign word = east ? {side_lanes[383:288], side_lanes[191:96]} : {side_lanes[287:192], side_lanes[95:0]};
 
-  // Each tap has its own constant select, because a variable part-select write comes back
-  // from a netlist rewrite as a select that starts below bit 0, which the simulator misreads.
-  always_comb begin
-    merged = word;
-    for (int s = 0; s < 8; s++) begin
-      if (slot == 3'(s)) begin
-        merged[24*s +: 24] = tap_wdata;
+  for (genvar h = 0; h < 2; h++) begin : g_end
+    logic         word_clk;
+    logic [191:0] word;
+    logic [191:0] merged;
+
+    assign word = (h == 0) ? {side_lanes[287:192], side_lanes[95:0]} : {side_lanes[383:288], side_lanes[191:96]};
+
+    // Each tap has its own constant select, because a variable part-select write comes back
+    // from a netlist rewrite as a select that starts below bit 0, which the simulator misreads.
+    always_comb begin
+      merged = word;
+      for (int s = 0; s < 8; s++) begin
+        if (tap_write && (slot == 3'(s))) begin
+          merged[24*s +: 24] = tap_wdata;
+        end
       end
     end
+
+    bic_clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (((state == CAPTURE) && (east == 1'(h))) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      end_word[h] <= merged;
+    end
+
+    assign tap_write_data[192*h +: 192] = end_word[h];
   end
 
-  bic_clock_gate u_word_gate (
+  // read data, near the APB block
+  logic         read_clk;
+  logic [191:0] addressed_word;
+
+  assign addressed_word = end_word[east];
+
+  bic_clock_gate u_read_gate (
     .clk        (clk),
-    .enable     ((state == CAPTURE) || !rst_n),
+    .enable     ((state == RETURNING) || !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (word_clk)
+    .gated_clk  (read_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    tap_rdata <= word[24*slot +: 24];
-    tap_write_data <= merged;
+  always_ff @(posedge read_clk) begin
+    tap_rdata <= addressed_word[24*slot +: 24];
   end
 
 endmodule

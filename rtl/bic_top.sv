@@ -228,7 +228,7 @@ module bic_top (
   logic         tap_access_write;
   logic [3:0]   tap_select;
   logic [5:0]   tap_address;
-  logic [191:0] tap_write_data;
+  logic [383:0] tap_write_data;
   logic [767:0] tap_read_data;
 
   bic_tap_stage u_tap_stage (
