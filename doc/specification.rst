@@ -427,7 +427,10 @@ cycles that the port table leaves free. They never delay a pass.
 * An output read of ``rx`` and ``dec`` takes an odd cycle in which both
   ports are free. Splitting the free cycles by parity keeps the input
   handshake out of the output's read decision, which would not meet
-  timing behind the input delay.
+  timing behind the input delay. A row read in cycle ``r`` is in the beat
+  registers in ``r + 2`` and its first beat in the output register, on the
+  ``out_`` pins, in ``r + 3``. The next read waits until both beats have
+  gone.
 * An APB tap read uses a free ``tap`` cycle. A tap write reads the word in
   one free cycle and writes the merged word in a later one, because the
   macro has no write mask. The word is registered at the end of the strip

@@ -32,6 +32,7 @@ RESULT_DELAY = 1      # res_ pins in cycle c, written from the result register i
 TAKE_LEAD = 16        # a position takes its next pair 16 cycles before its inverse slot
 READ_AHEAD = 7        # a staged channel row is read this much earlier than its slot
 INPUT_TO_EQUALIZER = 1  # an input row written in cycle w is on eq_rx in w + 1
+OUTPUT_STAGES = 4     # after a read: beat registers, output register, two beats
 
 PORTS = ("rx", "tap", "dec_read", "dec_write", "equalizer")
 
@@ -397,7 +398,7 @@ class Strip:
         self.use("dec_read", f"output row {row}")
         if self.rx_content.get((buffer, row)) != "cleaned" or self.dec_content.get((buffer, row)) != PASSES:
             raise ScheduleError(f"cycle {self.cycle}: output reads buffer {buffer} row {row} too early")
-        self.output_stage = 3
+        self.output_stage = OUTPUT_STAGES
         self.output_rows += 1
         if self.output_rows == len(ROWS):
             self.output_rows = 0

@@ -1,7 +1,8 @@
 // Output stage. Finished pairs leave in the order they were taken, which is
 // their arrival order. Each row is read from rx and dec in a free cycle into
-// two beat registers and sent as two beats; the next read waits until both
-// have gone, and the pair's buffer is freed with its last beat.
+// two beat registers and sent as two beats through the output register,
+// which sits at the east pins; the next read waits until both have gone, and
+// the pair's buffer is freed with its last beat.
 module bic_output (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +26,7 @@ module bic_output (
   logic [2:0] read_row;
   logic       rows_read;
   logic       capture;
+  logic       load;
   logic       second_beat;
   logic       last_row;
   logic       read_next;
@@ -39,7 +41,7 @@ module bic_output (
   assign done_if_sent = done_count + 4'(pair_done) - 4'd1;
   assign accept = out_valid && out_ready;
   assign pair_sent = accept && second_beat && last_row;
-  assign read_next = (done_count != 4'd0) && !rows_read && !out_valid && !output_read && !capture
+  assign read_next = (done_count != 4'd0) && !rows_read && !out_valid && !output_read && !capture && !load
                      && slot_next;
 
   always_ff @(posedge clk) begin
@@ -50,12 +52,14 @@ module bic_output (
       rows_read <= 1'b0;
       output_read <= 1'b0;
       capture <= 1'b0;
+      load <= 1'b0;
       out_valid <= 1'b0;
       second_beat <= 1'b0;
     end else begin
       done_count <= pair_sent ? done_if_sent : done_if_held;
       output_read <= read_next;
       capture <= output_read;
+      load <= capture;
       if (read_next) begin
         read_row <= (read_row == 3'd7) ? 3'd1 : read_row + 3'd1;
         rows_read <= read_row == 3'd7;
@@ -64,7 +68,7 @@ module bic_output (
         output_pointer <= output_pointer + 4'd1;
         rows_read <= 1'b0;
       end
-      if (capture) begin
+      if (load) begin
         out_valid <= 1'b1;
         second_beat <= 1'b0;
       end else if (accept && !second_beat) begin
@@ -97,39 +101,44 @@ module bic_output (
     end
   end
 
-  // beat registers: beat 0 holds lanes 0-7, beat 1 lanes 8-15
+  // beat 0 holds lanes 0-7, beat 1 lanes 8-15
   function automatic logic [447:0] beat_of(input logic [767:0] z, input logic [127:0] dec, input int half);
     return {dec[64+32*half +: 32], dec[32*half +: 32], z[384+192*half +: 192], z[192*half +: 192]};
   endfunction
 
-  logic         beat_clk;
-  logic         second_clk;
+  // beat registers, loaded from the macros
+  logic         row_clk;
+  logic [447:0] first_data;
   logic [447:0] second_data;
 
-  bic_clock_gate u_beat_gate (
-    .clk        (clk),
-    .enable     (capture || (accept && !second_beat) || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (beat_clk)
-  );
-
-  bic_clock_gate u_second_gate (
+  bic_clock_gate u_row_gate (
     .clk        (clk),
     .enable     (capture || !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (second_clk)
+    .gated_clk  (row_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    if (capture) begin
-      out_data <= beat_of(rx_read_data, decision_read_data, 0);
+  always_ff @(posedge row_clk) begin
+    first_data <= beat_of(rx_read_data, decision_read_data, 0);
+    second_data <= beat_of(rx_read_data, decision_read_data, 1);
+  end
+
+  // output register
+  logic out_clk;
+
+  bic_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (load || (accept && !second_beat) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (load) begin
+      out_data <= first_data;
     end else begin
       out_data <= second_data;
     end
-  end
-
-  always_ff @(posedge second_clk) begin
-    second_data <= beat_of(rx_read_data, decision_read_data, 1);
   end
 
 endmodule
