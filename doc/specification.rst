@@ -422,8 +422,10 @@ cycles that the port table leaves free. They never delay a pass.
   ``w + 1``. The row goes to
   ``eq_rx`` in ``w + 1`` with ``seq_init_valid`` high, and the slicer's
   decisions are written to ``dec`` in ``w + 6``, a cycle that the forward
-  decision writes never use. ``in_ready`` is low for a second beat of a row
-  whose write cycle would not qualify.
+  decision writes never use. Each beat is registered at the pins and
+  framed in the next cycle, so a row whose second beat is accepted in
+  cycle ``w - 2`` is written in ``w``. ``in_ready`` is low for a second
+  beat of a row whose write cycle would not qualify.
 * An output read of ``rx`` and ``dec`` takes an odd cycle in which both
   ports are free. Splitting the free cycles by parity keeps the input
   handshake out of the output's read decision, which would not meet

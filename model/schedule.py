@@ -32,6 +32,7 @@ RESULT_DELAY = 1      # res_ pins in cycle c, written from the result register i
 TAKE_LEAD = 16        # a position takes its next pair 16 cycles before its inverse slot
 READ_AHEAD = 7        # a staged channel row is read this much earlier than its slot
 INPUT_TO_EQUALIZER = 1  # an input row written in cycle w is on eq_rx in w + 1
+INPUT_WRITE_DELAY = 2   # a second beat accepted in cycle c is registered, framed in c + 1 and written in c + 2
 OUTPUT_STAGES = 4     # after a read: beat registers, output register, two beats
 
 PORTS = ("rx", "tap", "dec_read", "dec_write", "equalizer")
@@ -275,7 +276,6 @@ class Strip:
         self.output_stage = 0
         self.output_pairs = []
         self.output_cycles = []
-        self.input_write = None
         self.apb = None
         self.apb_count = 0
         self.latencies = []
@@ -344,19 +344,17 @@ class Strip:
 
     # input assembly
 
-    def input_step(self):
-        if self.input_write is not None:
-            buffer, row, first_flag = self.input_write
-            self.use("rx", f"input row {row}")
-            self.rx_content[buffer, row] = "input"
-            self.use("equalizer", f"initial row {row}", self.cycle + INPUT_TO_EQUALIZER)
-            dec_cycle = self.cycle + INPUT_TO_EQUALIZER + self.timing.result + RESULT_DELAY
-            self.pending[dec_cycle].append(("initial", buffer, row))
-            self.input_write = None
+    def input_write(self, buffer, row):
+        self.use("rx", f"input row {row}")
+        self.rx_content[buffer, row] = "input"
+        self.use("equalizer", f"initial row {row}", self.cycle + INPUT_TO_EQUALIZER)
+        dec_cycle = self.cycle + INPUT_TO_EQUALIZER + self.timing.result + RESULT_DELAY
+        self.pending[dec_cycle].append(("initial", buffer, row))
 
+    def input_step(self):
         buffer_free = self.in_use < PAIR_BUFFERS
         odd = self.synced and self.beat % 2 == 1
-        ready = buffer_free and (not odd or self.table.input_write_allowed(self.cycle + 1))
+        ready = buffer_free and (not odd or self.table.input_write_allowed(self.cycle + INPUT_WRITE_DELAY))
         if not ready or self.rng.random() >= self.input_load:
             return
         first = self.beat == 0 or not self.synced
@@ -371,9 +369,9 @@ class Strip:
             self.pair_numbers[self.fill] = self.pair_number
             self.pair_number += 1
         if self.beat % 2 == 1:
-            self.input_write = (self.fill, self.beat // 2 + 1, first)
+            self.pending[self.cycle + INPUT_WRITE_DELAY].append(("row", self.fill, self.beat // 2 + 1))
             if self.beat == BEATS - 1:
-                dec_cycle = self.cycle + 1 + INPUT_TO_EQUALIZER + self.timing.result + RESULT_DELAY
+                dec_cycle = self.cycle + INPUT_WRITE_DELAY + INPUT_TO_EQUALIZER + self.timing.result + RESULT_DELAY
                 self.pending[dec_cycle].append(("complete", self.fill, None))
                 del self.pair_numbers[self.fill, "claimed"]
                 self.fill = (self.fill + 1) % PAIR_BUFFERS
@@ -445,6 +443,8 @@ class Strip:
                 self.use("dec_write", f"initial row {item[2]}")
                 self.dec_content[item[1], item[2]] = 0
                 self.dec_written[item[1], item[2]] = self.cycle
+            elif item[0] == "row":
+                self.input_write(item[1], item[2])
             elif item[0] == "complete":
                 self.waiting.append(item[1])
             else:

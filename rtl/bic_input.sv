@@ -1,8 +1,9 @@
-// Input assembly. Two beats make one row, which is written to the pair
-// buffer at the fill pointer and sent to the tiles' slicer for the pair's
-// initial decisions. An accepted in_first always starts a new pair in the
-// current buffer; other beats are dropped until one arrives. in_ready is a
-// register, low for a second beat whose write cycle the schedule has taken.
+// Input assembly. Each accepted beat is registered at the west pins and
+// framed in the next cycle. Two beats make one row, which is written to the
+// pair buffer at the fill pointer and sent to the tiles' slicer for the
+// pair's initial decisions. An accepted in_first always starts a new pair in
+// the current buffer; other beats are dropped until one arrives. in_ready is
+// a register, low for a second beat whose write cycle the schedule has taken.
 module bic_input
   import bic_pkg::*;
 (
@@ -16,7 +17,7 @@ module bic_input
   input  logic [383:0] in_data,
   output logic         in_ready,
 
-  // from the sequencer: a row whose second beat arrives next cycle may be written
+  // from the sequencer: a row whose second beat is accepted next cycle may be written
   input  logic         slot_ahead,
   input  logic [3:0]   output_pointer,
   output logic [3:0]   complete_pointer,
@@ -34,40 +35,80 @@ module bic_input
 
   localparam int INIT_CAPTURE = 1 + TILE_RES_LAT;
 
-  logic       synced;
-  logic [3:0] beat;
-  logic [3:0] fill_pointer;
-  logic       accept;
-  logic       odd_beat;
-  logic       last_beat;
+  // beat register at the pins
+  logic         accept;
+  logic         beat_valid;
+  logic         beat_first;
+  logic [383:0] beat_data;
+  logic         beat_clk;
 
   assign accept = in_valid && in_ready;
-  assign odd_beat = accept && !in_first && synced && beat[0];
-  assign last_beat = accept && !in_first && at_last;
 
-  // framing: the next state for an accepted beat is worked out from
-  // registers, and the handshake only selects it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_first <= in_first;
+  end
+
+  bic_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (accept || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= in_data;
+  end
+
+  // framing of the registered beat
+  logic       synced;
+  logic [3:0] beat;
   logic       at_last;
-  logic       synced_if_beat;
-  logic [3:0] beat_if_beat;
+  logic       odd_beat;
+  logic       last_beat;
+  logic       synced_next;
+  logic [3:0] beat_next;
 
   assign at_last = synced && (beat == 4'd13);
-  assign synced_if_beat = synced && !at_last;
-  assign beat_if_beat = !synced ? beat : at_last ? 4'd0 : beat + 4'd1;
+  assign odd_beat = beat_valid && !beat_first && synced && beat[0];
+  assign last_beat = beat_valid && !beat_first && at_last;
+
+  always_comb begin
+    synced_next = synced;
+    beat_next = beat;
+    if (beat_valid) begin
+      if (beat_first) begin
+        synced_next = 1'b1;
+        beat_next = 4'd1;
+      end else if (at_last) begin
+        synced_next = 1'b0;
+        beat_next = 4'd0;
+      end else if (synced) begin
+        beat_next = beat + 4'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synced <= 1'b0;
       beat <= '0;
-    end else if (accept) begin
-      synced <= in_first || synced_if_beat;
-      beat <= in_first ? 4'd1 : beat_if_beat;
+    end else begin
+      synced <= synced_next;
+      beat <= beat_next;
     end
   end
 
-  // the fill pointer moves on in the row write cycle after the last beat,
-  // which keeps the handshake off its adder
-  logic row_last;
+  // the fill pointer moves on in the row write cycle after the last beat
+  logic [3:0] fill_pointer;
+  logic       row_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,26 +118,27 @@ module bic_input
     end
   end
 
-  // in_ready of the next cycle, worked out for each outcome of this cycle's
-  // handshake so that in_valid and in_first only drive the final select
+  // in_ready of the next cycle, from the framing state after the registered
+  // beat, worked out for each outcome of this cycle's handshake so that
+  // in_valid and in_first only drive the final select
   logic [3:0] used_now;
   logic [3:0] used_after_pair;
   logic       ready_idle;
   logic       ready_first;
   logic       ready_beat;
 
-  assign used_now = fill_pointer + 4'(row_last) - output_pointer;
-  assign used_after_pair = fill_pointer + 4'd1 - output_pointer;
+  assign used_now = fill_pointer + 4'(row_last) + 4'(last_beat) - output_pointer;
+  assign used_after_pair = used_now + 4'd1;
 
   always_comb begin
-    ready_idle = cfg_ready && !used_now[3] && !(synced && beat[0] && !slot_ahead);
+    ready_idle = cfg_ready && !used_now[3] && !(synced_next && beat_next[0] && !slot_ahead);
     ready_first = cfg_ready && !used_now[3] && slot_ahead;
-    if (!synced) begin
+    if (!synced_next) begin
       ready_beat = ready_idle;
-    end else if (beat == 4'd13) begin
+    end else if (beat_next == 4'd13) begin
       ready_beat = cfg_ready && !used_after_pair[3];
     end else begin
-      ready_beat = cfg_ready && !used_now[3] && (beat[0] || slot_ahead);
+      ready_beat = cfg_ready && !used_now[3] && (beat_next[0] || slot_ahead);
     end
   end
 
@@ -112,13 +154,13 @@ module bic_input
     end
   end
 
-  // beat registers
+  // row registers
   logic low_clk;
   logic high_clk;
 
   bic_clock_gate u_low_gate (
     .clk        (clk),
-    .enable     ((accept && (in_first || (synced && !beat[0]))) || !rst_n),
+    .enable     ((beat_valid && (beat_first || (synced && !beat[0]))) || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (low_clk)
   );
@@ -131,11 +173,11 @@ module bic_input
   );
 
   always_ff @(posedge low_clk) begin
-    low_beat <= in_data;
+    low_beat <= beat_data;
   end
 
   always_ff @(posedge high_clk) begin
-    high_beat <= in_data;
+    high_beat <= beat_data;
   end
 
   // row write, then the row at the slicer one cycle later

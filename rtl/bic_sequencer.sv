@@ -276,13 +276,14 @@ module bic_sequencer
   assign pair_done = last_result && (passes[result_position_q] == 2'd3);
 
   // free cycles: rx for input (even, with the equalizer free one cycle
-  // later) two cycles ahead, rx and dec for output (odd) and tap for APB
-  // one cycle ahead
+  // later) three cycles ahead, as a second beat accepted next cycle is
+  // written two cycles after it; rx and dec for output (odd) and tap for
+  // APB one cycle ahead
   logic [6:0] next_phase;
   logic [6:0] input_phase;
 
   assign next_phase = phase + 7'd1;
-  assign input_phase = phase + 7'd3;
+  assign input_phase = phase + 7'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
