@@ -149,7 +149,11 @@ run               scenario
 ``midpair``       noise beats before the first ``in_first``, partial pairs of 1, 7,
                   13 and 2 beats, and noise after beat 13; only the whole pairs
                   come out
-``peaks``         full-scale pairs at beat shifts 5, 0 and 13
+``peaks``         full-scale pairs at beat shifts 5, 0 and 13, each new shift
+                  written while the pair before it is still in its passes; then
+                  eight pairs at full rate while the shift flips between 0 and 13
+                  about every 45 cycles, so neighbouring positions run on
+                  different values and each pair must use one of them throughout
 ================  ==================================================================
 
 Running the bench
@@ -177,6 +181,17 @@ the first cycles, before the reset has reached them. A changed bit in
 one expected beat makes the workload run fail with the differing subcarrier
 printed. Together the runs take about 15 s of Verilator time on this
 machine.
+
+The mutant check of the sign-off configuration catches 29 of the 30
+mutants drawn over all modules and 12 of the 20 drawn in control logic,
+below the bar of 14. The eight control survivors are reset values of tile
+control flops that the first frame overwrites, clock-gate enables of
+registers whose input holds through the cycles they are used, a synchronizer
+flop without reset, the read-ahead condition and a row address computed one
+beat early. We believe each changes no output, but the equivalence proof
+could not run, because the prover cannot model the memories. The flipping
+shift in the peaks run was added for the two configuration enables and did
+not catch them, which supports that reading.
 
 ==============================  ========
 figure                          value

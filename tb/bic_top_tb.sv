@@ -8,7 +8,7 @@ module bic_top_tb;
   localparam int MAX_VARIANTS = 4;
   localparam int TAP_WORDS = 1024;
   localparam int SUBCARRIERS = 112;
-  localparam int MAX_EPOCHS = 8;
+  localparam int MAX_EPOCHS = 64;
 
   // Minimum reset lengths in cycles of each reset's own clock
   localparam int RESET_CLK_CYCLES = 7;
@@ -830,6 +830,17 @@ module bic_top_tb;
     end
   endtask
 
+  task automatic wait_pairs_accepted(input int count);
+    longint start;
+    start = cycle;
+    while (pairs_accepted < count) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%0d of %0d pairs went in", pairs_accepted, count));
+      end
+    end
+  endtask
+
   task automatic wait_source_empty(input longint limit_cycles);
     longint start;
     start = cycle;
@@ -1039,30 +1050,40 @@ module bic_top_tb;
     end
   endtask
 
+  // Each pair is taken before the next value crosses, so pairs with different beat shifts share
+  // the tiles and every tile must sample its position's value at the right cycle
   task automatic test_peaks();
     setup("peaks", 0);
     queue_pair(0, BEATS);
     queue_pair(1, BEATS);
-    drain(2);
-
-    configuration_change(1);
-    apb_write(SHIFT, variant_shift(1));
-    wait_crossing();
-    configuration_settled();
-    queue_pair(2, BEATS);
-    drain(3);
-
-    configuration_change(2);
-    apb_write(SHIFT, variant_shift(2));
-    wait_crossing();
-    configuration_settled();
-    queue_pair(3, BEATS);
+    for (int v = 1; v < 3; v++) begin
+      wait_pairs_accepted(v + 1);
+      wait_clk(150);
+      configuration_change(v);
+      apb_write(SHIFT, variant_shift(v));
+      wait_crossing();
+      configuration_settled();
+      queue_pair(v + 1, BEATS);
+    end
     drain(4);
     for (int i = 0; i < 4; i++) begin
       if (done_variant[i] != ((i < 2) ? 0 : i - 1)) begin
         fail($sformatf("peak pair %0d used variant %0d", i, done_variant[i]));
       end
     end
+
+    // Sustained pairs while the shift flips between 0 and 13 about every 45 cycles, so
+    // neighbouring positions run on different values and a pair must use one of them throughout
+    for (int p = 0; p < 8; p++) begin
+      queue_pair(p % 4, BEATS);
+    end
+    for (int flip = 0; pairs_done < 10; flip++) begin
+      configuration_change(1 + flip % 2);
+      apb_write(SHIFT, variant_shift(1 + flip % 2));
+      wait_crossing();
+      configuration_settled();
+    end
+    drain(12);
   endtask
 
   task automatic test_apb_traffic();
