@@ -11,3 +11,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # layout: one Tcl stage, logged beside its results
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
+
+# layout hooks: the steps that need the place-and-route tool's own commands
+CLOCK_TREE_HOOK := tools/clock_tree.tcl
+ROUTE_CHECK_HOOK := tools/route_checks.tcl
+GDS_HOOK := tools/gds.tcl
+export CLOCK_TREE_HOOK ROUTE_CHECK_HOOK GDS_HOOK
