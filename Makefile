@@ -14,11 +14,12 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
+OPENROAD ?= openroad
 
 include tools/tools.mk
 include flow/asap7.mk
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
 export FLOW_DIR := $(CURDIR)/flow
 
 # RTL of a level, from its design description
@@ -45,7 +46,9 @@ bic_tile_MACRO_SLOW :=
 bic_tile_MACRO_TYPICAL :=
 bic_tile_MACRO_FAST :=
 bic_tile_BLACKBOXES :=
+bic_tile_MACRO_GDS :=
 
+PICTURE_RESOLUTION_bic_tile := 0.2
 TILE_VIEWS := $(BUILD)/bic_tile/abstract
 bic_top_FILES = $(call design_files,bic_top)
 bic_top_SDC := constraints/bic_top_func.sdc constraints/bic_top_ports.sdc
@@ -54,6 +57,8 @@ bic_top_MACRO_SLOW := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_slow.lib
 bic_top_MACRO_TYPICAL := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_typical.lib
 bic_top_MACRO_FAST := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_fast.lib
 bic_top_BLACKBOXES := bic_tile fakeram7_64x256 fakeregfile_64x64
+bic_top_MACRO_GDS := $(BUILD)/bic_tile/gds/bic_tile.gds
+PICTURE_RESOLUTION_bic_top := 0.5
 
 # ---- stages of one level ----
 
@@ -97,11 +102,44 @@ $$($(1)_DIR)/route_global/route_global.odb: $$($(1)_DIR)/route_global/inputs.sha
 	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/place \
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/route_global.log flow/route_global.tcl
 
-$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl FORCE
+$$($(1)_DIR)/cts/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/cts.tcl flow/clock_leaves.tcl flow/check_supplies.tcl $$(CLOCK_TREE_HOOK) FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/cts/cts.odb: $$($(1)_DIR)/cts/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/place \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/cts.log flow/cts.tcl
+
+$$($(1)_DIR)/route/inputs.sha: $$($(1)_DIR)/cts/cts.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/route.tcl flow/check_supplies.tcl FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/route/route.odb: $$($(1)_DIR)/route/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/cts \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/route.log flow/route.tcl
+
+$$($(1)_DIR)/final/inputs.sha: $$($(1)_DIR)/route/route.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/final.tcl flow/check_supplies.tcl $$(ROUTE_CHECK_HOOK) FORCE
+	$$(call stamp)
+
+$$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/route \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/final.log flow/final.tcl
+
+$$($(1)_DIR)/gds/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_MACRO_GDS) $$(LAYOUT_SCRIPTS) \
+    flow/settings/$(1).tcl flow/gds.tcl $$(GDS_HOOK) FORCE
+	$$(call stamp,$$(CELL_GDS))
+
+$$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha
+	$$($(1)_ENV) MACRO_GDS="$$($(1)_MACRO_GDS)" GDS=$$@ PREVIOUS_DIR=$$($(1)_DIR)/final \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/gds.log flow/gds.tcl
+
+# Timing views and LEF of the routed level, for the level above
+$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract/inputs.sha
-	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/place CORNER=$$* \
+	$$($(1)_ENV) STAGE_DIR=$$(@D) PREVIOUS_DIR=$$($(1)_DIR)/final CORNER=$$* \
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/abstract_$$*.log flow/abstract.tcl
 
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract/$(1)_slow.lib
@@ -110,7 +148,20 @@ synth-$(1): $$($(1)_DIR)/synth/synth.v
 floorplan-$(1): $$($(1)_DIR)/floorplan/floorplan.odb
 place-$(1): $$($(1)_DIR)/place/place.odb
 route-global-$(1): $$($(1)_DIR)/route_global/route_global.odb
+cts-$(1): $$($(1)_DIR)/cts/cts.odb
+route-$(1): $$($(1)_DIR)/route/route.odb
+final-$(1): $$($(1)_DIR)/final/final.odb
+gds-$(1): $$($(1)_DIR)/gds/$(1).gds
 abstract-$(1): $$(foreach corner,slow typical fast,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib) $$($(1)_DIR)/abstract/$(1).lef
+
+# Picture of the final layout, for the records; OpenROAD reads the DEF
+doc/images/$(1).png: $$($(1)_DIR)/final/final.odb flow/picture.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_DEF=$$($(1)_DIR)/final/final.def \
+	  PICTURE=$$@ PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) \
+	  $$(OPENROAD) -threads $$(THREADS) -no_splash -exit flow/picture.tcl > $$($(1)_DIR)/final/picture.log 2>&1
+
+picture-$(1): doc/images/$(1).png
 
 check-$(1): $$($(1)_DIR)/place/place.odb
 	MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PYTHON) flow/check_layout.py $(1) $$($(1)_DIR)/floorplan/floorplan.def $$($(1)_DIR)/place/place.def $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
@@ -118,14 +169,14 @@ check-$(1): $$($(1)_DIR)/place/place.odb
 early-$(1): $$($(1)_DIR)/place/place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/place.def --out $$(BUILD)/signoff/$(1).early
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-global-$(1) abstract-$(1) check-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-global-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) abstract-$(1) check-$(1) early-$(1)
 endef
 
 $(foreach level,bic_tile bic_top,$(eval $(call level_rules,$(level))))
 
 # The top places the tile by its abstract views
 $(TILE_VIEWS)/bic_tile_slow.lib $(TILE_VIEWS)/bic_tile.lef $(TILE_VIEWS)/bic_tile_typical.lib $(TILE_VIEWS)/bic_tile_fast.lib: \
-    | $(BUILD)/bic_tile/place/place.odb
+    | $(BUILD)/bic_tile/final/final.odb
 
 # ---- CI: the flow at full size as far as each level goes ----
 

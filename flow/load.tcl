@@ -33,12 +33,19 @@ if {[info exists from_db]} {
 # Constraints
 # Scan enable stays free, so the shift paths from flop to flop are timed and get hold repair. The layout
 # leaves its own setup paths alone, since it is held low in the functional mode and moves only at the 10 ns
-# shift clock, but the timing views keep them.
-if {![info exists untimed]} {
+# shift clock, but the timing views keep them. The tree stage reads them again once the tree stands, because
+# the port budgets then count from the registers' mean clock arrival.
+proc ::read_constraints {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports scan_en]
-    if {![info exists timing_view]} {
+    if {![info exists ::timing_view]} {
         set_false_path -setup -from [get_ports scan_en]
+    }
+}
+if {![info exists untimed]} {
+    ::read_constraints
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
     }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -3,8 +3,8 @@ design = "designs/bic_tile.json"
 
 [files]
 synth = "build/bic_tile/synth/synth.v"
-def = "build/bic_tile/place/place.def"
-gds = "build/bic_tile/final/bic_tile.gds"
+def = "build/bic_tile/final/final.def"
+gds = "build/bic_tile/gds/bic_tile.gds"
 
 [[mode]]
 name = "func"

@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "bic_tile"
 lef = "build/bic_tile/abstract/bic_tile.lef"
-gds = "build/bic_tile/final/bic_tile.gds"
+gds = "build/bic_tile/gds/bic_tile.gds"
 lib = { slow = "build/bic_tile/abstract/bic_tile_slow.lib", typical = "build/bic_tile/abstract/bic_tile_typical.lib", fast = "build/bic_tile/abstract/bic_tile_fast.lib" }
 
 [[inserted]]

@@ -18,3 +18,26 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 # Placement
 set place_density 0.72
 set scan_chains 4
+
+# Clock tree
+# Buffers in SLVT keep the tile's insertion small, since the tile's latency adds to the top's trunk under the
+# 650 ps cap. The skew bound keeps the tree builder from trading skew for slack.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_ndr root_only
+set memory_masters {}
+set memory_clock_names {}
+
+# Hold repair margin at both corners, ps
+# The margin stands above the SDC's 8 ps hold uncertainty, for extracted wires and flat timing at the top,
+# where hold inside a block reads some 5 ps worse than alone.
+set hold_margin 12
+
+# Detailed route
+set bottom_layer M2
+set top_layer M6
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -27,3 +27,24 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set place_density 0.6
 set scan_chains 9
+
+# Clock tree
+# The tree builder grows the trunk from the south-center clk pin and balances the tiles' internal latency, from
+# their Liberty, against the strip's registers. Buffers in SLVT keep the insertion small under the 650 ps cap.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_ndr root_only
+set memory_masters {fakeram7_64x256 fakeregfile_64x64}
+set memory_clock_names {clk wclk rclk}
+
+# Hold repair margin at both corners, ps
+set hold_margin 12
+
+# Detailed route
+set bottom_layer M2
+set top_layer M7
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

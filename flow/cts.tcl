@@ -1,0 +1,98 @@
+# Clock tree, constraints again on the built tree, setup and hold repair
+
+set from_db $::env(PREVIOUS_DIR)/place.odb
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(STAGE_DIR)
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um, while the tree's wires run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# Memory clock pins
+# Left on the clock, the memories would get a macro tree of their own, clocked well before the registers that
+# talk to them. They join the register tree after it is built.
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $memory_masters} continue
+    foreach pin $memory_clock_names {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend memory_clock_pins $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# Tree
+estimate_parasitics -placement
+source $::env(CLOCK_TREE_HOOK)
+
+# Each memory clock pin joins the leaf of its own gate's tree nearest to it, so the memory is clocked with the
+# registers around it. The leaves are the nets below the pin's old net that drive registers.
+foreach {iterm net} $memory_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best $net
+    set best_distance inf
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo next]
+        set registers 0
+        foreach load [$next getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                set registers 1
+            }
+        }
+        set driver [$next getFirstOutput]
+        if {!$registers || $driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $next
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "memory clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
+# Port budgets count from the registers' mean clock arrival, which exists only now
+set ::clock_tree_built 1
+::read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Setup, then hold at both corners with a margin for routing and flat timing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+source $::env(FLOW_DIR)/check_supplies.tcl
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner $corners {
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.txt
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,39 @@
+# Global route with repair on routed wires, then detailed route
+
+set clock_tree_built 1
+set from_db $::env(PREVIOUS_DIR)/cts.odb
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(STAGE_DIR)
+
+# Global route
+# The stage stops on overflow: detailed routing starts only from a clean global route.
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on routed wires
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+global_connect
+source $::env(FLOW_DIR)/check_supplies.tcl
+
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Detailed route
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+check_antennas -report_file $out/antennas.rpt
+
+write_db $out/route.odb
+write_def $out/route.def
