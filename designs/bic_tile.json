@@ -66,7 +66,16 @@
   "seconds": 40,
   "instance": "dut.g_tile[0].u_tile",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=idle",
+   "+test=backpressure",
+   "+test=starvation",
+   "+test=apb_traffic",
+   "+test=reset_clk",
+   "+test=reset_apb",
+   "+test=reset_both",
+   "+test=midpair",
+   "+test=peaks"
   ]
  },
  "spec": "doc/specification.rst",

@@ -37,3 +37,8 @@ input_ns = [0.0, 0.24]
 output_ns = [0.0, 0.24]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["xf_out_l[11]", "xf_out_r[11]"]
+reason = "the squarer clamps q to 0..2047, so the top bit of the 12-bit real sample to the forward network is always 0"
