@@ -1,0 +1,93 @@
+"""Verdict of the flat timing run: setup and hold at both corners, clk insertion and skew over both levels."""
+
+import argparse
+import os
+import re
+import sys
+
+INSERTION_PS = 650.0
+SKEW_PS = 120.0
+
+
+def fail(reason):
+    print("FAIL flat_timing: %s" % reason)
+    sys.exit(1)
+
+
+def read(folder, name):
+    path = os.path.join(folder, name)
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail("missing report: %s" % error)
+
+
+def worst_slack(text, name):
+    """Worst slack over the path groups of a slack_only report."""
+    slacks = []
+    for line in text.splitlines():
+        match = re.match(r"^(\S.*?)\s+(-?[\d.]+)\s*$", line)
+        if match and match.group(1) != "Group":
+            slacks.append(float(match.group(2)))
+        elif line.strip() and not line.startswith(("Group", "---")):
+            fail("unread line in %s: %s" % (name, line.strip()))
+    if not slacks:
+        fail("no slack in %s" % name)
+    return min(slacks)
+
+
+def latency(text, name):
+    """Minimum and maximum network latency and skew of the rise-to-rise section."""
+    section = text.split("fall -> fall")[0]
+    total = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$", section, re.M)
+    skew = re.search(r"^\s*(-?[\d.]+)\s+skew\s*$", section, re.M)
+    if not (total and skew and "rise -> rise" in section):
+        fail("no latency and skew in %s" % name)
+    return float(total.group(1)), float(total.group(2)), float(skew.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", help="the folder that flat_timing.tcl wrote")
+    parser.add_argument("--estimate", action="store_true", help="the parasitics are placement estimates")
+    arguments = parser.parse_args()
+    folder = arguments.reports
+
+    header = dict(line.split(" ", 1) for line in read(folder, "run.txt").splitlines() if " " in line)
+    if header.get("tiles") != "16":
+        fail("the run linked %s tile copies" % header.get("tiles"))
+    run = header.get("run", "?")
+    label = " (placement estimate)" if arguments.estimate else ""
+    print("run %s%s" % (run, label))
+    print("top %s" % header.get("top"))
+    print("tile %s" % header.get("tile"))
+
+    misses = []
+    print("%-6s %10s %10s %12s %12s %10s" % ("corner", "setup ps", "hold ps", "latency min", "latency max", "skew ps"))
+    figures = []
+    for corner in ("slow", "fast"):
+        setup = worst_slack(read(folder, "setup_%s.txt" % corner), "setup_%s.txt" % corner)
+        hold = worst_slack(read(folder, "hold_%s.txt" % corner), "hold_%s.txt" % corner)
+        early, late, skew = latency(read(folder, "latency_%s.txt" % corner), "latency_%s.txt" % corner)
+        print("%-6s %10.1f %10.1f %12.1f %12.1f %10.1f" % (corner, setup, hold, early, late, skew))
+        figures += [("flat_setup_wns_ps_" + corner, setup), ("flat_hold_wns_ps_" + corner, hold),
+                    ("clk_insertion_ps_" + corner, late), ("clk_skew_ps_" + corner, skew)]
+        if setup < 0:
+            misses.append("setup %.1f ps at %s" % (setup, corner))
+        if hold < 0:
+            misses.append("hold %.1f ps at %s" % (hold, corner))
+        if late > INSERTION_PS:
+            misses.append("insertion %.1f ps at %s" % (late, corner))
+        if skew > SKEW_PS:
+            misses.append("skew %.1f ps at %s" % (skew, corner))
+    for name, value in figures:
+        print("FIGURE %s %.1f" % (name, value))
+    if misses:
+        print("FAIL flat_timing%s: %s" % (label, "; ".join(misses)))
+        sys.exit(1)
+    print("PASS flat_timing%s: slack met at both corners, insertion at most %.0f ps, skew at most %.0f ps" % (
+        label, INSERTION_PS, SKEW_PS))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,223 @@
+==========================
+Onaga-SSBI own checks
+==========================
+
+The sign-off command judges most targets of both levels. The checks here
+cover the rest: scan shift through every chain, the four-state reset, the
+share of gated flops and of SLVT cells, the idle power ratio, the split of
+the static drop between the levels, and timing and clock insertion across
+the hierarchy. Each one is a script under ``checks/`` with a make target in
+``tools/checks.mk``, prints its figures as ``FIGURE name value`` and ends
+with ``PASS name`` or ``FAIL name`` and the reason. A check that can't run
+(a missing file, tool or report section, a line it can't read, a crash or
+a time-out) fails.
+
+``make own-checks`` runs every check, whatever the others give, and fails
+if any of them failed. ``make test-own-checks`` shows each check failing on
+a broken input. Results and logs go to ``build/checks/``.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target and script
+     - what is measured, and how
+     - target
+   * - ``check-scan-bic_tile``, ``check-scan-bic_top``
+       (``scan_shift.py``, ``tests/scan/``)
+     - The latest layout of the level is written as a netlist
+       (``write_views.tcl``). Each chain is traced from ``scan_in[c]`` to
+       ``scan_out[c]`` through buffers, inverters and, at the top, the
+       tiles' own chains, counting flops and inversions (each ``SDFH`` has
+       only ``QN``). The simulator then shifts a random pattern into every chain
+       at 100 MHz with ``scan_en`` high, from an all-X start, using the
+       kit's cell models and the tiles' own netlists at the top.
+     - Every chain's output turns known exactly at its traced length, and
+       every bit after that equals the input that many cycles earlier,
+       inverted as traced. Every scan flop lies on a chain.
+   * - ``check-xprop-bic_top``
+       (``reset_xprop.py``, ``tests/xprop/``)
+     - The simulator in four-state mode, on the RTL and on both levels' synthesized
+       netlists, from an all-X start. ``rst_n`` is held low for 7 ``clk``
+       periods and ``presetn`` for 3 ``pclk`` periods, the minimum lengths
+       of the specification. A second run holds ``presetn`` low for 1 us.
+       After release the bench polls ``STATUS`` until bit 0 reads 1.
+     - ``in_ready``, ``out_valid`` and ``out_first`` are never X from the
+       release of ``rst_n`` on, and ``apb_pready`` and ``apb_pslverr``
+       never from the release of ``presetn`` on. ``in_ready`` is low until
+       the sixth ``pclk`` edge after the later release, the earliest edge
+       at which the bundle's request can rise, and does rise later.
+   * - ``check-gating-bic_tile``, ``check-gating-bic_top``
+       (``clock_gating.py``)
+     - Each flop's clock pin in the synthesized netlist is traced back
+       through buffers and inverters to a clock gate or a port. At the top
+       each tile counts with the tile netlist's figures, or with all its
+       flops gated where a gate drives its ``clk`` pin.
+     - At least 95% of the flops of both levels behind a gate.
+   * - ``check-slvt-bic_tile``, ``check-slvt-bic_top``
+       (``cell_share.py``)
+     - Cells by threshold flavour, counted by the flow's ``cell_mix.py`` on
+       the latest layout. At the top the tile counts sixteen times.
+     - SLVT at most 32% of the cells, at each level and over both.
+   * - ``check-utilization-bic_tile`` (the flow's ``check_layout.py``)
+     - Called as it stands. It holds the tile's floorplan to 65 to 67% and
+       its placement to at most 72%, among its floorplan and scan targets.
+     - 66% at the floorplan.
+   * - ``check-power-bic_top`` (``power_ratio.py``)
+     - ``power_mw`` of two sign-off runs of the top on the same layout: the
+       main run, whose power check takes the bench's ``+test=workload``,
+       and a second run of the power check on ``+test=idle``. The layout
+       files that both reports list must have equal hashes.
+     - Idle at most 15% of full load.
+   * - ``check-ir-bic_top`` (``ir_split.py``)
+     - ``ir_drop_pct`` of both levels' sign-off reports.
+     - Tile at most 0.3%, top at most 2.2%, sum at most 2.5%.
+   * - ``check-clock-bic_top``
+       (``flat_timing.tcl``, ``flat_timing.py``)
+     - OpenSTA on the top's netlist with the sixteen tile copies linked
+       from the tile's netlist. Each copy gets the tile's parasitics with
+       ``read_spef -path``. Parasitics are the flow's extraction
+       (``final/final.spef``) for a level whose layout is final, and
+       estimates from the placement otherwise; the result then says
+       "placement estimate". Clocks are propagated. The SDC is the top's
+       functional one.
+     - Setup and hold slack not negative at SS and FF; insertion from the
+       ``clk`` pin to every register of both levels at most 650 ps, and
+       skew at most 120 ps.
+
+The flow extracts one RC corner, so the same SPEF serves both timing
+corners. The SRAMs have a typical view only, so every timing figure that
+passes through them is an estimate.
+
+Results
+=======
+
+Run of 24 December, on the databases below. The top was placed at 08:05
+from an earlier synthesis, and the tile was final at 09:54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 28 12
+
+   * - check
+     - database
+     - figure
+     - result
+   * - scan, tile
+     - ``bic_tile/final/final.def``
+     - 4 chains of 981, 982, 981 and 982 flops, 3,926 in all, none failing
+     - pass
+   * - scan, top
+     - ``bic_top/place/place.def`` with the tile's ``final.def``
+     - chains 0 to 7 of 10,222 flops through two tiles each, chain 8
+       (``pclk``) of 83, 81,859 in all, none failing
+     - pass
+   * - reset X
+     - RTL, and both levels' ``synth/synth.v``
+     - no X sample in 4 runs; ``in_ready`` rises 59.08 ns after the later
+       release (58.76 ns in the held run), ``STATUS[0]`` reads 1 at 95 ns
+     - pass
+   * - gated flops, tile
+     - ``bic_tile/synth/synth.v``
+     - 97.96% of 3,926
+     - pass
+   * - gated flops, top
+     - both levels' ``synth/synth.v``
+     - 97.94% of 82,902
+     - pass
+   * - SLVT, tile
+     - ``bic_tile/final/final.def``
+     - 15.63% of 27,217 cells
+     - pass
+   * - SLVT, both levels
+     - ``bic_top/place/place.def``, tile ``final.def``
+     - 15.69% of 540,395 cells
+     - pass
+   * - tile utilization
+     - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
+     - 65.9% at the floorplan, 67.9% placed
+     - pass
+   * - flat timing and clock
+     - top ``place.def`` (estimated wires, no clock tree), tile
+       ``final.def`` with ``final.spef``
+     - setup -12,018.5 ps at SS, hold -11,799.1 ps at SS and -4,705.2 ps
+       at FF, insertion 10,440.2 ps, skew 9,708.0 ps (placement estimate)
+     - fail
+   * - idle power ratio
+     - none
+     - not run: the top has no routed layout and no sign-off report
+     - fail
+   * - static drop split
+     - none
+     - not run: neither level has a sign-off report with ``ir``
+     - fail
+
+The flat figures show only that the script runs end to end. The top has no
+clock tree yet, so one unbuffered net carries ``clk`` to every strip
+register and every tile pin, and its delay dominates both insertion and
+slack. They mean something once the top has its tree, and are judged once
+both levels are final.
+
+Idle power
+----------
+
+The idle figure needs a second run of the power check on the bench's idle
+run. Where ``signoff/bic_top.toml`` carries
+
+.. code-block:: toml
+
+   [vars]
+   power_run = "test=workload"
+
+   [power]
+   workload = "$power_run"
+
+the two runs are
+
+.. code-block:: sh
+
+   signoff run signoff/bic_top.toml
+   signoff run signoff/bic_top.toml --only power -D power_run=test=idle --out build/signoff/bic_top.idle
+
+and ``make check-power-bic_top`` reads ``build/signoff/bic_top/report.json``
+and ``build/signoff/bic_top.idle/report.json``.
+
+Broken inputs
+=============
+
+``make test-own-checks`` gives each check an input with a known fault and
+requires the stated failure. The parsing of the report checks is tested on
+the hand-made reports in ``tests/cases/own_checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - input
+     - failure seen
+   * - scan, tile
+     - the tile's netlist with the first scan flop's ``SE`` tied low
+     - ``FAIL scan_bic_tile: 1 of 4 chains did not pass the pattern``
+   * - reset X
+     - the RTL with ``out_valid``'s reset value taken out
+     - ``FAIL reset_xprop: rtl-min: 471 samples with an unknown control
+       output``
+   * - gated flops
+     - the tile's netlist with every clock gate replaced by an unknown cell
+     - ``FAIL clock_gating_bic_tile: 0.00% of 3926 flops gated``
+   * - SLVT
+     - the tile's netlist with every RVT cell made SLVT
+     - ``FAIL slvt_bic_tile: SLVT over 32% at bic_tile``
+   * - idle power ratio
+     - an idle report without ``power_mw``; one from another layout
+     - ``no figure power_mw``; ``the runs read different layouts``
+   * - static drop split
+     - a top report at 2.3%; one whose run left ``ir`` out
+     - ``over the limit at top, sum``; ``the ir check did not run``
+   * - flat timing
+     - a slack report with a line that is not read
+     - ``FAIL flat_timing: unread line in setup_slow.txt``
