@@ -18,6 +18,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 include flow/asap7.mk
+include tools/checks.mk
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
 export FLOW_DIR := $(CURDIR)/flow
@@ -184,3 +185,10 @@ ci-flow: route-global-bic_tile check-bic_tile early-bic_tile abstract-bic_tile \
     route-global-bic_top check-bic_top early-bic_top
 
 .PHONY: ci-flow
+
+# ---- landing checks: the test command of the README ----
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci_checks.sh
+
+.PHONY: ci
