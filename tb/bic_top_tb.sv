@@ -213,6 +213,23 @@ module bic_top_tb;
     presetn_low_clk_cycles <= presetn ? 0 : presetn_low_clk_cycles + 1;
   end
 
+  // The stream ports are judged from the last cycle of a minimum-length rst_n on; before that the
+  // reset may not yet have reached the output register
+  bit clk_reset_acted;
+  bit stream_judged;
+
+  initial begin
+    clk_reset_acted = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clk_reset_acted <= rst_n_low_cycles + 1 >= longint'(RESET_CLK_CYCLES);
+    end
+  end
+
+  assign stream_judged = rst_n ? clk_reset_acted : rst_n_low_cycles + 1 >= longint'(RESET_CLK_CYCLES);
+
   // Input source
   typedef struct packed {
     logic [383:0] data;
@@ -499,7 +516,7 @@ module bic_top_tb;
 
   always @(posedge clk) begin
     int in_flight;
-    if (out_valid && out_ready) begin
+    if (out_valid && out_ready && stream_judged && !clk_reset_pin) begin
       take_output_beat();
     end
     in_flight = pairs_accepted - pairs_done;
@@ -549,7 +566,7 @@ module bic_top_tb;
       end
     end
     // presetn clears the clk half at once, and in_ready follows within a few cycles
-    if (!presetn && presetn_low_clk_cycles >= 4 && ports_checked) begin
+    if (!presetn && presetn_low_clk_cycles >= 4) begin
       if (in_ready !== 1'b0) begin
         fail("in_ready high while presetn is asserted");
       end
