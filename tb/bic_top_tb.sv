@@ -1229,6 +1229,23 @@ module bic_top_tb;
     if (data[31:8] != 0 || data[7:0] == 0) begin
       fail($sformatf("LATENCY read 0x%h", data));
     end
+
+    // Lone pairs on alternating banks, each after a random wait so that they meet every
+    // position while the other positions are empty and the staged tap entries hold the other bank
+    apb_write(tap_address(switch_index), {8'd0, taps[switch_index]});
+    for (int p = 0; p < 8; p++) begin
+      int variant;
+      variant = (p % 2 == 0) ? PROGRAMMED : NEW_BANK;
+      configuration_change(variant);
+      program_variant(variant);
+      configuration_settled();
+      wait_clk($urandom_range(0, 127));
+      queue_pair(p, BEATS);
+      drain(17 + p);
+      if (done_variant[16 + p] != variant) begin
+        fail($sformatf("lone pair %0d used variant %0d, expected %0d", p, done_variant[16 + p], variant));
+      end
+    end
   endtask
 
   // A clk-domain access waiting across the domains when the reset hits
