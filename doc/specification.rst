@@ -343,6 +343,16 @@ constant           value  meaning
 ``TILE_RES_LAT``   4      ``res_`` follows its ``eq_`` cycle by 4
 =================  =====  ==============================================
 
+Inside the tile the rebuild takes 3 cycles from the ``rb_`` pins (the pin
+register and two stages), and the serial transform 21. A frame's first
+column therefore leaves the serial pipeline at 24 and, after the two
+cycles of the inverse twiddle, is on ``xi_out`` at 26. The frame's first
+squarer outputs return from the forward network on ``xf_in`` at
+``TILE_XF_LAT + NET_LAT`` (64), and after the pin register and the forward
+twiddle the forward frame enters the serial pipeline at 67, ``FRAME_DISTANCE`` after the inverse frame entered at 3.
+Row ``k2`` of ``S`` then leaves it at ``88 + k2``, one cycle after the
+``eq_`` pins carry that row.
+
 The strip reads a macro in cycle ``c``, and the row is on the tile pins in
 ``c + 2`` (macro output, then the strip's read register). The ``res_`` pins
 are registered once, so a result row is written one cycle after it leaves
@@ -566,6 +576,9 @@ row 7 decision write                   99
 That is 99 cycles against a limit of 112. The sequencer measures it for
 every pass that starts while no measurement is running and shows the last
 completed one in ``LATENCY``. With the fixed schedule it is always 99.
+The schedule model computes 99 from the package constants, and the
+workload run of the bench read 99 from ``LATENCY`` and 96 cycles a pair in
+the sign-off of run tile-02c430e.
 
 Ports of ``bic_top``
 ====================
@@ -875,7 +888,7 @@ second's, and the last decision write of a pass would move 16 cycles later.
 That turns the 99 cycles of the pass latency table into about 115, over the
 limit of 112.
 
-The planned cell counts come from counting the units. A tile holds 36
+The plan counted the units. A tile holds 36
 general 12 x 12 multipliers with two pipeline stages each, the delay lines
 of two serial pipelines, two reorder buffers, its port and stage registers,
 and about 3,000 scan flops in all. The strip's four networks with their
@@ -889,18 +902,28 @@ count (cells)             ``bic_tile``  ``bic_top`` own logic
 hand-off estimate         17,000        35,000
 planned from the units    20,000        45,000
 cell limit                34,000        70,000
-first synthesis           pending       pending
+first synthesis           24,966        61,911
+after the timing fixes    24,966        63,137
 ========================  ============  =========================
 
-As placed, the plan comes to 16 x 20,000 + 45,000 = 365,000 cells, against
-about 310,000 in the hand-off. The first synthesis replaces the planned
-counts in this table, and the tile outline below is corrected from it.
-Nothing is padded or cut to meet an estimate.
+The tile's count is from run tile-c01276b, and its RTL has not changed
+since. The top's first count is from run top-cd18bde. The RTL changes
+after it, chiefly the registers on the strip's long tap read, output and
+input paths (section Floorplan, Strip), add 1,226 cells, and the synthesis
+of commit 4f939a2 gives 63,137. The RTL is unchanged from that commit to
+the present. The top's counts
+include its 26 block instances, the sixteen tiles and ten memories, so the
+top has 63,111 standard cells of its own.
+
+The synthesized hierarchy comes to 16 x 24,966 + 63,137 = 462,593 cells,
+against 365,000 planned from the units and about 310,000 in the hand-off.
+Both levels stay under their cell limits. The tile outline below is taken
+from the tile's count. Nothing is padded or cut to meet an estimate.
 
 Floorplan
 =========
 
-The top's outline (the die) is about 465 x 295 um. Sixteen tiles stand in
+The top's outline (the die) is 530.9 x 333.4 um. Sixteen tiles stand in
 two rows of eight, and the strip runs between the rows along the whole
 width of the die. Data enters at the west end of the strip and leaves at
 the east end, and the clock, APB, reset and scan pins come up from the
@@ -909,23 +932,31 @@ south edge through a channel at the center of the south row.
 Tile outline
 ------------
 
-At a mean cell area of 0.155 um2, the planned 20,000 cells take about
-3,100 um2, and at 66% utilization the tile needs a core of
-3,100 / 0.66 = 4,700 um2. The width is set by the die. With a tile height
-of ``4,700 / w``, a width of 52 um gives a die close to 1.6:1, and the
-height comes to 4,700 / 52 = 90.4 um. We round it up to 92 um, which is
-341 rows of 0.27 um (92.07 um), and the width snaps to 964 sites
-(52.056 um). At 52 x 92 um the planned cells fill 65% of the tile.
+The tile is 60.48 x 96.39 um, 1,120 sites by 357 rows of 0.27 um. The
+plan sized it at 52 x 92 um from the planned 20,000 cells. The outline as
+built is taken from the first synthesis (run tile-c01276b), whose 24,966
+cells take 3,524 um2. The layout swaps each of the 3,926 flops for the
+scan flop of the same drive, which is 0.073 um2 larger, and that gives
+3,810 um2. Taps and end caps add about 0.8%, so the cells take 3,840 um2,
+and at 66% utilization the tile needs a core of 3,840 / 0.66 = 5,819 um2.
 
-The outline is fixed at RTL freeze. The width stays at 52 um, because it
-sets the length of the die, and the height is taken again from the first
-synthesis area at 66%.
+The tile's width sets the length of the die, so the width is chosen to
+keep the die near 1.6:1. The outline script tries widths in steps of eight
+sites, takes the rows that give the core at each, and builds the die around
+the tile. At the plan's 52 um the tile would be 112 um tall, and even with
+the plan's 100 um strip the die would be 465 x 337 um (1.38:1). With the
+130 um strip of the section Strip below, the closest fit is 1,120 sites
+(60.48 um) and 357 rows (96.39 um). The tile then has 5,830 um2, and the
+cells fill 3,840 / 5,830 = 65.9% of it.
+
+The outline is fixed at RTL freeze.
 
 The strip-facing edge must hold all of the tile's 410 signal pins. They
 are spread evenly over the edge, 1 um clear of each corner, on M5 and M3 in
-turn, so each layer gets a pin every 0.244 um. That is about every fifth
-M5 track (0.048 um pitch) and every seventh M3 track (0.036 um pitch),
-which leaves room for the wires that turn into the tile.
+turn, so each layer gets a pin every 2 x 58.48 / 410 = 0.285 um. That is
+about every sixth M5 track (0.048 um pitch) and every eighth M3 track
+(0.036 um pitch), which leaves room for the wires that turn into the
+tile.
 
 Rows and orientations
 ---------------------
@@ -937,44 +968,72 @@ x axis keeps the pin order along the edge, so the pins of the two tiles of a
 column line up, and the first network rank (lane ``i`` with lane ``i + 8``)
 runs straight across the strip.
 
-The channels between tiles are 5 um wide, except the one between columns 3
-and 4, which is 10 um. The south part of that channel carries the clock
-trunk, the APB, reset and scan nets from the south pins up to the strip.
-The north row keeps the same 10 um gap so that the columns line up. The
+The channels between tiles are 4.75 um wide, except the one between
+columns 3 and 4, which is 9.94 um. The floorplan asks for 5 and 10 um and
+rounds the tile pitch down to 0.432 um, the grid on which every tile origin
+meets the sites and the M3 to M5 tracks. The south part of the center
+channel carries the clock trunk, the APB, reset and scan nets from the
+south pins up to the strip. The north row keeps the same 9.94 um gap so
+that the columns line up. The
 channels hold no logic except the buffers of the nets that run through
 them.
 
 Die
 ---
 
-The width is eight tiles and seven channels, 8 x 52 + 6 x 5 + 10 = 456 um,
-with 4.5 um at the west and east edges for the port pins. The height is two
-tiles and the strip, 92 + 100 + 92 = 284 um, with 5.5 um at the north and
-south edges. That gives 465 x 295 um (0.137 mm2), an aspect ratio of 1.58.
+The width is eight tiles and seven channels,
+8 x 60.48 + 6 x 4.752 + 9.936 = 522.29 um, with 4.32 um at the west and east
+edges for the port pins. The height is two tiles and the strip,
+96.39 + 129.87 + 96.39 = 322.65 um, with 5.4 um at the north and south
+edges. That gives 530.9 x 333.4 um (0.177 mm2), an aspect ratio of 1.59.
+The plan had 465 x 295 um (1.58:1) with 52 x 92 um tiles and a 100 um
+strip.
 
 Strip
 -----
 
-The strip is 100 um tall. Its height is set by the routing across its
-center and not by its cells. After the ten macros take 12,900 um2, about
-32,700 um2 are left, and the planned 45,000 cells (about 7,000 um2) fill
-only some 21% of it.
+The strip is 130 um tall, 481 rows (129.87 um). Its height is set by the
+routing across the memory row and not by its cells. The plan had 100 um.
+The first placement of the top (run top-w1) kept the 100 um, and its
+global route left 11.8% of the die above the capacity that detailed
+routing can fill, nearly all of it in the strip over the memory row. The
+macros block M2 to M4, so across their 46.8 um only M6 runs east and west.
+Over one tap macro the routes needed 1,505 M2, 1,323 M4 and 1,495 M6
+tracks against 1,475, 1,106 and 1,561. The extra 30 um add 833 M2, 625 M4 and
+469 M6 tracks, about 47% more, and at 130 um (run top-cd18bde) the share
+above capacity fell to 4.1%, with the densest gcell at 123% and 3
+overflowing gcell edges. It is not yet shown that this routes clean (see
+the design review, row R11).
+
+After the ten macros take 12,900 um2, about 54,900 um2 of the strip's
+522.29 x 129.87 um are left. Run top-cd18bde placed 121,741 um2 in all,
+which less 16 x 5,830 um2 of tiles and the macros leaves about 15,500 um2
+of the top's own cells, some 28% of the strip.
 
 The SRAM row lies on the strip's center line, one 64x256 macro
 (33.25 x 46.8 um) under each tile column. The west macros (``rx_w_s`` and
 ``tap_w_s`` of both sidebands) sit under columns 0 to 3 and the east
 macros under columns 4 to 7, so every macro serves the lanes of its own
-half and no memory read bus crosses the center. All eight are in R0 with
-their pins on the west edge, and each is pushed to the east side of its
-column, which leaves a 23.75 um gap at its pin edge for the read and write
-registers. The gap west of column 4 is 28.75 um wide and holds both ``dec``
-register files (8.36 x 28 um each) back to back, ``dec_l`` in R0 with its
-pins to the west and ``dec_r`` in MY with its pins to the east. That leaves
-12 um in the gap for the pin escapes of the register files and of the
-column 4 macro. The register files' words carry all sixteen lanes, which
-suits the center.
+half and no memory read bus crosses the center. The ``tap`` macros stand at
+the ends of the strip, ``tap_w_l`` and ``tap_w_r`` under columns 0 and 1
+and ``tap_e_l`` and ``tap_e_r`` under columns 6 and 7. The ``rx`` macros
+sit next to the center, ``rx_w_l`` and ``rx_w_r`` under columns 2 and 3
+and ``rx_e_l`` and ``rx_e_r`` under columns 4 and 5. The input stage at the
+west end writes both ``rx`` halves and the output stage at the east end
+reads both, so this order halves the longest stream distance. The plan had
+the ``rx`` macros under the outer columns, and in run top-w1 the output
+stage's read data crossed the whole die.
 
-The macro row leaves a band of 26.6 um above and below it. The network
+All eight are in R0 with their pins on the west edge, and each is pushed
+to the east side of its column, which leaves a 27.2 um gap at its pin edge
+for the read and write registers. The gap west of the column 4 macro is
+37.2 um wide and holds both ``dec`` register files (8.36 x 28 um each) back
+to back in its middle, ``dec_l`` in R0 with its pins to the west and
+``dec_r`` in MY with its pins to the east. That leaves about 10 um on each
+side for the pin escapes of the register files and of the column 4 macro.
+The register files' words carry all sixteen lanes, which suits the center.
+
+The macro row leaves a band of 41.5 um above and below it. The network
 ranks of lanes 0 to 7 sit in the north band and those of lanes 8 to 15 in
 the south band. The first rank crosses between the bands in the gaps
 between the macros. The four-column rank (lane ``i`` with lane ``i + 4``) is
@@ -982,14 +1041,25 @@ the only wide exchange across the center. The input assembly sits at the
 west end of the strip, the output stage at the east end, and the pass
 sequencer and the APB block in the middle, next to the center channel.
 
-The vertical cut through the center of the strip is the densest place of
-the top. It carries the four-column rank of all four networks (1,536
-wires) and the far half of every input and output beat (192 wires each
-way), about 1,900 wires in all. The strip's 100 um give 2,083 M4 and 1,562
-M6 tracks, less 583 M4 tracks where the register files block M4, so about
-3,060 horizontal tracks. If the router can use about two thirds of them,
-as we estimate, the margin is small, so the top's global route at placement
-is the check (design review, R11).
+Three of the worst paths at the global route of run top-cd18bde now have
+a register in the RTL, and no layout of the top with them is recorded yet.
+The APB tap word is held in a register at each
+end of the strip, next to its macros, because the tap read from the end
+macros to the APB block at the center crossed some 230 um. The output
+beats leave from an output register fed only by the beat registers, so
+that it can sit at the east pins. Each input beat is registered at the
+west pins and framed in the next cycle. The fourth of those paths, from
+a network's output register to a far tile column (-66 ps), has no register
+of its own yet.
+
+The vertical cut through the center of the strip carries the four-column
+rank of all four networks (1,536 wires) and the far half of every input
+and output beat (192 wires each way), about 1,900 wires in all. The strip's
+130 um give 2,705 M4 and 2,029 M6 tracks, less 583 M4 tracks where the
+register files block M4, so about 4,150 horizontal tracks besides M2,
+against about 3,060 in the plan's 100 um. The plan took this cut for the
+densest place of the top, but the first global route found the memory row
+denser, as above.
 
 Pins
 ----
@@ -1006,13 +1076,16 @@ tile power        VDD, VSS     n/a     M6 straps
 ================  ===========  ======  ==================================
 
 The south ports are the clocks, resets, APB and scan. The north edge of the
-die has no pins. On the south edge the 10 um channel offers about 180 pin
-slots at two tracks a pin on M5 and M7, for 105 pins.
+die has no pins. The stream pins keep 1 um clear of the strip's edges. On
+the south edge the pins keep 0.5 um clear of the tiles, so they have 8.9 um
+of the 9.94 um channel. That offers about 160 pin slots at two tracks a pin
+on M5 (0.048 um pitch) and M7 (0.064 um pitch), for 105 pins.
 
 Routing layers
 --------------
 
-Tiles route signals on M1 to M6 and the top on M1 to M7. Over a tile the
+Tiles route signals on M2 to M6 and the top on M2 to M7. M1 carries only
+the cells' pins and the rails. Over a tile the
 top can use only M7. M8 and M9 carry power only.
 
 Power grid
@@ -1025,7 +1098,8 @@ crosses the macros' M4 supply stripes with its M5 straps. It adds vertical
 M7 straps over the whole die, which land on the tiles' M6 straps, and an
 M8/M9 mesh above. The bump grid is modelled as power sources on the M9
 straps, at most 40 um apart for each rail, which over the die gives at
-least 12 x 8 sources per rail.
+least 14 x 9 sources per rail. The M8 and M9 mesh has a strap of each rail
+every 40 um.
 
 The static IR drop is limited to 2.5% per rail in total. Because the drops
 of the two levels add, the limit is split as 0.3% inside a tile and 2.2%
@@ -1056,9 +1130,9 @@ Clock plan
 ----------
 
 The ``clk`` pin sits on the south edge in the center channel. The trunk
-climbs the channel to the middle of the strip (about 148 um), splits west
+climbs the channel to the middle of the strip (about 167 um), splits west
 and east, runs along the strip's center, and branches north and south to
-the sixteen tile clock pins on the strip-facing edges, about 400 um from
+the sixteen tile clock pins on the strip-facing edges, about 490 um from
 the pin to the farthest one. The branches to the tile pins are matched in
 length and load. The trunk also feeds the strip's own register tree.
 
