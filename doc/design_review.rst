@@ -8,15 +8,22 @@ budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Every row below is a fault shown with a failing
 case, with the fix that the plan took and the test or flow step that covers
 it. Rows R15 to R18 came up later, when the specification was written from
-the plan.
+the plan, and rows R19 to R25 in the first synthesis, layout and sign-off
+runs.
 
 Severity is high where the fault gives wrong results, loses data or hangs
 a port, and medium where it misses a target or a budget without harming
 the function. Under "covered by", *pending* means that the check does not
-exist yet or has not run on the design. A check marked as passed was run on
-commit 2895486 (37 model tests, and the schedule model's own run, which
-reported no port conflict over the hyperperiod, 96 cycles a pair and a pass
-latency of 99 cycles).
+exist yet or has not run on the design. The model checks marked as passed
+were run on commit 2895486 (37 model tests, and the schedule model's own
+run, which reported no port conflict over the hyperperiod, 96 cycles a pair
+and a pass latency of 99 cycles). The schedule model gives the same on
+commit 59e1ad5. The bench's ten runs passed in the sign-off bench check of
+the RTL of commit 450b040, which reported 96 cycles a pair and a pass
+latency of 99 cycles, and the workload run passed again, with the same
+figures, in the sign-off of run tile-02c430e on the present RTL. The
+strip's timing registers (R20) came after commit 450b040, so the other nine
+runs have not been through sign-off on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +40,14 @@ latency of 99 cycles).
        row written at ``F+26+k2``, so in pass 3 position 0 wrote rows 6 and
        7 in cycles 96 and 97 while position 1 read rows 1 and 2.
      - high
-     - Planned as a two-row write buffer. With the tile's final latencies
-       the cleaned rows land at ``t`` = 93 to 99, between the position's
-       own reads and the next position's, so the schedule needs no buffer.
-       The schedule model adds one and reports its depth if the result
-       latency grows.
+     - Fixed without the planned write buffer. At the tile's result
+       latency the cleaned rows land at ``t`` = 93 to 99, in free ``rx``
+       cycles between the position's own reads and the next position's.
+       If the latency grew, the schedule model would place a buffer and
+       report its depth.
      - Port check of the schedule model over the 384-cycle hyperperiod and
-       a long run with traffic: passed. Bench run workload: pending.
+       a long run with traffic, write-buffer depth 0: passed. Bench run
+       workload: passed.
    * - R2
      - Counted with registered butterflies, two-stage multipliers and two
        dependent multiplies in the mixer, the steps of a pass took 9 to 10
@@ -52,7 +60,7 @@ latency of 99 cycles).
        12-bit squarer output.
      - Schedule model's pass latency from the package latencies (99 against
        the table's 99): passed. Bench figure ``pass_latency_cycles`` from
-       run workload: pending.
+       run workload, 99: passed.
    * - R3
      - A 16-entry reorder buffer indexed by column loses samples. Sample 3
        of frame ``f`` is written at ``16f+3`` and read at ``16f+21``, but
@@ -60,8 +68,10 @@ latency of 99 cycles).
      - high
      - The buffer is addressed so that back-to-back frames never overwrite
        a sample that has not been read (about ten live entries).
-     - Bench run workload with four pairs in flight against the model, and
-       mutants of the buffer's addressing in sign-off: pending.
+     - Bench run workload with eight pairs in flight against the model:
+       passed. Mutants in sign-off: ran in run tile-02c430e and caught
+       83.3% of all mutants and 30% of those in control logic, short of the
+       85% and 70% required, so pending.
    * - R4
      - With one transform datapath a tile, the second sideband's inverse
        frame comes 16 cycles after the first and the forward frames wait
@@ -70,7 +80,8 @@ latency of 99 cycles).
      - Built only at ``TRANSFORM_DATAPATHS`` = 2. The specification's
        section Sizing gives the reason (about 115 cycles at 1, and half the
        throughput).
-     - Specification, Sizing: written. First synthesis count: pending.
+     - Specification, Sizing: written. First synthesis at two datapaths,
+       24,966 cells a tile (run tile-c01276b): done.
    * - R5
      - A synchronous reset does not reach flops behind a closed clock gate.
        During reset the sequencer holds every frame enable low, so gated
@@ -81,9 +92,11 @@ latency of 99 cycles).
        length covers the synchronizer, the reset pipeline and one more
        cycle, the strip and all tiles leave reset in the same cycle, and
        ``in_ready`` stays low until then.
-     - Bench runs reset_clk and reset_both at the minimum length from a
-       random start state, and the four-state check that no control
-       output is unknown after reset: pending.
+     - Four-state reset check of the own checks (Onaga-SSBI own checks,
+       section Results) on the RTL and both synthesized netlists, no
+       unknown control output: passed. Bench runs reset_clk and
+       reset_both at the minimum length: passed. Gate-level runs from an
+       all-ones start: failing (R24).
    * - R6
      - The two resets were not coupled across the APB crossing. After
        ``rst_n`` alone the ``clk``-side leakage and beat shift went back to
@@ -97,7 +110,7 @@ latency of 99 cycles).
        ``apb_pslverr``. The registers are sent across again when it rises.
      - Bench runs reset_clk, reset_apb and reset_both, each with an APB
        access during the reset and in the first cycle after it, and
-       read-back checks: pending.
+       read-back checks: passed.
    * - R7
      - A configuration write landed on an unpredictable sample. A new
        leakage value crosses in two or three ``clk`` edges while the mixer
@@ -110,7 +123,7 @@ latency of 99 cycles).
        written. A pair that starts within the crossing window may use
        either value, and the interface document says so.
      - Bench run apb_traffic, with the model taking either value for a
-       pair at the boundary: pending.
+       pair at the boundary: passed.
    * - R8
      - The ports carried no pair boundary. After a reset that the
        neighbours do not share, a beat from the middle of a pair was taken
@@ -118,7 +131,7 @@ latency of 99 cycles).
      - high
      - ``in_first`` and ``out_first`` mark beat 0 of a pair. After a reset
        the input drops beats until ``in_first``.
-     - Bench run midpair, checking the next whole pair: pending.
+     - Bench run midpair, checking the next whole pair: passed.
    * - R9
      - The squarer output wrapped. A saturated mixer output reaches
        ``|m|^2 = 2^23``, so any beat shift below 13 wraps on peaks (about
@@ -128,18 +141,20 @@ latency of 99 cycles).
      - The mixer stage also clamps the shifted square to 0 to 2047, the
        model defines the clamp, and ``SHIFT`` takes only 0 to 13.
      - Model unit tests of the mixer and squarer clamps: passed. Bench run
-       peaks and a directed test of the mixer at the clamp: pending.
+       peaks: passed. A directed test of the mixer at the clamp: pending,
+       and the tile's branch coverage in run tile-02c430e still misses the
+       squarer's saturation.
    * - R10
      - The tile's units did not fit 17,000 cells or 44 x 80 um. Counting 36
        general multipliers, delay lines, reorder buffers and the port and
        stage registers gave 20,000 to 22,000 cells and about 4,700 um2 of
        core at 66%.
      - medium
-     - The tile is planned at 52 x 92 um, the strip at 100 um and the die
-       at about 465 x 295 um (1.58:1). The outline follows the first
-       synthesis.
-     - First synthesis count and the placed tile's utilization in the
-       floorplan check: pending.
+     - The tile was planned at 52 x 92 um. The outline follows the first
+       synthesis, 24,966 cells, and is 60.48 x 96.39 um, which keeps the
+       die at 530.9 x 333.4 um (1.59:1).
+     - First synthesis count and the tile's utilization in the layout
+       check, 66.4% at the floorplan (run tile-c01276b): passed.
    * - R11
      - Horizontal routing across the strip's center overflowed. With the
        macros blocking M1 to M4 the center cut had about 2,000 usable
@@ -147,12 +162,13 @@ latency of 99 cycles).
        and the memory buses to the far half).
      - high
      - Every ``rx`` and ``tap`` word serves one half of the strip, so no
-       memory read bus crosses the center, and the strip is 100 um tall.
-       The input and output beats still cross at 192 wires each way, which
-       brings the cut to about 1,900 wires, as the specification's
-       floorplan shows.
-     - Global-route congestion of the top at placement and after routing:
-       pending.
+       memory read bus crosses the center. The plan's 100 um strip still
+       overflowed, over the memory row rather than at the center, with
+       11.8% of the die above routable capacity (run top-w1). The strip is
+       now 130 um tall.
+     - Global route of the top at 130 um (run top-cd18bde): 4.1% of the
+       die above routable capacity and the densest gcell at 123%, so not
+       yet clean. Detailed routing of the top: pending.
    * - R12
      - The top's own logic exceeded 35,000 cells. Four networks, the tap
        staging, the SRAM read registers and the hold buffers on the SRAM
@@ -160,8 +176,9 @@ latency of 99 cycles).
      - medium
      - The top is planned at 45,000 cells, the unused 64 bits of each SRAM
        word are tied off, and the SRAM clocks hang on the register tree.
-     - First synthesis count and the hold-buffer count after the clock
-       tree: pending.
+     - First synthesis count, 61,911 cells (run top-cd18bde) and 63,137
+       with the timing registers of R20 (commit 4f939a2), under the limit
+       of 70,000: done. Hold-buffer count after the clock tree: pending.
    * - R13
      - A 2.0% share of static drop at the top failed at the plan's power
        density. At 2 to 4 W/mm2 with 50 um between bumps the top's drop was
@@ -169,15 +186,17 @@ latency of 99 cycles).
      - high
      - Bumps at most 40 um apart for each rail, given as sources on the
        straps, and the split moved to 0.3% in the tile and 2.2% at the top.
-     - Sign-off IR analysis at both levels and the check of their sum:
-       pending.
+     - Sign-off IR analysis of the tile, 0.22% against 0.3% (run
+       tile-02c430e): passed. The top's IR analysis and the check of the
+       sum: pending.
    * - R14
      - The decision register files had no room at the strip's east end,
        because eight macro columns and their pin gaps fill its length.
      - medium
      - Both register files stand back to back in the center gap, which
        also suits their all-lane words.
-     - Floorplan check of macro placement and keep-outs: pending.
+     - Floorplan check of macro placement and keep-outs on the placed top
+       (run top-cd18bde): passed.
    * - R15
      - An ``rst_n`` pulse of the minimum length could fall between two
        ``pclk`` edges. The ``clk`` half of the APB handshake would then be
@@ -189,7 +208,7 @@ latency of 99 cycles).
        behaviour gives the minimum length of each reset.
      - Bench runs reset_clk, reset_apb and reset_both at the minimum
        length, alone and together, in each cycle of a transfer between the
-       clocks: pending.
+       clocks: passed.
    * - R16
      - After ``rst_n`` alone the ``clk``-domain copies of the registers
        hold their reset values, and the first pair could run all three
@@ -199,7 +218,7 @@ latency of 99 cycles).
        received in the ``clk`` domain. Input also waits while ``presetn``
        is asserted.
      - Bench runs reset_clk and reset_apb, checking ``in_ready`` and the
-       first pair after the reset against the model: pending.
+       first pair after the reset against the model: passed.
    * - R17
      - The rules for tap writes conflicted when the selected bank and the
        bank in use by pairs in flight differ, for example just after a
@@ -210,7 +229,7 @@ latency of 99 cycles).
        every tap write to a busy bank gets ``apb_pslverr``, and ``BUSY``
        shows both banks.
      - Bench run apb_traffic, with tap writes to the selected, the
-       latched and the free bank: pending.
+       latched and the free bank: passed.
    * - R18
      - An ``in_first`` in the middle of a pair could shift the beat count
        and misalign every later pair.
@@ -218,7 +237,67 @@ latency of 99 cycles).
      - An accepted ``in_first`` always starts a new pair. The partial pair
        is discarded and its buffer reused, and ``out_first`` marks beat 0
        of every pair that leaves.
-     - Bench run midpair: pending.
+     - Bench run midpair: passed.
+   * - R19
+     - In the first placement of the top (run top-w1) the ``rx`` macros
+       stood under the outer columns. The output stage at the east end
+       reads both ``rx`` halves, so its read data crossed the whole die,
+       the placer pulled the output registers away from the pins, and the
+       path to ``out_data`` missed setup by 121 ps.
+     - medium
+     - The ``rx`` macros sit next to the center and the ``tap`` macros at
+       the ends of the strip, which halves the longest stream distance.
+     - Global route of run top-cd18bde, output path at -67 ps: improved,
+       and the rest is R20.
+   * - R20
+     - At the global route of run top-cd18bde three paths of the strip
+       still missed setup, the tap read from the end macros to the APB
+       block at the center (-69 ps), the output register to the
+       ``out_data`` pins (-67 ps) and the input framing (-57 ps).
+     - medium
+     - The APB tap word is registered at each end of the strip, the output
+       beats leave from a register fed only by the beat registers, and each
+       input beat is registered at the west pins and framed in the next
+       cycle.
+     - Synthesis of commit 4f939a2: done. Layout and timing of the top
+       with them: pending.
+   * - R21
+     - At the same global route a network's output register to a far tile
+       column missed setup by 66 ps.
+     - medium
+     - None yet.
+     - Top's timing after the clock tree: pending.
+   * - R22
+     - The layout repaired the scan enable's setup paths at 680 ps,
+       although ``scan_en`` moves only in the shift mode at 10 ns, and
+       they showed at -195 ps into every tile (run top-w1).
+     - medium
+     - The layout no longer repairs them. The constraints keep them, and
+       the timing views and sign-off time them.
+     - Top's sign-off timing in both modes: pending.
+   * - R23
+     - The floorplan check found the second decision register file 0.2 um
+       off the site grid.
+     - medium
+     - The floorplan script snaps it to the grid.
+     - Floorplan check of run top-cd18bde: passed.
+   * - R24
+     - The tile's gate-level workload run fails from an all-ones start, on
+       the synthesized and the routed netlist, with an output beat without
+       ``out_first`` outside a pair. It passes from three random starts and
+       on the RTL, so a register without reset reaches the output framing.
+     - high
+     - None yet.
+     - Gate-level runs of the sign-off: failing in run tile-02c430e.
+   * - R25
+     - Bit 11 of the tile's ``xf_out_l`` and ``xf_out_r`` is always 0,
+       because the squarer clamps to 0 to 2047, and the structure check
+       flagged the constant outputs.
+     - medium
+     - The tile's design description allows the two constant bits with
+       that reason.
+     - Structure check of the tile's sign-off: pending, it failed in run
+       tile-02c430e before the allowance.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.
