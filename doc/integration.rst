@@ -2,8 +2,9 @@
 Integration notes
 =================
 
-The canceller is delivered as one hard block, ``bic_top``, about 465 x 295
-um, with sixteen instances of the hard lane tile ``bic_tile`` inside it.
+The canceller is delivered as one hard block, ``bic_top``, 530.9 x 333.4
+um, with sixteen instances of the hard lane tile ``bic_tile``, 60.48 x
+96.39 um, inside it.
 Chip integration places ``bic_top`` between the equalizer on its west side
 and the demapper on its east side, feeds it ``clk`` and ``pclk`` from the
 south, and powers it through the bumps above its M9 mesh. The ports and
@@ -28,14 +29,17 @@ netlist      ``bic_tile``, ``bic_top``    routed, with scan chains stitched
 SPEF         ``bic_tile``, ``bic_top``    extracted from the routed layout
 ===========  ===========================  ====================================
 
-Each view is built by the Makefile from the level's routed layout. The SRAM macros have
-typical views only. Timing through them is derated by 10% either way at
+Each view is built by the Makefile from the level's routed layout. The
+tile's GDS, LEF and Liberty views come from its routed and extracted layout
+of run tile-02c430e. The top has no recorded routed layout yet, so its
+views are pending. The SRAM macros have typical views only. Timing through them is derated by 10% either way at
 every corner, and any figure that rests on those views is an estimate.
 
 The tile in the top
 ===================
 
-The top holds one tile for each lane. Lanes 0 to 7 form the north row,
+The top holds one tile for each lane, at a pitch of 65.23 um with a
+9.94 um channel at the center. Lanes 0 to 7 form the north row,
 west to east, in R0, and lanes 8 to 15 the south row, west to east, in MX,
 so tile ``i`` faces tile ``i + 8`` across the strip. All 410 signal pins of
 a tile sit on its strip-facing edge, which is the south edge of the tile's
@@ -58,8 +62,9 @@ insertion delay from the ``clk`` pin to any register is at most 650 ps and
 the skew over all registers of both levels at most 120 ps. The chip's
 clock tree should deliver ``clk`` to the equalizer's and demapper's
 registers at the same mean arrival as this block's registers, because the
-port budgets below assume it. The measured insertion delay and skew are
-recorded with the runs once the block is routed.
+port budgets below assume it. Inside the tile the mean clock arrival is
+156.9 ps at the slow corner with 9.3 ps of skew (run tile-02c430e). The
+block's insertion delay and skew are pending until the top is routed.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip does not need to align their
@@ -102,8 +107,21 @@ The block has nine scan chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are
 the eight chains on ``clk``, and ``scan_in[8]`` and ``scan_out[8]`` the one
 chain on ``pclk``. The sixteen tiles bring four chains each, which the top
 stitches together with the strip's own flops into its eight ``clk``
-chains. The chain lengths are recorded with the scan insertion run and are
-pending until then.
+chains.
+
+=============  ======  ===================================================
+level          chains  length
+=============  ======  ===================================================
+``bic_tile``   4       981, 982, 981 and 982 flops, 3,926 in all
+``bic_top``    9       chains 0 to 7 of 10,222 flops, each through 2,370
+                       strip flops and two tiles, and chain 8 on ``pclk``
+                       of 83 flops, 81,859 in all
+=============  ======  ===================================================
+
+The lengths are from the scan check of the own checks (Onaga-SSBI own
+checks, section Results), which shifted every chain on the tile's final
+layout and on the top's placement. They hold for the top until its final
+layout is checked.
 
 In the ``shift`` mode ``scan_en`` is high, both clocks run at 100 MHz at
 most, and ``rst_n`` and ``presetn`` must be held high, because the reset
@@ -116,25 +134,28 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. The top's M8/M9 mesh
 takes power from the chip's bumps, which must land on it at most 40 um
-apart for each rail, so at least 12 x 8 sites per rail over the die. The
+apart for each rail, so at least 14 x 9 sites per rail over the die. The
 block's static IR limit of 2.5% per rail is counted from those bumps and
 shared as 0.3% inside a tile and 2.2% at the top. Drop above the bumps, in
 the package and the chip's own grid, is outside that budget. The IR
 analysis takes 3 mW for each 64x256 macro and 2 mW for each register file,
 28 mW in all.
 
-========================================  ===========
-figure                                    value
-========================================  ===========
-standard-cell power, full load            pending
-standard-cell power, idle                 pending
-idle over full load (limit 15%)           pending
-gated flops (limit at least 95%)          pending
-static IR drop, tile and top              pending
-========================================  ===========
+========================================  ==================  =================
+figure                                    ``bic_tile``        ``bic_top``
+========================================  ==================  =================
+power, full load                          2.23 mW             pending
+standard-cell power, idle                 pending             pending
+idle over full load (limit 15%)           pending             pending
+gated flops (limit at least 95%)          97.96% of 3,926     97.94% of 82,902
+static IR drop (limit 0.3% and 2.2%)      0.22%, 1.56 mV      pending
+========================================  ==================  =================
 
-The full-load figure comes from the sustained workload run and the idle
-figure from the idle run (clock running, no traffic), both from the
-testbench's activity. Until they are measured,
-integration should plan with the SRAM figures above and treat the rest as
-unknown.
+The tile's power and IR drop are from its sign-off in run tile-02c430e,
+on the bench's workload run, and its power is for one tile. The gated
+flops are counted on the synthesized netlists by the own checks, and the
+top's figure counts both levels. The full-load figure of the block comes
+from the sustained workload run and the idle figure from the idle run
+(clock running, no traffic), both from the testbench's activity. Until the
+top is measured, integration should plan with the SRAM figures above and
+the tile's figure, and treat the rest as unknown.
