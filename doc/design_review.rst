@@ -19,9 +19,9 @@ were run on commit 2895486 (37 model tests, and the schedule model's own
 run, which reported no port conflict over the hyperperiod, 96 cycles a pair
 and a pass latency of 99 cycles). The schedule model gives the same on
 commit 59e1ad5. The bench's ten runs passed in the sign-off bench check of
-the RTL of commit 450b040, which reported 96 cycles a pair and a pass
-latency of 99 cycles, and the workload run passed again, with the same
-figures, in the sign-off of run tile-02c430e on the present RTL. The
+the RTL of commit 450b040 with the same two figures, and the workload run
+passed again, with them, in the sign-off of run tile-02c430e on the
+present RTL. The
 strip's timing registers (R20) came after commit 450b040, so the other nine
 runs have not been through sign-off on the present RTL.
 

@@ -888,9 +888,8 @@ second's, and the last decision write of a pass would move 16 cycles later.
 That turns the 99 cycles of the pass latency table into about 115, over the
 limit of 112.
 
-The plan counted the units. A tile holds 36
-general 12 x 12 multipliers with two pipeline stages each, the delay lines
-of two serial pipelines, two reorder buffers, its port and stage registers,
+The plan counted the units. A tile holds 36 general 12 x 12 multipliers
+with two pipeline stages each, the delay lines of two serial pipelines, two reorder buffers, its port and stage registers,
 and about 3,000 scan flops in all. The strip's four networks with their
 prefix adders and constant twiddles, the tap staging, the SRAM read
 registers and the hold buffers on the SRAM inputs come to about 40,000
