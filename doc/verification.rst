@@ -73,7 +73,13 @@ These rules are checked on every cycle:
   ``out_first`` is known whenever ``out_valid`` is high
 * in the last cycle of a minimum-length ``rst_n`` and after it, while the
   pin is low, ``in_ready`` and ``out_valid`` are low
-* ``in_ready`` is low while ``presetn`` is held
+* from four ``clk`` cycles after ``presetn`` falls until it rises,
+  ``in_ready`` is low, from power-on on
+
+The stream outputs are judged only from the last cycle of a minimum-length
+``rst_n`` on, at power-on and in every later reset: before that the reset
+may not yet have reached the output register, so a beat that leaves in the
+first cycles of a reset is neither taken nor compared.
 * ``apb_pready`` and ``apb_pslverr`` are known in every access cycle
 
 Every run starts with both resets at their minimum length (7 ``clk`` and 3
@@ -131,7 +137,11 @@ run               scenario
                   idle bank (taken), a bank switch followed by a write to the old
                   bank while its pairs still run (refused), the register map's
                   error cases, and read-back; with the block empty only the
-                  selected bank is busy and the old one can be written
+                  selected bank is busy and the old one can be written; then
+                  eight lone pairs on alternating banks, each after a random
+                  wait, so every position reads its channel taps ahead with the
+                  other positions empty and the staged entries holding the
+                  other bank's taps
 ``reset_clk``     ``rst_n`` in the middle of an input pair with a tap read waiting
                   for the ``clk`` domain (ends with ``apb_pslverr``), then again in
                   the middle of an output pair with a tap read in the first
@@ -182,16 +192,37 @@ one expected beat makes the workload run fail with the differing subcarrier
 printed. Together the runs take about 15 s of Verilator time on this
 machine.
 
-The mutant check of the sign-off configuration catches 29 of the 30
-mutants drawn over all modules and 12 of the 20 drawn in control logic,
-below the bar of 14. The eight control survivors are reset values of tile
-control flops that the first frame overwrites, clock-gate enables of
-registers whose input holds through the cycles they are used, a synchronizer
-flop without reset, the read-ahead condition and a row address computed one
-beat early. We believe each changes no output, but the equivalence proof
-could not run, because the prover cannot model the memories. The flipping
-shift in the peaks run was added for the two configuration enables and did
-not catch them, which supports that reading.
+Sign-off, all ten runs:
+
+===========================  ==================================  ===================================
+check                        ``bic_tile``                        ``bic_top``
+===========================  ==================================  ===================================
+bench                        pass                                pass
+gate simulation              pass, both netlists, three random   not run
+                             starts and all ones
+line and branch coverage     branches 88.5 %: 22 arms of the     pass
+                             twiddle table that no lane and
+                             column reach
+mutants, all modules         25 of 30                            29 of 30
+mutants, control logic       6 of 20                             12 of 20
+===========================  ==================================  ===================================
+
+The twiddle table's angle is ``n2 * k1`` for column and lane 0 to 15, and
+its low six bits never take 19, 23, 29, 31, 38, 43, 47, 51, 58, 59 or 61.
+
+The tile's control survivors are stage clock enables held high or inverted
+in one slot, and the reset value of ``valid_seen``. Watching tile 0's
+output ports in all ten runs with each of them in turn, ten change no
+port in any cycle after power-on, and the others change ports only in
+cycles with no valid sample or inside a reset, which the strip does not
+use. No test found so far makes them visible at the block's pins.
+
+Of the top's control survivors, the row address at the input is loaded in
+every cycle but used only in the cycle after a second beat, when its value
+is the same; the acknowledge flop without reset changes only
+``apb_prdata`` of an access that ends with ``apb_pslverr``, where the
+interface gives it no meaning. The lone pairs of the ``apb_traffic`` run,
+added for the read-ahead condition, did not catch it.
 
 ==============================  ========
 figure                          value
