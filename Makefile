@@ -4,7 +4,9 @@
 #   make synth-bic_top floorplan-bic_top place-bic_top route-global-bic_top
 #   make check-bic_tile check-bic_top    floorplan and scan targets of the placed level
 #   make early-bic_tile early-bic_top    early sign-off on the placed level
-#   make ci-flow                         all of the above, as far as each level goes
+#   make cts-bic_tile route-bic_tile final-bic_tile gds-bic_tile    clock tree, routing, fill, GDS
+#   make route-check-bic_tile equiv-bic_tile                      CI checks of the routed level
+#   make ci-flow                         both levels through detailed routing, checks and equivalence
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -48,6 +50,7 @@ bic_tile_MACRO_TYPICAL :=
 bic_tile_MACRO_FAST :=
 bic_tile_BLACKBOXES :=
 bic_tile_MACRO_GDS :=
+bic_tile_CLOCKS := clk
 
 PICTURE_RESOLUTION_bic_tile := 0.2
 TILE_VIEWS := $(BUILD)/bic_tile/abstract
@@ -59,6 +62,7 @@ bic_top_MACRO_TYPICAL := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_typical.lib
 bic_top_MACRO_FAST := $(SRAM_LIBS) $(TILE_VIEWS)/bic_tile_fast.lib
 bic_top_BLACKBOXES := bic_tile fakeram7_64x256 fakeregfile_64x64
 bic_top_MACRO_GDS := $(BUILD)/bic_tile/gds/bic_tile.gds
+bic_top_CLOCKS := clk pclk
 PICTURE_RESOLUTION_bic_top := 0.5
 
 # ---- stages of one level ----
@@ -136,7 +140,8 @@ $$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/gds.log flow/gds.tcl
 
 # Timing views and LEF of the routed level, for the level above
-$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl FORCE
+$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl \
+    flow/lef_pin_access.py FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/abstract/$(1)_%.lib: $$($(1)_DIR)/abstract/inputs.sha
@@ -164,13 +169,24 @@ doc/images/$(1).png: $$($(1)_DIR)/final/final.odb flow/picture.tcl
 
 picture-$(1): doc/images/$(1).png
 
+# CI on the routed level: router DRC, opens, slack and constraints against signoff/pending, then the last
+# netlist against the RTL
+route-check-$(1): $$($(1)_DIR)/final/final.odb
+	$$(PYTHON) flow/ci_check.py $(1) $$($(1)_DIR)/final
+
+equiv-$(1): $$($(1)_DIR)/final/final.odb
+	THREADS=$$(THREADS) SLOW_LIBS="$$(SLOW_LIBS)" MACRO_LIBS="$$($(1)_MACRO_SLOW)" EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
+	  EQUIV_BOXES="$$($(1)_BLACKBOXES)" $$(EQUIV_RUN) $(1) $$($(1)_DIR)/final/final.v $$($(1)_DIR)/synth/stages \
+	  $$($(1)_DIR)/equiv $$($(1)_FILES) > $$($(1)_DIR)/equiv.log 2>&1 || { tail -5 $$($(1)_DIR)/equiv.log; false; }
+	@tail -1 $$($(1)_DIR)/equiv.log
+
 check-$(1): $$($(1)_DIR)/place/place.odb
 	MACRO_LEFS="$$($(1)_MACRO_LEFS)" $$(PYTHON) flow/check_layout.py $(1) $$($(1)_DIR)/floorplan/floorplan.def $$($(1)_DIR)/place/place.def $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
 
 early-$(1): $$($(1)_DIR)/place/place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/place.def --out $$(BUILD)/signoff/$(1).early
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-global-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) abstract-$(1) check-$(1) early-$(1)
+.PHONY: route-check-$(1) equiv-$(1) synth-$(1) floorplan-$(1) place-$(1) route-global-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) abstract-$(1) check-$(1) early-$(1)
 endef
 
 $(foreach level,bic_tile bic_top,$(eval $(call level_rules,$(level))))
@@ -179,16 +195,9 @@ $(foreach level,bic_tile bic_top,$(eval $(call level_rules,$(level))))
 $(TILE_VIEWS)/bic_tile_slow.lib $(TILE_VIEWS)/bic_tile.lef $(TILE_VIEWS)/bic_tile_typical.lib $(TILE_VIEWS)/bic_tile_fast.lib: \
     | $(BUILD)/bic_tile/final/final.odb
 
-# ---- CI: the flow at full size as far as each level goes ----
+# ---- CI: the flow at full size through detailed routing, checks and equivalence of each level ----
 
-ci-flow: route-global-bic_tile check-bic_tile early-bic_tile abstract-bic_tile \
-    route-global-bic_top check-bic_top early-bic_top
+ci-flow: check-bic_tile early-bic_tile route-check-bic_tile equiv-bic_tile abstract-bic_tile \
+    check-bic_top early-bic_top route-check-bic_top equiv-bic_top
 
 .PHONY: ci-flow
-
-# ---- landing checks: the test command of the README ----
-
-ci:
-	THREADS=$(THREADS) bash scripts/ci_checks.sh
-
-.PHONY: ci

@@ -16,4 +16,5 @@ write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) -cell_name $::env(
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(LEVEL).lef
+    exec $::env(PYTHON) $::env(FLOW_DIR)/lef_pin_access.py $out/$::env(LEVEL).lef $pin_edge_band {*}$pin_edge_layers
 }

@@ -5,6 +5,15 @@ set from_db $::env(PREVIOUS_DIR)/cts.odb
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 
+# Pin edge kept clear
+# The band along the pin edge carries no M4 or M6 of the block's own, so the level above can reach the pins
+# from above as well as along their layers, and its abstract can open that band.
+foreach layer $pin_edge_layers {
+    set die [[ord::get_db_block] getDieArea]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+        [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [ord::microns_to_dbu $pin_edge_band]}]
+}
+
 # Global route
 # The stage stops on overflow: detailed routing starts only from a clean global route.
 global_route -congestion_report_file $out/congestion.rpt -verbose

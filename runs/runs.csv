@@ -10,3 +10,10 @@ tile-cd18bde,bic_tile,route_global,0.0,0.0,,0,,3960,26367,densest gcell 93%
 top-cd18bde,bic_top,synth,-104.1,-37612,,,,85328,61911,tiles and memories as blocks; ideal clocks and fan-out wires
 top-cd18bde,bic_top,place,-44.0,-1524,,,,121741,104923,strip 130 um; rx macros next to the center; die 530.9 x 333.4 um; SLVT 15.9%
 top-cd18bde,bic_top,route_global,-69.1,-2675,,3,,121741,104923,4.1% of the die above 100% of routable capacity; densest gcell 123%
+tile-02c430e,bic_tile,cts,0.0,0.0,12.0,,,4061,,tree 139 SLVT buffers; latency 170.7-178.6 ps at placement; 692 hold buffers at 12 ps margin; worst setup +12.2 ps
+tile-02c430e,bic_tile,route,0.0,0.0,12.0,0,0,4058,,global route clean after 25 first-pass edges; 104 more hold buffers; detailed route 6 iterations; 108482 um wire
+tile-02c430e,bic_tile,final,0.0,0.0,9.0,0,0,4027,27217,extracted; worst setup +9.9 ps; signoff setup +13.2 ps SS and hold +7.2 ps FF; mean clock arrival 156.9 ps SS; skew 9.3 ps
+tile-02c430e,bic_tile,signoff,0.0,0.0,7.2,,0,4027,27217,timing layout drc lvs equiv pass; fails structure coverage gatesim mutants record (pending); ir 0.22%; 2.23 mW; 20 min 51 s
+top-753a600,bic_top,place,-28.3,-737,,,,,,strip RTL fixes of 19e4a46 to 4f939a2; macros on the M4/M5 pitch
+top-753a600,bic_top,cts,-84.2,-28054,1.7,,,123673,,tree from the clk pin balances the tiles' Liberty latency; 245.8-400.7 ps at pins; 19392 hold buffers at the memory inputs
+top-753a600,bic_top,route,-84.3,,1.5,5,6830,,,global route 5 edges over; detailed route stops at 6830 violations at the tiles' M5 pins (M6 shorts inside the abstract)

@@ -43,6 +43,8 @@ set memory_clock_names {clk wclk rclk}
 set hold_margin 12
 
 # Detailed route
+set pin_edge_band 0
+set pin_edge_layers {}
 set bottom_layer M2
 set top_layer M7
 
