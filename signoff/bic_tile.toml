@@ -42,3 +42,8 @@ load_ff = 10
 what = "constant_output"
 names = ["xf_out_l[11]", "xf_out_r[11]"]
 reason = "the squarer clamps q to 0..2047, so the top bit of the 12-bit real sample to the forward network is always 0"
+
+[[coverage.exclude]]
+module = "bic_twiddle_rom"
+text = ["6'd19: cosine", "6'd23: cosine", "6'd29: cosine", "6'd31: cosine", "6'd38: cosine", "6'd43: cosine", "6'd47: cosine", "6'd51: cosine", "6'd58: cosine", "6'd59: cosine", "6'd61: cosine", "6'd19: sine", "6'd23: sine", "6'd29: sine", "6'd31: sine", "6'd38: sine", "6'd43: sine", "6'd47: sine", "6'd51: sine", "6'd58: sine", "6'd59: sine", "6'd61: sine"]
+reason = "the angle is n2 * k1 for column and lane 0 to 15, whose low six bits never take these eleven values"
