@@ -99,7 +99,6 @@ TOP_SOUTH = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
 # Site and track grid that macro origins keep to: 0.054 um sites, 0.036 and 0.048 um tracks, 0.27 um rows
 GRID_X = 0.432
 GRID_Y = 0.27
-TRACK_Y = 0.048
 
 
 def snap(value, grid):
@@ -143,12 +142,7 @@ def find(design, pattern, master):
     return found[0]
 
 
-# Unmirrored macros sit on a multiple of the M4 and M5 pitch, so that their own tracks fall on the top's. On the
-# row grid alone, the M4 track at the north tiles' edge missed their short M3 pins by 0.012 um, and the router
-# found no way into them. The south tiles are mirrored, and their pins meet the top's tracks as placed.
 def macro(name, x, y, orient):
-    if orient in ("R0", "MY"):
-        y = math.floor(round(y / TRACK_Y, 6)) * TRACK_Y
     return "place_macro -macro_name {%s} -location {%.4f %.4f} -orientation %s -exact" % (name, x, y, orient)
 
 
