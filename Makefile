@@ -202,3 +202,10 @@ ci-flow: check-bic_tile early-bic_tile route-check-bic_tile equiv-bic_tile abstr
     route-global-bic_top check-bic_top early-bic_top
 
 .PHONY: ci-flow
+
+# ---- landing checks: the test command of the README ----
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci_checks.sh
+
+.PHONY: ci
