@@ -12,7 +12,10 @@ import sys
 import klayout.db as db
 
 UNITS = 1000
-SPACING = 0.06
+
+# The blockage counts as wide metal, which M4 to M6 keep 0.072 um from, so a clear box of 0.06 left every wire
+# on a pin in a spacing fault with the blockage beside it
+SPACING = 0.08
 
 
 def main():

@@ -100,6 +100,12 @@ TOP_SOUTH = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
 GRID_X = 0.432
 GRID_Y = 0.27
 
+# Unmirrored macros sit on a multiple of both the row height and the M4 pitch, so that the top's M4 tracks meet
+# their pins as the macro's own tracks do. On the row grid alone the memories' M4 pins fell between tracks, and
+# the nearest track missed the north tiles' short M3 pins by 0.012 um. The south tiles are mirrored, and their
+# pins meet the top's tracks at the row grid.
+GRID_MACRO_Y = 2.16
+
 
 def snap(value, grid):
     return round(round(value / grid) * grid, 4)
@@ -127,7 +133,8 @@ def top_plan(settings):
     columns = [round(first + column * pitch + (center - pitch if column >= 4 else 0), 4) for column in range(8)]
     south = snap(settings["margin_y"], GRID_Y)
     strip = (round(south + height, 4), round(south + height + settings["strip_height"], 4))
-    north = strip[1]
+    north = round(math.floor(round(strip[1] / GRID_MACRO_Y, 6)) * GRID_MACRO_Y, 4)
+    strip = (strip[0], north)
     die = (0.0, 0.0, round(columns[-1] + width + first, 4), round(north + height + south, 4))
     return {"columns": columns, "south": south, "north": north, "strip": strip, "die": die,
             "center_gap": (round(columns[3] + width, 4), columns[4])}
@@ -168,7 +175,7 @@ def top(design):
     sram_width, sram_height = sizes["fakeram7_64x256"]["size"]
     file_width, file_height = sizes["fakeregfile_64x64"]["size"]
     center = (plan["strip"][0] + plan["strip"][1]) / 2
-    sram_y = snap(center - sram_height / 2, GRID_Y)
+    sram_y = snap(center - sram_height / 2, GRID_MACRO_Y)
     # The input stage at the west end writes both rx halves and the output stage at the east end reads both, so
     # the rx macros go next to the center and the tap macros to the ends.
     lines.append("# SRAMs: tap at the ends, rx next to the center, west half under columns 0 to 3")
@@ -184,7 +191,7 @@ def top(design):
     gap_west = plan["center_gap"][0]
     gap_east = snap(plan["columns"][4] + settings["tile_width"] - sram_width, GRID_X)
     middle = (gap_west + gap_east) / 2
-    file_y = snap(center - file_height / 2, GRID_Y)
+    file_y = snap(center - file_height / 2, GRID_MACRO_Y)
     file_x = snap(middle - file_width, GRID_X)
     lines.append(macro(find(design, r"g_side\[0\]\.u_dec\.", "fakeregfile_64x64"), file_x, file_y, "R0"))
     second_x = math.ceil((file_x + file_width) / GRID_X) * GRID_X
