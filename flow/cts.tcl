@@ -26,12 +26,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 source $::env(CLOCK_TREE_HOOK)
 
-# Each memory clock pin joins the leaf of its own gate's tree nearest to it, so the memory is clocked with the
-# registers around it. The leaves are the nets below the pin's old net that drive registers.
+# Memory clock buffers
+# Each memory clock pin gets a buffer of its own beside the pin, driven from the tree of its own gate some
+# levels above the register leaf nearest to it. Hung on a leaf, the pin's 25 fF and the wire to it came 125 ps
+# after the registers around it, and hold repair then put some 14,000 buffers into the memories' inputs. Taken
+# from higher up, the memory is clocked a little ahead of its registers, which its 50 ps hold asks for.
+set block [ord::get_db_block]
 foreach {iterm net} $memory_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best $net
     set best_distance inf
+    set parent($net) ""
     set todo [list $net]
     while {[llength $todo]} {
         set todo [lassign $todo next]
@@ -41,7 +46,9 @@ foreach {iterm net} $memory_clock_pins {
             set inst [$load getInst]
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
-                lappend todo [[$inst findITerm Y] getNet]
+                set below [[$inst findITerm Y] getNet]
+                set parent($below) $next
+                lappend todo $below
             } elseif {[string match *DF* $master]} {
                 set registers 1
             }
@@ -55,8 +62,28 @@ foreach {iterm net} $memory_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "memory clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set source $best
+    for {set level 0} {$level < $memory_clock_levels && $parent($source) ne ""} {incr level} {
+        set source $parent($source)
+    }
+    regsub -all {[][\\.]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_$name]
+    set output [odb::dbNet_create $block clknet_memory_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    set outline [[$iterm getInst] getBBox]
+    set step [ord::microns_to_dbu 3.0]
+    if {$pin_x > ([$outline xMin] + [$outline xMax]) / 2} {
+        set buffer_x [expr {[$outline xMax] + $step}]
+    } else {
+        set buffer_x [expr {[$outline xMin] - $step}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "memory clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$source getName], $level levels above [$best getName]"
+    array unset parent
 }
 source $::env(FLOW_DIR)/clock_leaves.tcl
 

@@ -1,6 +1,6 @@
 # Scan stitch of the strip. The RTL already runs clk chain c through tiles 2c and 2c + 1 and on to
 # scan_out[c]; each chain takes the strip's clk flops of its own tiles' quarter of the strip (north band for
-# the north tiles) between scan_in[c] and the first tile. The pclk flops form chain 8 alone.
+# the north tiles) between the last tile and scan_out[c]. The pclk flops form chain 8 alone.
 
 source $::env(FLOW_DIR)/scan_order.tcl
 
@@ -42,19 +42,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set count [llength $members]
     set order [::stitch_order [lrange $members [expr {$count * $quarter / 4}] [expr {$count * ($quarter + 1) / 4 - 1}]] $band]
 
-    # The segment goes between the scan input and the first tile of the chain
-    set head [::scan_input_net $block $chain]
-    set tile_input ""
-    foreach iterm [$head getITerms] {
-        if {[[$iterm getMTerm] getName] eq "scan_in\[0\]" && [[[$iterm getInst] getMaster] getName] eq "bic_tile"} {
-            set tile_input $iterm
-        }
-    }
-    if {$tile_input eq ""} { error "scan stitch: scan_in\[$chain\] reaches no tile" }
-    $tile_input disconnect
-    set tail [::stitch_chain $block $order $head]
-    $tile_input connect $tail
-    puts "scan chain $chain: [llength $order] strip flops, then tiles"
+    # The segment goes between the last tile of the chain and the scan output. Ending on a tile, the chain
+    # ran from the far north corner straight to the south pins and missed the functional clock by 73 ps.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tile_output [$port getNet]
+    if {$tile_output eq "NULL"} { error "scan stitch: scan_out\[$chain\] has no driver" }
+    $port disconnect
+    set tail [::stitch_chain $block $order $tile_output]
+    $port connect $tail
+    puts "scan chain $chain: tiles, then [llength $order] strip flops"
 }
 
 # pclk flops

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/bic_top/synth/synth.v"
-def = "build/bic_top/place/place.def"
-gds = "build/bic_top/final/bic_top.gds"
+def = "build/bic_top/final/final.def"
+gds = "build/bic_top/gds/bic_top.gds"
 
 [[mode]]
 name = "func"

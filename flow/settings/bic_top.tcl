@@ -38,6 +38,9 @@ set clock_max_skew 40
 set clock_ndr root_only
 set memory_masters {fakeram7_64x256 fakeregfile_64x64}
 set memory_clock_names {clk wclk rclk}
+# Each memory clock pin has its own buffer, four tree levels above the nearest register leaf
+set memory_clock_buffer BUFx12_ASAP7_75t_SL
+set memory_clock_levels 4
 
 # Hold repair margin at both corners, ps
 set hold_margin 12
