@@ -130,6 +130,19 @@ module bic_sequencer
            || staged_at(x + 7'(READ_AHEAD));
   endfunction
 
+  // one-hot position of a frame phase, and of the network windows
+  function automatic logic [3:0] frame_select(input logic [6:0] x);
+    return x[6] ? 4'd0 : 4'd1 << x[5:4];
+  endfunction
+
+  function automatic logic [3:0] window_select(input logic [6:0] x, input logic [6:0] start);
+    logic [3:0] select;
+    for (int p = 0; p < 4; p++) begin
+      select[p] = (x - 7'(16 * p) - start) < NETWORK_WINDOW;
+    end
+    return select;
+  endfunction
+
   // phase counter
 
   always_ff @(posedge clk) begin
@@ -144,22 +157,29 @@ module bic_sequencer
 
   logic [6:0] take_offset;
   logic       take_now;
-  logic [1:0] take_position;
+  logic [3:0] take_select;
+  logic       take_renew;
   logic       waiting;
+  logic       take_fresh;
 
-  // the take cycle is decoded one cycle ahead
+  // The take cycle is decoded one cycle ahead, and so is whether the
+  // position goes on to its next pass. Its state only changes in take
+  // cycles, which are 16 apart, so the early read sees the same values.
   assign take_offset = phase + 7'(TAKE_LEAD + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_now <= 1'b0;
+      take_renew <= 1'b0;
     end else begin
       take_now <= (take_offset[3:0] == 4'd0) && !take_offset[6];
+      take_renew <= active[take_offset[5:4]] && (passes[take_offset[5:4]] != 2'd3);
     end
-    take_position <= take_offset[5:4];
+    take_select <= 4'd1 << take_offset[5:4];
   end
 
   assign waiting = complete_pointer != take_q;
+  assign take_fresh = take_now && !take_renew && waiting;
 
   logic       last_result;
   logic [1:0] capture_position_q;
@@ -178,16 +198,20 @@ module bic_sequencer
         passes[p] <= '0;
       end
     end else begin
-      if (take_now) begin
-        if (active[take_position] && (passes[take_position] != 2'd3)) begin
-          passes[take_position] <= passes[take_position] + 2'd1;
-        end else if (waiting) begin
-          active[take_position] <= 1'b1;
-          holds_bank[take_position] <= 1'b1;
-          passes[take_position] <= 2'd1;
-          take_q <= take_q + 4'd1;
-        end else begin
-          active[take_position] <= 1'b0;
+      if (take_fresh) begin
+        take_q <= take_q + 4'd1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (take_now && take_select[p]) begin
+          if (take_renew) begin
+            passes[p] <= passes[p] + 2'd1;
+          end else if (waiting) begin
+            active[p] <= 1'b1;
+            holds_bank[p] <= 1'b1;
+            passes[p] <= 2'd1;
+          end else begin
+            active[p] <= 1'b0;
+          end
         end
       end
       if (last_result && (passes[result_position_q] == 2'd3)) begin
@@ -198,11 +222,13 @@ module bic_sequencer
 
   // the pair's configuration, latched once for its three passes
   always_ff @(posedge clk) begin
-    if (take_now && !(active[take_position] && (passes[take_position] != 2'd3)) && waiting) begin
-      buffer[take_position] <= take_q[2:0];
-      leak[take_position] <= cfg_leak;
-      shift[take_position] <= cfg_shift;
-      bank[take_position] <= cfg_bank;
+    for (int p = 0; p < 4; p++) begin
+      if (take_fresh && take_select[p]) begin
+        buffer[p] <= take_q[2:0];
+        leak[p] <= cfg_leak;
+        shift[p] <= cfg_shift;
+        bank[p] <= cfg_bank;
+      end
     end
   end
 
@@ -279,10 +305,8 @@ module bic_sequencer
   // later) three cycles ahead, as a second beat accepted next cycle is
   // written two cycles after it; rx and dec for output (odd) and tap for
   // APB one cycle ahead
-  logic [6:0] next_phase;
   logic [6:0] input_phase;
 
-  assign next_phase = phase + 7'd1;
   assign input_phase = phase + 7'd4;
 
   always_ff @(posedge clk) begin
@@ -298,6 +322,39 @@ module bic_sequencer
     end
   end
 
+  // Broadcasts and network enables take the phase decode of the cycle
+  // after next from registers, so only the position's active bit is read
+  // late. In reset they take the decode of phase 0, the first one after it.
+  logic [6:0] decode_phase;
+  logic [6:0] config_offset;
+  logic [3:0] channel_select;
+  logic [3:0] valid_select;
+  logic [3:0] first_select;
+  logic [3:0] config_select;
+  logic [3:0] inverse_select;
+  logic [3:0] forward_select;
+
+  assign decode_phase = phase + 7'd2;
+  assign config_offset = phase + 7'd1 - CONFIG_PHASE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_select <= frame_select(7'd2);
+      valid_select <= frame_select(7'd1);
+      first_select <= '0;
+      config_select <= '0;
+      inverse_select <= window_select(7'd1, INVERSE_NETWORK_START);
+      forward_select <= window_select(7'd1, FORWARD_NETWORK_START);
+    end else begin
+      channel_select <= frame_select(decode_phase + 7'd1);
+      valid_select <= frame_select(decode_phase);
+      first_select <= (decode_phase[3:0] == 4'd0) ? frame_select(decode_phase) : 4'd0;
+      config_select <= (config_offset[3:0] == 4'd0) ? frame_select(config_offset) : 4'd0;
+      inverse_select <= window_select(decode_phase, INVERSE_NETWORK_START);
+      forward_select <= window_select(decode_phase, FORWARD_NETWORK_START);
+    end
+  end
+
   // rb_tap loads in every cycle before a row of an active inverse frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,42 +362,30 @@ module bic_sequencer
       seq_inv_valid <= 1'b0;
       seq_inv_first <= 1'b0;
     end else begin
-      channel_load <= !slot_phase[6] && active[slot_phase[5:4]];
-      seq_inv_valid <= !next_phase[6] && active[next_phase[5:4]];
-      seq_inv_first <= !next_phase[6] && active[next_phase[5:4]] && (next_phase[3:0] == 4'd0);
+      channel_load <= |(channel_select & active);
+      seq_inv_valid <= |(valid_select & active);
+      seq_inv_first <= |(first_select & active);
     end
   end
 
   // leakage and beat shift of the position whose mixer runs next
-  logic [6:0] config_offset;
-
-  assign config_offset = phase - CONFIG_PHASE;
-
   always_ff @(posedge clk) begin
-    if (!config_offset[6] && (config_offset[3:0] == 4'd0) && active[config_offset[5:4]]) begin
-      tile_leak <= leak[config_offset[5:4]];
-      tile_shift <= shift[config_offset[5:4]];
+    for (int p = 0; p < 4; p++) begin
+      if (config_select[p] && active[p]) begin
+        tile_leak <= leak[p];
+        tile_shift <= shift[p];
+      end
     end
   end
 
   // network clock enables over each active position's frame
-  logic [3:0] inverse_window;
-  logic [3:0] forward_window;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      inverse_window[p] = active[p] && ((next_phase - 7'(16 * p) - INVERSE_NETWORK_START) < NETWORK_WINDOW);
-      forward_window[p] = active[p] && ((next_phase - 7'(16 * p) - FORWARD_NETWORK_START) < NETWORK_WINDOW);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inverse_active <= 1'b0;
       forward_active <= 1'b0;
     end else begin
-      inverse_active <= |inverse_window;
-      forward_active <= |forward_window;
+      inverse_active <= |(inverse_select & active);
+      forward_active <= |(forward_select & active);
     end
   end
 
