@@ -56,10 +56,13 @@ module bic_input
     beat_first <= in_first;
   end
 
+  // The beat register loads on every in_valid, accepted or not, and reset
+  // opens the gate through its test enable, so the late port drives the
+  // gate's enable alone. beat_data is only read after an accepted beat.
   bic_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (accept || !rst_n),
-    .test_enable(scan_en),
+    .enable     (in_valid),
+    .test_enable(scan_en || !rst_n),
     .gated_clk  (beat_clk)
   );
 
