@@ -140,19 +140,28 @@ module bic_fwd_network (
 
       assign twiddle_v[4*h+2] = {27'd0, 14'd0, twiddle_half_q[11], twiddle_half_q};
     end else begin : g_half_multiply
+      logic [11:0] rank2_half_copy_q;
       logic [12:0] half;
+      logic [12:0] half_copy;
       logic [53:0] product;
       logic [53:0] twiddle_q;
 
+      // copy for the imaginary product
+      always_ff @(posedge gated_clk) begin
+        rank2_half_copy_q <= rank2_d[4*h+2][11:0];
+      end
+
       // W16^2 and W16^6 take re - im and re + im, both equal to re here
-      assign half = {rank2_half_q[11], rank2_half_q};
+      assign half      = {rank2_half_q[11], rank2_half_q};
+      assign half_copy = {rank2_half_copy_q[11], rank2_half_copy_q};
 
       bic_net_twiddle #(
         .M      (2 * R),
         .INVERSE(1'b0)
       ) u_twiddle (
-        .x({half, half}),
-        .y(product)
+        .x_real     ({half, half}),
+        .x_imaginary({half_copy, half_copy}),
+        .y          (product)
       );
 
       always_ff @(posedge gated_clk) begin
@@ -200,8 +209,9 @@ module bic_fwd_network (
           .M      (R * k),
           .INVERSE(1'b0)
         ) u_twiddle (
-          .x({total_q, difference_q}),
-          .y(product)
+          .x_real     ({total_q, difference_q}),
+          .x_imaginary({total_q, difference_q}),
+          .y          (product)
         );
 
         always_ff @(posedge gated_clk) begin
@@ -211,34 +221,49 @@ module bic_fwd_network (
         assign twiddle_v[4+k] = twiddle_q;
       end
     end else begin : g_odd_multiply
-      logic [11:0] rank2_odd_re_q;
-      logic [11:0] rank2_odd1_im_q;
-      logic [11:0] rank2_odd3_im_q;
+      logic [11:0] rank2_odd_re_q   [4];
+      logic [11:0] rank2_odd1_im_q  [2];
+      logic [11:0] rank2_odd3_im_q  [2];
+      logic [25:0] odd1             [2];
+      logic [25:0] odd3             [2];
       logic [53:0] product1;
       logic [53:0] product3;
       logic [53:0] twiddle1_q;
       logic [53:0] twiddle3_q;
 
+      // One copy for each product that reads a part, since every bit meets
+      // three or four constant digits in each product
       always_ff @(posedge gated_clk) begin
-        rank2_odd_re_q  <= rank2_d[4*h+1][11:0];
-        rank2_odd1_im_q <= rank2_d[4*h+1][24:13];
-        rank2_odd3_im_q <= rank2_d[4*h+3][24:13];
+        for (int c = 0; c < 4; c++) begin
+          rank2_odd_re_q[c] <= rank2_d[4*h+1][11:0];
+        end
+        for (int c = 0; c < 2; c++) begin
+          rank2_odd1_im_q[c] <= rank2_d[4*h+1][24:13];
+          rank2_odd3_im_q[c] <= rank2_d[4*h+3][24:13];
+        end
+      end
+
+      for (genvar c = 0; c < 2; c++) begin : g_copy
+        assign odd1[c] = {rank2_odd1_im_q[c][11], rank2_odd1_im_q[c], rank2_odd_re_q[c][11], rank2_odd_re_q[c]};
+        assign odd3[c] = {rank2_odd3_im_q[c][11], rank2_odd3_im_q[c], rank2_odd_re_q[c+2][11], rank2_odd_re_q[c+2]};
       end
 
       bic_net_twiddle #(
         .M      (R),
         .INVERSE(1'b0)
       ) u_twiddle1 (
-        .x({rank2_odd1_im_q[11], rank2_odd1_im_q, rank2_odd_re_q[11], rank2_odd_re_q}),
-        .y(product1)
+        .x_real     (odd1[0]),
+        .x_imaginary(odd1[1]),
+        .y          (product1)
       );
 
       bic_net_twiddle #(
         .M      (3 * R),
         .INVERSE(1'b0)
       ) u_twiddle3 (
-        .x({rank2_odd3_im_q[11], rank2_odd3_im_q, rank2_odd_re_q[11], rank2_odd_re_q}),
-        .y(product3)
+        .x_real     (odd3[0]),
+        .x_imaginary(odd3[1]),
+        .y          (product3)
       );
 
       always_ff @(posedge gated_clk) begin

@@ -104,8 +104,9 @@ module bic_inv_network (
         .M      (M),
         .INVERSE(1'b1)
       ) u_twiddle (
-        .x({total_q, difference_q}),
-        .y(product)
+        .x_real     ({total_q, difference_q}),
+        .x_imaginary({total_q, difference_q}),
+        .y          (product)
       );
 
       always_ff @(posedge gated_clk) begin
@@ -115,19 +116,23 @@ module bic_inv_network (
       assign twiddle_v[p] = twiddle_q;
     end else begin : g_multiply
       logic [23:0] rank2_q;
+      logic [23:0] rank2_copy_q;
       logic [53:0] product;
       logic [53:0] twiddle_q;
 
+      // copy for the imaginary product, which reads both parts too
       always_ff @(posedge gated_clk) begin
-        rank2_q <= {rank2_d[p][24:13], rank2_d[p][11:0]};
+        rank2_q      <= {rank2_d[p][24:13], rank2_d[p][11:0]};
+        rank2_copy_q <= {rank2_d[p][24:13], rank2_d[p][11:0]};
       end
 
       bic_net_twiddle #(
         .M      (M),
         .INVERSE(1'b1)
       ) u_twiddle (
-        .x({rank2_q[23], rank2_q[23:12], rank2_q[11], rank2_q[11:0]}),
-        .y(product)
+        .x_real     ({rank2_q[23], rank2_q[23:12], rank2_q[11], rank2_q[11:0]}),
+        .x_imaginary({rank2_copy_q[23], rank2_copy_q[23:12], rank2_copy_q[11], rank2_copy_q[11:0]}),
+        .y          (product)
       );
 
       always_ff @(posedge gated_clk) begin

@@ -1,12 +1,15 @@
-// Constant W16^M twiddle multiply with one rounding after the complex sum. The
+// Constant W16^M twiddle multiply with one rounding after the complex sum. An
 // input holds u in 12:0 and v in 25:13. For W16^2 and W16^6, whose parts are
 // equal in size, u is re - im and v is re + im, so each output part takes a
-// single constant. Otherwise u and v are the sign-extended re and im.
+// single constant. Otherwise u and v are the sign-extended re and im. The
+// real and the imaginary product read their own input, which callers may
+// feed from separate register copies of the same value to halve the loads.
 module bic_net_twiddle #(
   parameter int M       = 1,
   parameter bit INVERSE = 1'b0
 ) (
-  input  logic [25:0] x,
+  input  logic [25:0] x_real,
+  input  logic [25:0] x_imaginary,
   output logic [53:0] y
 );
 
@@ -48,8 +51,8 @@ module bic_net_twiddle #(
     .CU(RE_U),
     .CV(RE_V)
   ) u_real (
-    .u(x[12:0]),
-    .v(x[25:13]),
+    .u(x_real[12:0]),
+    .v(x_real[25:13]),
     .y(y[26:0])
   );
 
@@ -57,8 +60,8 @@ module bic_net_twiddle #(
     .CU(IM_U),
     .CV(IM_V)
   ) u_imaginary (
-    .u(x[12:0]),
-    .v(x[25:13]),
+    .u(x_imaginary[12:0]),
+    .v(x_imaginary[25:13]),
     .y(y[53:27])
   );
 
