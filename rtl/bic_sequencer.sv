@@ -156,30 +156,38 @@ module bic_sequencer
   // positions take pairs and count passes
 
   logic [6:0] take_offset;
-  logic       take_now;
-  logic [3:0] take_select;
-  logic       take_renew;
+  logic [3:0] take_here;
+  logic [3:0] renew_select;
+  logic [3:0] fresh_select;
   logic       waiting;
   logic       take_fresh;
 
-  // The take cycle is decoded one cycle ahead, and so is whether the
-  // position goes on to its next pass. Its state only changes in take
-  // cycles, which are 16 apart, so the early read sees the same values.
+  // The take cycle is decoded one cycle ahead for each position, split by
+  // whether the position goes on to its next pass or wants a fresh pair.
+  // Its state only changes in take cycles, which are 16 apart, so the early
+  // read sees the same values.
   assign take_offset = phase + 7'(TAKE_LEAD + 1);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      take_here[p] = (take_offset[3:0] == 4'd0) && !take_offset[6] && (take_offset[5:4] == 2'(p));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_now <= 1'b0;
-      take_renew <= 1'b0;
+      renew_select <= '0;
+      fresh_select <= '0;
     end else begin
-      take_now <= (take_offset[3:0] == 4'd0) && !take_offset[6];
-      take_renew <= active[take_offset[5:4]] && (passes[take_offset[5:4]] != 2'd3);
+      for (int p = 0; p < 4; p++) begin
+        renew_select[p] <= take_here[p] && active[p] && (passes[p] != 2'd3);
+        fresh_select[p] <= take_here[p] && !(active[p] && (passes[p] != 2'd3));
+      end
     end
-    take_select <= 4'd1 << take_offset[5:4];
   end
 
   assign waiting = complete_pointer != take_q;
-  assign take_fresh = take_now && !take_renew && waiting;
+  assign take_fresh = (fresh_select != 4'd0) && waiting;
 
   logic       last_result;
   logic [1:0] capture_position_q;
@@ -202,16 +210,14 @@ module bic_sequencer
         take_q <= take_q + 4'd1;
       end
       for (int p = 0; p < 4; p++) begin
-        if (take_now && take_select[p]) begin
-          if (take_renew) begin
-            passes[p] <= passes[p] + 2'd1;
-          end else if (waiting) begin
-            active[p] <= 1'b1;
-            holds_bank[p] <= 1'b1;
-            passes[p] <= 2'd1;
-          end else begin
-            active[p] <= 1'b0;
-          end
+        if (renew_select[p]) begin
+          passes[p] <= passes[p] + 2'd1;
+        end else if (fresh_select[p] && waiting) begin
+          active[p] <= 1'b1;
+          holds_bank[p] <= 1'b1;
+          passes[p] <= 2'd1;
+        end else if (fresh_select[p]) begin
+          active[p] <= 1'b0;
         end
       end
       if (last_result && (passes[result_position_q] == 2'd3)) begin
@@ -223,7 +229,7 @@ module bic_sequencer
   // the pair's configuration, latched once for its three passes
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (take_fresh && take_select[p]) begin
+      if (fresh_select[p] && waiting) begin
         buffer[p] <= take_q[2:0];
         leak[p] <= cfg_leak;
         shift[p] <= cfg_shift;
@@ -324,7 +330,9 @@ module bic_sequencer
 
   // Broadcasts and network enables take the phase decode of the cycle
   // after next from registers, so only the position's active bit is read
-  // late. In reset they take the decode of phase 0, the first one after it.
+  // late. A copy of the phase counter two cycles ahead feeds the decode, to
+  // keep these loads off phase. The decode needs no reset, because active is
+  // low in the first cycle after reset.
   logic [6:0] decode_phase;
   logic [6:0] config_offset;
   logic [3:0] channel_select;
@@ -334,25 +342,23 @@ module bic_sequencer
   logic [3:0] inverse_select;
   logic [3:0] forward_select;
 
-  assign decode_phase = phase + 7'd2;
-  assign config_offset = phase + 7'd1 - CONFIG_PHASE;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      channel_select <= frame_select(7'd2);
-      valid_select <= frame_select(7'd1);
-      first_select <= '0;
-      config_select <= '0;
-      inverse_select <= window_select(7'd1, INVERSE_NETWORK_START);
-      forward_select <= window_select(7'd1, FORWARD_NETWORK_START);
+      decode_phase <= 7'd2;
     end else begin
-      channel_select <= frame_select(decode_phase + 7'd1);
-      valid_select <= frame_select(decode_phase);
-      first_select <= (decode_phase[3:0] == 4'd0) ? frame_select(decode_phase) : 4'd0;
-      config_select <= (config_offset[3:0] == 4'd0) ? frame_select(config_offset) : 4'd0;
-      inverse_select <= window_select(decode_phase, INVERSE_NETWORK_START);
-      forward_select <= window_select(decode_phase, FORWARD_NETWORK_START);
+      decode_phase <= decode_phase + 7'd1;
     end
+  end
+
+  assign config_offset = decode_phase - 7'd1 - CONFIG_PHASE;
+
+  always_ff @(posedge clk) begin
+    channel_select <= frame_select(decode_phase + 7'd1);
+    valid_select <= frame_select(decode_phase);
+    first_select <= (decode_phase[3:0] == 4'd0) ? frame_select(decode_phase) : 4'd0;
+    config_select <= (config_offset[3:0] == 4'd0) ? frame_select(config_offset) : 4'd0;
+    inverse_select <= window_select(decode_phase, INVERSE_NETWORK_START);
+    forward_select <= window_select(decode_phase, FORWARD_NETWORK_START);
   end
 
   // rb_tap loads in every cycle before a row of an active inverse frame
