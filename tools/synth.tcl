@@ -36,6 +36,15 @@ if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Layout estimate
+# At the top the estimate of wires and clock that adders are sized against was some 60 ps kinder than the
+# layout to the network stages, so the top is built against a derated estimate (0.1 took the worst
+# synthesis slack from -84 to -7 ps for 0.5% of area). The tile meets its clock as it is.
+set estimate_derate [dict create bic_tile 0 bic_top 0.1]
+if {[dict get $estimate_derate $top] > 0} {
+    set_layout_estimate -figures [list derate [dict get $estimate_derate $top]]
+}
+
 # Build
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
