@@ -1,7 +1,7 @@
 # Fill, final database, and timing on extracted wires at each corner
 
 set clock_tree_built 1
-set from_db $::env(PREVIOUS_DIR)/route.odb
+set from_db $::env(PREVIOUS_DIR)/eco.odb
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 

@@ -1,4 +1,4 @@
-include = "signoff/bic_top.limits.toml"
+include = ["signoff/bic_top.limits.toml", "signoff/bic_top_power.toml"]
 design = "designs/bic_top.json"
 patience = 3
 
@@ -61,3 +61,11 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Activity for power: the workload run, or the idle run for the idle power ratio (make signoff passes
+# -D workload=test=idle to a second power run)
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"

@@ -41,5 +41,9 @@ set pin_edge_layers {}
 set bottom_layer M2
 set top_layer M6
 
+# Repair on the routed layout: none, since the tile meets timing once routed
+set eco_rounds 0
+set eco_hold_margin 2
+
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -43,13 +43,19 @@ set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_levels 4
 
 # Hold repair margin at both corners, ps
-set hold_margin 12
+# The margin covers the step from estimated to extracted wires only, since the ECO stage repairs hold again on
+# extracted wires. At 12 ps the scan links and memory inputs took some 24,000 hold buffers.
+set hold_margin 5
 
 # Detailed route
 set pin_edge_band 0
 set pin_edge_layers {}
 set bottom_layer M2
 set top_layer M7
+
+# Repair on the routed layout, in rounds that route their own changes
+set eco_rounds 4
+set eco_hold_margin 2
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
