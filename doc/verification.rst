@@ -181,6 +181,36 @@ from ``rtl/macros/``, the clock gate's simulation model from
 ``+verbose`` prints every pair as it leaves, with the configuration it used.
 The four-state simulator takes the same file list (see ``tools/``).
 
+Tile testbench
+==============
+
+``bic_tile_tb`` (``tb/bic_tile_tb.sv``) drives one ``bic_tile`` at its
+ports with the strip's frame schedule, so that the tile's outputs can be
+judged in every cycle and not only in the cycles that the strip reads. Each
+period of 128 cycles runs inverse frames in a chosen set of the four slots,
+and every pin that a frame does not define carries new random data in every
+cycle: ``cfg_leak`` and ``cfg_shift``, ``xi_in``, ``xf_in``, the ``eq_``
+pins, ``rb_dec``, and ``rb_tap`` during reset. ``rb_tap`` is zero on the row
+positions of rows 0 and 8 to 15, as the strip drives it.
+
+The schedule starts after a reset with one frame in slot 0 whose channel
+taps are all zero. Then come a period with all four slots busy, five periods
+with random slots, three idle periods, one more random period and two idle
+ones. The run checks that
+
+* every column of the zero-tap frame leaves ``xi_out`` as zero, whatever
+  the pins carried during the reset
+* ``xi_out`` changes only in cycles 22 to 41 of some frame, ``xf_out`` only
+  in 53 to 72 and ``res_`` only in 88 to 98, which are the cycles in which a
+  frame's values are on the pins (26 + n2, 57 + t and 91 + k2) and the four
+  before them, when the stages ahead of the output register fill. With no
+  frame in the tile every stage gate is closed, so nothing moves.
+
+``+seed=N`` picks the slots, and a watchdog ends a run at 5 us. Each run takes
+well under a second. The tile testbench is not in the tile's design
+description, whose bench is the top-level one; sign-off runs it as an extra
+bench of the tile, with ``+seed=1`` and ``+seed=2``.
+
 Results
 =======
 
@@ -191,6 +221,15 @@ the first cycles, before the reset has reached them. A changed bit in
 one expected beat makes the workload run fail with the differing subcarrier
 printed. Together the runs take about 15 s of Verilator time on this
 machine.
+
+Both runs of the tile testbench pass in Verilator, and seeds 1 to 3 pass in
+the four-state simulator from unknown flops. Each of its checks fails on a
+mutant of the tile control: the hold check on ``xi_out`` with
+``inverse_twiddle_enable`` held high at one phase (sign-off mutant 17), on
+``xf_out`` with one term of ``xf_out_enable`` always on (103) and on ``res_``
+with one term of ``data_rows`` inverted (98), and the zero-tap check with
+``valid_seen`` inverted in ``rebuild_enable`` (113), which drops the
+rebuild's load of row 0 and lets the taps of the reset through.
 
 Sign-off, all ten runs:
 
@@ -203,26 +242,72 @@ gate simulation              pass, both netlists, three random   not run
 line and branch coverage     branches 88.5 %: 22 arms of the     pass
                              twiddle table that no lane and
                              column reach
-mutants, all modules         25 of 30                            29 of 30
-mutants, control logic       6 of 20                             12 of 20
+mutants, all modules         26 of 30 (25 without the tile       29 of 30
+                             testbench)
+mutants, control logic       10 of 20 (6 without the tile        12 of 20
+                             testbench)
 ===========================  ==================================  ===================================
+
+The mutant figures are from the sign-off runs of bench commit 8aa4557, the
+tile's with the tile testbench added as an extra bench. The bars are 26 of
+30 and 14 of 20, so the control draws of both levels stay short of theirs.
 
 The twiddle table's angle is ``n2 * k1`` for column and lane 0 to 15, and
 its low six bits never take 19, 23, 29, 31, 38, 43, 47, 51, 58, 59 or 61.
 
-The tile's control survivors are stage clock enables held high or inverted
-in one slot, and the reset value of ``valid_seen``. Watching tile 0's
-output ports in all ten runs with each of them in turn, ten change no
-port in any cycle after power-on, and the others change ports only in
-cycles with no valid sample or inside a reset, which the strip does not
-use. No test found so far makes them visible at the block's pins.
+Surviving mutants
+-----------------
 
-Of the top's control survivors, the row address at the input is loaded in
-every cycle but used only in the cycle after a second beat, when its value
-is the same; the acknowledge flop without reset changes only
-``apb_prdata`` of an access that ends with ``apb_pslverr``, where the
-interface gives it no meaning. The lone pairs of the ``apb_traffic`` run,
-added for the read-ahead condition, did not catch it.
+The survivors below are those of the sign-off draws with the top-level
+bench and, for the tile, the tile testbench as well. None of them changes a
+pin of ``bic_top`` in any cycle that the interface defines. Each tile
+survivor makes a stage register load in cycles where it would otherwise
+hold, or drops a load that nothing reads. The tile testbench sees such a
+load only where it moves an output register, so the ones that stay change
+an internal register whose next stage loads only in its own frame's cycles.
+They cost clock power, which the idle power check measures, and not
+function. The reasons in the table come from reading the RTL against the
+runs in which each mutant survived; none of them is a proof. The bench cannot see a clock gate, because it stands outside the
+design and the mutated netlist keeps no internal names.
+
+=====================================  ============================================================
+survivor                               why no port shows it
+=====================================  ============================================================
+tile: ``twiddle16_enable``,            an extra load at one phase of every slot, or in every
+``xi_in_enable``, ``xf_in_enable``,    cycle of a frame's slot; the stage behind the register
+``squarer_enable``,                    loads only in its frame's cycles, when the register holds
+``padding_enable``,                    the same sample as in the design
+``eq_pin_enable``
+tile: ``config_enable``,               an extra load in a slot without a frame; the next frame
+``limit_enable``                       loads its own value before it uses the register
+tile: reset value of ``valid_seen``    the rebuild stage loads twice more after the reset, and
+                                       the first row of the first frame overwrites it
+top: one adder bit of a forward        not analysed; the all-modules draw meets its bar without
+network's twiddle compressor           it
+top: read-ahead condition,             the staged channel reads belong to position 0 only, so
+position bit 1 of ``ahead_slot``       that bit is always 0 where it is used
+top: input row address loaded in       the address is used only at the end of the row write
+every cycle                            cycle, when it holds the value loaded for that row
+top: acknowledge synchronizer          only ``apb_prdata`` of an access that ends with
+without reset                          ``apb_pslverr`` differs, which the interface leaves
+                                       without meaning
+top: tile 9 ``config_enable`` held     the strip changes ``cfg_leak`` and ``cfg_shift`` only in
+high, tile 7 ``config_enable``         cycle 33 of a busy position and holds them for 16 cycles,
+with one phase inverted                so an extra load takes the value already held
+top: tile 12 ``phase`` reset to 8      ``seq_inv_first`` aligns the phase; only the slot parity
+                                       can differ, and the reorder writes and reads with it alike
+top: tile 13 ``valid_delayed`` held    the rebuild stage loads in every cycle; the serial
+high, tile 10 ``mixer_enable`` with    pipeline takes it only in the frame's rows, and the
+one term dropped                       dropped term is one that adds nothing at its phase
+=====================================  ============================================================
+
+A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
+run once with the acknowledge mutant) shows the acknowledge case. The design
+and the mutant both end every read that is still open with ``apb_pslverr``
+on the next ``pclk`` edge, and in three offsets the mutant's
+``apb_prdata`` carries the tap. The sweep is not part of the bench, because
+it checks nothing that the interface specifies beyond what the reset runs
+already check.
 
 ==============================  ========
 figure                          value
