@@ -4,6 +4,11 @@ set from_db $::env(PREVIOUS_DIR)/floorplan.odb
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 
+# Port registers in bands along their pin edges
+if {[info exists port_regions] && [llength $port_regions]} {
+    source $::env(FLOW_DIR)/port_regions.tcl
+}
+
 # First global placement, to stitch the scan chains by location
 global_placement -density $place_density
 source $::env(FLOW_DIR)/scan_stitch_$::env(LEVEL).tcl

@@ -19,6 +19,9 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.72
 set scan_chains 4
 
+# Port registers: none are held to an edge
+set port_regions {}
+
 # Clock tree
 # Buffers in SLVT keep the tile's insertion small, since the tile's latency adds to the top's trunk under the
 # 650 ps cap. The skew bound keeps the tree builder from trading skew for slack.

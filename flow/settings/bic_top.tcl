@@ -28,6 +28,12 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.6
 set scan_chains 9
 
+# Port registers: the input beat register in a band along the west pins, the output registers along the east
+set port_regions {
+    west 12.0 {u_input.beat_data* u_input.beat_first* u_input.beat_valid*}
+    east 12.0 {u_output.out_data* u_output.out_first* u_output.out_valid*}
+}
+
 # Clock tree
 # The tree builder grows the trunk from the south-center clk pin and balances the tiles' internal latency, from
 # their Liberty, against the strip's registers. Buffers in SLVT keep the insertion small under the 650 ps cap.
