@@ -983,15 +983,24 @@ Die
 The width is eight tiles and seven channels,
 8 x 60.48 + 6 x 4.752 + 9.936 = 522.29 um, with 4.32 um at the west and east
 edges for the port pins. The height is two tiles and the strip,
-96.39 + 129.87 + 96.39 = 322.65 um, with 5.4 um at the north and south
-edges. That gives 530.9 x 333.4 um (0.177 mm2), an aspect ratio of 1.59.
+96.39 + 129.33 + 96.39 = 322.11 um, with 5.4 um at the north and south
+edges. That gives 530.9 x 332.9 um (0.177 mm2), an aspect ratio of 1.59.
 The plan had 465 x 295 um (1.58:1) with 52 x 92 um tiles and a 100 um
 strip.
+
+Macro origins keep to two grids at once. The unmirrored ones (the north
+tiles and the memories) sit on multiples of 2.16 um in y, where the
+0.27 um rows and the 0.048 um M4 tracks meet, so that the top's M4 tracks
+run through the memories' M4 pins and the north tiles' short M3 pins
+exactly as the macros' own tracks do. On the row grid alone the router
+found no access to 873 memory pins. The south tiles are mirrored, and at
+the row grid their pins meet the top's tracks as placed. That rounds the
+north row down by 0.54 um, so the strip is 479 rows and not 481.
 
 Strip
 -----
 
-The strip is 130 um tall, 481 rows (129.87 um). Its height is set by the
+The strip is 129.33 um tall (479 rows). Its height is set by the
 routing across the memory row and not by its cells. The plan had 100 um.
 The first placement of the top (run top-w1) kept the 100 um, and its
 global route left 11.8% of the die above the capacity that detailed
@@ -1040,16 +1049,17 @@ the only wide exchange across the center. The input assembly sits at the
 west end of the strip, the output stage at the east end, and the pass
 sequencer and the APB block in the middle, next to the center channel.
 
-Three of the worst paths at the global route of run top-cd18bde now have
-a register in the RTL, and no layout of the top with them is recorded yet.
-The APB tap word is held in a register at each
-end of the strip, next to its macros, because the tap read from the end
-macros to the APB block at the center crossed some 230 um. The output
-beats leave from an output register fed only by the beat registers, so
-that it can sit at the east pins. Each input beat is registered at the
-west pins and framed in the next cycle. The fourth of those paths, from
-a network's output register to a far tile column (-66 ps), has no register
-of its own yet.
+The APB tap word is held in a register at each end of the strip, next to
+its macros, because the tap read from the end macros to the APB block at
+the center crossed some 230 um. The output beats leave from an output
+register fed only by the beat registers, and each input beat is registered
+at the west pins and framed in the next cycle. Left to the placer, the
+output registers sat next to the beat registers in the middle of the
+strip, 300 um from the east pins, and the output ports missed by 60 ps.
+The flow therefore holds the input beat registers in a 12 um band along
+the west pins and the output registers in one along the east pins, each
+as tall as the strip. The wire then runs between two registers of the
+strip, which have the whole cycle for it.
 
 The vertical cut through the center of the strip carries the four-column
 rank of all four networks (1,536 wires) and the far half of every input
@@ -1128,23 +1138,35 @@ no insertion target.
 Clock plan
 ----------
 
-The ``clk`` pin sits on the south edge in the center channel. The trunk
-climbs the channel to the middle of the strip (about 167 um), splits west
-and east, runs along the strip's center, and branches north and south to
-the sixteen tile clock pins on the strip-facing edges, about 490 um from
-the pin to the farthest one. The branches to the tile pins are matched in
-length and load. The trunk also feeds the strip's own register tree.
+The ``clk`` pin sits on the south edge in the center channel. The flow's
+tree builder grows one tree from that pin over the whole top. Its sinks
+are the strip's registers, the clock gates and the sixteen tile clock pins
+on the strip-facing edges, about 490 um from the pin to the farthest one.
+The buffers are SLVT, the wires are estimated at M5's resistance, and the
+builder's skew bound is 40 ps.
 
 Every tile has its own tree from its clock pin. It is built once with the
 tile and placed sixteen times, and its insertion delay at the slow corner
 goes into the tile's timing view as the latency of its clock pin. The top's
 tree then balances the strip's registers against the tile pins plus that
-latency.
+latency, so a tile's clock pin is reached some 150 ps before the strip's
+registers.
 
-The clock pins of the ten SRAMs are sinks of the strip's register tree and
-not of a separate macro tree. Each macro is clocked like the registers
-next to it that drive its inputs and take its read data, which keeps the
-hold buffers on the SRAM inputs few.
+The plan asked for a trunk of our own, up the center channel and along
+the strip with length-matched branches to the tile pins. That trunk is not
+built. The builder's tree meets the insertion and skew targets of the
+strip as the flow measures them (see the run records), and the flat
+measurement over both levels is an own check.
+
+The clock pins of the ten SRAMs are taken off the clock before the tree is
+built, so that the builder does not give them a macro tree of their own.
+Each then gets a buffer of its own beside its pin, driven from the tree
+four levels above the register leaf nearest to it. Hung directly on that
+leaf, a memory's 25 fF and the wire to it came 125 ps after the registers
+around it, and hold repair put some 14,000 buffers into the memory inputs.
+From four levels up the memory is clocked about 50 ps ahead of its
+registers, which covers its 50 ps hold time and leaves the write paths
+more than 200 ps of slack.
 
 Clock gating
 ------------

@@ -48,6 +48,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set tile_output [$port getNet]
     if {$tile_output eq "NULL"} { error "scan stitch: scan_out\[$chain\] has no driver" }
     $port disconnect
+    # The net keeps no port's name, or a netlist written from the layout would join it to the port again
+    if {[$tile_output getName] eq [$port getName]} { $tile_output rename "scan_tile_out_$chain" }
     set tail [::stitch_chain $block $order $tile_output]
     $port connect $tail
     puts "scan chain $chain: tiles, then [llength $order] strip flops"

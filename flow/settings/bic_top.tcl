@@ -28,9 +28,12 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.6
 set scan_chains 9
 
-# Port registers: the input beat register in a band along the west pins, the output registers along the east
+# Port registers: the output registers in a band along the east pins, and the input beat register with its
+# clock gate and flags in a wider band along the west pins. Half of the beat's bits go on to the far half of
+# the strip in the next cycle, so the west band leaves the placer room to draw them inward: at 12 um those
+# paths missed by 8 ps, and with no band the input ports missed by 23 ps.
 set port_regions {
-    west 12.0 {u_input.beat_data* u_input.beat_first* u_input.beat_valid*}
+    west 40.0 {u_input.u_beat_gate.* u_input.beat_data* u_input.beat_first* u_input.beat_valid*}
     east 12.0 {u_output.out_data* u_output.out_first* u_output.out_valid*}
 }
 
@@ -59,9 +62,11 @@ set pin_edge_layers {}
 set bottom_layer M2
 set top_layer M7
 
-# Repair on the routed layout, in rounds that route their own changes
-set eco_rounds 4
+# Repair on the routed layout, in rounds that route their own changes. They aim 12 ps above the clock, since
+# sign-off read the routed top 7 ps worse than the flow (run top-945379d).
+set eco_rounds 6
 set eco_hold_margin 2
+set eco_setup_margin 12
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

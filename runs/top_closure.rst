@@ -1,0 +1,87 @@
+Routing and timing closure of the top
+=====================================
+
+Runs ``top-fa359e2`` to ``top-945379d``: ``bic_top`` taken from synthesis to its final
+database with ``make gds-bic_top`` on 6 threads, against the tile's views of run
+``tile-02c430e``. Each run of the whole top took 3 to 5 minutes, so every fix below was
+judged on a full route. The figures are the flow's own, on extracted wires after the
+final stage, unless a line says otherwise.
+
+Tile pins and memory pins
+-------------------------
+
+The first route of this series (the macros back on the 0.27 um row grid) stopped on 873
+memory pins without access, since the row grid left the memories' M4 pins between the
+top's tracks. Unmirrored macros now sit on multiples of 2.16 um, where rows and M4 tracks
+meet. The next route ran to its end with 9,228 violations, 8,392 of them at the tile
+edges::
+
+    Metal Spacing M5  7483    Short M6  1029    (y = 101.8 and 231.1 um)
+
+The abstract's blockage counts as wide metal, and M4 to M6 keep 0.072 um from wide metal
+(the technology LEF's spacing table), while ``flow/lef_pin_access.py`` cleared only
+0.06 um beside each pin. Every wire on a pin was then in a spacing fault, and the router
+took the via to M6 instead. With 0.08 um the top routed with no violation.
+
+Memory clocks and hold
+----------------------
+
+The memory clock pins joined the nearest register leaf after the tree. The leaf buffer
+then drove the pin's 25 fF and a long wire, and the memories were clocked up to 626 ps
+after the clock edge against 430 ps for the registers next to them. Hold repair put
+14,346 buffers into the memories' inputs, and the write data from the sequencer missed
+setup by 69 ps through ten of them. Each memory clock pin now has its own BUFx12 beside
+the pin, driven four tree levels above the leaf, which clocks the memory about 50 ps
+ahead of its registers and covers its 50 ps hold time. The hold margin of the top's
+repair went from 12 to 5 ps, since the new ECO stage repairs hold again on extracted
+wires.
+
+Scan chain ends
+---------------
+
+Each clk chain ended on its second tile, and tile 7 in the north-east corner drove
+``scan_out[3]`` at the south-center pins straight across the die (-73 ps in the
+functional mode). The strip's segment of each chain now follows the tiles, so every
+chain ends on a strip flop. The own scan check then found the tile's old output net
+still named after the port, which a netlist written from the layout joined to the port
+again; the stitch renames it.
+
+Networks, sequencer and the synthesis estimate
+----------------------------------------------
+
+After the tree the networks missed by 40 to 60 ps, the sequencer's broadcasts by about
+50 ps and ``in_valid`` to the beat register's clock gate by 72 ps. Synthesis missed the
+same paths by up to 94 ps, and it sized the networks' adders against an estimate that
+read them some 60 ps better than the placed layout. The RTL changes of commits d7f1c85,
+ab73650, 64e123b and d4196d0 decode the sequencer's conditions a cycle early, enable the
+beat gate from ``in_valid`` alone, and give the twiddle multiplies' input registers a
+copy for each product, with no change of any cycle. With the derated estimate (0.1) in
+the synthesis script the worst synthesis slack went from -93.9 to -6.5 ps for 0.5% more
+area.
+
+Port registers
+--------------
+
+The output registers sat next to the beat registers in the middle of the strip, 300 um
+from the east pins, and the output ports missed by 60 ps. The flow now holds them in a
+12 um band along the east pins. On the west side a 12 um band for the input beat register
+left its far bits 8 ps short on the way to the far half of the strip, and no band left the
+input ports 23 ps short, so the west band is 40 um wide.
+
+Results
+-------
+
+============================  ===========  ===========  ===========  ===========
+figure                        fa359e2      4555267      945379d      final run
+============================  ===========  ===========  ===========  ===========
+router violations             9,228        0            0            0
+hold buffers after the tree   14,346       11,385       7,894        see below
+setup after the tree          -62.3 ps     -72.3 ps     -58.8 ps     see below
+setup, final                  n/a          -60.4 ps     -8.3 ps      see below
+hold, final                   n/a          +2.5 ps      +4.4 ps      see below
+============================  ===========  ===========  ===========  ===========
+
+Sign-off's timing of run ``top-945379d`` (``--only slack,electrical``) read setup at
+-15.1 ps, 7 ps worse than the flow's -8.3 ps, and hold at +3.6 ps; 12 of 47,247
+endpoints missed, all on the input beat's paths. The ECO stage therefore aims 12 ps above
+the clock.
