@@ -47,6 +47,7 @@ set top_layer M6
 # Repair on the routed layout: none, since the tile meets timing once routed
 set eco_rounds 0
 set eco_hold_margin 2
+set eco_setup_margin 0
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
