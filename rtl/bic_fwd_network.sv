@@ -16,19 +16,19 @@ module bic_fwd_network (
 
   logic        gated_clk;
 
-  logic [10:0] in_q    [16];
-  logic [23:0] in_v    [16];
+  logic [15:0][10:0] in_q;
+  logic [23:0] in_v [16];
 
-  logic [23:0] rank1_d      [16];
-  logic [10:0] rank1_sum_q  [8];
-  logic [11:0] rank1_diff_q [8];
-  logic [23:0] rank1_v      [16];
+  logic [23:0] rank1_d [16];
+  logic [7:0][10:0] rank1_sum_q;
+  logic [7:0][11:0] rank1_diff_q;
+  logic [23:0] rank1_v [16];
 
   logic [25:0] rank2_d   [16];
   logic [53:0] twiddle_v [16];
 
   logic [23:0] rank3_d [16];
-  logic [23:0] rank3_q [16];
+  logic [15:0][23:0] rank3_q;
   logic [10:0] rank3_lane0_q;
   logic [10:0] rank3_lane8_q;
   logic [11:0] rank3_lane4_q;
@@ -39,14 +39,14 @@ module bic_fwd_network (
   logic [23:0] rank3_v [16];
 
   logic [23:0] rank4_d [16];
-  logic [23:0] rank4_q [16];
+  logic [15:0][23:0] rank4_q;
   logic [10:0] rank4_lane0_q;
   logic [11:0] rank4_lane8_q;
   logic [11:0] rank4_lane412_re_q;
   logic [11:0] rank4_lane4_im_q;
   logic [11:0] rank4_lane12_im_q;
 
-  logic [23:0] out_q [16];
+  logic [15:0][23:0] out_q;
   logic [10:0] out_lane0_q;
   logic [11:0] out_lane8_q;
   logic [11:0] out_lane412_re_q;
@@ -221,11 +221,11 @@ module bic_fwd_network (
         assign twiddle_v[4+k] = twiddle_q;
       end
     end else begin : g_odd_multiply
-      logic [11:0] rank2_odd_re_q   [4];
-      logic [11:0] rank2_odd1_im_q  [2];
-      logic [11:0] rank2_odd3_im_q  [2];
-      logic [25:0] odd1             [2];
-      logic [25:0] odd3             [2];
+      logic [3:0][11:0] rank2_odd_re_q;
+      logic [1:0][11:0] rank2_odd1_im_q;
+      logic [1:0][11:0] rank2_odd3_im_q;
+      logic [25:0] odd1 [2];
+      logic [25:0] odd3 [2];
       logic [53:0] product1;
       logic [53:0] product3;
       logic [53:0] twiddle1_q;

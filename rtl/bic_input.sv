@@ -204,9 +204,9 @@ module bic_input
   end
 
   // initial decisions come back after the tile's result latency
-  logic       init_valid [INIT_CAPTURE];
-  logic       init_last [INIT_CAPTURE];
-  logic [5:0] init_row [INIT_CAPTURE];
+  logic [INIT_CAPTURE-1:0] init_valid;
+  logic [INIT_CAPTURE-1:0] init_last;
+  logic [INIT_CAPTURE-1:0][5:0] init_row;
   logic       write_last;
 
   always_ff @(posedge clk) begin

@@ -12,17 +12,17 @@ module bic_inv_network (
   output logic [383:0] out_data
 );
 
-  logic        gated_clk;
-  logic [23:0] in_q      [16];
-  logic [23:0] rank1_d   [16];
-  logic [23:0] rank1_q   [16];
-  logic [25:0] rank2_d   [16];
+  logic gated_clk;
+  logic [15:0][23:0] in_q;
+  logic [15:0][23:0] rank1_d;
+  logic [15:0][23:0] rank1_q;
+  logic [25:0] rank2_d [16];
   logic [53:0] twiddle_v [16];
-  logic [23:0] rank3_d   [16];
-  logic [23:0] rank3_q   [16];
-  logic [23:0] rank4_d   [16];
-  logic [23:0] rank4_q   [16];
-  logic [23:0] out_q     [16];
+  logic [15:0][23:0] rank3_d;
+  logic [15:0][23:0] rank3_q;
+  logic [15:0][23:0] rank4_d;
+  logic [15:0][23:0] rank4_q;
+  logic [15:0][23:0] out_q;
 
   // Clock gate, held open in reset
   bic_clock_gate u_clock_gate (

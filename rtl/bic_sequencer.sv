@@ -82,10 +82,10 @@ module bic_sequencer
   logic [6:0]  phase;
   logic [3:0]  take_q;
   logic [3:0]  active;
-  logic [1:0]  passes [4];
-  logic [2:0]  buffer [4];
-  logic [11:0] leak [4];
-  logic [3:0]  shift [4];
+  logic [3:0][1:0] passes;
+  logic [3:0][2:0] buffer;
+  logic [3:0][11:0] leak;
+  logic [3:0][3:0] shift;
   logic [3:0]  bank;
   logic [3:0]  holds_bank;
 

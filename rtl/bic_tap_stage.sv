@@ -109,7 +109,7 @@ module bic_tap_stage (
   // the addressed sideband's word, with the new tap merged in for a write.
   // Each end's macros write from their own register.
   logic [383:0] side_lanes;
-  logic [191:0] end_word [2];
+  logic [1:0][191:0] end_word;
 
   assign side_lanes = tap_read_data[384*side +: 384];
 
