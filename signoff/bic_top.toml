@@ -69,3 +69,44 @@ workload = "test=workload"
 
 [power]
 workload = "$workload"
+
+# APB bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the widest register is a 24-bit tap word, and unused bits read as zero (interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and write data above the 24-bit tap word is ignored (interface, register map)"
+
+# Clock-domain crossings (doc/specification.rst, APB crossing and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_clk_side.acknowledge", "u_apb.u_clk_side.cfg_ready", "u_apb.u_clk_side.clk_up", "u_apb.u_pclk_side.request"]
+reason = "the handshake's request and acknowledge, the clk side's out-of-reset flag and its configuration-received flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_ctrl.u_pclk_rst.first_stage", "u_reset_ctrl.u_pclk_rst.sync_rst_n", "u_reset_ctrl.u_pclk_rst_in_clk.first_stage", "u_reset_ctrl.u_pclk_rst_in_clk.sync_rst_n"]
+reason = "presetn asserts both domains' synchronizers at once and each releases on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_clk_rst.first_stage", "u_reset_ctrl.u_clk_rst.sync_rst_n", "u_reset_ctrl.u_clk_rst_in_pclk.first_stage", "u_reset_ctrl.u_clk_rst_in_pclk.sync_rst_n"]
+reason = "rst_n asserts both domains' synchronizers at once and each releases on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_pclk_side.command_write", "u_apb.u_pclk_side.command_tap", "u_apb.u_pclk_side.command_index", "u_apb.u_pclk_side.command_data", "u_apb.u_pclk_side.command_config"]
+to = ["u_apb.u_clk_side.command_write_q", "u_apb.u_clk_side.command_tap_q", "u_apb.u_clk_side.command_index_q", "u_apb.u_clk_side.command_data_q", "u_apb.u_clk_side.command_config_q"]
+reason = "command fields held from a pclk cycle before the request rises until the acknowledge returns, and taken in clk by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_clk_side.response_data", "u_apb.u_clk_side.response_error"]
+to = ["u_apb.u_pclk_side.prdata_q", "u_apb.u_pclk_side.pslverr_q"]
+reason = "response held from a clk cycle before the acknowledge rises until the next command, and taken in pclk by the synchronized acknowledge"
