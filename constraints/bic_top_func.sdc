@@ -22,4 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 # Scan enable is low in this mode. The flow removes this line again so that the shift paths get hold repair.
 set_case_analysis 0 [get_ports scan_en]
 
+# Tap read select
+# The tap index is held from the request until the acknowledge, and the read data register loads at the end of
+# the RETURNING state, two cycles after CAPTURE at the earliest, so the select has two cycles. The assertion
+# a_index_held in the tap stage checks that the index did not change in the cycle before the load.
+set_multicycle_path -setup 2 -from [get_cells {*u_clk_side.command_index_q*}] -to [get_cells {*u_tap_stage.tap_rdata*}]
+set_multicycle_path -hold 1 -from [get_cells {*u_clk_side.command_index_q*}] -to [get_cells {*u_tap_stage.tap_rdata*}]
+
 source [file join [file dirname [info script]] bic_top_ports.sdc]

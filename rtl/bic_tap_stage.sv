@@ -162,4 +162,8 @@ module bic_tap_stage (
     tap_rdata <= addressed_word[24*slot +: 24];
   end
 
+  // The read select comes from the held tap index, which the constraints time over two cycles into tap_rdata
+  a_index_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state == RETURNING) |-> $stable(tap_index))
+    else $error("tap index changed before its read data was taken");
+
 endmodule
