@@ -1161,12 +1161,13 @@ measurement over both levels is an own check.
 The clock pins of the ten SRAMs are taken off the clock before the tree is
 built, so that the builder does not give them a macro tree of their own.
 Each then gets a buffer of its own beside its pin, driven from the tree
-four levels above the register leaf nearest to it. Hung directly on that
+three levels above the register leaf nearest to it. Hung directly on that
 leaf, a memory's 25 fF and the wire to it came 125 ps after the registers
 around it, and hold repair put some 14,000 buffers into the memory inputs.
-From four levels up the memory is clocked about 50 ps ahead of its
-registers, which covers its 50 ps hold time and leaves the write paths
-more than 200 ps of slack.
+From three levels up the memory is clocked some tens of ps ahead of its
+registers, which covers part of its 50 ps hold time. Two levels clocked
+the memories about 10 ps after their registers, and four levels up to
+107 ps before them, which the write paths then lost.
 
 Clock gating
 ------------

@@ -27,8 +27,8 @@ step() {
 step layout make gds-bic_tile abstract-bic_tile gds-bic_top picture-bic_tile picture-bic_top THREADS="$THREADS"
 
 # The sign-off command, a whole run at each level; OPEN (exit 0) lists what is pending
-step signoff-bic_tile signoff run signoff/bic_tile.toml -j "$JOBS"
-step signoff-bic_top signoff run signoff/bic_top.toml -j "$JOBS"
+step signoff-bic_tile signoff run signoff/bic_tile.toml -j "$JOBS" --record
+step signoff-bic_top signoff run signoff/bic_top.toml -j "$JOBS" --record
 
 # Power of the idle run on the same layout, for the idle power ratio
 step power-idle-bic_top signoff run signoff/bic_top.toml --only power -D workload=test=idle \

@@ -63,9 +63,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Activity for power: the workload run, or the idle run for the idle power ratio (make signoff passes
-# -D workload=test=idle to a second power run)
+# -D workload=test=idle to a second power run). The workload normally runs pclk at 2.04 ns to load its taps
+# sooner; for power it runs at the 10 ns that the functional mode signs off.
 [vars]
-workload = "test=workload"
+workload = "test=workload +pclk_ns=10"
 
 [power]
 workload = "$workload"

@@ -28,13 +28,14 @@ set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.6
 set scan_chains 9
 
-# Port registers: the output registers in a band along the east pins, and the input beat register with its
-# clock gate and flags in a wider band along the west pins. Half of the beat's bits go on to the far half of
-# the strip in the next cycle, so the west band leaves the placer room to draw them inward: at 12 um those
-# paths missed by 8 ps, and with no band the input ports missed by 23 ps.
+# Port registers: the output registers with their load strobe in a band along the east pins, and the input
+# beat register with its clock gate and flags in a wider band along the west pins. Half of the beat's bits go
+# on to the far half of the strip in the next cycle, so the west band leaves the placer room to draw them
+# inward: at 12 um those paths missed by 8 ps, and with no band the input ports missed by 23 ps. Left free,
+# the load strobe sat in the middle of the strip and missed by 77 ps across the 448 output registers.
 set port_regions {
     west 40.0 {u_input.u_beat_gate.* u_input.beat_data* u_input.beat_first* u_input.beat_valid*}
-    east 12.0 {u_output.out_data* u_output.out_first* u_output.out_valid*}
+    east 12.0 {u_output.out_data* u_output.out_first* u_output.out_valid* u_output.load*}
 }
 
 # Clock tree
@@ -47,9 +48,11 @@ set clock_max_skew 40
 set clock_ndr root_only
 set memory_masters {fakeram7_64x256 fakeregfile_64x64}
 set memory_clock_names {clk wclk rclk}
-# Each memory clock pin has its own buffer, four tree levels above the nearest register leaf
+# Each memory clock pin has its own buffer, three tree levels above the nearest register leaf. Two levels
+# clocked the memories about 10 ps after their registers, four levels up to 107 ps before them, which cost
+# the write paths that much.
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
-set memory_clock_levels 4
+set memory_clock_levels 3
 
 # Hold repair margin at both corners, ps
 # The margin covers the step from estimated to extracted wires only, since the ECO stage repairs hold again on
