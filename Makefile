@@ -214,9 +214,8 @@ power-sources: $(BUILD)/bic_top/final/final.odb flow/bump_sources.py
 
 # ---- CI: the flow at full size through detailed routing, checks and equivalence of each level ----
 
-# The top stops at global route in CI until its detailed route and equivalence run have passed once
 ci-flow: check-bic_tile early-bic_tile route-check-bic_tile equiv-bic_tile abstract-bic_tile \
-    route-global-bic_top check-bic_top early-bic_top
+    check-bic_top early-bic_top route-check-bic_top equiv-bic_top
 
 .PHONY: ci-flow
 

@@ -4,6 +4,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 
 def pending_keys(path):
@@ -25,6 +26,20 @@ def listed(keys, level, check):
     return False
 
 
+def unread_inputs(level):
+    """Input ports that the level's sign-off configuration allows to go unread."""
+    path = "signoff/%s.toml" % level
+    if not os.path.exists(path):
+        return set()
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    names = set()
+    for allowance in config.get("allow", []):
+        if allowance.get("what") == "unread_input":
+            names.update(allowance.get("names", []))
+    return names
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: ci_check.py LEVEL FINAL_STAGE_DIR")
@@ -36,7 +51,13 @@ def main():
         name, value = line.split()
         summary[name] = float(value)
     violations = sum(1 for line in open(os.path.join(folder, "final_drc.rpt")) if line.startswith("violation type"))
-    unconstrained = [line.strip() for line in open(os.path.join(folder, "final_check_setup.txt")) if line.strip()]
+    # Unread inputs that the sign-off configuration allows have no path, so the timer lists them as
+    # unconstrained endpoints; the count and its heading then stand only for the others
+    allowed = unread_inputs(level)
+    unconstrained = [line.strip() for line in open(os.path.join(folder, "final_check_setup.txt"))
+                     if line.strip() and line.strip() not in allowed]
+    if all(line.startswith("Warning: There are") for line in unconstrained):
+        unconstrained = []
     unmatched = [line.strip() for line in open(os.path.join(folder, "final.log"))
                  if re.match(r"\[WARNING STA-\d+\] .*(not found|does nothing)", line)]
 
