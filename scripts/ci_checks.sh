@@ -28,10 +28,10 @@ step() {
 # model and schedule
 step model python3 -m pytest -q tests/test_model.py tests/test_schedule.py
 
-# lock, design, bench and mutants on the RTL
-step signoff-function-bic_top signoff run signoff/bic_top.toml --only lock,design,bench,mutants -j 4 \
+# lock, design, bench, coverage and mutants on the frozen RTL
+step signoff-function-bic_top signoff run signoff/bic_top.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci-bic_top-function
-step signoff-design-bic_tile signoff run signoff/bic_tile.toml --only lock,design \
+step signoff-function-bic_tile signoff run signoff/bic_tile.toml --only lock,design,coverage \
   --out build/signoff/ci-bic_tile-function
 
 # both levels at full size, with the layout checks, early sign-off and equivalence
