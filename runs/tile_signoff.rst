@@ -1,0 +1,35 @@
+Whole sign-off run of the tile
+==============================
+
+Run ``tile-e875acd``: ``make signoff`` on commit e875acd, which rebuilt nothing of the tile
+(its layout is byte for byte that of run ``tile-02c430e``) and ran ``signoff run
+signoff/bic_tile.toml -j 4 --record`` on the routed tile, in 26 minutes. The tile's own
+testbench (``tb/bic_tile_tb.sv``) ran as an extra bench beside the top's bench.
+
+The verdict was FAIL only because two rows of the pending list no longer had anything
+under them (branch coverage and the run record), and those rows are now removed. With the
+list as committed after the run the verdict is OPEN, on one item::
+
+    OPEN  mutants      1 of 2 items passed
+          fail control: 50 % (at least 70), 10 of 20 caught (5 others proved equivalent)
+    PASS  coverage     25 of 26 items passed
+          note: lines: 100.0% by the design's own bench alone
+          note: branches: 100.0% by the design's own bench alone
+
+==========================  ======================  ======================
+check                       tile-02c430e            tile-e875acd
+==========================  ======================  ======================
+setup, SS                   +13.2 ps                +13.2 ps
+hold, FF                    +7.2 ps                 +7.2 ps
+power (top's workload)      2.23 mW                 2.23 mW
+static IR drop              0.22%                   pass (limit 0.3%)
+branch coverage             87.96%                  100% (22 ROM arms excluded)
+mutants, all modules        25 of 30                26 of 30
+mutants, control            6 of 20                 10 of 20, 5 equivalent
+DRC, LVS, gate simulation   pass                    pass
+==========================  ======================  ======================
+
+The DRC deck ran on 36 of the die's 70 windows, as the command draws them, and 14,880
+markers in 11 rules that stock blocks break too were not judged. The RTL comparison is not a
+full proof: 1,275 of 11,906 compare points rest on 20,000 random cycles. LVS traced the
+GDS's metal and vias to the cells' pins, since the kit has no LVS deck.
