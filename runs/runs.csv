@@ -17,3 +17,9 @@ tile-02c430e,bic_tile,signoff,0.0,0.0,7.2,,0,4027,27217,timing layout drc lvs eq
 top-753a600,bic_top,place,-28.3,-737,,,,,,strip RTL fixes of 19e4a46 to 4f939a2; macros on the M4/M5 pitch
 top-753a600,bic_top,cts,-84.2,-28054,1.7,,,123673,,tree from the clk pin balances the tiles' Liberty latency; 245.8-400.7 ps at pins; 19392 hold buffers at the memory inputs
 top-753a600,bic_top,route,-84.3,,1.5,5,6830,,,global route 5 edges over; detailed route stops at 6830 violations at the tiles' M5 pins (M6 shorts inside the abstract)
+top-fa359e2,bic_top,route,-62.3,,0.9,0,9228,,,macros on the row and M4 grid; tile abstract cleared 0.06 um round its pins; 14346 hold buffers
+top-4555267,bic_top,final,-60.4,,2.5,0,0,,,abstract cleared 0.08 um: no router violation; memory clock buffers four levels up; chains end on strip flops; ECO stage
+top-945379d,bic_top,final,-8.3,-9.6,4.4,0,0,,,network and sequencer RTL, derated synthesis estimate, port bands; sign-off read -15.1 ps setup and +3.6 ps hold
+top-97d219e,bic_top,final,18.1,0,6.3,0,0,,,west band 40 um; ECO aims 12 ps above the clock; result not repeated after the packed arrays resynthesized
+top-e875acd,bic_top,final,-32.4,-2588,1.2,0,0,125531,,packed arrays, memory clocks three levels up, load strobe in the east band, tap read select over two cycles
+tile-e875acd,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: 24 pass; mutants control 10 of 20 open; coverage 100% lines and branches

@@ -71,17 +71,30 @@ input ports 23 ps short, so the west band is 40 um wide.
 Results
 -------
 
-============================  ===========  ===========  ===========  ===========
-figure                        fa359e2      4555267      945379d      final run
-============================  ===========  ===========  ===========  ===========
-router violations             9,228        0            0            0
-hold buffers after the tree   14,346       11,385       7,894        see below
-setup after the tree          -62.3 ps     -72.3 ps     -58.8 ps     see below
-setup, final                  n/a          -60.4 ps     -8.3 ps      see below
-hold, final                   n/a          +2.5 ps      +4.4 ps      see below
-============================  ===========  ===========  ===========  ===========
+============================  ==========  ==========  ==========  ==========  ==========
+figure                        fa359e2     4555267     945379d     97d219e     e875acd
+============================  ==========  ==========  ==========  ==========  ==========
+router violations             9,228       0           0           0           0
+hold buffers after the tree   14,346      11,385      7,894       7,894       n/a
+setup after the tree          -62.3 ps    -72.3 ps    -58.8 ps    -58.8 ps    -77.6 ps
+setup, final                  n/a         -60.4 ps    -8.3 ps     +18.1 ps    -32.4 ps
+setup TNS, final              n/a         -16,567     -9.6        0           -2,588
+hold, final                   n/a         +2.5 ps     +4.4 ps     +6.3 ps     +1.2 ps
+============================  ==========  ==========  ==========  ==========  ==========
 
 Sign-off's timing of run ``top-945379d`` (``--only slack,electrical``) read setup at
 -15.1 ps, 7 ps worse than the flow's -8.3 ps, and hold at +3.6 ps; 12 of 47,247
 endpoints missed, all on the input beat's paths. The ECO stage therefore aims 12 ps above
-the clock.
+the clock, and run ``top-97d219e`` met it with +18.1 ps in the flow's timing.
+
+That result did not repeat. Packing the register arrays (commit 01161e4, for the sign-off
+RTL reader) changed no function, and synthesis met 0.680 ns by +12 ps, but the placement
+drawn from the new netlist left the input beat's far bits, the output load strobe and the
+tap read select 77 to 102 ps short. The load strobe now sits in the east band, the tap read
+select has two cycles (with an assertion), and the memories are clocked three tree levels
+up; run ``top-e875acd`` ends at -32.4 ps, in the networks' rank and pre-add stages
+(450 to 560 ps of logic with 6 to 17 ps of skew against them) and at the output stage's
+clock gate enable, whose gate is clocked 120 ps before the strobe's register. The top is
+not closed: the layouts of this series show the outcome moving by some 50 ps from one
+synthesis to the next, and the remaining stages need either more depth cut from the
+networks at the same latency or the gate enables registered next to their gates.
