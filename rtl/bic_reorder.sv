@@ -86,13 +86,14 @@ module bic_reorder (
   endfunction
 
   // The check looks back up to 18 cycles, with nested past values to keep each step short.
-  // Unknown values from before the reset count as no write.
+  // Unknown values from before the reset count as no write, and the power-up state that a clock event at
+  // time zero samples is not judged.
   for (genvar age = 1; age < 19; age++) begin : g_check
     if (age < 10) begin : g_near
-      a_no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0) !((|(write_slot & $past(write_slot, age))) === 1'b1 && lifetime($past(write_column_next, age + 1)) > age))
+      a_no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0 || $time == 0) !((|(write_slot & $past(write_slot, age))) === 1'b1 && lifetime($past(write_column_next, age + 1)) > age))
         else $error("reorder slot overwritten %0d cycles after its write", age);
     end else begin : g_far
-      a_no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0) !((|(write_slot & $past($past(write_slot, 9), age - 9))) === 1'b1 && lifetime($past($past(write_column_next, 9), age - 8)) > age))
+      a_no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0 || $time == 0) !((|(write_slot & $past($past(write_slot, 9), age - 9))) === 1'b1 && lifetime($past($past(write_column_next, 9), age - 8)) > age))
         else $error("reorder slot overwritten %0d cycles after its write", age);
     end
   end
