@@ -215,12 +215,17 @@ Results
 =======
 
 All ten runs pass in Verilator from zeros and in the four-state simulator.
-From random power-up states they pass too, with several seeds, but only
-with the RTL's own assertions compiled out, because some of those fire in
-the first cycles, before the reset has reached them. A changed bit in
-one expected beat makes the workload run fail with the differing subcarrier
-printed. Together the runs take about 15 s of Verilator time on this
-machine.
+A changed bit in one expected beat makes the workload run fail with the
+differing subcarrier printed. Together the runs take about 15 s of
+Verilator time on this machine.
+
+The RTL's own assertions leave out the power-up state that a clock event at
+time zero samples. Before that change, the top's gate simulation in sign-off
+(run ``top-e875acd``) failed all 60 runs from random starts at time 0, in
+``a_equalizer_free`` of a tile that the top simulates as RTL, and passed all
+20 runs from all ones. The tap stage's ``a_index_held`` checks the premise of
+the two-cycle tap read select, and the tap unit bench
+(``tests/unit/tap``) sees it fail when the index moves in the CAPTURE cycle.
 
 Both runs of the tile testbench pass in Verilator, and seeds 1 to 3 pass in
 the four-state simulator from unknown flops. Each of its checks fails on a
@@ -231,26 +236,23 @@ with one term of ``data_rows`` inverted (98), and the zero-tap check with
 ``valid_seen`` inverted in ``rebuild_enable`` (113), which drops the
 rebuild's load of row 0 and lets the taps of the reset through.
 
-Sign-off, all ten runs:
+Whole sign-off runs of commit e875acd (``tile-e875acd`` and ``top-e875acd``):
 
 ===========================  ==================================  ===================================
 check                        ``bic_tile``                        ``bic_top``
 ===========================  ==================================  ===================================
-bench                        pass                                pass
-gate simulation              pass, both netlists, three random   not run
-                             starts and all ones
-line and branch coverage     branches 88.5 %: 22 arms of the     pass
-                             twiddle table that no lane and
-                             column reach
-mutants, all modules         26 of 30 (25 without the tile       29 of 30
-                             testbench)
-mutants, control logic       10 of 20 (6 without the tile        12 of 20
-                             testbench)
+bench                        pass, with the tile testbench       pass
+gate simulation              pass, both netlists, three random   fail from random starts (time-zero
+                             starts and all ones                 assertion, since changed), all
+                                                                 ones pass
+line and branch coverage     100 % and 100 %, 22 arms of the     pass
+                             twiddle table excluded
+mutants, all modules         26 of 30                            pass
+mutants, control logic       10 of 20, 5 more proved equivalent  pass
 ===========================  ==================================  ===================================
 
-The mutant figures are from the sign-off runs of bench commit 8aa4557, the
-tile's with the tile testbench added as an extra bench. The bars are 26 of
-30 and 14 of 20, so the control draws of both levels stay short of theirs.
+The bars are 26 of 30 and 14 of 20, so only the tile's control draw stays
+short of its bar.
 
 The twiddle table's angle is ``n2 * k1`` for column and lane 0 to 15, and
 its low six bits never take 19, 23, 29, 31, 38, 43, 47, 51, 58, 59 or 61.

@@ -4,48 +4,62 @@ The block cancels signal-signal beat interference in a twin-SSB direct-detection
 equalized spectra of both sidebands for one symbol pair, runs three cancellation passes of 256-point transforms,
 and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hardened on ASAP7 at 1.47 GHz
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
-networks, the pass sequencer, ten SRAMs and the APB registers. The design is **not signed off yet**: the tile
-passes timing, layout, DRC, LVS and IR in sign-off, and the top is placed and routed but not closed.
+networks, the pass sequencer, ten SRAMs and the APB registers.
 
-![bic_tile, routed (run tile-02c430e)](doc/images/bic_tile.png)
+**The design is not signed off.** The tile passes every sign-off check but its control mutants. The top is
+routed with no violation, proves equal to its RTL and has a GDS, but it misses setup by 32 ps and its whole
+sign-off run is open on the items listed below.
+
+![bic_top, routed (run top-e875acd)](doc/images/bic_top.png)
 
 ## Targets and results
 
-| target | limit | result | run, commit |
-|---|---|---|---|
-| cycles per pair | at most 96 | 96 | sign-off bench, bench commit 4e464b6 |
-| throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | same |
-| pass latency | at most 112 cycles | 99 (LATENCY register and schedule model) | same |
-| tile setup, SS, 5% OCV, 20 ps | slack at least 0 | +13.2 ps | tile-02c430e (sign-off) |
-| tile hold, FF | slack at least 0 | +7.2 ps | tile-02c430e |
-| tile DRC and LVS | no marker beyond a stock block | pass | tile-02c430e |
-| tile static IR drop | at most 0.3% | 0.22% | tile-02c430e |
-| tile utilization | 66% | 65.9% at floorplan, 69.6% routed | tile-02c430e |
-| top setup, SS | slack at least 0 | -84 ps after the tree (open) | top-753a600 |
-| top routing | no violation | 6,830 router violations at the tiles' pins (open) | top-753a600 |
-| top static IR drop | at most 2.2% | not measured | open |
-| insertion delay, skew | 650 ps, 120 ps | tile 157 ps, 9 ps skew; hierarchy not measured | tile-02c430e |
-| SLVT share | at most 32% | 15.7% of all cells | own check, commit eb34291 |
-| flops behind a clock gate | at least 95% | 97.9% | own check, commit eb34291 |
-| idle power | at most 15% of full load | not measured | open |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 63,137 synthesized | tile-c01276b, commit 4f939a2 |
+Figures come from the whole sign-off runs of `make signoff` on commit e875acd (runs `tile-e875acd` and
+`top-e875acd`) unless the row names another run; `runs/` holds their records.
 
-Every open item stands in `signoff/pending` with its figure. `runs/` holds the run table and a record of each
-decisive run.
+| target | limit | result | run |
+|---|---|---|---|
+| cycles per pair | at most 96 | 96 | sign-off bench |
+| throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
+| pass latency | at most 112 cycles | 99 | sign-off bench |
+| tile setup, SS, 5% OCV | slack at least 0 | +13.2 ps | tile-e875acd |
+| tile hold, FF | slack at least 0 | +7.2 ps | tile-e875acd |
+| tile DRC, LVS, IR (0.3%), gate simulation | pass | pass | tile-e875acd |
+| tile coverage | 90% lines and branches | 100% and 100% | tile-e875acd |
+| tile mutants | 26 of 30, control 14 of 20 | 26 of 30, control 10 of 20 (open) | tile-e875acd |
+| top routing | no violation | 0 router violations | top-e875acd (flow) |
+| top setup, SS | slack at least 0 | -32.4 ps in the flow's timing (open) | top-e875acd (flow) |
+| top hold | slack at least 0 | +1.2 ps in the flow's timing | top-e875acd (flow) |
+| top equivalence to the RTL | proved | proved | top-e875acd (flow) |
+| SLVT share | at most 32% | 16.6% of all cells, tiles included | own check, run top-97d219e |
+| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, run top-97d219e |
+| tile utilization | 66% | 65.9% at floorplan, 69.6% routed | tile-02c430e |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 67,496 synthesized | tile-e875acd, top-e875acd |
+
+The sign-off figures of the top, its power, idle power ratio, static drop, flat timing and clock insertion and
+skew across both levels are in `runs/top_signoff.rst` with what passed and what did not.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with ten
-runs checked against the model, the schedule with no port conflict, the tile to GDS with sign-off timing, layout,
-DRC, LVS, IR, equivalence and gate simulation passing. Open: the tile's control mutants and branch coverage, the
-top's timing after the clock tree, its detailed routing at the tile pins, the top's whole sign-off, the idle power
-ratio, flat timing and the clock figures across the hierarchy, and RTL freeze.
+runs checked against the model and the tile's own testbench, the schedule with no port conflict, the tile to
+GDS with every sign-off check but its control mutants, and the top to GDS with a clean route, equivalence to
+its RTL and scan chains that the own check shifts through.
+
+Open, each with its figure in `signoff/pending`: the top's setup timing, the control mutants of both levels
+(survivors that change no output in any run, listed with reasons in doc/verification.rst), and the top items
+that its whole run reports in `runs/top_signoff.rst`.
+
+RTL freeze: the RTL is frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
+or a failing test, named in its commit message.
 
 ## Building and testing
 
-    make ci                          # landing checks: model, function sign-off, flow to global route, early sign-off
+    make ci                          # landing checks: model, function sign-off with coverage and mutants,
+                                     # both levels through detailed route, layout checks and equivalence
     make gds-bic_tile abstract-bic_tile
-    make route-bic_top
+    make gds-bic_top
+    make signoff                     # both levels to GDS, the whole sign-off at each level, idle power, own checks
     make own-checks                  # the project's own checks (doc/own_checks.rst)
 
 The tools each step needs are listed in `tools/README.rst`. The sign-off command `signoff` (configurations in
@@ -58,8 +72,8 @@ The tools each step needs are listed in `tools/README.rst`. The sign-off command
 | doc/ | specification, interface, design review, integration notes, verification, own checks |
 | rtl/ | SystemVerilog, one module per file; macro models in rtl/macros/ |
 | model/ | bit-exact reference model and cycle-level schedule model |
-| tb/, tests/ | testbench, generated vectors (tests/cases/), unit benches, model tests |
+| tb/, tests/ | testbenches, generated vectors (tests/cases/), unit benches, model tests |
 | constraints/ | SDC by level and mode |
-| flow/, tools/ | layout stages and settings; synthesis script and the tool make include |
+| flow/, tools/ | layout stages and settings; synthesis script, hooks and the tool make include |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
-| checks/, runs/ | own checks; run table and records |
+| checks/, runs/ | own checks; run table, sign-off figures and records |
