@@ -1,0 +1,63 @@
+First whole sign-off run of the top
+===================================
+
+Run ``top-e875acd``: ``make signoff`` on commit e875acd ran ``signoff run
+signoff/bic_top.toml -j 4 --record`` on the top's final layout of that commit (built in
+5 minutes from synthesis, no router violation), after the tile's whole run. An earlier
+start on the layout of commit 97d219e was stopped after an hour, once it had shown the
+missing crossing entries, the unused APB bits and the pclk period of the power
+workload; those are mended in the configuration.
+
+The run was stopped after about 100 minutes, while the DRC deck had worked through 258 of the
+368 windows of the die, so ``routing``, ``drc``, ``ir``, ``levels`` and ``record`` gave no
+verdict, and the idle power run and the own checks of ``make signoff`` did not start.
+Everything below was read from the checks that ended and from the tools' logs in the
+run's folder.
+
+Checks that ended
+-----------------
+
+===========  =========================================================================
+result       checks
+===========  =========================================================================
+PASS         lock, size, structure, design, equiv, bench, coverage, crossings,
+             placement, rtl, lvs, grid, power, parasitics, electrical, corners,
+             exceptions, constrained, clocks, sdc
+OPEN         slack (47 of 48 items)
+FAIL         mutants (only the pending row of the control draw, which now passes;
+             the row is removed), gatesim (0 of 20)
+===========  =========================================================================
+
+::
+
+    OPEN  slack   fail setup/func/SS: -0.039251 ns (at least 0), out_ready to
+                  u_output.u_out_gate.u_cell/ENA; 155 of 47247 endpoints miss, by 1.994 ns in all
+    FAIL  gatesim fail synth/test=workload: fails from seed1, seed2, seed3: Assertion failed in
+                  bic_top_tb.dut.u_g_tile[11].u_tile.u_control.a_equalizer_free
+
+Setup misses at the output stage's clock gate, whose enable takes ``out_ready`` and the
+load strobe while the gate is clocked about 120 ps before the registers, and in the
+networks' pre-add and rank 3 stages (450 to 560 ps of logic). The flow's own timing of the
+same layout read -32.4 ps. Hold passes at every corner.
+
+All 60 gate-simulation runs from random starts failed at time 0 on a tile assertion that
+sampled the random power-up state (the top simulates its tiles as RTL), and all 20 runs
+from all ones passed. Commit a6f10d9 leaves time zero out of the tile's assertions; the
+gate simulation has not been run again since.
+
+The static drop, read from the drop analysis logs that the ``ir`` check left before the
+run was stopped, is 29.5 mV (4.22%) on VDD and 22.1 mV (3.16%) on VSS, fed at the bumps of
+the M8/M9 mesh. That is under the command's 5% but over the 2.2% that the specification
+gives the top, so the grid needs closer bumps or wider straps.
+
+Not run
+-------
+
+DRC of the whole top, the routing trace, the ``ir`` verdict, ``levels`` (which needs the
+tile's run to pass, and it is open on its control mutants) and the record; the idle power
+run, so the idle power ratio; and the own checks on this layout (flat timing, insertion
+and skew across both levels, scan shift, SLVT share, flops gated, IR split). The own checks
+last ran on the layout of commit 945379d: scan shift failed on the port-named net that
+commit 97d219e renames, the reset check, flops gated (97.9%) and SLVT share (16.6%)
+passed, and flat timing read setup +10.2 ps, hold -22.1 ps, insertion 302 ps and skew
+118 ps at the slow corner, against estimated parasitics of the tile.

@@ -7,8 +7,8 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
 **The design is not signed off.** The tile passes every sign-off check but its control mutants. The top is
-routed with no violation, proves equal to its RTL and has a GDS, but it misses setup by 32 ps and its whole
-sign-off run is open on the items listed below.
+routed with no violation, proves equal to its RTL and has a GDS, but it misses setup by 39 ps in sign-off,
+its static drop is over its share, and its first whole sign-off run was stopped in DRC (runs/top_signoff.rst).
 
 ![bic_top, routed (run top-e875acd)](doc/images/bic_top.png)
 
@@ -28,16 +28,18 @@ Figures come from the whole sign-off runs of `make signoff` on commit e875acd (r
 | tile coverage | 90% lines and branches | 100% and 100% | tile-e875acd |
 | tile mutants | 26 of 30, control 14 of 20 | 26 of 30, control 10 of 20 (open) | tile-e875acd |
 | top routing | no violation | 0 router violations | top-e875acd (flow) |
-| top setup, SS | slack at least 0 | -32.4 ps in the flow's timing (open) | top-e875acd (flow) |
-| top hold | slack at least 0 | +1.2 ps in the flow's timing | top-e875acd (flow) |
-| top equivalence to the RTL | proved | proved | top-e875acd (flow) |
-| SLVT share | at most 32% | 16.6% of all cells, tiles included | own check, run top-97d219e |
-| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, run top-97d219e |
+| top setup, SS | slack at least 0 | -39.3 ps, 155 endpoints (open) | top-e875acd |
+| top hold | slack at least 0 | pass at every corner | top-e875acd |
+| top static IR drop | at most 2.2% | 4.22% VDD, 3.16% VSS, from the drop logs (open) | top-e875acd |
+| top LVS, equivalence, crossings, coverage, mutants | pass | pass | top-e875acd |
+| SLVT share | at most 32% | 16.6% of all cells, tiles included | own check, layout of top-945379d |
+| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, layout of top-945379d |
+| idle power | at most 15% of full load | not measured (open) | |
+| insertion, skew across levels | 650 ps, 120 ps | 302 ps, 118 ps, flat hold -22 ps (open) | own check, layout of top-945379d |
 | tile utilization | 66% | 65.9% at floorplan, 69.6% routed | tile-02c430e |
 | cells | tile 34,000, top 70,000 planned | 24,966 and 67,496 synthesized | tile-e875acd, top-e875acd |
 
-The sign-off figures of the top, its power, idle power ratio, static drop, flat timing and clock insertion and
-skew across both levels are in `runs/top_signoff.rst` with what passed and what did not.
+`runs/top_signoff.rst` says which checks of the top's whole run ended, which did not, and why.
 
 ## What is closed and what is open
 
@@ -51,7 +53,8 @@ Open, each with its figure in `signoff/pending`: the top's setup timing, the con
 that its whole run reports in `runs/top_signoff.rst`.
 
 RTL freeze: the RTL is frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
-or a failing test, named in its commit message.
+or a failing test, named in its commit message; a6f10d9 (assertions only, for the top's gate simulation) is the
+one so far.
 
 ## Building and testing
 
