@@ -123,12 +123,15 @@ module bic_output (
     second_data <= beat_of(rx_read_data, decision_read_data, 1);
   end
 
-  // output register
+  // Output register
+  // The gate opens on registered state alone, while the first beat waits, and out_ready picks the second
+  // beat at the register's input. With out_ready at the gate's enable, the port's budget and the gate's
+  // early clock left that path 39 ps short at the slow corner.
   logic out_clk;
 
   bic_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (load || (accept && !second_beat) || !rst_n),
+    .enable     (load || (out_valid && !second_beat) || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
@@ -136,7 +139,7 @@ module bic_output (
   always_ff @(posedge out_clk) begin
     if (load) begin
       out_data <= first_data;
-    end else begin
+    end else if (out_ready || !rst_n) begin
       out_data <= second_data;
     end
   end
