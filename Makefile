@@ -38,7 +38,7 @@ endef
 
 FORCE:
 
-LAYOUT_SCRIPTS := flow/load.tcl flow/defread.py
+LAYOUT_SCRIPTS := flow/load.tcl flow/defread.py $(REPAIR_HOOK)
 
 # ---- level settings ----
 

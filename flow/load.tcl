@@ -50,3 +50,6 @@ if {![info exists untimed]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+
+# Repair settings of the level
+source $::env(REPAIR_HOOK)
