@@ -191,7 +191,10 @@ period of 128 cycles runs inverse frames in a chosen set of the four slots,
 and every pin that a frame does not define carries new random data in every
 cycle: ``cfg_leak`` and ``cfg_shift``, ``xi_in``, ``xf_in``, the ``eq_``
 pins, ``rb_dec``, and ``rb_tap`` during reset. ``rb_tap`` is zero on the row
-positions of rows 0 and 8 to 15, as the strip drives it.
+positions of rows 0 and 8 to 15, as the strip drives it. Initial-slicing
+rows (``seq_init_valid`` high with a random ``eq_rx``) take about one odd
+cycle in four, except cycles 86 to 96 of a frame, where the frame's own rows
+reach the equalizer.
 
 The schedule starts after a reset with one frame in slot 0 whose channel
 taps are all zero. Then come a period with all four slots busy, five periods
@@ -200,16 +203,61 @@ ones. The run checks that
 
 * every column of the zero-tap frame leaves ``xi_out`` as zero, whatever
   the pins carried during the reset
+* every initial-slicing row is on ``res_`` four cycles after its ``eq_``
+  cycle, with ``Z`` equal to the received value and the decision that the
+  slicer table gives for it
 * ``xi_out`` changes only in cycles 22 to 41 of some frame, ``xf_out`` only
-  in 53 to 72 and ``res_`` only in 88 to 98, which are the cycles in which a
-  frame's values are on the pins (26 + n2, 57 + t and 91 + k2) and the four
-  before them, when the stages ahead of the output register fill. With no
-  frame in the tile every stage gate is closed, so nothing moves.
+  in 53 to 72 and ``res_`` only in 88 to 98 of some frame or from a slicing
+  row's ``eq_`` cycle to its result, which are the cycles in which the
+  values are on the pins (26 + n2, 57 + t, 91 + k2 and four after the row)
+  and the four before them, when the stages ahead of the output register
+  fill
+* every clock gate of the tile passes an edge only in the cycles in which
+  its stage takes a frame's or a slicing row's values, or while the local
+  reset forces it open
 
-``+seed=N`` picks the slots, and a watchdog ends a run at 5 us. Each run takes
-well under a second. The tile testbench is not in the tile's design
-description, whose bench is the top-level one; sign-off runs it as an extra
-bench of the tile, with ``+seed=1`` and ``+seed=2``.
+The gate check sees the gates through a small monitor that the bench binds
+to the gate cell, because a gate's path differs between the RTL and the
+mutated netlists of sign-off while the cell stays the same. A gate that is
+open in cycle ``c`` lets its registers load at the end of ``c``. The cycles
+below count from ``t = 0`` of a frame and come from the latencies in the
+specification's schedule.
+
+=====================================  ======================  ===================================================
+gates                                  open in cycles          reason
+=====================================  ======================  ===================================================
+``u_gate_rb``                          0 to 15                 rows on ``rb_``
+``u_gate_rebuild``                     1 to 17                 pin register, then the rebuild's two stages
+``g_stage``, ``u_gate_twiddle16``      3 to 38 and 67 to 102   inverse frame from its entry at 3 to its last
+                                                               column at 39, forward frame from 67 to the last
+                                                               row of ``S`` at 103
+``u_gate_inverse_twiddle``             20 to 40                ``xi_out`` at 26 + n2 after two multiply cycles,
+                                                               with four cycles of fill
+``u_gate_xi_in``                       33 to 48                ``xi_in`` at 33 + n2
+``u_gate_config``                      33                      ``cfg_`` sampled at the end of 33
+mixer, round, limit, squarer,          34 to 71                between the ``xi_in`` and ``xf_out`` registers
+padding and the ten reorder slots
+``u_gate_xf_out``                      56 to 71                ``xf_out`` at 57 + t
+``u_gate_xf_in``                       64 to 79                ``xf_in`` at 64 + t
+``u_gate_forward_twiddle``             61 to 81                entry at 67 + t after two multiply cycles, with
+                                                               four cycles of fill
+``u_gate_eq_pins``                     88 to 94, slicing row   ``eq_`` at 87 + k2 for rows 1 to 7
+``u_gate_equalize``                    89 to 97, the three     three stages up to ``res_``
+                                       cycles after a slicing
+                                       row
+=====================================  ======================  ===================================================
+
+Two parts of the check do not come from the specification. The local
+reset follows ``rst_n`` by two cycles inside the tile, so a gate may stay
+open for two cycles after the pin rises. The specification places no
+register between the ``xi_in`` and ``xf_out`` registers, so the gates of the
+mixer, the squarer, the padding and the reorder share the whole span, and
+one of them opening a few cycles early or late inside it goes unseen.
+
+``+seed=N`` picks the slots and the slicing rows, and a watchdog ends a run
+at 5 us. Each run takes well under a second. The tile testbench is not in
+the tile's design description, whose bench is the top-level one; sign-off
+runs it as an extra bench of the tile, with ``+seed=1`` and ``+seed=2``.
 
 Results
 =======
@@ -229,12 +277,17 @@ the two-cycle tap read select, and the tap unit bench
 
 Both runs of the tile testbench pass in Verilator, and seeds 1 to 3 pass in
 the four-state simulator from unknown flops. Each of its checks fails on a
-mutant of the tile control: the hold check on ``xi_out`` with
-``inverse_twiddle_enable`` held high at one phase (sign-off mutant 17), on
-``xf_out`` with one term of ``xf_out_enable`` always on (103) and on ``res_``
-with one term of ``data_rows`` inverted (98), and the zero-tap check with
-``valid_seen`` inverted in ``rebuild_enable`` (113), which drops the
-rebuild's load of row 0 and lets the taps of the reset through.
+mutant of the tile (sign-off numbers of the draws below). The gate check
+fails on the eleven former survivors that it now catches (next section), on
+17, 98 and 103, and, with one gate's name changed in a scratch copy, on the
+gate that it then cannot place. With the gate check taken out of a scratch copy
+of the bench, the hold check fails on ``xi_out`` with
+``inverse_twiddle_enable`` held high at one phase (17), on ``xf_out`` with
+one term of ``xf_out_enable`` always on (103) and on ``res_`` with one term
+of ``data_rows`` inverted (98). The zero-tap check fails with ``valid_seen``
+inverted in ``rebuild_enable`` (113), which drops the rebuild's load of row
+0 and lets the taps of the reset through, and the slicing check with one bit
+of the slicer's ``Z`` stuck (9) and with ``init_seen`` stuck at 0 (100).
 
 Whole sign-off runs of commit e875acd (``tile-e875acd`` and ``top-e875acd``):
 
@@ -251,8 +304,13 @@ mutants, all modules         26 of 30                            pass
 mutants, control logic       10 of 20, 5 more proved equivalent  pass
 ===========================  ==================================  ===================================
 
-The bars are 26 of 30 and 14 of 20, so only the tile's control draw stays
-short of its bar.
+The bars are 26 of 30 and 14 of 20, so only the tile's control draw stayed
+short of its bar. With the tile testbench's slicing rows and gate check,
+run ``mutants-tile`` (bench, coverage and mutants only, commit 475355d and
+the new bench, same draw) catches 29 of 30 in the tile's all-modules draw
+and 18 of 20 in its control draw, 5 more proved equivalent, and its bench
+and coverage pass. Its one failing item is the open-items row of the
+control draw, which no longer has anything failing under it.
 
 The twiddle table's angle is ``n2 * k1`` for column and lane 0 to 15, and
 its low six bits never take 19, 23, 29, 31, 38, 43, 47, 51, 58, 59 or 61.
@@ -263,27 +321,38 @@ Surviving mutants
 The survivors below are those of the sign-off draws with the top-level
 bench and, for the tile, the tile testbench as well. None of them changes a
 pin of ``bic_top`` in any cycle that the interface defines. Each tile
-survivor makes a stage register load in cycles where it would otherwise
-hold, or drops a load that nothing reads. The tile testbench sees such a
-load only where it moves an output register, so the ones that stay change
-an internal register whose next stage loads only in its own frame's cycles.
-They cost clock power, which the idle power check measures, and not
-function. The reasons in the table come from reading the RTL against the
-runs in which each mutant survived; none of them is a proof. The bench cannot see a clock gate, because it stands outside the
-design and the mutated netlist keeps no internal names.
+survivor opens a stage's clock gate in cycles where it would otherwise stay
+closed. It costs clock power, which the idle power check measures, and not
+function.
+
+Before the gate check, fourteen tile mutants survived. Each was simulated
+against the unmutated RTL under the strip's schedule with random data, in
+112 runs of 12,800 cycles, with and without resets in the middle of frames
+and initial-slicing rows. No run showed a difference at a tile pin in a
+cycle where the specification places a value. The differences that did show
+were during and right after a reset, in the fill cycles ahead of a frame's
+first value and in the cycle before a slicing row's result. A difference in
+a defined cycle needs frames that start off the 16-cycle slot grid, which
+the strip never sends. The gate check now catches eleven of the fourteen:
+``xi_in_enable`` (96 and 97), ``xf_in_enable`` (90), ``twiddle16_enable``
+(23 and 99), ``padding_enable`` (94 and 114), ``eq_pin_enable`` (95),
+``config_enable`` (32), ``limit_enable`` (102) and the reset value of
+``valid_seen`` (15). The cycles in the table come from a trace of the gates
+around one isolated frame. Neither that trace nor the comparison is part of
+the repository.
 
 =====================================  ============================================================
-survivor                               why no port shows it
+survivor                               why no check sees it
 =====================================  ============================================================
-tile: ``twiddle16_enable``,            an extra load at one phase of every slot, or in every
-``xi_in_enable``, ``xf_in_enable``,    cycle of a frame's slot; the stage behind the register
-``squarer_enable``,                    loads only in its frame's cycles, when the register holds
-``padding_enable``,                    the same sample as in the design
-``eq_pin_enable``
-tile: ``config_enable``,               an extra load in a slot without a frame; the next frame
-``limit_enable``                       loads its own value before it uses the register
-tile: reset value of ``valid_seen``    the rebuild stage loads twice more after the reset, and
-                                       the first row of the first frame overwrites it
+tile: ``squarer_enable`` with one      the squarer's gate opens from 36 (or from 34) of an isolated
+phase bit stuck (30) or one term       frame instead of from 37, inside the span between the
+on for a whole slot (104)              ``xi_in`` and ``xf_out`` registers that the gate check
+                                       allows; the extra loads take the mixer's stale output, and
+                                       the frame's own samples replace it before the padding
+                                       takes them
+tile: ``padding_enable`` with one      the padding's gate also opens in 62 to 65, inside the same
+term on for a whole slot (108)         span; the delay line moves on after the frame's last sample
+                                       has gone to the reorder
 top: one adder bit of a forward        not analysed; the all-modules draw meets its bar without
 network's twiddle compressor           it
 top: read-ahead condition,             the staged channel reads belong to position 0 only, so
@@ -302,6 +371,10 @@ top: tile 13 ``valid_delayed`` held    the rebuild stage loads in every cycle; t
 high, tile 10 ``mixer_enable`` with    pipeline takes it only in the frame's rows, and the
 one term dropped                       dropped term is one that adds nothing at its phase
 =====================================  ============================================================
+
+The top's reasons come from reading the RTL against the runs in which each
+mutant survived, and none of the reasons is a proof. The top's draws run
+only its own bench, which has no gate check.
 
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design
