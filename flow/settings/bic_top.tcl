@@ -54,6 +54,13 @@ set memory_clock_names {clk wclk rclk}
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_levels 3
 
+# Repair
+# At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
+# 20 to 30 ps short. A higher price of period, with the higher effort that also places new logic again, took the
+# routed top from -3.3 to +15.9 ps in the flow's reading.
+set repair_area_per_period 20
+set repair_effort high
+
 # Hold repair margin at both corners, ps
 # The margin covers the step from estimated to extracted wires only, since the ECO stage repairs hold again on
 # extracted wires. At 12 ps the scan links and memory inputs took some 24,000 hold buffers.
