@@ -34,6 +34,14 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells bic_tile -grid_o
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: the M5 straps cross their M4 supply stripes
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
-    -halo {0.5 0.5 0.5 0.5}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Register files: M5 straps of their own every 1.08 um, joined to the M6 straps above
+# Each register file draws twice the power of an SRAM on a quarter of its width, and the one M5 strap a rail that
+# the top's grid leaves over it read 4.2% of drop at the slow corner (run top-e875acd), where the rest of the die
+# read at most 1.6%.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
