@@ -284,6 +284,10 @@ Ports of ``bic_tile``
 
 All tile ports are synchronous to ``clk``. ``rst_n`` is the synchronous,
 already synchronized, active-low reset from the strip's reset pipeline.
+Inside the tile it passes two more registers before it resets the stages and
+opens their clock gates, so the stages enter and leave reset two cycles after
+the pin. These two count among the four pipeline stages that the minimum
+length of ``rst_n`` allows for.
 ``_l`` and ``_r`` name the two sidebands. Complex ports are 24 bits packed as
 above.
 

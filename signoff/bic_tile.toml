@@ -48,7 +48,8 @@ module = "bic_twiddle_rom"
 text = ["6'd19: cosine", "6'd23: cosine", "6'd29: cosine", "6'd31: cosine", "6'd38: cosine", "6'd43: cosine", "6'd47: cosine", "6'd51: cosine", "6'd58: cosine", "6'd59: cosine", "6'd61: cosine", "6'd19: sine", "6'd23: sine", "6'd29: sine", "6'd31: sine", "6'd38: sine", "6'd43: sine", "6'd47: sine", "6'd51: sine", "6'd58: sine", "6'd59: sine", "6'd61: sine"]
 reason = "the angle is n2 * k1 for column and lane 0 to 15, whose low six bits never take these eleven values"
 
-# The tile alone at its ports: outputs held outside their frames' cycles, and a zero-tap frame after reset
+# The tile alone: outputs held outside their frames' cycles, a zero-tap frame after reset, initial slicing, and
+# each clock gate opening only in its stage's cycles or in the local reset
 [[extra_bench]]
 top = "bic_tile_tb"
 files = ["tb/bic_tile_tb.sv"]
