@@ -817,11 +817,15 @@ module bic_top_tb;
   endtask
 
   // Power-on: both resets at their minimum length from whatever state the flops start in
+  // The design's assertions are off until rst_n has been low for its minimum length, because before that
+  // they would sample a random power-up state, in which a local reset can read as released.
   task automatic power_on();
     reset_count = reset_count + 1;
+    $assertoff;
     fork
       begin
         #(RESET_CLK_CYCLES * clk_period_ns);
+        $asserton;
         rst_n = 1'b1;
         clk_reset_pin = 1'b0;
       end
