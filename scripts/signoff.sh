@@ -32,7 +32,7 @@ step signoff-bic_top signoff run signoff/bic_top.toml -j "$JOBS" --record
 
 # Power of the idle run on the same layout, for the idle power ratio
 step power-idle-bic_top signoff run signoff/bic_top.toml --only power -D workload=test=idle \
-  --out build/signoff/bic_top.idle
+  -D power_from=idle_from_ns -D power_to=idle_to_ns --out build/signoff/bic_top.idle
 
 # Own checks of what the command does not measure
 step own-checks make own-checks

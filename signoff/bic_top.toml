@@ -67,9 +67,14 @@ load_ff = 10
 # sooner; for power it runs at the 10 ns that the functional mode signs off.
 [vars]
 workload = "test=workload +pclk_ns=10"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
 
+# Power over the bench's steady stretch, which its run prints; the idle run of make signoff names its own
 [power]
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # APB bits that the register map leaves unused
 [[allow]]
