@@ -146,6 +146,7 @@ module bic_memories (
 
       bic_sram_64x256 u_rx (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (rx_enable),
         .write     (rx_write),
         .address   (rx_address),
@@ -155,6 +156,7 @@ module bic_memories (
 
       bic_sram_64x256 u_tap (
         .clk       (clk),
+        .scan_en   (scan_en),
         .enable    (tap_enable[2*s+h]),
         .write     (tap_write),
         .address   (tap_row),
@@ -165,6 +167,7 @@ module bic_memories (
 
     bic_regfile_64x64 u_dec (
       .clk          (clk),
+      .scan_en      (scan_en),
       .write        (result_write || init_write),
       .write_address(result_write ? result_address : init_address),
       .write_data   (result_dec[64*s +: 64]),
