@@ -10,15 +10,27 @@ set_wire_rc -clock -layer M5
 
 # Memory clock pins
 # Left on the clock, the memories would get a macro tree of their own, clocked well before the registers that
-# talk to them. They join the register tree after it is built.
+# talk to them. They join the register tree after it is built. A memory whose clock comes through a gate of its
+# own joins by that gate's clock pin.
 set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $memory_masters} continue
     foreach pin $memory_clock_names {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend memory_clock_pins $iterm [$iterm getNet]
-        $iterm disconnect
+        set gate NULL
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match $memory_clock_gate [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+        }
+        if {$gate ne "NULL"} {
+            set clock_pin [$gate findITerm CLK]
+            lappend memory_clock_pins $clock_pin [$clock_pin getNet] $iterm $gate
+            $clock_pin disconnect
+        } else {
+            lappend memory_clock_pins $iterm [$iterm getNet] $iterm NULL
+            $iterm disconnect
+        }
     }
 }
 
@@ -32,8 +44,8 @@ source $::env(CLOCK_TREE_HOOK)
 # after the registers around it, and hold repair then put some 14,000 buffers into the memories' inputs. Taken
 # from higher up, the memory is clocked a little ahead of its registers, which its 50 ps hold asks for.
 set block [ord::get_db_block]
-foreach {iterm net} $memory_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+foreach {iterm net memory_pin gate} $memory_clock_pins {
+    lassign [$memory_pin getAvgXY] found pin_x pin_y
     set best $net
     set best_distance inf
     set parent($net) ""
@@ -73,15 +85,24 @@ foreach {iterm net} $memory_clock_pins {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    set outline [[$iterm getInst] getBBox]
+    set outline [[$memory_pin getInst] getBBox]
     set step [ord::microns_to_dbu 3.0]
+    set side -1
+    set edge [$outline xMin]
     if {$pin_x > ([$outline xMin] + [$outline xMax]) / 2} {
-        set buffer_x [expr {[$outline xMax] + $step}]
-    } else {
-        set buffer_x [expr {[$outline xMin] - $step}]
+        set side 1
+        set edge [$outline xMax]
     }
-    $buffer setLocation $buffer_x $pin_y
+    $buffer setLocation [expr {$edge + $side * $step}] $pin_y
     $buffer setPlacementStatus PLACED
+
+    # A memory's own clock gate goes between its buffer and its pin, in a size that drives the pin
+    if {$gate ne "NULL"} {
+        $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+        $gate setLocation [expr {$edge + $side * $step}] $pin_y
+        $gate setPlacementStatus PLACED
+        $buffer setLocation [expr {$edge + 2 * $side * $step}] $pin_y
+    }
     puts "memory clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$source getName], $level levels above [$best getName]"
     array unset parent
 }

@@ -48,11 +48,14 @@ set clock_max_skew 40
 set clock_ndr root_only
 set memory_masters {fakeram7_64x256 fakeregfile_64x64}
 set memory_clock_names {clk wclk rclk}
-# Each memory clock pin has its own buffer, three tree levels above the nearest register leaf. Two levels
-# clocked the memories about 10 ps after their registers, four levels up to 107 ps before them, which cost
-# the write paths that much.
+# Each memory clock pin has its own gate beside it and a buffer beside the gate, taken from the tree four
+# levels above the nearest register leaf. Without the gates, three levels clocked the memories a little ahead
+# of their registers; the gate adds some 35 ps, which the fourth level takes back. A gate left where the placer
+# put it drove its pin over 200 ps of wire.
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
-set memory_clock_levels 3
+set memory_clock_gate ICGx*
+set memory_gate_cell ICGx3_ASAP7_75t_SL
+set memory_clock_levels 4
 
 # Repair
 # At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
