@@ -1162,16 +1162,23 @@ built. The builder's tree meets the insertion and skew targets of the
 strip as the flow measures them (see the run records), and the flat
 measurement over both levels is an own check.
 
-The clock pins of the ten SRAMs are taken off the clock before the tree is
-built, so that the builder does not give them a macro tree of their own.
-Each then gets a buffer of its own beside its pin, driven from the tree
-three levels above the register leaf nearest to it. Hung directly on that
-leaf, a memory's 25 fF and the wire to it came 125 ps after the registers
-around it, and hold repair put some 14,000 buffers into the memory inputs.
-From three levels up the memory is clocked some tens of ps ahead of its
-registers, which covers part of its 50 ps hold time. Two levels clocked
-the memories about 10 ps after their registers, and four levels up to
-107 ps before them, which the write paths then lost.
+Each memory clock pin (one on an SRAM, a read and a write clock on a
+register file) has a clock gate of its own, enabled by that port's access
+(``ce_in``, ``ren_in`` or ``wen_in``), so a memory's clock runs only in the
+cycles that the port table gives it. The macros draw all of their power on
+their clock edges: with free-running clocks the memories took 49 of the
+53 mW that the top drew when idle.
+
+The gates' clock pins are taken off the clock before the tree is built, so
+that the builder does not give the memories a macro tree of their own. Each
+gate then goes beside its memory pin, with a buffer of its own beside it,
+driven from the tree four levels above the register leaf nearest to the
+pin. Hung directly on that leaf, a memory's 25 fF and the wire to it came
+125 ps after the registers around it, and hold repair put some 14,000
+buffers into the memory inputs. Without the gates, three levels up clocked
+the memories some tens of ps ahead of their registers, which covers part of
+their 50 ps hold time; the gate adds some 35 ps, which the fourth level
+takes back.
 
 Clock gating
 ------------
@@ -1181,10 +1188,12 @@ just below the root of the tile's tree, enabled from the broadcast frame
 control (``seq_inv_valid``, ``seq_inv_first`` and ``seq_init_valid``)
 delayed to that stage. In the strip each network, each SRAM group with its
 read registers, the channel staging, the input assembly and the output
-stage has its own gate. Only the sequencer's state, the reset pipeline, the
-synchronizers and the APB registers run ungated, which keeps at least 95%
-of the flops behind a gate. The local reset and ``scan_en`` both force
-every gate open, the reset so that gated flops see it. With no pair in the
+stage has its own gate, and so has each memory clock pin. Only the
+sequencer's state, the reset pipeline, the synchronizers and the APB
+registers run ungated, which keeps at least 95% of the flops behind a gate.
+The local reset and ``scan_en`` both force every register's gate open, the
+reset so that gated flops see it. A memory's gate opens only for an access
+or ``scan_en``, because a memory holds no reset state. With no pair in the
 block every gate is closed and only the trunk and the tiles' root buffers
 toggle.
 
