@@ -68,9 +68,12 @@ Checks
      - 66% at the floorplan.
    * - ``check-power-bic_top`` (``power_ratio.py``)
      - ``power_mw`` of two sign-off runs of the top on the same layout: the
-       main run, whose power check takes the bench's ``+test=workload``,
-       and a second run of the power check on ``+test=idle``. The layout
-       files that both reports list must have equal hashes.
+       main run, whose power check takes the bench's ``+test=workload``
+       between the ``workload_from_ns`` and ``workload_to_ns`` that the run
+       prints, and a second run of the power check on ``+test=idle``
+       between ``idle_from_ns`` and ``idle_to_ns``. The layout files that
+       both reports list must have equal hashes. The tiles count as zero in
+       both, since their timing views carry no power.
      - Idle at most 15% of full load.
    * - ``check-ir-bic_top`` (``ir_split.py``)
      - ``ir_drop_pct`` of both levels' sign-off reports.
