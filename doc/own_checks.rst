@@ -72,8 +72,9 @@ Checks
        between the ``workload_from_ns`` and ``workload_to_ns`` that the run
        prints, and a second run of the power check on ``+test=idle``
        between ``idle_from_ns`` and ``idle_to_ns``. The layout files that
-       both reports list must have equal hashes. The tiles count as zero in
-       both, since their timing views carry no power.
+       both reports list must have equal hashes. Each tile copy counts with
+       the power of a tile run on the same window: the tile's whole run at
+       full load, and its own idle run in the idle one.
      - Idle at most 15% of full load.
    * - ``check-ir-bic_top`` (``ir_split.py``)
      - ``ir_drop_pct`` of both levels' sign-off reports.
