@@ -99,11 +99,15 @@ check-utilization-bic_tile:
 # the bench's idle run
 POWER_WORKLOAD_REPORT ?= $(BUILD)/signoff/bic_top/report.json
 POWER_IDLE_REPORT ?= $(BUILD)/signoff/bic_top.idle/report.json
+POWER_TILE_RUN ?= $(BUILD)/signoff/bic_tile/report.json
+POWER_TILE_WORKLOAD_REPORT ?= $(POWER_TILE_RUN)
+POWER_TILE_IDLE_REPORT ?= $(BUILD)/signoff/bic_tile.idle/report.json
 IR_TILE_REPORT ?= $(BUILD)/signoff/bic_tile/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/bic_top/report.json
 
 check-power-bic_top:
-	$(PYTHON) checks/power_ratio.py --workload $(POWER_WORKLOAD_REPORT) --idle $(POWER_IDLE_REPORT)
+	$(PYTHON) checks/power_ratio.py --workload $(POWER_WORKLOAD_REPORT) --idle $(POWER_IDLE_REPORT) \
+	  --tile-run $(POWER_TILE_RUN) --tile-workload $(POWER_TILE_WORKLOAD_REPORT) --tile-idle $(POWER_TILE_IDLE_REPORT)
 
 check-ir-bic_top:
 	$(PYTHON) checks/ir_split.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
@@ -157,17 +161,24 @@ own-checks:
 # ---- each check seen to fail on a broken input ----
 
 CHECK_CASES := tests/cases/own_checks
+POWER_TILE_CASES = --tile-run $(CHECK_CASES)/tile_workload_report.json --tile-workload $(CHECK_CASES)/tile_workload_report.json \
+  --tile-idle $(CHECK_CASES)/tile_idle_report.json
 CHECK_TESTS := $(CHECKS)/tests
 
 test-own-checks: $(TILE_CHECK_NETLIST) $(CHECK_MODELS)
 	@mkdir -p $(CHECK_TESTS)
-	$(PYTHON) checks/power_ratio.py --workload $(CHECK_CASES)/workload_report.json --idle $(CHECK_CASES)/idle_report.json
+	$(PYTHON) checks/power_ratio.py --workload $(CHECK_CASES)/workload_report.json --idle $(CHECK_CASES)/idle_report.json \
+	  $(POWER_TILE_CASES)
 	! $(PYTHON) checks/power_ratio.py --workload $(CHECK_CASES)/workload_report.json \
-	  --idle $(CHECK_CASES)/idle_no_power_report.json > $(CHECK_TESTS)/power_missing.txt
+	  --idle $(CHECK_CASES)/idle_no_power_report.json $(POWER_TILE_CASES) > $(CHECK_TESTS)/power_missing.txt
 	grep -H '^FAIL idle_power_ratio: .*no figure power_mw' $(CHECK_TESTS)/power_missing.txt
 	! $(PYTHON) checks/power_ratio.py --workload $(CHECK_CASES)/workload_report.json \
-	  --idle $(CHECK_CASES)/idle_other_layout_report.json > $(CHECK_TESTS)/power_layout.txt
-	grep -H '^FAIL idle_power_ratio: the runs read different layouts' $(CHECK_TESTS)/power_layout.txt
+	  --idle $(CHECK_CASES)/idle_other_layout_report.json $(POWER_TILE_CASES) > $(CHECK_TESTS)/power_layout.txt
+	grep -H '^FAIL idle_power_ratio: the top runs read different layouts' $(CHECK_TESTS)/power_layout.txt
+	! $(PYTHON) checks/power_ratio.py --workload $(CHECK_CASES)/workload_report.json --idle $(CHECK_CASES)/idle_report.json \
+	  --tile-run $(CHECK_CASES)/tile_workload_report.json --tile-workload $(CHECK_CASES)/tile_workload_report.json \
+	  --tile-idle $(CHECK_CASES)/workload_report.json > $(CHECK_TESTS)/power_tile_layout.txt
+	grep -H '^FAIL idle_power_ratio: the tile runs read different layouts' $(CHECK_TESTS)/power_tile_layout.txt
 	$(PYTHON) checks/ir_split.py --tile $(CHECK_CASES)/tile_ir_report.json --top $(CHECK_CASES)/top_ir_report.json
 	! $(PYTHON) checks/ir_split.py --tile $(CHECK_CASES)/tile_ir_report.json \
 	  --top $(CHECK_CASES)/top_ir_over_report.json > $(CHECK_TESTS)/ir_over.txt
