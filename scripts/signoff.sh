@@ -30,9 +30,10 @@ step layout make gds-bic_tile abstract-bic_tile gds-bic_top picture-bic_tile pic
 step signoff-bic_tile signoff run signoff/bic_tile.toml -j "$JOBS" --record
 step signoff-bic_top signoff run signoff/bic_top.toml -j "$JOBS" --record
 
-# Power of the idle run on the same layout, for the idle power ratio
-step power-idle-bic_top signoff run signoff/bic_top.toml --only power -D workload=test=idle \
-  -D power_from=idle_from_ns -D power_to=idle_to_ns --out build/signoff/bic_top.idle
+# Power of the idle run on the same layouts, at each level, for the idle power ratio
+IDLE=(-D workload=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns)
+step power-idle-bic_tile signoff run signoff/bic_tile.toml --only power "${IDLE[@]}" --out build/signoff/bic_tile.idle
+step power-idle-bic_top signoff run signoff/bic_top.toml --only power "${IDLE[@]}" --out build/signoff/bic_top.idle
 
 # Own checks of what the command does not measure
 step own-checks make own-checks
