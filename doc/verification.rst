@@ -376,6 +376,16 @@ The top's reasons come from reading the RTL against the runs in which each
 mutant survived, and none of the reasons is a proof. The top's draws run
 only its own bench, which has no gate check.
 
+The top rows above are from the draws of earlier RTL. The memory clock gates
+(commit fde78df) changed the text that the top's draws come from, and the
+draws of the same RTL in a function run ahead of the whole run
+``top-936ac3f`` caught 29 of 30 and 14 of 20 control mutants, each at or
+over its bar. The six control survivors are the kinds that the table lists
+(the input row address, the acknowledge synchronizer, ``config_enable`` of
+tiles 9 and 7, the reset value of tile 12's ``phase`` and tile 13's
+``valid_seen``). The one survivor of the all-modules draw, an inverted bit
+of the sequencer's ``holds_bank``, was not analysed.
+
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design
 and the mutant both end every read that is still open with ``apb_pslverr``
