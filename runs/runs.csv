@@ -23,3 +23,8 @@ top-945379d,bic_top,final,-8.3,-9.6,4.4,0,0,,,network and sequencer RTL, derated
 top-97d219e,bic_top,final,18.1,0,6.3,0,0,,,west band 40 um; ECO aims 12 ps above the clock; result not repeated after the packed arrays resynthesized
 top-e875acd,bic_top,final,-32.4,-2588,1.2,0,0,125531,,packed arrays, memory clocks three levels up, load strobe in the east band, tap read select over two cycles
 tile-e875acd,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: 24 pass; mutants control 10 of 20 open; coverage 100% lines and branches
+top-w2c,bic_top,final,-3.3,-3.3,4.5,0,0,,,working tree after af4d1d6: output gate enable on registered state and register-file M5 straps; sign-off timing read -8.8 ps setup (2 endpoints) and hold pass
+top-w2a,bic_top,final,-0.2,-0.2,5.0,0,0,,,top-w2c with repair's price of period at 20; sign-off timing read -12.7 ps setup (7 endpoints); drop analysis 2.96% VDD and a pass on VSS
+top-w2b,bic_top,final,15.9,0,4.0,0,0,,,top-w2a with high repair effort; sign-off timing passed every mode and corner: setup +21.3 ps and hold +4.4 ps; same layout as commit 7ff5bb9
+top-w3a,bic_top,final,-134.5,,0.8,0,0,,,top-w2b with a clock gate on each memory clock pin left where the placer put it: 220 ps from gate to pin
+top-w3,bic_top,final,12.7,0,2.3,0,0,,,gates beside the memory pins, buffer one level higher; sign-off timing +12.6 ps setup and +3.0 ps hold; drop 1.31% VDD and 1.14% VSS; power 72.0 mW full load and 5.23 mW idle; same layout as commit 936ac3f

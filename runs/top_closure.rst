@@ -98,3 +98,88 @@ clock gate enable, whose gate is clocked 120 ps before the strobe's register. Th
 not closed: the layouts of this series show the outcome moving by some 50 ps from one
 synthesis to the next, and the remaining stages need either more depth cut from the
 networks at the same latency or the gate enables registered next to their gates.
+
+Output gate and repair effort
+-----------------------------
+
+The whole sign-off run ``top-e875acd`` missed setup by 39.3 ps on ``out_ready`` into the
+enable of the output register's clock gate. The gate is clocked 120 ps before the registers
+that the port's budget counts from, and its cell asks 72 ps of setup. The gate now opens on
+registered state while the first beat waits, and ``out_ready`` picks the second beat at the
+448 register inputs (commit af4d1d6). The networks' rank 3 and pre-add stages, 20 to 23 ps
+short in that run, were left as they are: the place-and-route tool's logs showed that setup
+repair had stopped at every stage with two thirds of the core's room unused, because its
+default price of area outweighed the gain.
+
+Three layouts from the same netlist, each taken through sign-off's timing checks
+(``--only slack``), separated the two causes:
+
+============================  ===========  ===========  ===========
+figure                        top-w2c      top-w2a      top-w2b
+============================  ===========  ===========  ===========
+price of period, effort       default      20, normal   20, high
+setup, flow's reading         -3.3 ps      -0.2 ps      +15.9 ps
+setup, sign-off, slow corner  -8.8 ps      -12.7 ps     +21.3 ps
+endpoints missing setup       2            7            0
+hold, sign-off                pass         pass         +4.4 ps
+============================  ===========  ===========  ===========
+
+The higher effort also places new logic again after each repair, and that is what closed
+the networks' stages. The layout of ``top-w2b`` is the one that commit 7ff5bb9 builds, byte
+for byte. A price alone (``top-w2a``) met the flow's reading but not sign-off's, which
+reads the long input-beat and load-strobe nets 5 to 12 ps slower than the flow.
+
+Static drop
+-----------
+
+Sign-off's drop analysis of ``top-e875acd`` put the worst VDD point at a decision register
+file, 4.22%. Each register file draws 8 mW, all of it from its two clock pins, on a
+quarter of an SRAM's width, and the top's grid left one M5 strap of each rail over it,
+which carried the whole current. Register-file M5 straps every 1.08 um took the drop to
+2.96% on VDD in ``top-w2a`` and VSS under the 2.2% share.
+
+What remained was in the M6 and M7 straps above the register files and in the 20 um to the
+nearest VDD bump. We ran the place-and-route tool's own drop analysis on floorplans with the
+memories' powers alone, which read 3.08% where sign-off read 2.96%: a second M8 and M9 strap
+for each rail between the bump straps gave 2.63%, and moving the bump grid so that a VDD and
+a VSS bump stand equally far from the register files gave 2.50%. Neither met 2.2%, and
+neither is in the layout.
+
+Memory clock gates
+------------------
+
+The memories draw all of their power on their clock edges, and their clocks ran in every
+cycle: the idle run's power check on ``top-w2b`` read 52.7 mW, 48.8 of it in the ten
+memories. Each memory clock pin now has a gate that opens only for that port's access
+(commit fde78df). The first layout with the gates (``top-w3a``) missed setup by 134 ps,
+because the placer left the gates far from the memory pins and each drove its pin through
+220 ps of wire. The tree stage now puts each gate beside its pin, in the ICGx3 size, with the
+memory's buffer beside the gate and one tree level higher to take back the gate's delay
+(commit 8d0a209). That layout, ``top-w3``, is the one that commit 936ac3f builds.
+
+The power check had also averaged whole bench runs, start-up and drain included, so it read
+the design's logic at about a tenth of its load. It now takes the stretches that the bench
+prints for its steady workload and its idle run (commit 432155e).
+
+============================  ===========  ===========
+figure                        top-w2b      top-w3
+============================  ===========  ===========
+setup, flow / sign-off        +15.9/+21.3  +12.7/+12.6
+hold, sign-off                +4.4 ps      +3.0 ps
+full-load power (window)      not run      72.0 mW
+memories at full load         n/a          15.9 mW
+idle power (window)           52.7 mW (1)  5.23 mW
+static drop VDD / VSS         2.96% (2)    1.31% / 1.14%
+============================  ===========  ===========
+
+(1) averaged over the whole idle run. (2) ``top-w2a``, same grid, power averaged over the
+whole workload run.
+
+The gated layout passes sign-off's timing in every mode and corner, its drop analysis on
+both rails and its power check, and its routed netlist proves equal to the RTL. The gate
+simulation of that sign-off run failed in every run from a random start, on the tile's
+reorder assertion at the first clock edge: the assertions sampled a random local reset as
+released. The top testbench now turns the design's assertions on once ``rst_n`` has been low
+for its minimum length (commit dcc89e0); rebuilt from sign-off's command lines, its runs of
+``workload``, ``idle`` and ``midpair`` pass on the synthesized netlist from two random
+starts. The whole run of ``top-936ac3f`` repeats all of these.
