@@ -54,3 +54,14 @@ reason = "the angle is n2 * k1 for column and lane 0 to 15, whose low six bits n
 top = "bic_tile_tb"
 files = ["tb/bic_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Power over the top bench's steady stretch, which its run prints; the idle run of make signoff names its own
+[vars]
+workload = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
+
+[power]
+workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
