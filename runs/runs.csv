@@ -28,3 +28,5 @@ top-w2a,bic_top,final,-0.2,-0.2,5.0,0,0,,,top-w2c with repair's price of period 
 top-w2b,bic_top,final,15.9,0,4.0,0,0,,,top-w2a with high repair effort; sign-off timing passed every mode and corner: setup +21.3 ps and hold +4.4 ps; same layout as commit 7ff5bb9
 top-w3a,bic_top,final,-134.5,,0.8,0,0,,,top-w2b with a clock gate on each memory clock pin left where the placer put it: 220 ps from gate to pin
 top-w3,bic_top,final,12.7,0,2.3,0,0,,,gates beside the memory pins, buffer one level higher; sign-off timing +12.6 ps setup and +3.0 ps hold; drop 1.31% VDD and 1.14% VSS; power 72.0 mW full load and 5.23 mW idle; same layout as commit 936ac3f
+tile-eb7029a,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: SIGNOFF PASS; mutants 29 of 30 and control 18 of 20; coverage 100% lines and branches; drop 0.22%
+top-936ac3f,bic_top,signoff,12.6,0,3.0,0,0,,,whole run in 141 minutes: 28 checks pass; clocks fails on port register skew 37.1 ps against 34 ps; drop 1.31% VDD and 1.14% VSS; DRC on 368 of 1836 windows passes

@@ -61,3 +61,66 @@ last ran on the layout of commit 945379d: scan shift failed on the port-named ne
 commit 97d219e renames, the reset check, flops gated (97.9%) and SLVT share (16.6%)
 passed, and flat timing read setup +10.2 ps, hold -22.1 ps, insertion 302 ps and skew
 118 ps at the slow corner, against estimated parasitics of the tile.
+
+Second whole sign-off run of the top
+====================================
+
+Run ``top-936ac3f``: ``signoff run signoff/bic_top.toml -j 4 --record`` on the top's final
+layout of commit 936ac3f, built from synthesis in 8 minutes (setup +12.7 ps and hold +2.3 ps in
+the flow's reading, no router violation), after the tile's whole run ``tile-eb7029a`` had
+passed on the same tile layout and RTL. It took 141 minutes, most of them in DRC, which
+the command runs over 368 windows of the die.
+
+======  ==========================================================================
+result  checks
+======  ==========================================================================
+PASS    lock, size, structure, design, equiv, bench, crossings, coverage, rtl,
+        placement, gatesim, grid, mutants, lvs, electrical, parasitics, slack,
+        corners, macros, power, ir, exceptions, constrained, sdc, routing, drc, levels, goals
+FAIL    clocks (15 of 16 items)
+======  ==========================================================================
+
+::
+
+    FAIL  clocks  fail port_skew/func/SS/clk: 0.037111 ns (at most 0.034),
+                  u_output.out_data[254]$_DFFE_PP_/CLK at 0.4535, mean 0.4164;
+                  369 of 853 port registers over
+    PASS  slack   48 of 48 items passed
+    PASS  ir      2 of 2 items passed
+    PASS  drc     3 of 3 items passed
+          note: the deck ran on 368 of the die's 1836 windows; --seed draws others
+          note: 231956 markers lie in 15 rules that stock blocks break too, and are not judged
+    SIGNOFF FAIL bic_top (not signed off): 28 passed; failed: clocks
+
+Setup passes at +12.6 ps (SS) and hold at +3.0 ps (FF) in every mode. The static drop is
+1.31% on VDD and 1.14% on VSS. The port registers' clocks spread 3 ps more than the
+limit: the 448 output registers sit behind the output stage's clock gate, whose subtree
+reaches them up to 37 ps after the mean of all port registers. The item was not on the
+pending list when the run started, because the same layout had not been through the
+clocks check before; it is listed now. The fix is a tree that holds the output
+registers to the port registers' mean, for instance by a shallower subtree below that gate
+or a skew bound for the port registers in the tree stage, in the next layout.
+
+Own checks on the same layouts (``make own-checks``; the power ratio from the power runs
+named in the README):
+
+============================  =====================================================
+check                         result
+============================  =====================================================
+scan shift, both levels       pass: 4 tile chains, 9 top chains, 83,402 flops
+reset propagation             pass: no control output unknown after reset
+flops behind a gate           pass: 97.96% (tile), 97.91% (top)
+SLVT share                    pass: 15.63% (tile), 17.73% over both levels
+tile utilization              pass: 65.9% at the floorplan
+flat timing, both levels      fail: hold -12.2 ps at FF; setup +10.2 ps at SS;
+                              insertion 295 ps, skew 92.5 ps
+static drop split             pass: tile 0.223%, top 1.308%, sum 1.531%
+idle power ratio              pass: 7.87%, 20.6 of 261.5 mW, tiles included
+============================  =====================================================
+
+The flat check misses hold on two kinds of path: scan links between the channel staging
+rows, in the functional mode where ``scan_en`` holds their inputs, and the write data of a
+register file, whose typical-only view asks 50 ps of hold at the fast corner. Sign-off's own
+timing of the same endpoints, with its own parasitics, reads +15 ps and +43 ps; the flat
+check uses the flow's parasitics. A session with the fast corner alone read the same
+-12.2 ps, so the two corners of one session are not the cause.

@@ -6,55 +6,65 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**The design is not signed off.** The tile passes every sign-off check but its control mutants. The top is
-routed with no violation, proves equal to its RTL and has a GDS, but it misses setup by 39 ps in sign-off,
-its static drop is over its share, and its first whole sign-off run was stopped in DRC (runs/top_signoff.rst).
+**The design is not signed off.** The tile is signed off: its whole sign-off run `tile-eb7029a` ends in
+SIGNOFF PASS. The top's whole run `top-936ac3f` passes 28 checks, setup, hold, static drop, DRC, LVS and gate
+simulation among them, and fails one item: the skew of its port registers, 37.1 ps against 34 ps, because the
+output registers behind their clock gate are clocked late. The own flat timing check over both levels misses
+hold by 12.2 ps at the fast corner.
 
-![bic_top, routed (run top-e875acd)](doc/images/bic_top.png)
+![bic_top, routed (run top-936ac3f)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `make signoff` on commit e875acd (runs `tile-e875acd` and
-`top-e875acd`) unless the row names another run; `runs/` holds their records.
+Figures come from the whole sign-off runs `tile-eb7029a` (commit eb7029a) and `top-936ac3f` (commit 936ac3f),
+which read the same tile layout, unless the row names another run. The power rows come from power-only runs of
+the sign-off command on the layouts of commit 936ac3f, over the steady stretches that the bench prints
+(runs/top_closure.rst). `runs/` holds the records.
 
 | target | limit | result | run |
 |---|---|---|---|
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +13.2 ps | tile-e875acd |
-| tile hold, FF | slack at least 0 | +7.2 ps | tile-e875acd |
-| tile DRC, LVS, IR (0.3%), gate simulation | pass | pass | tile-e875acd |
-| tile coverage | 90% lines and branches | 100% and 100% | tile-e875acd |
-| tile mutants | 26 of 30, control 14 of 20 | 26 of 30, control 10 of 20 (open) | tile-e875acd |
-| top routing | no violation | 0 router violations | top-e875acd (flow) |
-| top setup, SS | slack at least 0 | -39.3 ps, 155 endpoints (open) | top-e875acd |
-| top hold | slack at least 0 | pass at every corner | top-e875acd |
-| top static IR drop | at most 2.2% | 4.22% VDD, 3.16% VSS, from the drop logs (open) | top-e875acd |
-| top LVS, equivalence, crossings, coverage, mutants | pass | pass | top-e875acd |
-| SLVT share | at most 32% | 16.6% of all cells, tiles included | own check, layout of top-945379d |
-| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, layout of top-945379d |
-| idle power | at most 15% of full load | not measured (open) | |
-| insertion, skew across levels | 650 ps, 120 ps | 302 ps, 118 ps, flat hold -22 ps (open) | own check, layout of top-945379d |
+| tile setup, SS, 5% OCV | slack at least 0 | +13.2 ps | tile-eb7029a |
+| tile hold, FF | slack at least 0 | +7.2 ps | tile-eb7029a |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches | tile-eb7029a |
+| tile mutants | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 | tile-eb7029a |
+| tile static drop | at most 0.3% | 0.22% | tile-eb7029a |
+| top setup, SS, 5% OCV | slack at least 0 | +12.6 ps | top-936ac3f |
+| top hold, FF | slack at least 0 | +3.0 ps | top-936ac3f |
+| top static drop | at most 2.2% | 1.31% VDD, 1.14% VSS; 1.53% with the tile's 0.22% | top-936ac3f |
+| top DRC, LVS, routing | pass | pass (DRC on 368 of 1,836 windows, as the command draws them) | top-936ac3f |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; mutants 29 of 30, control 14 of 20 | top-936ac3f |
+| flat timing over both levels | setup and hold at least 0 | setup +10.2 ps (SS), hold -12.2 ps (FF) (open) | own check, layout of 936ac3f |
+| insertion, skew across levels | 650 ps, 120 ps | 295 ps, 92.5 ps | own check, layout of 936ac3f |
+| idle power | at most 15% of full load | 7.9%: 20.6 of 261.5 mW, the sixteen tiles included | power runs on the layouts of 936ac3f |
+| SLVT share | at most 32% | 17.7% of all cells, tiles included | own check, layout of 936ac3f |
+| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, layout of 936ac3f |
 | tile utilization | 66% | 65.9% at floorplan, 69.6% routed | tile-02c430e |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 67,496 synthesized | tile-e875acd, top-e875acd |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 66,066 synthesized | tile-eb7029a, top-936ac3f |
 
-`runs/top_signoff.rst` says which checks of the top's whole run ended, which did not, and why.
+The top's port register skew is the one item of its whole run that fails (runs/top_signoff.rst).
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with ten
-runs checked against the model and the tile's own testbench, the schedule with no port conflict, the tile to
-GDS with every sign-off check but its control mutants, and the top to GDS with a clean route, equivalence to
-its RTL and scan chains that the own check shifts through.
+runs checked against the model and the tile's own testbench, the schedule with no port conflict, the tile to GDS
+with SIGNOFF PASS (run `tile-eb7029a`), and the top to GDS with setup and hold met in every mode and corner,
+its static drop within its share, a clean route, equivalence to its RTL, gate simulation from random starts, and
+scan chains that the own check shifts through. The own checks of scan shift, reset propagation, clock gating,
+SLVT share, insertion and skew and the idle power ratio pass (doc/own_checks.rst).
 
-Open, each with its figure in `signoff/pending`: the top's setup timing, the control mutants of both levels
-(survivors that change no output in any run, listed with reasons in doc/verification.rst), and the top items
-that its whole run reports in `runs/top_signoff.rst`.
+Open, each with its figure in `signoff/pending`: the top's port register skew (clocks), to be mended by a tree
+that holds the output registers to the port registers' mean arrival in the next layout, and hold at the fast
+corner in the own flat timing check, which reads the flow's parasitics where sign-off's own timing of the same
+endpoints passes. The top's six control-mutant survivors are listed in doc/verification.rst; both of its draws
+meet their bars.
 
-RTL freeze: the RTL is frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
-or a failing test, named in its commit message; a6f10d9 (assertions only, for the top's gate simulation) is the
-one so far.
+RTL freeze: the RTL was frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
+or a failing test, named in its commit message. Since the freeze: a6f10d9 (tile assertions, for the top's gate
+simulation), af4d1d6 (the output register's clock gate enable, for setup at the slow corner) and fde78df (a
+clock gate on each memory clock pin, for idle power and static drop).
 
 ## Building and testing
 
