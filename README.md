@@ -53,7 +53,8 @@ runs checked against the model and the tile's own testbench, the schedule with n
 with SIGNOFF PASS (run `tile-eb7029a`), and the top to GDS with setup and hold met in every mode and corner,
 its static drop within its share, a clean route, equivalence to its RTL, gate simulation from random starts, and
 scan chains that the own check shifts through. The own checks of scan shift, reset propagation, clock gating,
-SLVT share, insertion and skew and the idle power ratio pass (doc/own_checks.rst).
+SLVT share, tile utilization, insertion and skew, the drop split and the idle power ratio pass
+(doc/own_checks.rst).
 
 Open, each with its figure in `signoff/pending`: the top's port register skew (clocks), to be mended by a tree
 that holds the output registers to the port registers' mean arrival in the next layout, and hold at the fast
