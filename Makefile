@@ -108,7 +108,7 @@ $$($(1)_DIR)/route_global/route_global.odb: $$($(1)_DIR)/route_global/inputs.sha
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/route_global.log flow/route_global.tcl
 
 $$($(1)_DIR)/cts/inputs.sha: $$($(1)_DIR)/place/place.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
-    flow/settings/$(1).tcl flow/cts.tcl flow/clock_leaves.tcl flow/check_supplies.tcl $$(CLOCK_TREE_HOOK) FORCE
+    flow/settings/$(1).tcl flow/cts.tcl flow/clock_leaves.tcl flow/port_clock.tcl flow/check_supplies.tcl $$(CLOCK_TREE_HOOK) FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/cts/cts.odb: $$($(1)_DIR)/cts/inputs.sha

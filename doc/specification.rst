@@ -1180,6 +1180,15 @@ the memories some tens of ps ahead of their registers, which covers part of
 their 50 ps hold time; the gate adds some 35 ps, which the fourth level
 takes back.
 
+The port budgets count from the mean clock arrival at the top's registers,
+and the registers on port paths must be clocked within 5% of the period
+(34 ps) of that mean at every corner. The output stage's gate in front of
+the 448 output registers hangs on a leaf of the tree and drives three
+levels of its own, which clocked them 37 ps after the mean at the slow
+corner. That gate therefore takes its clock one buffer higher up the tree
+than the builder hung it, which saves the leaf buffer. The tree stage
+reports the port registers' spread around the mean at each corner.
+
 Clock gating
 ------------
 

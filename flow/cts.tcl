@@ -108,6 +108,12 @@ foreach {iterm net memory_pin gate} $memory_clock_pins {
 }
 source $::env(FLOW_DIR)/clock_leaves.tcl
 
+# Port register gates, taken higher up the tree where the level lists them
+source $::env(FLOW_DIR)/port_clock.tcl
+if {[info exists port_clock_gates]} {
+    raise_port_gates $port_clock_gates
+}
+
 # Port budgets count from the registers' mean clock arrival, which exists only now
 set ::clock_tree_built 1
 ::read_constraints
@@ -116,6 +122,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+report_port_registers clk
 
 # Setup, then hold at both corners with a margin for routing and flat timing
 repair_design
@@ -138,6 +145,7 @@ foreach corner $corners {
     report_clock_latency -corner $corner -digits 1
     report_clock_skew -corner $corner -digits 1
 }
+report_port_registers clk
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/cts_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.txt

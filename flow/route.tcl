@@ -22,7 +22,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on routed wires
+# A level may close setup first while the miss on routed wires is small: design repair resizes loads down to
+# sharpen edges over the blocks, which took the top from -45 to -563 ps, past the share of the period above
+# which setup repair no longer pays higher prices, and it then stopped at -165 ps (RSZ-9962).
 global_route -start_incremental
+if {[info exists route_setup_first] && $route_setup_first} {
+    repair_timing -setup
+}
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

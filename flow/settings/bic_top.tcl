@@ -56,6 +56,10 @@ set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set memory_clock_gate ICGx*
 set memory_gate_cell ICGx3_ASAP7_75t_SL
 set memory_clock_levels 4
+# The output stage's gate in front of the 448 output registers hangs on a leaf of the tree and drives three
+# levels of its own, so they came 37 ps after the registers' mean arrival at the slow corner (run top-936ac3f),
+# where sign-off allows 34 ps for port registers. Its clock comes from one buffer higher, which saves the leaf.
+set port_clock_gates {u_output.u_out_gate.u_cell 1}
 
 # Repair
 # At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
@@ -63,6 +67,9 @@ set memory_clock_levels 4
 # routed top from -3.3 to +15.9 ps in the flow's reading.
 set repair_area_per_period 20
 set repair_effort high
+
+# Setup repair on global-route wires before design repair (see flow/route.tcl)
+set route_setup_first 1
 
 # Hold repair margin at both corners, ps
 # The margin covers the step from estimated to extracted wires only, since the ECO stage repairs hold again on

@@ -1,0 +1,98 @@
+# Port registers' clock: gates in front of port registers taken higher up the tree, and the spread of the port
+# registers' clock arrival around their mean, which the port budgets count from
+
+# Port registers: those that the stream ports (in_*, out_*) reach or come from without a register between
+proc port_registers {} {
+    set inputs [get_ports -quiet -filter "direction == input" {in_* out_*}]
+    set outputs [get_ports -quiet -filter "direction == output" {in_* out_*}]
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    }
+    set pins {}
+    foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+        set pin [get_pins -quiet "$cell/CLK"]
+        if {[llength $pin] && [get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock arrival at a register's clock pin at one corner, midway between its early and late arrival, in ps
+proc register_clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set number {[-+0-9.eE]+}
+    if {![regexp "\\($clock \\^\\) r ($number):($number)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin] at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Spread of the port registers' clock arrival around the mean arrival at all the clock's registers (macros and
+# clock gates aside), which the port budgets count from, at each corner, in ps
+proc report_port_registers {clock} {
+    set pins [port_registers]
+    if {![llength $pins]} {
+        puts "port registers: none"
+        return
+    }
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        lappend registers $pin
+    }
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set sum 0.0
+        foreach pin $registers {
+            set sum [expr {$sum + [register_clock_arrival $pin $clock $corner]}]
+        }
+        set mean [expr {$sum / [llength $registers]}]
+        set worst 0.0
+        set worst_pin [lindex $pins 0]
+        foreach pin $pins {
+            set deviation [expr {[register_clock_arrival $pin $clock $corner] - $mean}]
+            if {abs($deviation) > abs($worst)} {
+                set worst $deviation
+                set worst_pin $pin
+            }
+        }
+        puts [format "port registers of %s at %s: %d, mean clock arrival of %d registers %.1f ps, furthest %+.1f ps at %s" \
+            $clock $corner [llength $pins] [llength $registers] $mean $worst [get_full_name $worst_pin]]
+    }
+}
+
+# A clock gate of port registers hangs on a leaf of the register tree and drives a tree of its own, so its
+# registers come a gate and a few buffers after the other port registers. Each gate listed with a number of
+# levels takes its clock that many buffers higher up the tree.
+proc raise_port_gates {gates} {
+    set block [ord::get_db_block]
+    foreach {name levels} $gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "port clock gate $name not found"
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set level 0
+        while {$level < $levels} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            incr level
+        }
+        if {$level != $levels} {
+            error "port clock gate $name: only $level of $levels buffers above it"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "port clock gate: $name from [$net getName], $level levels higher"
+    }
+}
