@@ -46,6 +46,19 @@ def latency(text, name):
     return float(total.group(1)), float(total.group(2)), float(skew.group(1))
 
 
+def registers(text, name):
+    """Earliest early and latest late clock arrival at the registers, and the memories' line as written."""
+    found = {}
+    for line in text.splitlines():
+        match = re.match(r"^(registers|memories) (\d+)(?: early (-?[\d.]+) (\S+) late (-?[\d.]+) (\S+))?$", line)
+        if not match:
+            fail("unread line in %s: %s" % (name, line.strip()))
+        found[match.group(1)] = match
+    if "registers" not in found or not found["registers"].group(3):
+        fail("no register latency in %s" % name)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", help="the folder that flat_timing.tcl wrote")
@@ -53,9 +66,17 @@ def main():
     arguments = parser.parse_args()
     folder = arguments.reports
 
-    header = dict(line.split(" ", 1) for line in read(folder, "run.txt").splitlines() if " " in line)
-    if header.get("tiles") != "16":
-        fail("the run linked %s tile copies" % header.get("tiles"))
+    header = {}
+    for corner in ("slow", "fast"):
+        header = dict(line.split(" ", 1) for line in read(folder, "run_%s.txt" % corner).splitlines() if " " in line)
+        if header.get("tiles") != "16":
+            fail("the run linked %s tile copies at %s" % (header.get("tiles"), corner))
+        unannotated = header.get("unannotated", "").split()
+        if not unannotated or not unannotated[0].isdigit():
+            fail("no count of drivers without parasitics at %s" % corner)
+        if int(unannotated[0]) > 0:
+            fail("%s loaded drivers without parasitics at %s, such as %s" % (
+                unannotated[0], corner, " ".join(unannotated[1:])))
     run = header.get("run", "?")
     label = " (placement estimate)" if arguments.estimate else ""
     print("run %s%s" % (run, label))
@@ -65,11 +86,20 @@ def main():
     misses = []
     print("%-6s %10s %10s %12s %12s %10s" % ("corner", "setup ps", "hold ps", "latency min", "latency max", "skew ps"))
     figures = []
+    notes = []
     for corner in ("slow", "fast"):
         setup = worst_slack(read(folder, "setup_%s.txt" % corner), "setup_%s.txt" % corner)
         hold = worst_slack(read(folder, "hold_%s.txt" % corner), "hold_%s.txt" % corner)
-        early, late, skew = latency(read(folder, "latency_%s.txt" % corner), "latency_%s.txt" % corner)
+        # every clock pin, memories included, as the latency report gives it; the targets bound the registers
+        latency(read(folder, "latency_%s.txt" % corner), "latency_%s.txt" % corner)
+        found = registers(read(folder, "registers_%s.txt" % corner), "registers_%s.txt" % corner)
+        early, late = float(found["registers"].group(3)), float(found["registers"].group(5))
+        skew = late - early
         print("%-6s %10.1f %10.1f %12.1f %12.1f %10.1f" % (corner, setup, hold, early, late, skew))
+        memories = found.get("memories")
+        if memories and memories.group(3):
+            notes.append("%s: %s memory clock pins, %s to %s ps, not judged" % (
+                corner, memories.group(2), memories.group(3), memories.group(5)))
         figures += [("flat_setup_wns_ps_" + corner, setup), ("flat_hold_wns_ps_" + corner, hold),
                     ("clk_insertion_ps_" + corner, late), ("clk_skew_ps_" + corner, skew)]
         if setup < 0:
@@ -80,6 +110,8 @@ def main():
             misses.append("insertion %.1f ps at %s" % (late, corner))
         if skew > SKEW_PS:
             misses.append("skew %.1f ps at %s" % (skew, corner))
+    for note in notes:
+        print("NOTE %s" % note)
     for name, value in figures:
         print("FIGURE %s %.1f" % (name, value))
     if misses:

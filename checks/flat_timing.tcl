@@ -1,4 +1,8 @@
-# Flat timing of bic_top with its sixteen tile copies, and clk insertion and skew over both levels
+# Flat timing of bic_top with its sixteen tile copies at one corner, and clk insertion and skew over both levels
+#
+# One corner a session: with several corners loaded, a view or a generated clock can take the slow corner's
+# delays at the fast one. Each level's parasitics are read once for the top and once for each tile copy under
+# its instance; the run counts the drivers left without parasitics, which flat_timing.py judges.
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -17,22 +21,31 @@ proc must_exist {paths} {
     }
 }
 
+set corner [need CORNER]
 set top_netlist [need TOP_NETLIST]
 set tile_netlist [need TILE_NETLIST]
 set sdc [need TOP_SDC]
 set report [need REPORT]
 set run [need RUN]
-set spefs [dict create slow [list [need TOP_SPEF_SLOW] [need TILE_SPEF_SLOW]] fast [list [need TOP_SPEF_FAST] [need TILE_SPEF_FAST]]]
-must_exist [list $top_netlist $tile_netlist $sdc {*}[dict get $spefs slow] {*}[dict get $spefs fast]]
+set top_spef [need TOP_SPEF]
+set tile_spef [need TILE_SPEF]
+must_exist [list $top_netlist $tile_netlist $sdc $top_spef $tile_spef]
 
-# Corners
-# The memories have a typical view only, which serves both corners
-define_corners slow fast
-foreach corner {slow fast} variable {SLOW_LIBS FAST_LIBS} {
-    foreach lib [concat [need $variable] [need SRAM_LIBS]] {
-        must_exist [list $lib]
-        read_liberty -corner $corner $lib
+# The corner's cells; the memories have a typical view only, which serves every corner
+define_corners $corner
+foreach lib [concat [need LIBS] [need SRAM_LIBS]] {
+    must_exist [list $lib]
+    read_liberty -corner $corner $lib
+}
+set memory_cells {}
+foreach lib [need SRAM_LIBS] {
+    foreach cell [get_lib_cells -quiet "[file rootname [file tail $lib]]/*"] {
+        lappend memory_cells [get_name $cell]
     }
+}
+if {![llength $memory_cells]} {
+    puts "FAIL flat_timing: no memory cells in [need SRAM_LIBS]"
+    exit 1
 }
 
 # Both levels' netlists, linked as one hierarchy
@@ -47,16 +60,13 @@ if {[llength $tiles] != 16} {
 }
 
 # Parasitics: the top's nets, then each tile copy's under its instance
-proc read_parasitics {spefs tiles} {
-    foreach corner {slow fast} {
-        lassign [dict get $spefs $corner] top_spef tile_spef
-        read_spef -corner $corner $top_spef
-        foreach tile $tiles {
-            read_spef -corner $corner -path [get_full_name $tile] $tile_spef
-        }
+proc read_parasitics {corner top_spef tile_spef tiles} {
+    read_spef -corner $corner $top_spef
+    foreach tile $tiles {
+        read_spef -corner $corner -path [get_full_name $tile] $tile_spef
     }
 }
-read_parasitics $spefs $tiles
+read_parasitics $corner $top_spef $tile_spef $tiles
 
 # The SDC's port budgets count from the mean clock arrival, which needs the parasitics, and its loads need them
 # read again afterwards
@@ -65,21 +75,82 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_parasitics $spefs $tiles
+read_parasitics $corner $top_spef $tile_spef $tiles
+
+# Drivers without parasitics whose net has a load: each one is a net timed as a bare pin. Drivers of unused
+# outputs (a half adder's unread carry, a memory's unread bits) have no net to annotate and do not count.
+proc loaded_unannotated {} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set loaded {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            error "unread line of the parasitic annotation report: $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend loaded $name
+        }
+    }
+    return $loaded
+}
+
+# Clock arrival at every register of both levels, early and late with their derates and without CRPR, as the
+# latency report counts them; the memories' clock pins, which the tree clocks early on purpose for their hold
+# time, are reported apart and not judged, since the targets bound registers
+proc register_latency {clock corner} {
+    set number {[-+0-9.eE]+}
+    set registers {}
+    set memories {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+        if {![regexp "\\($clock \\^\\) r ($number):($number)" $text -> early late]} {
+            error "no rising arrival of $clock at [get_full_name $pin]"
+        }
+        if {[get_property $cell ref_name] in $::memory_cells} {
+            lappend memories [list $early $late [get_full_name $pin]]
+        } else {
+            lappend registers [list $early $late [get_full_name $pin]]
+        }
+    }
+    set lines {}
+    foreach {kind pins} [list registers $registers memories $memories] {
+        if {![llength $pins]} {
+            lappend lines "$kind 0"
+            continue
+        }
+        set first [lindex [lsort -real -index 0 $pins] 0]
+        set last [lindex [lsort -real -index 1 $pins] end]
+        lappend lines [format "%s %d early %.1f %s late %.1f %s" $kind [llength $pins] [lindex $first 0] \
+            [lindex $first 2] [lindex $last 1] [lindex $last 2]]
+    }
+    return [join $lines "\n"]
+}
 
 # Reports, one file each, read by flat_timing.py
 file mkdir $report
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -format slack_only -digits 1 > $report/setup_$corner.txt
-    report_checks -scenes $corner -path_delay min -format slack_only -digits 1 > $report/hold_$corner.txt
-    report_clock_latency -clocks clk -scenes $corner -include_internal_latency -digits 1 > $report/latency_$corner.txt
-}
-report_checks -scenes slow -path_delay max -group_path_count 10 -format end -digits 1 > $report/setup_paths.txt
-report_checks -scenes fast -path_delay min -group_path_count 10 -format end -digits 1 > $report/hold_paths.txt
-set done [open $report/run.txt w]
+report_parasitic_annotation > $report/annotation_$corner.txt
+set unannotated [loaded_unannotated]
+report_checks -path_delay max -format slack_only -digits 1 > $report/setup_$corner.txt
+report_checks -path_delay min -format slack_only -digits 1 > $report/hold_$corner.txt
+report_clock_latency -clocks clk -include_internal_latency -digits 1 > $report/latency_$corner.txt
+set latency [open $report/registers_$corner.txt w]
+puts $latency [register_latency clk [[lindex [sta::scenes] 0] name]]
+close $latency
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report/setup_paths_$corner.txt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $report/hold_paths_$corner.txt
+set done [open $report/run_$corner.txt w]
 puts $done "run $run"
 puts $done "top $top_netlist"
 puts $done "tile $tile_netlist"
-puts $done "spef [dict get $spefs slow] [dict get $spefs fast]"
+puts $done "spef $top_spef $tile_spef"
 puts $done "tiles [llength $tiles]"
+puts $done "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
 close $done

@@ -81,16 +81,27 @@ Checks
      - Tile at most 0.3%, top at most 2.2%, sum at most 2.5%.
    * - ``check-clock-bic_top``
        (``flat_timing.tcl``, ``flat_timing.py``)
-     - OpenSTA on the top's netlist with the sixteen tile copies linked
-       from the tile's netlist. Each copy gets the tile's parasitics with
-       ``read_spef -path``. Parasitics are the flow's extraction
+     - The layout tool's timer on the top's netlist with the sixteen tile
+       copies linked from the tile's netlist, one corner a session. Each
+       copy gets the tile's parasitics with ``read_spef -path``, and the
+       run counts the drivers with loads that are left without
+       parasitics. Parasitics are the flow's extraction
        (``final/final.spef``) for a level whose layout is final, and
        estimates from the placement otherwise; the result then says
        "placement estimate". Clocks are propagated. The SDC is the top's
-       functional one.
-     - Setup and hold slack not negative at SS and FF; insertion from the
-       ``clk`` pin to every register of both levels at most 650 ps, and
-       skew at most 120 ps.
+       functional one. Insertion and skew count the early and late clock
+       arrival, derates included, at every register of both levels; the
+       memories' clock pins, which the tree clocks early on purpose, are
+       listed apart and not judged.
+     - Setup and hold slack not negative at SS and FF; no loaded driver
+       without parasitics; insertion from the ``clk`` pin to every
+       register of both levels at most 650 ps, and skew at most 120 ps.
+
+Until commit 72c45d2 this check ran in sta 3.1.0, which keeps only the
+last of several ``read_spef`` of a corner: the top's nets and fifteen of
+the tile copies were timed as bare pins, and every figure it gave before
+then (hold -12.2 ps at FF, insertion 295 ps, skew 92.5 ps) is void. The
+count of drivers without parasitics now catches that.
 
 The flow extracts one RC corner, so the same SPEF serves both timing
 corners. The SRAMs have a typical view only, so every timing figure that
@@ -223,5 +234,7 @@ the hand-made reports in ``tests/cases/own_checks/``.
      - a top report at 2.3%; one whose run left ``ir`` out
      - ``over the limit at top, sum``; ``the ir check did not run``
    * - flat timing
-     - a slack report with a line that is not read
-     - ``FAIL flat_timing: unread line in setup_slow.txt``
+     - a slack report with a line that is not read; a run that left three
+       loaded drivers without parasitics
+     - ``FAIL flat_timing: unread line in setup_slow.txt``; ``3 loaded
+       drivers without parasitics at slow``
