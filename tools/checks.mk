@@ -115,12 +115,11 @@ check-ir-bic_top:
 # ---- flat timing and clock insertion over both levels ----
 
 # The flow's extracted parasitics where the level's layout is final, else estimates from its placement. The flow
-# extracts one RC corner, which then serves both timing corners.
+# extracts one RC corner, which then serves both timing corners. The layout tool times it, one corner a session:
+# sta 3.1.0 keeps only the last of several read_spef per corner, which left the top's nets bare.
 flat_spef = $(if $(findstring /final/,$(CHECK_DEF_$(1))),$(BUILD)/$(1)/final/final.spef,$(CHECKS)/$(1)/views/$(1).spef)
-FLAT_TOP_SPEF_SLOW ?= $(call flat_spef,bic_top)
-FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF_SLOW)
-FLAT_TILE_SPEF_SLOW ?= $(call flat_spef,bic_tile)
-FLAT_TILE_SPEF_FAST ?= $(FLAT_TILE_SPEF_SLOW)
+FLAT_TOP_SPEF ?= $(call flat_spef,bic_top)
+FLAT_TILE_SPEF ?= $(call flat_spef,bic_tile)
 FLAT_ESTIMATE ?= $(if $(and $(findstring /final/,$(CHECK_DEF_bic_top)),$(findstring /final/,$(CHECK_DEF_bic_tile))),,--estimate)
 FLAT_CLOCK_TREE ?= $(if $(findstring /place/,$(CHECK_DEF_bic_top)),0,1)
 FLAT := $(CHECKS)/bic_top/flat
@@ -128,13 +127,16 @@ FLAT := $(CHECKS)/bic_top/flat
 check-clock-bic_top: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 	rm -rf $(FLAT)
 	@mkdir -p $(FLAT)
-	TOP_NETLIST=$(TOP_CHECK_NETLIST) TILE_NETLIST=$(TILE_CHECK_NETLIST) TOP_SDC=constraints/bic_top_func.sdc \
-	  CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE) \
-	  TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
-	  TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST) \
-	  SRAM_LIBS="$(SRAM_LIBS)" REPORT=$(FLAT) RUN="top $(CHECK_DEF_bic_top), tile $(CHECK_DEF_bic_tile)" \
-	  $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl > $(FLAT).log 2>&1 \
-	  || { grep -v 'Warning' $(FLAT).log | tail -5; rm -f $(FLAT)/run.txt; false; }
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  CORNER=$$corner LIBS="$$libs" TOP_NETLIST=$(TOP_CHECK_NETLIST) TILE_NETLIST=$(TILE_CHECK_NETLIST) \
+	    TOP_SDC=constraints/bic_top_func.sdc CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE) \
+	    TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) SRAM_LIBS="$(SRAM_LIBS)" REPORT=$(FLAT) \
+	    RUN="top $(CHECK_DEF_bic_top), tile $(CHECK_DEF_bic_tile)" \
+	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl \
+	    > $(FLAT)_$$corner.log 2>&1 \
+	  || { grep -v 'WARNING' $(FLAT)_$$corner.log | tail -5; rm -f $(FLAT)/run_$$corner.txt; exit 1; }; \
+	done
 	$(PYTHON) checks/flat_timing.py $(FLAT) $(FLAT_ESTIMATE) | tee $(FLAT)/result.txt
 
 # ---- all of them ----
@@ -214,10 +216,15 @@ test-own-checks: $(TILE_CHECK_NETLIST) $(CHECK_MODELS)
 
 	# a flat timing report with a line that is not read
 	mkdir -p $(CHECK_TESTS)/flat
-	printf 'run broken\ntiles 16\n' > $(CHECK_TESTS)/flat/run.txt
+	printf 'run broken\ntiles 16\nunannotated 0 \n' > $(CHECK_TESTS)/flat/run_slow.txt
+	cp $(CHECK_TESTS)/flat/run_slow.txt $(CHECK_TESTS)/flat/run_fast.txt
 	printf 'Group Slack\n---\nclk 12.0\nclk slack (VIOLATED)\n' > $(CHECK_TESTS)/flat/setup_slow.txt
 	! $(PYTHON) checks/flat_timing.py $(CHECK_TESTS)/flat > $(CHECK_TESTS)/flat.txt
 	grep -H '^FAIL flat_timing: unread line' $(CHECK_TESTS)/flat.txt
+	# a flat timing run that left loaded nets without parasitics
+	printf 'run broken\ntiles 16\nunannotated 3 clkbuf_0_clk/Y\n' > $(CHECK_TESTS)/flat/run_slow.txt
+	! $(PYTHON) checks/flat_timing.py $(CHECK_TESTS)/flat > $(CHECK_TESTS)/flat_bare.txt
+	grep -H '^FAIL flat_timing: 3 loaded drivers without parasitics at slow' $(CHECK_TESTS)/flat_bare.txt
 	@echo "PASS test-own-checks: every check failed on its broken input"
 
 .PHONY: test-own-checks
