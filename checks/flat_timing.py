@@ -96,6 +96,10 @@ def main():
         early, late = float(found["registers"].group(3)), float(found["registers"].group(5))
         skew = late - early
         print("%-6s %10.1f %10.1f %12.1f %12.1f %10.1f" % (corner, setup, hold, early, late, skew))
+        together_setup = worst_slack(read(folder, "setup_together_%s.txt" % corner), "setup_together_%s.txt" % corner)
+        together_hold = worst_slack(read(folder, "hold_together_%s.txt" % corner), "hold_together_%s.txt" % corner)
+        notes.append("%s: with a gate's inputs that carry one signal switching together, setup %.1f ps and hold "
+                     "%.1f ps, not judged" % (corner, together_setup, together_hold))
         memories = found.get("memories")
         if memories and memories.group(3):
             notes.append("%s: %s memory clock pins, %s to %s ps, not judged" % (

@@ -1,7 +1,8 @@
 # Flat timing of bic_top with its sixteen tile copies at one corner, and clk insertion and skew over both levels
 #
 # One corner a session: with several corners loaded, a view or a generated clock can take the slow corner's
-# delays at the fast one. Each level's parasitics are read once for the top and once for each tile copy under
+# delays at the fast one. A gate's inputs that carry one signal are timed one by one, as sign-off's timer does
+# (TIMER_HOOK sets the timer so), and the slack with them switching together is reported beside it. Each level's parasitics are read once for the top and once for each tile copy under
 # its instance; the run counts the drivers left without parasitics, which flat_timing.py judges.
 
 proc need {name} {
@@ -29,7 +30,9 @@ set report [need REPORT]
 set run [need RUN]
 set top_spef [need TOP_SPEF]
 set tile_spef [need TILE_SPEF]
-must_exist [list $top_netlist $tile_netlist $sdc $top_spef $tile_spef]
+set timer_hook [need TIMER_HOOK]
+must_exist [list $top_netlist $tile_netlist $sdc $top_spef $tile_spef $timer_hook]
+source $timer_hook
 
 # The corner's cells; the memories have a typical view only, which serves every corner
 define_corners $corner
@@ -75,6 +78,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+timer_inputs one_by_one
 read_parasitics $corner $top_spef $tile_spef $tiles
 
 # Drivers without parasitics whose net has a load: each one is a net timed as a bare pin. Drivers of unused
@@ -146,6 +150,12 @@ puts $latency [register_latency clk [[lindex [sta::scenes] 0] name]]
 close $latency
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report/setup_paths_$corner.txt
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $report/hold_paths_$corner.txt
+# The same slack with a gate's inputs that carry one signal taken as switching together; reported, not judged,
+# since sign-off's timer takes them one by one
+timer_inputs together
+report_checks -path_delay max -format slack_only -digits 1 > $report/setup_together_$corner.txt
+report_checks -path_delay min -format slack_only -digits 1 > $report/hold_together_$corner.txt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report/setup_paths_together_$corner.txt
 set done [open $report/run_$corner.txt w]
 puts $done "run $run"
 puts $done "top $top_netlist"

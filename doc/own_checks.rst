@@ -92,7 +92,10 @@ Checks
        functional one. Insertion and skew count the early and late clock
        arrival, derates included, at every register of both levels; the
        memories' clock pins, which the tree clocks early on purpose, are
-       listed apart and not judged.
+       listed apart and not judged. A gate's inputs that carry one signal
+       are timed one by one, as sign-off's timer does; the layout tool by
+       default takes them as switching together, and the slack in that
+       model is reported beside the judged one.
      - Setup and hold slack not negative at SS and FF; no loaded driver
        without parasitics; insertion from the ``clk`` pin to every
        register of both levels at most 650 ps, and skew at most 120 ps.
@@ -102,6 +105,15 @@ last of several ``read_spef`` of a corner: the top's nets and fifteen of
 the tile copies were timed as bare pins, and every figure it gave before
 then (hold -12.2 ps at FF, insertion 295 ps, skew 92.5 ps) is void. The
 count of drivers without parasitics now catches that.
+
+In the layout tool's model of inputs that switch together, the flat top
+reads -63.6 ps of setup at SS on the layout of commit 72c45d2, in the
+forward multiplier of tile copies 0 and 8 only; timed one by one, the same
+paths meet with +33 to +43 ps and the worst flat path is +10.2 ps. Each
+copy has its lane number on tied inputs, and the copies differ only in
+that, so the constants are what set those gates' inputs switching
+together. Neither the tile alone (its lane inputs free: +9.9 ps in that
+model) nor sign-off's timer sees it. It stands as an open weakness.
 
 The flow extracts one RC corner, so the same SPEF serves both timing
 corners. The SRAMs have a typical view only, so every timing figure that
