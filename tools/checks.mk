@@ -124,7 +124,7 @@ FLAT_ESTIMATE ?= $(if $(and $(findstring /final/,$(CHECK_DEF_bic_top)),$(findstr
 FLAT_CLOCK_TREE ?= $(if $(findstring /place/,$(CHECK_DEF_bic_top)),0,1)
 FLAT := $(CHECKS)/bic_top/flat
 
-check-clock-bic_top: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
+check-clock-bic_top: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST) tools/flat_timer.tcl
 	rm -rf $(FLAT)
 	@mkdir -p $(FLAT)
 	for corner in slow fast; do \
@@ -132,6 +132,7 @@ check-clock-bic_top: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 	  CORNER=$$corner LIBS="$$libs" TOP_NETLIST=$(TOP_CHECK_NETLIST) TILE_NETLIST=$(TILE_CHECK_NETLIST) \
 	    TOP_SDC=constraints/bic_top_func.sdc CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE) \
 	    TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) SRAM_LIBS="$(SRAM_LIBS)" REPORT=$(FLAT) \
+	    TIMER_HOOK=tools/flat_timer.tcl \
 	    RUN="top $(CHECK_DEF_bic_top), tile $(CHECK_DEF_bic_tile)" \
 	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl \
 	    > $(FLAT)_$$corner.log 2>&1 \
