@@ -384,7 +384,9 @@ over its bar. The six control survivors are the kinds that the table lists
 (the input row address, the acknowledge synchronizer, ``config_enable`` of
 tiles 9 and 7, the reset value of tile 12's ``phase`` and tile 13's
 ``valid_seen``). The one survivor of the all-modules draw, an inverted bit
-of the sequencer's ``holds_bank``, was not analysed.
+of the sequencer's ``holds_bank``, was not analysed. The whole run
+``top-72c45d2``, on the same RTL, drew the same mutants with the same
+verdicts (``build/signoff/bic_top/mutants/mutants.csv`` of that run).
 
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design

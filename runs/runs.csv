@@ -30,3 +30,5 @@ top-w3a,bic_top,final,-134.5,,0.8,0,0,,,top-w2b with a clock gate on each memory
 top-w3,bic_top,final,12.7,0,2.3,0,0,,,gates beside the memory pins, buffer one level higher; sign-off timing +12.6 ps setup and +3.0 ps hold; drop 1.31% VDD and 1.14% VSS; power 72.0 mW full load and 5.23 mW idle; same layout as commit 936ac3f
 tile-eb7029a,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: SIGNOFF PASS; mutants 29 of 30 and control 18 of 20; coverage 100% lines and branches; drop 0.22%
 top-936ac3f,bic_top,signoff,12.6,0,3.0,0,0,,,whole run in 141 minutes: 28 checks pass; clocks fails on port register skew 37.1 ps against 34 ps; drop 1.31% VDD and 1.14% VSS; DRC on 368 of 1836 windows passes
+top-p1,bic_top,final,-100.3,,1.6,0,0,,,output gate one level higher; design repair on global-route wires took setup from -45 to -563 ps and repair stopped at -165 ps; not committed
+top-72c45d2,bic_top,final,16.8,0,2.8,0,0,,,setup repair before design repair on global-route wires (+2.8 ps there); output registers +3 ps and furthest port register +31.1 ps from the mean at SS in the flow's reading

@@ -29,18 +29,18 @@ bic_top,bench_pass_latency_cycles,99
 bic_top,bench_tap_read_clk_cycles,32
 bic_top,bench_workload_from_ns,10437.3
 bic_top,bench_workload_to_ns,10959.6
-bic_top,cell_area_um2,19100.8
+bic_top,cell_area_um2,19019.3
 bic_top,core_area_um2,176751
 bic_top,die_area_um2,176751
 bic_top,excepted_endpoints,344
 bic_top,exceptions,10
-bic_top,hold_slack_ns,0.002978
+bic_top,hold_slack_ns,0.003748
 bic_top,max_delays_ns,0.68
 bic_top,multicycles,3
 bic_top,period_ns,0.68
-bic_top,power_mw,107.747
-bic_top,setup_slack_ns,0.01262
+bic_top,power_mw,106.935
+bic_top,setup_slack_ns,0.019915
 bic_top,synth_cells,66066
 bic_top,throughput_gbps,13.7255
 bic_top,timed_endpoints,95521
-bic_top,wire_length_um,1.70676e+06
+bic_top,wire_length_um,1.70608e+06

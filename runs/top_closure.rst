@@ -183,3 +183,38 @@ released. The top testbench now turns the design's assertions on once ``rst_n`` 
 for its minimum length (commit dcc89e0); rebuilt from sign-off's command lines, its runs of
 ``workload``, ``idle`` and ``midpair`` pass on the synthesized netlist from two random
 starts. The whole run of ``top-936ac3f`` repeats all of these.
+
+Port register skew
+------------------
+
+The whole run of ``top-936ac3f`` failed one item: sign-off wants every register on a port
+path clocked within 34 ps (5% of the period) of the mean clock arrival at the top's
+registers, at every corner, and the 448 output registers came 37.1 ps after it at SS. The
+tree builder had hung the output stage's clock gate on a leaf of the register tree, and the
+gate then drove three levels of its own (a BUFx12 and two levels of BUFx8), so those
+registers sat a gate and a leaf below the others. The tree stage now takes that gate's clock
+one buffer higher up the tree (``port_clock_gates`` in the top's settings) and prints the
+port registers' spread around the mean at each corner.
+
+The first run with the change (``top-p1``, not committed) missed setup by 100 ps after the
+ECO stage, on paths that the change does not touch: the sequencer's broadcast to the tiles
+and the output stage's ``out_ready`` fan-out. The route stage's log showed the cause. On
+global-route wires the layout read -45 ps; design repair then resized loads down to sharpen
+edges over the tiles and took it to -563 ps, past the 8% of the period above which setup
+repair no longer pays higher prices (RSZ-9962), and setup repair stopped at -165 ps. The
+run before it had gone through the same step from -13.7 ps and recovered. Two probes from
+the same tree, in the route stage's own session: setup repair, design repair, setup repair
+gave +2.8 ps at global route and no slew or load violation; setup repair alone gave
+-11.1 ps. The top now repairs setup first (``route_setup_first``); the tile leaves it off.
+
+=================================  ============  ============
+figure                             top-936ac3f   top-72c45d2
+=================================  ============  ============
+setup at global route, repaired    +3.8 ps       +2.8 ps
+setup / hold, flow's final         +12.7/+2.3    +16.8/+2.8
+output registers after the mean    +37.1 ps (1)  +3 ps (2)
+furthest port register             +37.1 ps (1)  +31.1 ps (2)
+=================================  ============  ============
+
+(1) sign-off's clocks check, SS. (2) the flow's extraction of the final layout, SS, read by
+``flow/port_clock.tcl``'s report; the furthest is ``out_valid``, on a leaf of the tree.

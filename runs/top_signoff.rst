@@ -124,3 +124,48 @@ register file, whose typical-only view asks 50 ps of hold at the fast corner. Si
 timing of the same endpoints, with its own parasitics, reads +15 ps and +43 ps; the flat
 check uses the flow's parasitics. A session with the fast corner alone read the same
 -12.2 ps, so the two corners of one session are not the cause.
+
+Third whole sign-off run of the top
+===================================
+
+Run ``top-72c45d2``: ``signoff run signoff/bic_top.toml -j 4 --record`` on the top's final
+layout of commit 72c45d2, in 128 minutes, with the tile's whole run ``tile-eb7029a`` on the
+same tile layout. The layout takes the output stage's clock gate one buffer higher up the
+tree and repairs setup before design repair on global-route wires (runs/top_closure.rst,
+"Port register skew"). Nothing was pending when it started but the own flat timing row.
+
+::
+
+    PASS  clocks  16 of 16 items passed
+          port_skew/func/SS/clk: 0.033013 ns (at most 0.034), u_output.out_valid$_DFFE_PP_/CLK
+          at 0.4508, mean 0.4178; 0 of 853 port registers over
+    PASS  slack   48 of 48 items passed
+    PASS  ir      2 of 2 items passed
+    PASS  drc     3 of 3 items passed
+          note: the deck ran on 368 of the die's 1836 windows; --seed draws others
+          note: 233003 markers lie in 15 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS bic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==============  ==============
+figure                         top-936ac3f     top-72c45d2
+=============================  ==============  ==============
+setup, SS                      +12.6 ps        +19.9 ps
+hold, FF                       +3.0 ps         +3.7 ps
+port register skew, SS         37.1 ps (fail)  33.0 ps
+port register skew, TT / FF    29.1 / 24.9 ps  19.6 / 14.9 ps
+static drop VDD / VSS          1.31% / 1.14%   1.27% / 1.14%
+power, whole workload run      107.7 mW        106.9 mW
+mutants, all / control         29/30, 14/20    29/30, 14/20
+coverage, lines / branches     n/a             98.1% / 94.7%
+=============================  ==============  ==============
+
+The port register skew passes with 1 ps to spare at SS: the furthest register is now
+``out_valid``, which hangs on a leaf of the tree 33 ps after the mean, and the output
+registers sit within a few ps of it. A later layout that moves the tree can break it again;
+the tree stage's log prints the spread at each corner for that reason.
+
+Every figure of the second run's own flat timing check (hold -12.2 ps at FF, insertion 295
+ps, skew 92.5 ps) is void: that check read each level's parasitics in a timer that kept only
+the last file read, so the top's nets and fifteen tile copies were timed without wires
+(doc/own_checks.rst). The check now runs in the layout tool; its figures for this layout
+are in the README.

@@ -6,20 +6,21 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**The design is not signed off.** The tile is signed off: its whole sign-off run `tile-eb7029a` ends in
-SIGNOFF PASS. The top's whole run `top-936ac3f` passes 28 checks, setup, hold, static drop, DRC, LVS and gate
-simulation among them, and fails one item: the skew of its port registers, 37.1 ps against 34 ps, because the
-output registers behind their clock gate are clocked late. The own flat timing check over both levels misses
-hold by 12.2 ps at the fast corner.
+**Both levels end in SIGNOFF PASS**: the tile in its whole run `tile-eb7029a` and the top in its whole run
+`top-72c45d2`, which read the same tile layout. The top's port register skew, which failed its previous whole
+run (37.1 ps against 34 ps), passes at 33.0 ps with 1 ps to spare. The project's own checks of what the
+command does not measure pass on the same layouts (doc/own_checks.rst); the open points are listed below.
 
-![bic_top, routed (run top-936ac3f)](doc/images/bic_top.png)
+![bic_top, routed (run top-72c45d2)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-eb7029a` (commit eb7029a) and `top-936ac3f` (commit 936ac3f),
-which read the same tile layout, unless the row names another run. The power rows come from power-only runs of
-the sign-off command on the layouts of commit 936ac3f, over the steady stretches that the bench prints
-(runs/top_closure.rst). `runs/` holds the records.
+Figures come from the whole sign-off runs `tile-eb7029a` (commit eb7029a) and `top-72c45d2` (commit 72c45d2),
+which read the same tile layout, unless the row names another run. The idle power and the own checks come from
+power-only runs of the sign-off command and from `make own-checks` on the layouts of commit 72c45d2, over the
+steady stretches that the bench prints. The tile's whole run predates the steady stretch in its configuration,
+so the tile's full-load figure (11.84 mW) comes from a power-only run of the same tile layout over that stretch,
+and its idle figure (0.96 mW) from its idle run. `runs/` holds the records.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -31,36 +32,48 @@ the sign-off command on the layouts of commit 936ac3f, over the steady stretches
 | tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches | tile-eb7029a |
 | tile mutants | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 | tile-eb7029a |
 | tile static drop | at most 0.3% | 0.22% | tile-eb7029a |
-| top setup, SS, 5% OCV | slack at least 0 | +12.6 ps | top-936ac3f |
-| top hold, FF | slack at least 0 | +3.0 ps | top-936ac3f |
-| top static drop | at most 2.2% | 1.31% VDD, 1.14% VSS; 1.53% with the tile's 0.22% | top-936ac3f |
-| top DRC, LVS, routing | pass | pass (DRC on 368 of 1,836 windows, as the command draws them) | top-936ac3f |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; mutants 29 of 30, control 14 of 20 | top-936ac3f |
-| flat timing over both levels | setup and hold at least 0 | setup +10.2 ps (SS), hold -12.2 ps (FF) (open) | own check, layout of 936ac3f |
-| insertion, skew across levels | 650 ps, 120 ps | 295 ps, 92.5 ps | own check, layout of 936ac3f |
-| idle power | at most 15% of full load | 7.9%: 20.6 of 261.5 mW, the sixteen tiles included | power runs on the layouts of 936ac3f |
-| SLVT share | at most 32% | 17.7% of all cells, tiles included | own check, layout of 936ac3f |
-| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, layout of 936ac3f |
+| top setup, SS, 5% OCV | slack at least 0 | +19.9 ps | top-72c45d2 |
+| top hold, FF | slack at least 0 | +3.7 ps | top-72c45d2 |
+| top port register skew | at most 34 ps of the mean | 33.0 ps (SS), 19.6 ps (TT), 14.9 ps (FF) | top-72c45d2 |
+| top static drop | at most 2.2% | 1.27% VDD, 1.14% VSS; 1.49% with the tile's 0.22% | top-72c45d2 |
+| top DRC, LVS, routing | pass | pass (DRC on 368 of 1,836 windows, as the command draws them) | top-72c45d2 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 29 of 30, control 14 of 20 | top-72c45d2 |
+| flat timing over both levels | setup and hold at least 0 | setup +10.2 ps (SS), hold +14.3 ps (SS) and +3.7 ps (FF) | own check, layout of 72c45d2 |
+| insertion, skew across levels | 650 ps, 120 ps | 478.8 ps and 112.1 ps at SS over 83,325 registers, early and late with derates (memory clock pins from 351.2 ps, not judged) | own check, layout of 72c45d2 |
+| idle power | at most 15% of full load | 7.9%: 20.5 of 260.7 mW, the sixteen tiles included | power runs on the layouts of 72c45d2 |
+| SLVT share | at most 32% | 16.9% of all cells, tiles included | own check, layout of 72c45d2 |
+| flops behind a clock gate | at least 95% | 97.9% of 83,418 | own check, layout of 72c45d2 |
 | tile utilization | 66% | 65.9% at floorplan, 69.6% routed | tile-02c430e |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 66,066 synthesized | tile-eb7029a, top-936ac3f |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 66,066 synthesized | tile-eb7029a, top-72c45d2 |
 
-The top's port register skew is the one item of its whole run that fails (runs/top_signoff.rst).
+The records of the three whole runs of the top are in runs/top_signoff.rst.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with ten
-runs checked against the model and the tile's own testbench, the schedule with no port conflict, the tile to GDS
-with SIGNOFF PASS (run `tile-eb7029a`), and the top to GDS with setup and hold met in every mode and corner,
-its static drop within its share, a clean route, equivalence to its RTL, gate simulation from random starts, and
-scan chains that the own check shifts through. The own checks of scan shift, reset propagation, clock gating,
-SLVT share, tile utilization, insertion and skew, the drop split and the idle power ratio pass
-(doc/own_checks.rst).
+runs checked against the model and the tile's own testbench, the schedule with no port conflict, both levels to
+GDS with SIGNOFF PASS (runs `tile-eb7029a` and `top-72c45d2`): setup and hold in every mode and corner, port
+budgets and port register skew, static drop within each level's share, DRC, LVS, a clean route, equivalence to
+the RTL, gate simulation from random starts, coverage and mutants. The own checks of scan shift, reset
+propagation, clock gating, SLVT share, tile utilization, flat timing with insertion and skew, the drop split
+and the idle power ratio pass (doc/own_checks.rst). `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending`: the top's port register skew (clocks), to be mended by a tree
-that holds the output registers to the port registers' mean arrival in the next layout, and hold at the fast
-corner in the own flat timing check, which reads the flow's parasitics where sign-off's own timing of the same
-endpoints passes. The top's six control-mutant survivors are listed in doc/verification.rst; both of its draws
-meet their bars.
+Open, and weaknesses found on the way:
+
+- The top's port register skew passes with 1 ps to spare (33.0 of 34 ps at SS, `out_valid` on a leaf of the
+  tree). A layout that moves the tree can break it; the tree stage prints the spread at each corner.
+- In the layout tool's model of a gate's inputs that carry one signal switching together, the flat top reads
+  -63.6 ps of setup at SS in the forward multiplier of tile copies 0 and 8, whose tied lane numbers set such
+  inputs; sign-off's timer, which the flat check follows, times them one by one and reads +10.2 ps worst.
+  Neither the tile alone nor sign-off sees it (doc/own_checks.rst).
+- Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
+  so its earlier figures (among them the hold miss of -12.2 ps listed for commit 936ac3f) are void.
+- The clock trunk of the plan is not built: the tree builder's tree serves, as the specification says.
+- The DRC deck ran on 368 of the top's 1,836 windows, as the command draws them; other windows were not checked.
+- The top's six control-mutant survivors and the tile's survivors are listed in doc/verification.rst; both
+  draws of each level meet their bars.
+- The tile's routed utilization (69.6%) comes from the older run `tile-02c430e`; the own check measures the
+  floorplan and placement only.
 
 RTL freeze: the RTL was frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
 or a failing test, named in its commit message. Since the freeze: a6f10d9 (tile assertions, for the top's gate
