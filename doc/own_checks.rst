@@ -122,8 +122,13 @@ passes through them is an estimate.
 Results
 =======
 
-Run of 24 December, on the databases below. The top was placed at 08:05
-from an earlier synthesis, and the tile was final at 09:54.
+``make own-checks`` of 25 December on the final layouts of commit 72c45d2
+(top) and of the tile layout that both whole runs read, after the top's whole
+run ``top-72c45d2`` and the idle power runs. The idle power ratio was then
+run again with the tile's full-load figure from a power-only run over the
+bench's steady stretch (``POWER_TILE_WORKLOAD_REPORT`` set to that run's
+report), because the tile's whole run predates that stretch in its
+configuration; with the whole run's figure it read 19.19%.
 
 .. list-table::
    :header-rows: 1
@@ -138,55 +143,51 @@ from an earlier synthesis, and the tile was final at 09:54.
      - 4 chains of 981, 982, 981 and 982 flops, 3,926 in all, none failing
      - pass
    * - scan, top
-     - ``bic_top/place/place.def`` with the tile's ``final.def``
-     - chains 0 to 7 of 10,222 flops through two tiles each, chain 8
-       (``pclk``) of 83, 81,859 in all, none failing
+     - ``bic_top/final/final.def`` with the tile's ``final.def``
+     - chains 0 to 7 of 10,414 to 10,415 flops through two tiles each,
+       chain 8 (``pclk``) of 83, 83,402 in all, none failing
      - pass
    * - reset X
      - RTL, and both levels' ``synth/synth.v``
      - no X sample in 4 runs; ``in_ready`` rises 59.08 ns after the later
-       release (58.76 ns in the held run), ``STATUS[0]`` reads 1 at 95 ns
+       release (58.76 ns in the held run)
      - pass
-   * - gated flops, tile
-     - ``bic_tile/synth/synth.v``
-     - 97.96% of 3,926
-     - pass
-   * - gated flops, top
+   * - gated flops, tile and top
      - both levels' ``synth/synth.v``
-     - 97.94% of 82,902
+     - 97.96% of 3,926 (tile), 97.91% of 83,418 (both levels)
      - pass
-   * - SLVT, tile
-     - ``bic_tile/final/final.def``
-     - 15.63% of 27,217 cells
-     - pass
-   * - SLVT, both levels
-     - ``bic_top/place/place.def``, tile ``final.def``
-     - 15.69% of 540,395 cells
+   * - SLVT, tile and both levels
+     - both levels' ``final.def``
+     - 15.63% of 27,217 cells (tile), 16.92% of 578,390 (both levels)
      - pass
    * - tile utilization
      - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
-     - 65.9% at the floorplan, 67.9% placed
+     - 65.9% at the floorplan
      - pass
    * - flat timing and clock
-     - top ``place.def`` (estimated wires, no clock tree), tile
-       ``final.def`` with ``final.spef``
-     - setup -12,018.5 ps at SS, hold -11,799.1 ps at SS and -4,705.2 ps
-       at FF, insertion 10,440.2 ps, skew 9,708.0 ps (placement estimate)
-     - fail
+     - both levels' ``final.def`` with ``final.spef``
+     - setup +10.2 ps at SS and +154.9 ps at FF, hold +14.3 ps at SS and
+       +3.7 ps at FF; insertion 478.8 ps, register skew 112.1 ps at SS;
+       with inputs switching together, setup -63.6 ps at SS (not judged)
+     - pass
    * - idle power ratio
-     - none
-     - not run: the top has no routed layout and no sign-off report
-     - fail
+     - the top's whole run and idle run; the tile's power and idle runs
+     - 7.87%: 20.52 of 260.65 mW
+     - pass
    * - static drop split
-     - none
-     - not run: neither level has a sign-off report with ``ir``
-     - fail
+     - both levels' whole runs
+     - tile 0.223%, top 1.268%, sum 1.491% (tile ``tile-eb7029a``); tile
+       1.578%, top 1.268%, sum 2.845% (tile ``tile-7c82302``)
+     - pass, then fail
 
-The flat figures show only that the script runs end to end. The top has no
-clock tree yet, so one unbuffered net carries ``clk`` to every strip
-register and every tile pin, and its delay dominates both insertion and
-slack. They mean something once the top has its tree, and are judged once
-both levels are final.
+The tile's whole run ``tile-7c82302``, made after these checks on the same tile
+layout with the tile's power over the bench's steady stretch, fails its drop
+(runs/tile_signoff.rst), and the drop split run again on its report fails at
+the tile and in the sum. The idle power ratio can't be run again on the
+reports now in ``build/signoff``: the top's whole run counted each tile at the
+2.23 mW of ``tile-eb7029a``, whose report the tile's new run replaced, and the
+check then finds a negative power for the top's own part and fails. The 7.87%
+above was computed while that report was still there.
 
 Idle power
 ----------

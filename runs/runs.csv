@@ -32,3 +32,4 @@ tile-eb7029a,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: SIGNOFF PASS; 
 top-936ac3f,bic_top,signoff,12.6,0,3.0,0,0,,,whole run in 141 minutes: 28 checks pass; clocks fails on port register skew 37.1 ps against 34 ps; drop 1.31% VDD and 1.14% VSS; DRC on 368 of 1836 windows passes
 top-p1,bic_top,final,-100.3,,1.6,0,0,,,output gate one level higher; design repair on global-route wires took setup from -45 to -563 ps and repair stopped at -165 ps; not committed
 top-72c45d2,bic_top,final,16.8,0,2.8,0,0,,,setup repair before design repair on global-route wires (+2.8 ps there); output registers +3 ps and furthest port register +31.1 ps from the mean at SS in the flow's reading
+tile-7c82302,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run with the power over the bench's steady stretch: SIGNOFF FAIL on ir only (0.348% VDD and 1.578% VSS against 0.3%); 11.84 mW

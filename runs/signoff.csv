@@ -15,7 +15,7 @@ bic_tile,excepted_endpoints,0
 bic_tile,exceptions,2
 bic_tile,hold_slack_ns,0.007205
 bic_tile,period_ns,0.68
-bic_tile,power_mw,2.23448
+bic_tile,power_mw,11.8419
 bic_tile,setup_slack_ns,0.013228
 bic_tile,synth_cells,24966
 bic_tile,timed_endpoints,16004

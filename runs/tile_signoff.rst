@@ -65,3 +65,32 @@ DRC, LVS, gate simulation   pass                    pass
 The notes above on DRC windows, unjudged markers, the RTL comparison and LVS hold for this
 run too. The three mutants that survive are listed with their reasons in the verification
 document.
+
+Third whole sign-off run of the tile
+------------------------------------
+
+Run ``tile-7c82302``: ``signoff run signoff/bic_tile.toml -j 4 --record`` on commit 7c82302,
+in 28 minutes, on the tile layout that ``tile-eb7029a`` and the top's whole run
+``top-72c45d2`` read (a clean checkout of that commit rebuilds both levels' final DEF byte
+for byte). Since ``tile-eb7029a`` the tile's configuration takes its power over the bench's
+steady full-load stretch (commit 723be2f), and the tile's whole run had not been repeated
+with it. The verdict::
+
+    FAIL  ir           0 of 2 items passed, 1005 s
+            fail drop/VDD: 0.34771 % (at most 0.3), 2.43 mV at clkbuf_leaf_7_clk (52.218, 71.01)
+            fail drop/VSS: 1.5776 % (at most 0.3), 11 mV at input1777 (22.491, 0)
+    SIGNOFF FAIL bic_tile (not signed off): 25 passed; failed: ir; not applicable: frozen,
+    macros, antenna, rebuilt, levels, goals, faults, record
+
+Every other check gives the figures of ``tile-eb7029a`` (setup +13.2 ps, hold +7.2 ps,
+coverage 100%, mutants 29 of 30 and 18 of 20). The power is 11.84 mW over the steady
+stretch against 2.23 mW over the whole bench, and the drop grows with it. On VDD the peak
+sits at a leaf clock buffer inside the tile; on VSS it is four times as deep and lies at an
+input buffer of the row on the pin edge (y = 0). The final DEF shows why: that row's VSS
+rail runs along the die edge, and the M5 straps stop 0.25 um short of it, clear of the
+tile's M3 and M5 pins on that edge, so the rail reaches the grid only through the vias at its
+two ends (x = 0.3 and 59.7 um), and the row's current runs up to 30 um along M1 and M2.
+Candidates, none tried: a band without rows along the pin edge, or M4 stitches from that
+rail up to the straps between the pins. The item is pending. The
+top's whole run ``top-72c45d2`` counted each tile at the 2.23 mW of the earlier tile run in
+its own power and drop, so its drop of 1.27% is optimistic by the tiles' share.

@@ -169,3 +169,8 @@ ps, skew 92.5 ps) is void: that check read each level's parasitics in a timer th
 the last file read, so the top's nets and fifteen tile copies were timed without wires
 (doc/own_checks.rst). The check now runs in the layout tool; its figures for this layout
 are in the README.
+
+After the tile's whole run ``tile-7c82302`` took the tile's power over its steady stretch
+(11.84 mW a tile), ``signoff run signoff/bic_top.toml --only power,ir`` on the same top
+layout (20 minutes) read 260.65 mW in all and a drop of 1.2699% on VDD and 1.2143% on VSS,
+both within the top's 2.2%. The whole run was not repeated with that tile figure.
