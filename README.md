@@ -10,8 +10,8 @@ networks, the pass sequencer, ten SRAMs and the APB registers.
 run on the current configuration, `tile-7c82302`, fails one check: its static drop, 0.35% on VDD and 1.58% on
 VSS against the tile's 0.3%, once its power is taken over the bench's steady full-load stretch (11.84 mW). Its
 earlier run `tile-eb7029a` passed (0.22%) with the power averaged over the whole bench (2.23 mW), and the top's
-run counted each tile at that lower figure. The row of tile cells along the tile's pin edge has its VSS rail
-joined to the straps only at its two ends (runs/tile_signoff.rst). Everything else passes at both levels. The
+run counted each tile at that lower figure. The row of cells along the tile's pin edge has its VSS rail joined
+to the straps only at its two ends; the VDD peak lies inside the tile (runs/tile_signoff.rst). Everything else passes at both levels. The
 project's own checks pass on the same layouts but the drop split, which fails with the tile's new drop
 (doc/own_checks.rst).
 
@@ -22,9 +22,9 @@ project's own checks pass on the same layouts but the drop split, which fails wi
 Figures come from the whole sign-off runs `tile-7c82302` (commit 7c82302) and `top-72c45d2` (commit 72c45d2),
 which read the same tile layout, unless the row names another run. The idle power and the own checks come from
 power-only runs of the sign-off command and from `make own-checks` on the layouts of commit 72c45d2, over the
-steady stretches that the bench prints. The tile's whole run predates the steady stretch in its configuration,
-so the tile's full-load figure (11.84 mW) comes from a power-only run of the same tile layout over that stretch
-(the same figure as `tile-7c82302`), and its idle figure (0.96 mW) from its idle run. `runs/` holds the records.
+steady stretches that the bench prints. The idle power ratio counts each tile at 11.84 mW at full load (a
+power-only run of the tile layout over that stretch, the figure that `tile-7c82302` gives too) and 0.96 mW idle
+(its idle run). `runs/` holds the records.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -69,8 +69,9 @@ Open, and weaknesses found on the way:
 - The tile's static drop (`bic_tile:ir` in `signoff/pending`): 0.35% on VDD and 1.58% on VSS at full load,
   against 0.3%. The row along the pin edge has its VSS rail on the die edge, and the M5 straps stop short of it
   to clear the tile's M3 and M5 pins there, so the rail meets the grid only at its ends. A band without rows
-  along that edge, or M4 stitches between the pins, are the candidates; neither was tried, and either means a
-  new tile layout and new whole runs at both levels.
+  along that edge, or M4 stitches between the pins, are the candidates for VSS; the VDD peak (0.35%) lies at a
+  clock buffer inside the tile, so the straps' 5.4 um pitch needs a look as well. Nothing was tried: either
+  means a new tile layout and new whole runs at both levels.
 - The top's whole run counted each tile at the tile's whole-bench power (2.23 mW). A power and drop run of the
   same top layout with each tile at 11.84 mW reads 1.27% on VDD and 1.21% on VSS, within the top's 2.2%; the
   top's whole run was not repeated with it.
