@@ -94,3 +94,12 @@ Candidates, none tried: a band without rows along the pin edge, or M4 stitches f
 rail up to the straps between the pins. The item is pending. The
 top's whole run ``top-72c45d2`` counted each tile at the 2.23 mW of the earlier tile run in
 its own power and drop, so its drop of 1.27% is optimistic by the tiles' share.
+
+A probe after that run, in a scratch checkout of commit ea82377 and not committed, took the
+row along the pin edge out of the floorplan (no row between y = 0 and 0.27 um) and halved
+the pitch of the tile's M5 and M6 straps from 5.4 to 2.7 um. The tile then routed with no
+router violation, setup +11.5 ps and hold +5.6 ps in the flow's reading, and
+``signoff run signoff/bic_tile.toml --only power,ir`` read 11.95 mW and a drop of 0.1997% on
+VDD and 0.1787% on VSS, both under 0.3%. The layout of that probe was not signed off, and
+the top was not rebuilt on it: taking it over means a new tile and top layout and new whole
+runs at both levels.

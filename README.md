@@ -70,8 +70,9 @@ Open, and weaknesses found on the way:
   against 0.3%. The row along the pin edge has its VSS rail on the die edge, and the M5 straps stop short of it
   to clear the tile's M3 and M5 pins there, so the rail meets the grid only at its ends. A band without rows
   along that edge, or M4 stitches between the pins, are the candidates for VSS; the VDD peak (0.35%) lies at a
-  clock buffer inside the tile, so the straps' 5.4 um pitch needs a look as well. Nothing was tried: either
-  means a new tile layout and new whole runs at both levels.
+  clock buffer inside the tile, so the straps' 5.4 um pitch needs a look as well. A probe that left out the
+  edge row and halved the strap pitch read 0.20% and 0.18% (runs/tile_signoff.rst); it was not committed, since
+  it means a new tile layout and new whole runs at both levels.
 - The top's whole run counted each tile at the tile's whole-bench power (2.23 mW). A power and drop run of the
   same top layout with each tile at 11.84 mW reads 1.27% on VDD and 1.21% on VSS, within the top's 2.2%; the
   top's whole run was not repeated with it.
