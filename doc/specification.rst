@@ -1105,8 +1105,13 @@ Power grid
 ----------
 
 The tile grid is M1 and M2 rails along every row, with vertical straps on
-M5 and horizontal straps on M6 at a 5.4 um pitch, and the tile's power pins
-are its M6 straps. The top uses the same rails and straps in the strip and
+M5 and horizontal straps on M6 at a 2.7 um pitch, and the tile's power pins
+are its M6 straps. The M5 straps stop short of the pin edge, so the row
+along that edge would reach the grid only through the vias at its two ends.
+That row is left without cells. At full load its input buffers drew the
+tile's largest drop there (1.6% on VSS), and with the row empty and the
+straps at 2.7 um instead of 5.4 um the drop is under 0.3% on both rails.
+The top uses the same rails with straps at 5.4 um in the strip and
 crosses the macros' M4 supply stripes with its M5 straps. It adds vertical
 M7 straps over the whole die, which land on the tiles' M6 straps, and an
 M8/M9 mesh above. The bump grid is modelled as power sources on the M9

@@ -15,6 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 write_def $out/outline.def
 exec $::env(PYTHON) $::env(FLOW_DIR)/place_objects.py $::env(LEVEL) $out/outline.def $out/objects.tcl
 source $out/objects.tcl
+source $::env(FLOW_DIR)/keep_out.tcl
+foreach box $row_keep_out {
+    ::keep_out {*}$box
+}
 
 # Scan flops in place of the plain ones
 source $::env(FLOW_DIR)/scan_swap.tcl

@@ -12,6 +12,10 @@ set clock_layers M4-M6
 set tap_distance 25
 set row_halo {0 0}
 
+# No row along the pin edge. The M5 straps stop short of the pins there, so that row's VSS rail would reach the
+# grid only through its two end vias, and its cells would see the tile's largest drop.
+set row_keep_out {{0 0 60.48 0.27}}
+
 # Cells kept out of repair, as in synthesis, but for the scan flops that the swap brings in
 set dont_use {DFFHQx4* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 

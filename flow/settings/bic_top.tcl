@@ -15,6 +15,7 @@ set margin_y 5.4
 # Keep-outs: no rows within 0.54 um of a tile or memory, where the tile's rails would meet the top's, and no
 # cells within 2 um of a memory
 set row_halo {0.54 0.54}
+set row_keep_out {}
 set memory_keepout 2.0
 
 # Routing: the top uses M1 to M7, M8 and M9 carry power only
