@@ -149,6 +149,24 @@ module bic_top_tb;
     forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
+  // The tap-loading runs can move pclk to the specified period once the banks are loaded
+  task automatic set_pclk_period(input real period_ns);
+    @(posedge pclk);
+    pclk_period_ns = period_ns;
+    @(posedge pclk);
+    @(posedge pclk);
+  endtask
+
+  longint pclk_edges;
+
+  initial begin
+    pclk_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges <= pclk_edges + 1;
+  end
+
   initial begin
     cycle = 0;
   end
@@ -229,6 +247,26 @@ module bic_top_tb;
   end
 
   assign stream_judged = rst_n ? clk_reset_acted : rst_n_low_cycles + 1 >= longint'(RESET_CLK_CYCLES);
+
+  // APB and pclk state where rst_n falls, for the short-pulse checks
+  bit access_waiting_at_reset;
+  longint pclk_edges_at_reset;
+  longint pulse_pclk_edges;
+
+  initial begin
+    access_waiting_at_reset = 1'b0;
+    pclk_edges_at_reset = 0;
+    pulse_pclk_edges = 0;
+  end
+
+  always @(negedge rst_n) begin
+    access_waiting_at_reset = apb_psel && apb_penable && apb_pready !== 1'b1;
+    pclk_edges_at_reset = pclk_edges;
+  end
+
+  always @(posedge rst_n) begin
+    pulse_pclk_edges = pclk_edges - pclk_edges_at_reset;
+  end
 
   // Input source
   typedef struct packed {
@@ -365,17 +403,43 @@ module bic_top_tb;
     end
   end
 
-  // Output sink
+  // Output sink. With cut_beats set, out_ready falls once that many beats of the pair after
+  // cut_skip_pairs whole ones have left, and the pair's next beat waits.
   int sink_ready_percent;
+  int cut_beats;
+  int cut_skip_pairs;
+  int sink_pairs;
+  int sink_pair_beats;
 
   initial begin
     sink_ready_percent = 100;
+    cut_beats = -1;
+    cut_skip_pairs = 0;
+    sink_pairs = 0;
+    sink_pair_beats = 0;
     out_ready = 1'b0;
   end
 
+  task automatic arm_output_cut(input int skip_pairs, input int beats);
+    sink_pairs = 0;
+    sink_pair_beats = 0;
+    cut_skip_pairs = skip_pairs;
+    cut_beats = beats;
+  endtask
+
   always @(posedge clk) begin
-    out_ready <= (sink_ready_percent >= 100)
-                 || (sink_ready_percent > 0 && $urandom_range(0, 99) < sink_ready_percent);
+    bit hold;
+    if (out_valid && out_ready && stream_judged && !clk_reset_pin) begin
+      if (out_first) begin
+        sink_pairs = sink_pairs + 1;
+        sink_pair_beats = 1;
+      end else begin
+        sink_pair_beats = sink_pair_beats + 1;
+      end
+    end
+    hold = cut_beats >= 0 && sink_pairs == cut_skip_pairs + 1 && sink_pair_beats >= cut_beats;
+    out_ready <= !hold && ((sink_ready_percent >= 100)
+                           || (sink_ready_percent > 0 && $urandom_range(0, 99) < sink_ready_percent));
   end
 
   // Output checker
@@ -466,6 +530,11 @@ module bic_top_tb;
                pairs_done, output_pair, start, output_max_epoch);
       for (int e = start; e <= output_max_epoch; e++) begin
         report_mismatch(epoch_variant[e]);
+      end
+      for (int v = 0; v < variant_count; v++) begin
+        if (output_match[v]) begin
+          $display("  the pair matches variant %0d, which no allowed epoch holds", v);
+        end
       end
       fail($sformatf("output pair %0d differs from the model", pairs_done));
     end
@@ -959,9 +1028,23 @@ module bic_top_tb;
   // Configuration only: the tap table plays no part in idle power
   task automatic test_idle();
     longint window_start;
+    logic [31:0] stored;
+    int busy_probe;
+    int free_probe;
+    busy_probe = tap_index(0, 0, 0, 9);
+    free_probe = tap_index(1, 1, 1, 9);
     load_case_set("realistic");
     epoch_variant[0] = PROGRAMMED;
     power_on();
+
+    // Out of reset bank 0 is selected and therefore busy, and bank 1 is free
+    apb_read(tap_address(busy_probe), stored);
+    apb_write(tap_address(busy_probe), (stored == 32'h005A3C0F) ? 32'h00123456 : 32'h005A3C0F, 1'b1);
+    apb_read_check(tap_address(busy_probe), stored);
+    apb_write(tap_address(free_probe), 32'h00A5C3F0);
+    apb_read_check(tap_address(free_probe), 32'h00A5C3F0);
+    apb_read_check(BUSY, 32'd1);
+
     program_variant(PROGRAMMED);
     window_start = cycle;
     $display("FIGURE idle_from_ns %0.1f", $realtime);
@@ -1045,29 +1128,44 @@ module bic_top_tb;
   endtask
 
   task automatic test_midpair();
+    int whole [$];
+    int next;
     setup("random", 0);
 
     // Beats before the first in_first are dropped
     queue_noise(3);
     queue_pair(0, BEATS);
-    queue_pair(1, 1);
-    queue_pair(2, BEATS);
-    queue_pair(3, 7);
-    queue_pair(4, BEATS);
-    queue_pair(5, 13);
-    queue_pair(6, BEATS);
+    whole.push_back(0);
+
+    // A partial pair of every length, each cut by the next pair's beat 0
+    next = 1;
+    for (int length = 1; length < BEATS; length++) begin
+      queue_pair(next % pair_count, length);
+      queue_pair((next + 1) % pair_count, BEATS);
+      whole.push_back((next + 1) % pair_count);
+      next = next + 2;
+    end
+
+    // A partial pair cut by another partial pair
+    queue_pair(3, 5);
+    queue_pair(4, 8);
+    queue_pair(5, BEATS);
+    whole.push_back(5);
 
     // After beat 13 beats are dropped until in_first
     queue_noise(2);
     queue_pair(7, 2);
     queue_pair(8, BEATS);
-    drain(5);
-    if (partial_pairs != 4) begin
+    whole.push_back(8);
+    drain(whole.size());
+    if (partial_pairs != BEATS + 2) begin
       fail($sformatf("bench counted %0d partial pairs", partial_pairs));
     end
     expect_all(0);
-    if (done_pair[0] != 0 || done_pair[1] != 2 || done_pair[2] != 4 || done_pair[3] != 6 || done_pair[4] != 8) begin
-      fail("the wrong pairs came out");
+    foreach (whole[i]) begin
+      if (done_pair[i] != whole[i]) begin
+        fail($sformatf("output pair %0d was input pair %0d, expected %0d", i, done_pair[i], whole[i]));
+      end
     end
   endtask
 
@@ -1115,6 +1213,8 @@ module bic_top_tb;
     logic error;
     logic switch_error;
     longint switch_write_end;
+    logic [31:0] switch_busy;
+    longint switch_busy_end;
     longint last_old_bank_first;
     int count [MAX_VARIANTS];
 
@@ -1165,6 +1265,11 @@ module bic_top_tb;
     switch_index = tap_index(0, 0, 0, 3);
     apb_access(1'b1, tap_address(switch_index), {8'd0, ~taps[switch_index]}, data, switch_error);
     switch_write_end = cycle;
+    apb_read(BUSY, switch_busy);
+    switch_busy_end = cycle;
+    if (switch_busy !== 32'd3) begin
+      fail($sformatf("BUSY read 0x%h right after the switch, with bank 0 pairs in flight", switch_busy));
+    end
     wait_crossing();
     configuration_settled();
     apb_read(BUSY, data);
@@ -1199,7 +1304,7 @@ module bic_top_tb;
         last_old_bank_first = done_first_cycle[i];
       end
     end
-    if (last_old_bank_first <= switch_write_end + 160) begin
+    if (last_old_bank_first <= switch_write_end + 160 || last_old_bank_first <= switch_busy_end) begin
       fail("no pair held bank 0 when it was written after the switch");
     end
     if (switch_error !== 1'b1) begin
@@ -1527,6 +1632,181 @@ module bic_top_tb;
     end
   endtask
 
+  // rst_n alone at its minimum length, offset_ns after a pclk edge and off the clk edges
+  task automatic short_clk_reset(input real offset_ns);
+    @(posedge pclk);
+    #(offset_ns);
+    @(posedge clk);
+    reset_together(1'b1, 1'b0);
+  endtask
+
+  // A tap write that waits for the clk domain when a short rst_n falls between two pclk edges.
+  // Returns whether the word reached the table.
+  task automatic tap_write_cut_short(input int index, input int edges, input real offset_ns, output bit landed);
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic error;
+    int setups;
+    setups = apb_setups;
+    fork
+      apb_access(1'b1, tap_address(index), {8'd0, ~taps[index]}, data, error);
+      begin
+        wait (apb_setups != setups);
+        @(posedge pclk);
+        repeat (edges) @(posedge pclk);
+        #(offset_ns);
+        @(posedge clk);
+        reset_together(1'b1, 1'b0);
+      end
+    join
+    if (!access_waiting_at_reset) begin
+      fail($sformatf("the tap write was not waiting when rst_n fell (edge %0d, %0.1f ns)", edges, offset_ns));
+    end
+    if (pulse_pclk_edges != 0) begin
+      fail($sformatf("%0d pclk edges inside the short rst_n", pulse_pclk_edges));
+    end
+    if (error !== 1'b1) begin
+      fail("tap write waiting across a short rst_n ended without pslverr");
+    end
+    if (apb_end_time > reset_start_time + 2.0 * pclk_period_ns) begin
+      fail($sformatf("tap write ended %0.2f ns after the short rst_n fell", apb_end_time - reset_start_time));
+    end
+    wait_status_ready();
+
+    // Either outcome of the write is allowed, and the word is put back
+    apb_read(tap_address(index), stored);
+    if (stored !== {8'd0, taps[index]} && stored !== {8'd0, ~taps[index]}) begin
+      fail($sformatf("tap word read 0x%h after a write cut by rst_n", stored));
+    end
+    landed = stored === {8'd0, ~taps[index]};
+    apb_write(tap_address(index), {8'd0, taps[index]});
+  endtask
+
+  task automatic expect_programmed_registers(input int variant);
+    apb_read_check(LEAK, variant_leak(variant));
+    apb_read_check(SHIFT, variant_shift(variant));
+    apb_read_check(BANK, variant_bank(variant));
+    apb_read_check(STATUS, 32'd1);
+  endtask
+
+  // rst_n at its minimum length, at the specified pclk period, with every register off its reset value
+  task automatic test_reset_short();
+    int landed_count;
+    int next;
+    real period;
+    load_case_set("realistic");
+    epoch_variant[0] = NEW_BANK;
+    power_on();
+    apb_write(BANK, 32'd0);
+    wait_crossing();
+    program_bank(1);
+    program_variant(NEW_BANK);
+    program_bank(0);
+    if (!$value$plusargs("pclk_ns=%f", period)) begin
+      set_pclk_period(PCLK_SPECIFIED_NS);
+    end
+    $display("resets at pclk period %0.3f ns", pclk_period_ns);
+
+    // A tap write to the free bank, cut at every pclk cycle of its wait and at three phases in each
+    landed_count = 0;
+    for (int edges = 0; edges < 4; edges++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        bit landed;
+        tap_write_cut_short(tap_index(edges % 2, 0, phase % 2, 10 * edges + phase), edges, 0.2 + 2.0 * phase,
+                            landed);
+        landed_count = landed_count + int'(landed);
+      end
+    end
+    $display("tap writes cut by a short rst_n that reached the table: %0d of 12", landed_count);
+
+    // The same pulse with no access open
+    for (int phase = 0; phase < 2; phase++) begin
+      short_clk_reset(1.1 + 2.0 * phase);
+      if (pulse_pclk_edges != 0) begin
+        fail("a pclk edge inside the short rst_n");
+      end
+      wait_status_ready();
+    end
+    expect_programmed_registers(NEW_BANK);
+    queue_pair(0, BEATS);
+    queue_pair(1, BEATS);
+    drain(2);
+
+    // A whole pair waits at the input through each reset and enters at the first cycle in_ready
+    // allows, with the end of the pulse at five phases of pclk
+    next = 2;
+    for (int phase = 0; phase < 5; phase++) begin
+      longint start;
+      short_clk_reset(0.2 + 2.0 * phase);
+      queue_pair(next, BEATS);
+      queue_pair(next + 1, BEATS);
+      start = cycle;
+      @(posedge clk);
+      while (in_ready !== 1'b1) begin
+        if (cycle - start > 2000) begin
+          fail("in_ready never rose after a short rst_n");
+        end
+        @(posedge clk);
+      end
+      if (in_valid !== 1'b1 || in_first !== 1'b1) begin
+        fail("beat 0 was not waiting when in_ready rose");
+      end
+      $display("phase %0d: in_ready rose %0d cycles after the pulse", phase, cycle - start);
+      wait_status_ready();
+      expect_programmed_registers(NEW_BANK);
+      drain(4 + 2 * phase);
+      next = next + 2;
+    end
+    expect_all(NEW_BANK);
+  endtask
+
+  // rst_n with an output pair cut after each of 1 to 13 beats, each reset followed by a whole pair
+  task automatic test_output_cut();
+    int whole [$];
+    int next;
+    setup("random", 2);
+    arm_output_cut(0, 1);
+    queue_pair(0, BEATS);
+    next = 1;
+    for (int beats = 1; beats < BEATS; beats++) begin
+      longint start;
+      start = cycle;
+      while (!(sink_pairs == cut_skip_pairs + 1 && sink_pair_beats == beats && out_valid === 1'b1)) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("the pair to cut after %0d beats never reached it", beats));
+        end
+      end
+      wait_clk(3);
+      if (!output_active || output_beat != beats || out_first !== 1'b0) begin
+        fail($sformatf("output pair not held after %0d beats", beats));
+      end
+      reset_together(1'b1, 1'b0);
+      wait_clk(2);
+
+      // The next beat to leave starts a new pair, and that pair leaves whole
+      cut_beats = -1;
+      wait_status_ready();
+      arm_output_cut(1, beats + 1);
+      queue_pair(next % pair_count, BEATS);
+      whole.push_back(next % pair_count);
+      if (beats + 1 < BEATS) begin
+        queue_pair((next + 1) % pair_count, BEATS);
+      end
+      next = next + 2;
+    end
+    drain_all();
+    expect_all(2);
+    if (done_pair.size() != whole.size()) begin
+      fail($sformatf("%0d pairs left after the cut ones, expected %0d", done_pair.size(), whole.size()));
+    end
+    foreach (whole[i]) begin
+      if (done_pair[i] != whole[i]) begin
+        fail($sformatf("output pair %0d was input pair %0d, expected %0d", i, done_pair[i], whole[i]));
+      end
+    end
+  endtask
+
   // Dispatch
   initial begin
     rst_n = 1'b0;
@@ -1551,6 +1831,8 @@ module bic_top_tb;
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "reset_short": test_reset_short();
+      "output_cut": test_output_cut();
       default: fail({"unknown test ", test_name});
     endcase
     finish_pass();
