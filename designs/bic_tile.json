@@ -75,7 +75,9 @@
    "+test=reset_apb",
    "+test=reset_both",
    "+test=midpair",
-   "+test=peaks"
+   "+test=peaks",
+   "+test=reset_short",
+   "+test=output_cut"
   ]
  },
  "spec": "doc/specification.rst",
