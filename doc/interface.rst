@@ -158,6 +158,11 @@ between beats of a pair.
 Pairs leave in the order in which their beat 0 was accepted. A discarded
 partial pair produces no output.
 
+A beat with ``out_first`` always starts a new pair, so a receiver discards
+whatever it holds of an unfinished pair when one arrives. After ``rst_n``
+the pair that was leaving may end short, and the next beat that leaves
+carries ``out_first`` and starts a whole pair.
+
 Buffering
 =========
 
