@@ -1694,6 +1694,7 @@ module bic_top_tb;
     int landed_count;
     int next;
     real period;
+    realtime start_time;
     load_case_set("realistic");
     epoch_variant[0] = NEW_BANK;
     power_on();
@@ -1707,9 +1708,14 @@ module bic_top_tb;
     end
     $display("resets at pclk period %0.3f ns", pclk_period_ns);
 
-    // A tap write to the free bank, cut at every pclk cycle of its wait and at three phases in each
+    start_time = $realtime;
+    apb_write(tap_address(tap_index(1, 0, 1, 99)), {8'd0, taps[tap_index(1, 0, 1, 99)]});
+    $display("an uncut tap write to bank 0 took %0.0f ns", apb_end_time - start_time);
+
+    // A tap write to the free bank, cut after each of the first five pclk edges of its wait,
+    // at three phases of each
     landed_count = 0;
-    for (int edges = 0; edges < 4; edges++) begin
+    for (int edges = 0; edges < 5; edges++) begin
       for (int phase = 0; phase < 3; phase++) begin
         bit landed;
         tap_write_cut_short(tap_index(edges % 2, 0, phase % 2, 10 * edges + phase), edges, 0.2 + 2.0 * phase,
@@ -1717,7 +1723,7 @@ module bic_top_tb;
         landed_count = landed_count + int'(landed);
       end
     end
-    $display("tap writes cut by a short rst_n that reached the table: %0d of 12", landed_count);
+    $display("tap writes cut by a short rst_n that reached the table: %0d of 15", landed_count);
 
     // The same pulse with no access open
     for (int phase = 0; phase < 2; phase++) begin
@@ -1774,7 +1780,8 @@ module bic_top_tb;
       while (!(sink_pairs == cut_skip_pairs + 1 && sink_pair_beats == beats && out_valid === 1'b1)) begin
         @(posedge clk);
         if (cycle - start > 20000) begin
-          fail($sformatf("the pair to cut after %0d beats never reached it", beats));
+          fail($sformatf("the pair to cut after %0d beats never reached it, %0d pairs left since the last reset",
+                         beats, sink_pairs));
         end
       end
       wait_clk(3);
