@@ -1632,12 +1632,14 @@ module bic_top_tb;
     end
   endtask
 
-  // rst_n alone at its minimum length, offset_ns after a pclk edge and off the clk edges
+  // rst_n alone at its minimum length, offset_ns after a pclk edge and off the clk edges. The
+  // clk edge after it lets the monitor on the rising pin count the pulse's pclk edges first.
   task automatic short_clk_reset(input real offset_ns);
     @(posedge pclk);
     #(offset_ns);
     @(posedge clk);
     reset_together(1'b1, 1'b0);
+    @(posedge clk);
   endtask
 
   // A tap write that waits for the clk domain when a short rst_n falls between two pclk edges.
