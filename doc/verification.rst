@@ -75,12 +75,12 @@ These rules are checked on every cycle:
   pin is low, ``in_ready`` and ``out_valid`` are low
 * from four ``clk`` cycles after ``presetn`` falls until it rises,
   ``in_ready`` is low, from power-on on
+* ``apb_pready`` and ``apb_pslverr`` are known in every access cycle
 
 The stream outputs are judged only from the last cycle of a minimum-length
-``rst_n`` on, at power-on and in every later reset: before that the reset
+``rst_n`` on, at power-on and in every later reset. Before that the reset
 may not yet have reached the output register, so a beat that leaves in the
 first cycles of a reset is neither taken nor compared.
-* ``apb_pready`` and ``apb_pslverr`` are known in every access cycle
 
 Every run starts with both resets at their minimum length (7 ``clk`` and 3
 ``pclk`` periods) from whatever state the flops power up in and waits for
@@ -100,6 +100,40 @@ cannot have crossed before that. Every access has a limit of 500 wait states
 and every wait for the stream a limit of 20,000 cycles, and a watchdog ends
 a run at 60 us of simulated time.
 
+Short resets and cut pairs
+--------------------------
+
+The reset_short run places each ``rst_n`` pulse of 7 ``clk`` periods
+(4.76 ns) a chosen time after a ``pclk`` edge and a quarter ``clk`` period
+after a ``clk`` edge. Where the pin falls the bench notes whether an APB
+access is waiting (in an access cycle without ``apb_pready``), and it
+counts the ``pclk`` edges inside the pulse. For each tap write cut this way
+it checks that
+
+* the write was waiting and no ``pclk`` edge fell inside the pulse, so the
+  case is the one intended
+* the write ended with ``apb_pslverr`` by the second ``pclk`` edge after the
+  pin fell, which is the block answering on the first
+* ``STATUS[0]`` returned within the limit above
+* the word holds either its old or its new value, since the write may or
+  may not have landed (it is then written back)
+
+After the pulses without an access the run reads ``LEAK``, ``SHIFT``,
+``BANK`` and ``STATUS`` back. For the pulses with a pair waiting, the bench
+queues the pair as the pin rises and checks that beat 0 is on the input in
+the cycle in which ``in_ready`` first rises. No configuration changes in
+the run, so the epoch rules accept only the programmed values for every
+pair, and a pair that ran on the reset values fails. A pair that matches no
+allowed configuration is reported with every variant it does match, so
+such a pair shows as variant 3 of the realistic set.
+
+In the output_cut run the sink drops ``out_ready`` once the chosen number
+of beats of the pair to cut have left, and the reset starts three cycles
+after the next beat is on the pins. ``out_ready`` stays low until the pin
+has risen. The usual checks then require that the next beat to leave has
+``out_first``, that the pair it starts matches the model in all fourteen
+beats, and that no beat of the cut pair leaves.
+
 Clocks
 ======
 
@@ -109,7 +143,8 @@ tap bank takes about seven ``pclk`` periods a word, which at the specified
 runs that load taps therefore run ``pclk`` at 2.04 ns, three ``clk``
 periods, which keeps ``pclk`` the slower clock and only moves the
 crossing's events closer together. The idle run keeps the specified 10 ns,
-and ``+pclk_ns`` overrides both. The ``pclk`` phase is random, on an odd
+and the reset_short run loads its taps at 2.04 ns and then moves ``pclk`` to
+10 ns for its resets. ``+pclk_ns`` overrides all of them. The ``pclk`` phase is random, on an odd
 picosecond, so its edges never meet those of ``clk``.
 
 Runs
@@ -123,7 +158,10 @@ run               scenario
                   first four (two hyperperiods), ``FIGURE pass_latency_cycles``
                   read from ``LATENCY``, the number of pairs in flight and the
                   power window (``workload_from_ns``, ``workload_to_ns``)
-``idle``          configuration only, then 3,000 cycles with no traffic in which
+``idle``          right after reset a tap write to bank 0, which is selected, is
+                  refused and leaves the word unchanged, one to bank 1 is taken,
+                  and ``BUSY`` reads 1; then
+                  configuration only, then 3,000 cycles with no traffic in which
                   nothing leaves and ``in_ready`` stays high; ``BUSY`` shows the
                   selected bank and ``LATENCY`` its reset value; prints the window
                   as ``idle_from_ns`` and ``idle_to_ns``
@@ -135,7 +173,8 @@ run               scenario
 ``apb_traffic``   two banks loaded; while 16 pairs run: a new leakage, a tap
                   write to the selected bank (refused, unchanged), writes to the
                   idle bank (taken), a bank switch followed by a write to the old
-                  bank while its pairs still run (refused), the register map's
+                  bank while its pairs still run (refused) and a ``BUSY`` read
+                  that must show both banks busy, the register map's
                   error cases, and read-back; with the block empty only the
                   selected bank is busy and the old one can be written; then
                   eight lone pairs on alternating banks, each after a random
@@ -156,14 +195,24 @@ run               scenario
                   then with their start swept over every ``clk`` cycle of one tap
                   read, each followed by an access in the first cycle and a tap
                   read; the pairs after the resets use the reset values
-``midpair``       noise beats before the first ``in_first``, partial pairs of 1, 7,
-                  13 and 2 beats, and noise after beat 13; only the whole pairs
-                  come out
+``midpair``       noise beats before the first ``in_first``, a partial pair of
+                  every length from 1 to 13 beats, each cut by the next pair's
+                  beat 0, a partial pair cut by another, and noise after beat
+                  13; only the whole pairs come out
 ``peaks``         full-scale pairs at beat shifts 5, 0 and 13, each new shift
                   written while the pair before it is still in its passes; then
                   eight pairs at full rate while the shift flips between 0 and 13
                   about every 45 cycles, so neighbouring positions run on
                   different values and each pair must use one of them throughout
+``reset_short``   both banks loaded, ``LEAK``, ``SHIFT`` and ``BANK`` off their
+                  reset values (bank 1), then ``pclk`` at 10 ns: fifteen tap
+                  writes to bank 0, each cut by a minimum-length ``rst_n`` that
+                  falls 0.2, 2.2 or 4.2 ns after one of the first five ``pclk``
+                  edges of its wait; two such pulses with no access open; then
+                  five pulses whose end moves over the ``pclk`` period, each with
+                  a whole pair waiting at the input through the reset
+``output_cut``    thirteen ``rst_n`` resets, each while an output pair waits
+                  with 1 to 13 of its beats gone, each followed by a whole pair
 ================  ==================================================================
 
 Running the bench
@@ -262,10 +311,70 @@ runs it as an extra bench of the tile, with ``+seed=1`` and ``+seed=2``.
 Results
 =======
 
-All ten runs pass in Verilator from zeros and in the four-state simulator.
-A changed bit in one expected beat makes the workload run fail with the
-differing subcarrier printed. Together the runs take about 15 s of
-Verilator time on this machine.
+All twelve runs pass in Verilator from zeros and in the four-state
+simulator (seeds 1 to 3, which move the ``pclk`` phase). A changed bit in
+one expected beat makes the workload run fail with the differing
+subcarrier printed. Together the runs take about 24 s of Verilator time on
+this machine, and 33 s in the sign-off bench check of commit 84aab72, which
+passed all twelve. The same check took 41 s while four builds shared the
+machine, so the 40 s budget has little room left.
+
+In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
+and of the fifteen cut writes 5 reached the table in Verilator (6 with
+seeds 2 and 3 in the four-state simulator). ``in_ready`` rises 80 to
+92 ``clk`` cycles after the pin, so the bundle lands 54 to 63 ns after a
+short ``rst_n``.
+
+Bad inputs
+----------
+
+Each check that the reset, bank and framing cases added was run once on a
+bad input, either a scratch copy of the RTL with one fault or a scratch
+copy of the bench that expects the wrong thing. None of them is in the
+repository.
+
+==================================  =============  ===============================================
+check                               run            bad input and outcome
+==================================  =============  ===============================================
+cut tap write ends with             reset_short    ``clk_rst_in_pclk_n`` taken from ``rst_n``
+``apb_pslverr`` on the next                        sampled on ``pclk``, without the asynchronous
+``pclk`` edge                                      clear: the first cut write ended 38.95 ns after
+                                                   the pin fell, refused by the ``clk`` half's
+                                                   reset ``BANK``
+the write was waiting, no           reset_short    bench cutting four edges later: failed at the
+``pclk`` edge in the pulse                         sixth edge; bench with the pulse 6 ns later:
+                                                   failed on the first cut and on the first pulse
+                                                   without an access
+the word is old or new              reset_short    bench that allows only the old word: failed on
+                                                   the first write that had landed
+pairs after a short ``rst_n`` use   reset_short    ``received`` kept through ``rst_n`` alone and no
+the programmed values                              bundle sent after it, with the five-period
+                                                   ``in_ready`` rule and the cut writes taken out
+                                                   of the bench: the first pair ran on the
+                                                   reset values (variant 3)
+``BUSY`` reads 3 right after the    apb_traffic    busy without the latched pairs: read 2; busy
+switch                                             without the selection: read 1
+tap write to bank 0 refused         idle           busy without the selection: the write was taken
+right after reset
+``BUSY`` reads 1 right after reset  idle           bench expecting 2: failed
+partial pairs of every length       midpair        ``in_first`` ignored while a pair is open:
+                                                   output pair 1 differed (the earlier lengths
+                                                   fail on it too)
+output pair cut at every beat       output_cut     ``rows_read`` without reset: after the cut at
+                                                   12 beats no pair left; reset_clk passes on it
+==================================  =============  ===============================================
+
+A single fault that keeps ``received`` through ``rst_n`` alone raises
+``cfg_ready`` before the bundle has landed. The five-period ``in_ready``
+rule fails on it in reset_short and reset_clk. With that rule taken out,
+reset_short passes on it, and every pair uses the programmed values. The
+pair enters 8 cycles after the pin. By our reading of the sequencer (not
+traced) it is complete just after the takes at phases 15 and 31 of the
+period, which restarts with the reset, so the next take is at phase 111,
+about 117 cycles after the pin, and the bundle has landed 25 to 35 cycles
+before that. The check on the pair's values therefore sees such a fault
+only where the bundle is that much later, and the ``in_ready`` rule is the
+one that guards it.
 
 The RTL's own assertions leave out the power-up state that a clock event at
 time zero samples. Before that change, the top's gate simulation in sign-off
