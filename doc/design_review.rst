@@ -298,6 +298,49 @@ runs have not been through sign-off on the present RTL.
        that reason.
      - Structure check of the tile's sign-off: pending, it failed in run
        tile-02c430e before the allowance.
+   * - R26
+     - A ``rst_n`` of the minimum 7 ``clk`` periods (4.76 ns) fits between
+       two ``pclk`` edges. If the ``pclk`` half only sampled the pin, it
+       would miss such a pulse while the ``clk`` half dropped a waiting tap
+       write, and the bundle would not be sent again, so the datapath would
+       run on reset values while APB reads back the programmed ones.
+     - high
+     - None needed. The pin reaches the ``pclk`` half through a reset
+       synchronizer that clears at once, so the next ``pclk`` edge ends the
+       waiting access with ``apb_pslverr`` and queues the bundle. With the
+       pin sampled on ``pclk`` instead (scratch copy), the cut write is
+       refused late, by the ``clk`` half's reset ``BANK``.
+     - Bench run reset_short at 10 ns ``pclk``: passed.
+   * - R27
+     - After ``rst_n`` alone the ``clk``-domain copies hold 0, 8 and 0 until
+       the bundle lands, about 60 ns after the pin at 10 ns ``pclk``. A
+       pair waiting at the input could enter at once and be taken on those
+       values.
+     - high
+     - None needed. ``in_ready`` stays low until ``cfg_ready``, which rises
+       only after the bundle has loaded the copies. A pair let in early
+       (scratch copy) is still taken after the bundle has landed, so the
+       bench sees that fault through its rule that ``in_ready`` stays low
+       for five ``pclk`` periods and not through the pair's values.
+     - Bench run reset_short, five phases of ``pclk``: passed.
+   * - R28
+     - A tap write to bank 0 in the access right after a ``BANK`` write of
+       1, while pairs on bank 0 run, or to bank 0 right after reset, when it
+       is selected, would change taps that pairs read.
+     - high
+     - None needed. A bank is busy while it is selected or latched, and the
+       ``BANK`` write crosses ahead of the tap write.
+     - Bench runs apb_traffic (refused, word unchanged, ``BUSY`` 3) and
+       idle (refused after reset, bank 1 taken, ``BUSY`` 1): passed.
+   * - R29
+     - An input pair cut by ``in_first`` after any of 1 to 13 beats, or an
+       output pair cut by ``rst_n`` after any of 1 to 13 beats, could leave
+       a beat count or row pointer behind that shifts or stops the next
+       pair.
+     - high
+     - None needed. ``in_first`` restarts the input count at every
+       position, and ``rst_n`` clears the output's row state.
+     - Bench runs midpair and output_cut: passed.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.
