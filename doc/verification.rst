@@ -339,12 +339,12 @@ check                               run            bad input and outcome
 cut tap write ends with             reset_short    ``clk_rst_in_pclk_n`` taken from ``rst_n``
 ``apb_pslverr`` on the next                        sampled on ``pclk``, without the asynchronous
 ``pclk`` edge                                      clear: the first cut write ended 38.95 ns after
-                                                   the pin fell, refused by the ``clk`` half's
-                                                   reset ``BANK``
-the write was waiting, no           reset_short    bench cutting four edges later: failed at the
-``pclk`` edge in the pulse                         sixth edge; bench with the pulse 6 ns later:
-                                                   failed on the first cut and on the first pulse
-                                                   without an access
+                                                   the pin fell, by our reading refused for the
+                                                   ``clk`` half's reset ``BANK``
+the write was waiting, no           reset_short    bench cutting four edges later: failed six
+``pclk`` edge in the pulse                         edges after the setup edge; bench with the
+                                                   pulse 6 ns later: failed on the first cut and
+                                                   on the first pulse without an access
 the word is old or new              reset_short    bench that allows only the old word: failed on
                                                    the first write that had landed
 pairs after a short ``rst_n`` use   reset_short    ``received`` kept through ``rst_n`` alone and no
