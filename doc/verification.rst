@@ -144,8 +144,8 @@ runs that load taps therefore run ``pclk`` at 2.04 ns, three ``clk``
 periods, which keeps ``pclk`` the slower clock and only moves the
 crossing's events closer together. The idle run keeps the specified 10 ns,
 and the reset_short run loads its taps at 2.04 ns and then moves ``pclk`` to
-10 ns for its resets. ``+pclk_ns`` overrides all of them. The ``pclk`` phase is random, on an odd
-picosecond, so its edges never meet those of ``clk``.
+10 ns for its resets. ``+pclk_ns`` overrides all of them. The ``pclk`` phase
+is random, on an odd picosecond, so its edges never meet those of ``clk``.
 
 Runs
 ====
@@ -322,8 +322,8 @@ machine, so the 40 s budget has little room left.
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
 seeds 2 and 3 in the four-state simulator). ``in_ready`` rises 80 to
-92 ``clk`` cycles after the pin, so the bundle lands 54 to 63 ns after a
-short ``rst_n``.
+92 ``clk`` cycles (54 to 63 ns) after the pin rises, so the bundle has
+landed by then.
 
 Bad inputs
 ----------
@@ -368,10 +368,10 @@ A single fault that keeps ``received`` through ``rst_n`` alone raises
 ``cfg_ready`` before the bundle has landed. The five-period ``in_ready``
 rule fails on it in reset_short and reset_clk. With that rule taken out,
 reset_short passes on it, and every pair uses the programmed values. The
-pair enters 8 cycles after the pin. By our reading of the sequencer (not
+pair enters 8 cycles after the pin rises. By our reading of the sequencer (not
 traced) it is complete just after the takes at phases 15 and 31 of the
 period, which restarts with the reset, so the next take is at phase 111,
-about 117 cycles after the pin, and the bundle has landed 25 to 35 cycles
+about 117 cycles after the pin, and the bundle has landed 25 to 37 cycles
 before that. The check on the pair's values therefore sees such a fault
 only where the bundle is that much later, and the ``in_ready`` rule is the
 one that guards it.
