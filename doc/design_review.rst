@@ -308,8 +308,8 @@ runs have not been through sign-off on the present RTL.
      - None needed. The pin reaches the ``pclk`` half through a reset
        synchronizer that clears at once, so the next ``pclk`` edge ends the
        waiting access with ``apb_pslverr`` and queues the bundle. With the
-       pin sampled on ``pclk`` instead (scratch copy), the cut write is
-       refused late, by the ``clk`` half's reset ``BANK``.
+       pin sampled on ``pclk`` instead (scratch copy), the cut write ended
+       four ``pclk`` periods late.
      - Bench run reset_short at 10 ns ``pclk``: passed.
    * - R27
      - After ``rst_n`` alone the ``clk``-domain copies hold 0, 8 and 0 until
