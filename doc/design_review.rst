@@ -309,7 +309,7 @@ runs have not been through sign-off on the present RTL.
        synchronizer that clears at once, so the next ``pclk`` edge ends the
        waiting access with ``apb_pslverr`` and queues the bundle. With the
        pin sampled on ``pclk`` instead (scratch copy), the cut write ended
-       four ``pclk`` periods late.
+       39 ns after the pin fell instead of within two ``pclk`` periods.
      - Bench run reset_short at 10 ns ``pclk``: passed.
    * - R27
      - After ``rst_n`` alone the ``clk``-domain copies hold 0, 8 and 0 until
