@@ -315,9 +315,10 @@ All twelve runs pass in Verilator from zeros and in the four-state
 simulator (seeds 1 to 3, which move the ``pclk`` phase). A changed bit in
 one expected beat makes the workload run fail with the differing
 subcarrier printed. Together the runs take about 24 s of Verilator time on
-this machine, and 33 s in the sign-off bench check of commit 84aab72, which
-passed all twelve. The same check took 41 s while four builds shared the
-machine, so the 40 s budget has little room left.
+this machine, and 33 s in the top's sign-off bench check of commit 84aab72,
+which passed all twelve. The tile's bench check of the same bench passed in
+39 s, and the top's took 41 s while four builds shared the machine, so the
+40 s budget has little room left.
 
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
