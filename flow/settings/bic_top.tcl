@@ -84,9 +84,10 @@ set bottom_layer M2
 set top_layer M7
 
 # Repair on the routed layout, in rounds that route their own changes. They aim 12 ps above the clock, since
-# sign-off read the routed top 7 ps worse than the flow (run top-945379d).
+# sign-off read the routed top 7 ps worse than the flow (run top-945379d). Hold aims 10 ps high, since sign-off
+# read a scan link between two memory staging gates at -2.2 ps where the flow read +4.8 ps.
 set eco_rounds 6
-set eco_hold_margin 2
+set eco_hold_margin 10
 set eco_setup_margin 12
 
 # Fill
