@@ -1,25 +1,25 @@
 name,figure,value
 bic_tile,bench_cycles_per_pair,96
-bic_tile,bench_idle_from_ns,341
-bic_tile,bench_idle_to_ns,2381
+bic_tile,bench_idle_from_ns,760.6
+bic_tile,bench_idle_to_ns,2800.6
 bic_tile,bench_pairs_buffered,8
 bic_tile,bench_pairs_in_flight,8
 bic_tile,bench_pass_latency_cycles,99
 bic_tile,bench_tap_read_clk_cycles,32
 bic_tile,bench_workload_from_ns,10437.3
 bic_tile,bench_workload_to_ns,10959.6
-bic_tile,cell_area_um2,4026.53
-bic_tile,core_area_um2,5829.67
+bic_tile,cell_area_um2,4048.5
+bic_tile,core_area_um2,5813.34
 bic_tile,die_area_um2,5829.67
 bic_tile,excepted_endpoints,0
 bic_tile,exceptions,2
-bic_tile,hold_slack_ns,0.007205
+bic_tile,hold_slack_ns,0.004324
 bic_tile,period_ns,0.68
-bic_tile,power_mw,11.8419
-bic_tile,setup_slack_ns,0.013228
+bic_tile,power_mw,11.9448
+bic_tile,setup_slack_ns,0.016873
 bic_tile,synth_cells,24966
 bic_tile,timed_endpoints,16004
-bic_tile,wire_length_um,108483
+bic_tile,wire_length_um,109794
 bic_top,bench_cycles_per_pair,96
 bic_top,bench_idle_from_ns,341
 bic_top,bench_idle_to_ns,2381
