@@ -124,6 +124,13 @@ proc register_latency {clock corner} {
             lappend registers [list $early $late [get_full_name $pin]]
         }
     }
+    # Every arrival, latest first, to find what sets the spread
+    set all [open $::report/arrivals_$corner.txt w]
+    foreach entry [lsort -real -decreasing -index 1 [concat $registers $memories]] {
+        puts $all [format "%.1f %.1f %s" {*}$entry]
+    }
+    close $all
+
     set lines {}
     foreach {kind pins} [list registers $registers memories $memories] {
         if {![llength $pins]} {

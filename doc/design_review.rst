@@ -9,7 +9,11 @@ the design's own hazards. Every row below is a fault shown with a failing
 case, with the fix that the plan took and the test or flow step that covers
 it. Rows R15 to R18 came up later, when the specification was written from
 the plan, and rows R19 to R25 in the first synthesis, layout and sign-off
-runs.
+runs. A second reading of the plan against the requirements, in which
+nothing was run, raised the cases of R15 to R18 again under sharper
+conditions. Each got a directed bench case, run on the design as it stood,
+and the design passed every one, so none of them changed the RTL. Their
+cases are in the rows' last column.
 
 Severity is high where the fault gives wrong results, loses data or hangs
 a port, and medium where it misses a target or a budget without harming
@@ -18,12 +22,8 @@ exist yet or has not run on the design. The model checks marked as passed
 were run on commit 2895486 (37 model tests, and the schedule model's own
 run, which reported no port conflict over the hyperperiod, 96 cycles a pair
 and a pass latency of 99 cycles). The schedule model gives the same on
-commit 59e1ad5. The bench's ten runs passed in the sign-off bench check of
-the RTL of commit 450b040 with the same two figures, and the workload run
-passed again, with them, in the sign-off of run tile-02c430e on the
-present RTL. The
-strip's timing registers (R20) came after commit 450b040, so the other nine
-runs have not been through sign-off on the present RTL.
+commit 59e1ad5. The bench's twelve runs pass on the present RTL in the
+tile's whole sign-off run tile-0be3791, with the same two figures.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,11 @@ runs have not been through sign-off on the present RTL.
        behaviour gives the minimum length of each reset.
      - Bench runs reset_clk, reset_apb and reset_both at the minimum
        length, alone and together, in each cycle of a transfer between the
-       clocks: passed.
+       clocks: passed. Bench run reset_short at the specified 10 ns
+       ``pclk``, with fifteen tap writes each cut by a 7-cycle ``rst_n``
+       that no ``pclk`` edge falls into, and two such pulses with no access
+       open; each write ends with ``apb_pslverr`` within two ``pclk``
+       periods and ``STATUS[0]`` returns: passed.
    * - R16
      - After ``rst_n`` alone the ``clk``-domain copies of the registers
        hold their reset values, and the first pair could run all three
@@ -218,7 +222,13 @@ runs have not been through sign-off on the present RTL.
        received in the ``clk`` domain. Input also waits while ``presetn``
        is asserted.
      - Bench runs reset_clk and reset_apb, checking ``in_ready`` and the
-       first pair after the reset against the model: passed.
+       first pair after the reset against the model: passed. Bench run
+       reset_short, with a pair waiting at the input after ``rst_n`` alone
+       at five ``pclk`` phases and only the programmed values accepted for
+       it: passed. A pair let in early would still be taken after the
+       bundle lands, so the case is seen through the rule that ``in_ready``
+       stays low for five ``pclk`` periods, not through the pair's values
+       (doc/verification.rst).
    * - R17
      - The rules for tap writes conflicted when the selected bank and the
        bank in use by pairs in flight differ, for example just after a
@@ -229,7 +239,11 @@ runs have not been through sign-off on the present RTL.
        every tap write to a busy bank gets ``apb_pslverr``, and ``BUSY``
        shows both banks.
      - Bench run apb_traffic, with tap writes to the selected, the
-       latched and the free bank: passed.
+       latched and the free bank, and ``BUSY`` reading 3 in the access
+       right after a bank switch and a refused write to the old bank:
+       passed. Bench run idle, where right after reset a write to the
+       selected bank 0 is refused, one to bank 1 is taken and ``BUSY``
+       reads 1: passed.
    * - R18
      - An ``in_first`` in the middle of a pair could shift the beat count
        and misalign every later pair.
@@ -237,7 +251,11 @@ runs have not been through sign-off on the present RTL.
      - An accepted ``in_first`` always starts a new pair. The partial pair
        is discarded and its buffer reused, and ``out_first`` marks beat 0
        of every pair that leaves.
-     - Bench run midpair: passed.
+     - Bench run midpair, with partial pairs of every length from 1 to 13
+       beats: passed. Bench run output_cut, with an output pair cut by
+       ``rst_n`` after each of 1 to 13 beats and the next pair leaving
+       whole from ``out_first``: passed. The output rule is stated in the
+       interface document, section Output stream.
    * - R19
      - In the first placement of the top (run top-w1) the ``rx`` macros
        stood under the outer columns. The output stage at the east end
@@ -298,49 +316,6 @@ runs have not been through sign-off on the present RTL.
        that reason.
      - Structure check of the tile's sign-off: pending, it failed in run
        tile-02c430e before the allowance.
-   * - R26
-     - A ``rst_n`` of the minimum 7 ``clk`` periods (4.76 ns) fits between
-       two ``pclk`` edges. If the ``pclk`` half only sampled the pin, it
-       would miss such a pulse while the ``clk`` half dropped a waiting tap
-       write, and the bundle would not be sent again, so the datapath would
-       run on reset values while APB reads back the programmed ones.
-     - high
-     - None needed. The pin reaches the ``pclk`` half through a reset
-       synchronizer that clears at once, so the next ``pclk`` edge ends the
-       waiting access with ``apb_pslverr`` and queues the bundle. With the
-       pin sampled on ``pclk`` instead (scratch copy), the cut write ended
-       39 ns after the pin fell instead of within two ``pclk`` periods.
-     - Bench run reset_short at 10 ns ``pclk``: passed.
-   * - R27
-     - After ``rst_n`` alone the ``clk``-domain copies hold 0, 8 and 0 until
-       the bundle lands, about 60 ns after the pin at 10 ns ``pclk``. A
-       pair waiting at the input could enter at once and be taken on those
-       values.
-     - high
-     - None needed. ``in_ready`` stays low until ``cfg_ready``, which rises
-       only after the bundle has loaded the copies. A pair let in early
-       (scratch copy) is still taken after the bundle has landed, so the
-       bench sees that fault through its rule that ``in_ready`` stays low
-       for five ``pclk`` periods and not through the pair's values.
-     - Bench run reset_short, five phases of ``pclk``: passed.
-   * - R28
-     - A tap write to bank 0 in the access right after a ``BANK`` write of
-       1, while pairs on bank 0 run, or to bank 0 right after reset, when it
-       is selected, would change taps that pairs read.
-     - high
-     - None needed. A bank is busy while it is selected or latched, and the
-       ``BANK`` write crosses ahead of the tap write.
-     - Bench runs apb_traffic (refused, word unchanged, ``BUSY`` 3) and
-       idle (refused after reset, bank 1 taken, ``BUSY`` 1): passed.
-   * - R29
-     - An input pair cut by ``in_first`` after any of 1 to 13 beats, or an
-       output pair cut by ``rst_n`` after any of 1 to 13 beats, could leave
-       a beat count or row pointer behind that shifts or stops the next
-       pair.
-     - high
-     - None needed. ``in_first`` restarts the input count at every
-       position, and ``rst_n`` clears the output's row state.
-     - Bench runs midpair and output_cut: passed.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

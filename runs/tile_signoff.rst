@@ -103,3 +103,42 @@ router violation, setup +11.5 ps and hold +5.6 ps in the flow's reading, and
 VDD and 0.1787% on VSS, both under 0.3%. The layout of that probe was not signed off, and
 the top was not rebuilt on it: taking it over means a new tile and top layout and new whole
 runs at both levels.
+
+Fourth whole sign-off run of the tile
+-------------------------------------
+
+The probe's two changes went into the tile's settings in commit 3f8a048: a row keep-out along
+the pin edge (``row_keep_out``, applied by the floorplan) and the M5 and M6 straps at 2.7 um.
+The tile's layout from synthesis took 35 seconds of flow time and routed with no router
+violation. A power and drop run (``--only power,ir``) on it read 0.1997% on VDD and 0.1787%
+on VSS, and a whole run without ``--record`` passed every check but ``record``, whose
+figures had moved more than 2% from the last record.
+
+Run ``tile-0be3791``: ``signoff run signoff/bic_tile.toml -j 4 --record`` on commit 0be3791,
+whose tile files are those of the grid change with the testbench's twelve runs, in 25
+minutes::
+
+    PASS  ir           2 of 2 items passed, 1077 s
+    PASS  bench        15 of 15 items passed, 1169 s
+    PASS  gatesim      24 of 24 items passed, 1233 s
+    PASS  mutants      2 of 2 items passed, 1493 s
+    SIGNOFF PASS bic_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record
+
+==========================  ======================  ======================
+figure                      tile-7c82302            tile-0be3791
+==========================  ======================  ======================
+setup, SS                   +13.2 ps                +16.9 ps
+hold, FF                    +7.2 ps                 +4.3 ps
+power, full load            11.84 mW                11.94 mW
+static drop VDD / VSS       0.348% / 1.578%         0.200% / 0.179%
+utilization, routed         69.6%                   70.2% (one row fewer)
+coverage, lines / branches  100% / 100%             100% / 100%
+mutants, all / control      29 of 30 / 18 of 20     29 of 30 / 18 of 20
+==========================  ======================  ======================
+
+The VDD peak is now at a repair buffer in the interior (10.1, 73.7) and the VSS peak at the
+root clock buffer (24.3, 45.9), so no edge row stands out. The hold figure at FF fell by
+3 ps with the new placement. It stays above zero, and the flat check at the top reads hold
+inside the tile copies again (doc/own_checks.rst). The idle power run on the same layout
+(``--only power`` on the idle run, ``build/signoff/bic_tile.idle``) read 0.936 mW.
