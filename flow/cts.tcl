@@ -124,6 +124,13 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_port_registers clk
 
+# Late registers, taken one level higher where the level sets a limit
+if {[info exists late_register_limit]} {
+    raise_late_registers clk $late_register_limit
+    estimate_parasitics -placement
+    report_port_registers clk
+}
+
 # Setup, then hold at both corners with a margin for routing and flat timing
 repair_design
 repair_timing -setup

@@ -96,3 +96,39 @@ proc raise_port_gates {gates} {
         puts "port clock gate: $name from [$net getName], $level levels higher"
     }
 }
+
+# Registers that the tree leaves more than a limit after the mean arrival at the slow corner take their clock from
+# the net above their leaf buffer. The tree builder balances each leaf net on its own, and a leaf that it left
+# deep sets the spread of arrivals over both levels.
+proc raise_late_registers {clock limit} {
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        if {[get_property $cell is_macro] || [string match ICG* $master] || $master in $::memory_masters} continue
+        lappend registers $pin [register_clock_arrival $pin $clock slow]
+    }
+    set sum 0.0
+    foreach {pin arrival} $registers {
+        set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / ([llength $registers] / 2)}]
+    set block [ord::get_db_block]
+    set raised 0
+    foreach {pin arrival} $registers {
+        if {$arrival - $mean <= $limit} continue
+        set iterm [$block findITerm [get_full_name $pin]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts [format "late register %s: %+.1f ps, no buffer above it" [get_full_name $pin] [expr {$arrival - $mean}]]
+            continue
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $net
+        incr raised
+        puts [format "late register %s: %+.1f ps after the mean of %.1f ps, clock from %s" [get_full_name $pin] \
+            [expr {$arrival - $mean}] $mean [$net getName]]
+    }
+    puts "late registers: $raised raised"
+}

@@ -61,6 +61,10 @@ set memory_clock_levels 4
 # levels of its own, so they came 37 ps after the registers' mean arrival at the slow corner (run top-936ac3f),
 # where sign-off allows 34 ps for port registers. Its clock comes from one buffer higher, which saves the leaf.
 set port_clock_gates {u_output.u_out_gate.u_cell 1}
+# A few registers hang on leaves that the tree left deep, and the latest of them, two reset pipeline stages, set the
+# arrival spread over both levels to 122.5 ps at the slow corner (flat check of the layout of commit b651cab),
+# over the 120 ps allowed. Registers more than 30 ps after the mean take their clock from one level higher.
+set late_register_limit 30
 
 # Repair
 # At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
