@@ -1194,6 +1194,16 @@ corner. That gate therefore takes its clock one buffer higher up the tree
 than the builder hung it, which saves the leaf buffer. The tree stage
 reports the port registers' spread around the mean at each corner.
 
+The builder balances each leaf net on its own, and it leaves a few leaves
+deep. On the layout of commit b651cab two reset pipeline stages next to
+the tiles came 54 ps after the top's mean at the slow corner, and set the
+spread over both levels to 122.5 ps. After the tree is built, every
+register more than 30 ps after the mean therefore takes its clock from the
+net above its leaf buffer. On that layout this moved thirteen registers
+(seven reset pipeline stages, the output stage's valid, first and load
+registers and four tap selects), and the spread over both levels fell to
+102.1 ps.
+
 Clock gating
 ------------
 

@@ -33,3 +33,8 @@ top-936ac3f,bic_top,signoff,12.6,0,3.0,0,0,,,whole run in 141 minutes: 28 checks
 top-p1,bic_top,final,-100.3,,1.6,0,0,,,output gate one level higher; design repair on global-route wires took setup from -45 to -563 ps and repair stopped at -165 ps; not committed
 top-72c45d2,bic_top,final,16.8,0,2.8,0,0,,,setup repair before design repair on global-route wires (+2.8 ps there); output registers +3 ps and furthest port register +31.1 ps from the mean at SS in the flow's reading
 tile-7c82302,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run with the power over the bench's steady stretch: SIGNOFF FAIL on ir only (0.348% VDD and 1.578% VSS against 0.3%); 11.84 mW
+tile-3f8a048,bic_tile,final,7.0,0,12.0,0,0,4080,27412,no row along the pin edge and M5/M6 straps at 2.7 um; power and drop run 0.1997% VDD and 0.1787% VSS
+tile-0be3791,bic_tile,signoff,16.9,0,4.3,,0,4049,27412,whole run: SIGNOFF PASS; drop 0.200% VDD and 0.179% VSS at 11.94 mW; mutants 29 of 30 and control 18 of 20; coverage 100%
+top-timing1,bic_top,signoff,15.7,0,-2.2,,,,,slack and clocks only on the top of commit 3f8a048: hold -2.2 ps at FF on a staging scan link (flow +4.8 ps); port register skew 31.3 ps at SS
+top-b651cab,bic_top,final,12.3,0,9.9,0,0,,,routed-layout hold repair aimed 10 ps high; flat spread over both levels 122.5 ps at SS against 120 (own check)
+top-a75aa78,bic_top,final,6.5,0,9.9,0,0,127477,,registers over 30 ps late taken one level higher (13); flat spread 102.1 ps and insertion 438.9 ps at SS; furthest port register -26.9 ps in the flow

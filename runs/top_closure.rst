@@ -218,3 +218,39 @@ furthest port register             +37.1 ps (1)  +31.1 ps (2)
 
 (1) sign-off's clocks check, SS. (2) the flow's extraction of the final layout, SS, read by
 ``flow/port_clock.tcl``'s report; the furthest is ``out_valid``, on a leaf of the tree.
+
+Tile grid, hold on a scan link and the spread across levels
+-----------------------------------------------------------
+
+The tile's new grid (commit 3f8a048) changed the tile's views, so the top was built again
+from synthesis (4 minutes of flow time). Its timing and clocks checks (``--only slack,clocks``,
+run ``top-timing1``) passed the port register skew at 31.3 ps at SS but missed hold at FF by
+2.2 ps in both modes, at one endpoint: the scan input of a memory staging register, fed from
+a register of another staging group whose clock gate sits on another branch, 50 ps apart.
+The flow's own extraction read +4.8 ps on that layout, so sign-off, which extracts the fast
+corner at minimum RC, read it 7 ps worse. The top's routed-layout repair now aims 10 ps
+high for hold (``eco_hold_margin``), and the flow reads +9.9 ps.
+
+The flat check on that layout then failed the spread of clock arrival over both levels,
+122.5 ps against 120 ps at SS (insertion 458.9 ps). Its new list of every register's
+arrival showed what set it: the two latest registers were reset pipeline stages next to
+tiles 0 and 1 (458.9 and 457.8 ps late), 13 ps after the next register, and the earliest
+were the 448 output registers at 336.4 ps, behind the output gate that the tree stage takes
+from one level higher. The tree stage now takes every register that it finds more than
+30 ps after the top's mean at SS from the net above its leaf buffer
+(``late_register_limit``); that moved thirteen registers, among them ``out_valid`` and
+``out_first``, which had also set the port register spread.
+
+=================================  =====================  =====================
+figure                             commit b651cab         commit a75aa78
+=================================  =====================  =====================
+flow setup / hold, final           +12.3 / +9.9 ps        +6.5 / +9.9 ps
+furthest port register, flow, SS   +33.6 ps (out_valid)   -26.9 ps (out_data)
+flat spread over both levels, SS   122.5 ps               102.1 ps
+flat insertion, SS                 458.9 ps               438.9 ps
+flat setup / hold (SS, FF)         +11.9 / +9.9 ps        +6.5 / +10.0 ps
+=================================  =====================  =====================
+
+The flow's worst setup path on the new layout is a recovery path, from the reset
+synchronizer of ``presetn`` in the ``clk`` domain to the asynchronous reset of the request
+synchronizer, and not one of the moved registers.
