@@ -69,9 +69,8 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - The buffer is addressed so that back-to-back frames never overwrite
        a sample that has not been read (about ten live entries).
      - Bench run workload with eight pairs in flight against the model:
-       passed. Mutants in sign-off: ran in run tile-02c430e and caught
-       83.3% of all mutants and 30% of those in control logic, short of the
-       85% and 70% required, so pending.
+       passed. Mutants in sign-off: 29 of 30 and 18 of 20 in control logic
+       in run tile-0be3791, over the 85% and 70% required: passed.
    * - R4
      - With one transform datapath a tile, the second sideband's inverse
        frame comes 16 cycles after the first and the forward frames wait
@@ -141,9 +140,9 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - The mixer stage also clamps the shifted square to 0 to 2047, the
        model defines the clamp, and ``SHIFT`` takes only 0 to 13.
      - Model unit tests of the mixer and squarer clamps: passed. Bench run
-       peaks: passed. A directed test of the mixer at the clamp: pending,
-       and the tile's branch coverage in run tile-02c430e still misses the
-       squarer's saturation.
+       peaks, whose vectors reach both clamps (the generator checks that):
+       passed. Tile branch coverage, squarer saturation included, 100% in
+       run tile-0be3791: passed.
    * - R10
      - The tile's units did not fit 17,000 cells or 44 x 80 um. Counting 36
        general multipliers, delay lines, reorder buffers and the port and
@@ -167,8 +166,9 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        11.8% of the die above routable capacity (run top-w1). The strip is
        now 130 um tall.
      - Global route of the top at 130 um (run top-cd18bde): 4.1% of the
-       die above routable capacity and the densest gcell at 123%, so not
-       yet clean. Detailed routing of the top: pending.
+       die above routable capacity and the densest gcell at 123%.
+       Detailed routing of the top with no violation and sign-off's routing
+       and DRC checks in run top-a75aa78: passed.
    * - R12
      - The top's own logic exceeded 35,000 cells. Four networks, the tap
        staging, the SRAM read registers and the hold buffers on the SRAM
@@ -178,7 +178,8 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        word are tied off, and the SRAM clocks hang on the register tree.
      - First synthesis count, 61,911 cells (run top-cd18bde) and 63,137
        with the timing registers of R20 (commit 4f939a2), under the limit
-       of 70,000: done. Hold-buffer count after the clock tree: pending.
+       of 70,000: done. 68,194 cells at the synthesis of run top-a75aa78:
+       passed. The hold-buffer count after the clock tree was not taken.
    * - R13
      - A 2.0% share of static drop at the top failed at the plan's power
        density. At 2 to 4 W/mm2 with 50 um between bumps the top's drop was
@@ -186,9 +187,9 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - high
      - Bumps at most 40 um apart for each rail, given as sources on the
        straps, and the split moved to 0.3% in the tile and 2.2% at the top.
-     - Sign-off IR analysis of the tile, 0.22% against 0.3% (run
-       tile-02c430e): passed. The top's IR analysis and the check of the
-       sum: pending.
+     - Sign-off IR analysis at full load, tile 0.200% (run tile-0be3791)
+       and top 1.009% (run top-a75aa78), and the own check of the sum,
+       1.209%: passed.
    * - R14
      - The decision register files had no room at the strip's east end,
        because eight macro columns and their pin gaps fill its length.
@@ -277,14 +278,14 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        beats leave from a register fed only by the beat registers, and each
        input beat is registered at the west pins and framed in the next
        cycle.
-     - Synthesis of commit 4f939a2: done. Layout and timing of the top
-       with them: pending.
+     - Synthesis of commit 4f939a2: done. Sign-off timing of the top in
+       run top-a75aa78, setup +0.6 ps at SS: passed.
    * - R21
      - At the same global route a network's output register to a far tile
        column missed setup by 66 ps.
      - medium
-     - None yet.
-     - Top's timing after the clock tree: pending.
+     - No RTL change. The layout's timing repair closed it.
+     - Top's sign-off timing in run top-a75aa78: passed.
    * - R22
      - The layout repaired the scan enable's setup paths at 680 ps,
        although ``scan_en`` moves only in the shift mode at 10 ns, and
@@ -292,7 +293,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - The layout no longer repairs them. The constraints keep them, and
        the timing views and sign-off time them.
-     - Top's sign-off timing in both modes: pending.
+     - Top's sign-off timing in both modes in run top-a75aa78: passed.
    * - R23
      - The floorplan check found the second decision register file 0.2 um
        off the site grid.
@@ -305,8 +306,10 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        ``out_first`` outside a pair. It passes from three random starts and
        on the RTL, so a register without reset reaches the output framing.
      - high
-     - None yet.
-     - Gate-level runs of the sign-off: failing in run tile-02c430e.
+     - The failure no longer shows on the present RTL. The change that
+       removed it was not traced.
+     - Gate-level runs of the sign-off, three random starts and all ones,
+       in runs tile-0be3791 and top-a75aa78: passed.
    * - R25
      - Bit 11 of the tile's ``xf_out_l`` and ``xf_out_r`` is always 0,
        because the squarer clamps to 0 to 2047, and the structure check
@@ -314,8 +317,8 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - The tile's design description allows the two constant bits with
        that reason.
-     - Structure check of the tile's sign-off: pending, it failed in run
-       tile-02c430e before the allowance.
+     - Structure check of the tile's sign-off in run tile-0be3791:
+       passed.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

@@ -141,21 +141,21 @@ the package and the chip's own grid, is outside that budget. The IR
 analysis takes 3 mW for each 64x256 macro and 2 mW for each register file,
 28 mW in all.
 
-========================================  ==================  =================
+========================================  ==================  ==================
 figure                                    ``bic_tile``        ``bic_top``
-========================================  ==================  =================
-power, full load                          2.23 mW             pending
-standard-cell power, idle                 pending             pending
-idle over full load (limit 15%)           pending             pending
-gated flops (limit at least 95%)          97.96% of 3,926     97.94% of 82,902
-static IR drop (limit 0.3% and 2.2%)      0.22%, 1.56 mV      pending
-========================================  ==================  =================
+========================================  ==================  ==================
+power, full load                          11.94 mW            266.46 mW
+power, idle                               0.94 mW             20.73 mW
+idle over full load (limit 15%)           7.8%                7.78%
+gated flops (limit at least 95%)          97.96% of 3,926     97.91% of 83,418
+static IR drop (limit 0.3% and 2.2%)      0.200%, 1.40 mV     1.009%, 7.06 mV
+========================================  ==================  ==================
 
-The tile's power and IR drop are from its sign-off in run tile-02c430e,
-on the bench's workload run, and its power is for one tile. The gated
+The tile's figures come from its whole sign-off run tile-0be3791 and the
+top's from top-a75aa78, each over the bench's steady full-load stretch of
+the sustained workload run (the idle figures over the idle run, clock
+running and no traffic). A tile's power is for one tile, and the top's
+counts all sixteen tiles and the memories at the figures above. The gated
 flops are counted on the synthesized netlists by the own checks, and the
-top's figure counts both levels. The full-load figure of the block comes
-from the sustained workload run and the idle figure from the idle run
-(clock running, no traffic), both from the testbench's activity. Until the
-top is measured, integration should plan with the SRAM figures above and
-the tile's figure, and treat the rest as unknown.
+top's figure counts both levels. The activity comes from a simulation
+without cell delays, so glitch power is left out.

@@ -113,7 +113,9 @@ paths meet with +33 to +43 ps and the worst flat path is +10.2 ps. Each
 copy has its lane number on tied inputs, and the copies differ only in
 that, so the constants are what set those gates' inputs switching
 together. Neither the tile alone (its lane inputs free: +9.9 ps in that
-model) nor sign-off's timer sees it. It stands as an open weakness.
+model) nor sign-off's timer sees it. On the layout of commit a75aa78 the
+same model reads -71.1 ps in the same multipliers. It stands as an open
+weakness.
 
 The flow extracts one RC corner, so the same SPEF serves both timing
 corners. The SRAMs have a typical view only, so every timing figure that
@@ -122,13 +124,10 @@ passes through them is an estimate.
 Results
 =======
 
-``make own-checks`` of 25 December on the final layouts of commit 72c45d2
-(top) and of the tile layout that both whole runs read, after the top's whole
-run ``top-72c45d2`` and the idle power runs. The idle power ratio was then
-run again with the tile's full-load figure from a power-only run over the
-bench's steady stretch (``POWER_TILE_WORKLOAD_REPORT`` set to that run's
-report), because the tile's whole run predates that stretch in its
-configuration; with the whole run's figure it read 19.19%.
+``make own-checks`` on the final layouts of commit a75aa78 (top) and of the
+tile that both whole runs read, after the whole runs ``tile-0be3791`` and
+``top-a75aa78`` and the idle power runs of the same layouts (``--only
+power`` on the bench's idle run at each level).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +139,7 @@ configuration; with the whole run's figure it read 19.19%.
      - result
    * - scan, tile
      - ``bic_tile/final/final.def``
-     - 4 chains of 981, 982, 981 and 982 flops, 3,926 in all, none failing
+     - 4 chains, 3,926 flops in all, none failing
      - pass
    * - scan, top
      - ``bic_top/final/final.def`` with the tile's ``final.def``
@@ -158,36 +157,32 @@ configuration; with the whole run's figure it read 19.19%.
      - pass
    * - SLVT, tile and both levels
      - both levels' ``final.def``
-     - 15.63% of 27,217 cells (tile), 16.92% of 578,390 (both levels)
+     - 16.29% of 27,412 cells (tile), 19.33% of 592,044 (both levels)
      - pass
    * - tile utilization
      - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
-     - 65.9% at the floorplan
+     - 66.1% at the floorplan, 68.3% placed
      - pass
    * - flat timing and clock
      - both levels' ``final.def`` with ``final.spef``
-     - setup +10.2 ps at SS and +154.9 ps at FF, hold +14.3 ps at SS and
-       +3.7 ps at FF; insertion 478.8 ps, register skew 112.1 ps at SS;
-       with inputs switching together, setup -63.6 ps at SS (not judged)
+     - setup +6.5 ps at SS and +137.6 ps at FF, hold +21.9 ps at SS and
+       +10.0 ps at FF; insertion 438.9 ps, register skew 102.1 ps at SS;
+       with inputs switching together, setup -71.1 ps at SS (not judged)
      - pass
    * - idle power ratio
-     - the top's whole run and idle run; the tile's power and idle runs
-     - 7.87%: 20.52 of 260.65 mW
+     - the top's whole run and idle run; the tile's whole run and idle run
+     - 7.78%: 20.73 of 266.46 mW
      - pass
    * - static drop split
      - both levels' whole runs
-     - tile 0.223%, top 1.268%, sum 1.491% (tile ``tile-eb7029a``); tile
-       1.578%, top 1.268%, sum 2.845% (tile ``tile-7c82302``)
-     - pass, then fail
+     - tile 0.200%, top 1.009%, sum 1.209%
+     - pass
 
-The tile's whole run ``tile-7c82302``, made after these checks on the same tile
-layout with the tile's power over the bench's steady stretch, fails its drop
-(runs/tile_signoff.rst), and the drop split run again on its report fails at
-the tile and in the sum. The idle power ratio can't be run again on the
-reports now in ``build/signoff``: the top's whole run counted each tile at the
-2.23 mW of ``tile-eb7029a``, whose report the tile's new run replaced, and the
-check then finds a negative power for the top's own part and fails. The 7.87%
-above was computed while that report was still there.
+On the top of commit b651cab, the one before the late registers were taken
+higher, the flat check failed its register skew at 122.5 ps (insertion
+458.9 ps), which led to that change (runs/top_closure.rst). The figures of
+the checks on the layouts of commit 72c45d2 are in the history of this
+document.
 
 Idle power
 ----------

@@ -497,6 +497,10 @@ tiles 9 and 7, the reset value of tile 12's ``phase`` and tile 13's
 of the sequencer's ``holds_bank``, was not analysed. The whole run
 ``top-72c45d2``, on the same RTL, drew the same mutants with the same
 verdicts (``build/signoff/bic_top/mutants/mutants.csv`` of that run).
+The whole runs ``tile-0be3791`` and ``top-a75aa78``, on the same RTL with
+the twelve runs of the bench, caught 29 of 30 and 18 of 20 (tile) and 29 of
+30 and 14 of 20 (top), and passed their bench, coverage and gate simulation
+checks.
 
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design

@@ -38,3 +38,4 @@ tile-0be3791,bic_tile,signoff,16.9,0,4.3,,0,4049,27412,whole run: SIGNOFF PASS; 
 top-timing1,bic_top,signoff,15.7,0,-2.2,,,,,slack and clocks only on the top of commit 3f8a048: hold -2.2 ps at FF on a staging scan link (flow +4.8 ps); port register skew 31.3 ps at SS
 top-b651cab,bic_top,final,12.3,0,9.9,0,0,,,routed-layout hold repair aimed 10 ps high; flat spread over both levels 122.5 ps at SS against 120 (own check)
 top-a75aa78,bic_top,final,6.5,0,9.9,0,0,127477,,registers over 30 ps late taken one level higher (13); flat spread 102.1 ps and insertion 438.9 ps at SS; furthest port register -26.9 ps in the flow
+top-a75aa78,bic_top,signoff,0.6,0,7.0,,0,,153452,whole run: SIGNOFF PASS with tiles at 11.94 mW; port register skew 28.8 ps at SS; drop 1.009% VDD and 0.948% VSS; mutants 29 of 30 and control 14 of 20

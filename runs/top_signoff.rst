@@ -174,3 +174,42 @@ After the tile's whole run ``tile-7c82302`` took the tile's power over its stead
 (11.84 mW a tile), ``signoff run signoff/bic_top.toml --only power,ir`` on the same top
 layout (20 minutes) read 260.65 mW in all and a drop of 1.2699% on VDD and 1.2143% on VSS,
 both within the top's 2.2%. The whole run was not repeated with that tile figure.
+
+Fourth whole sign-off run of the top
+------------------------------------
+
+Run ``top-a75aa78``: ``signoff run signoff/bic_top.toml -j 4 --record`` on commit a75aa78, in
+141 minutes (a clean-checkout CI run shared the machine for its first 35), on the top
+built on the tile of the whole run ``tile-0be3791``. It is the first top run that counts each
+tile at the tile's full-load power (11.94 mW from that run), and the first with the
+testbench's twelve runs. The verdict::
+
+    PASS  slack        48 of 48 items passed, 4448 s
+    PASS  ir           2 of 2 items passed, 6492 s
+    PASS  clocks       16 of 16 items passed, 7378 s
+    PASS  drc          3 of 3 items passed, 8469 s
+    SIGNOFF PASS bic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ===================  ===================
+figure                             top-72c45d2          top-a75aa78
+=================================  ===================  ===================
+setup, SS                          +19.9 ps             +0.6 ps
+hold, FF                           +3.7 ps              +7.0 ps
+port register skew, SS / TT / FF   33.0 / 19.6 / 14.9   28.8 / 23.9 / 20.9
+power, full load, tiles included   260.65 mW            266.46 mW
+static drop VDD / VSS              1.27% / 1.14%        1.009% / 0.948%
+coverage, lines / branches         98.1% / 94.7%        98.1% / 94.7%
+mutants, all / control             29 of 30 / 14 of 20  29 of 30 / 14 of 20
+=================================  ===================  ===================
+
+The setup margin is now thin. The worst path runs from a ``tap`` SRAM's read data
+(``rd_out[85]``) to the channel read register ``rb_tap[85]``, and sign-off notes that paths
+touching the memories are estimates, because their views are typical only. The flow read
++6.5 ps on the same layout. The run ``top-timing1`` on the top before the two changes read
++15.7 ps, so the ECO's hold buffers or the late registers' move have cost setup here; the
+path was not traced further. The hold miss of ``top-timing1`` is gone, and the port
+registers now spread early (``out_data[11]``, 28.8 ps before the mean at SS) rather than
+late. The drop is lower than in ``top-72c45d2`` although each tile now counts 11.94 mW,
+which was not investigated; both levels' drop reports are in the runs' ``ir`` folders.
+The drop split (tile 0.200%, top 1.009%, sum 1.209%) and the other own checks pass on these
+layouts (doc/own_checks.rst).
