@@ -54,8 +54,8 @@ twelve runs checked against the model and the tile's own testbench, the schedule
 to GDS with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static
 drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants),
 and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile utilization, flat timing with
-insertion and skew, the idle power ratio and the drop split. A clean checkout of commit 4038036 passed the landing
-checks (`.ci/run`) in 35 minutes.
+insertion and skew, the idle power ratio and the drop split. A clean checkout of commit 86c41bb passed the landing
+checks (`.ci/run`) in 27 minutes.
 
 Open, and weaknesses found on the way:
 
