@@ -1165,7 +1165,12 @@ The plan asked for a trunk of our own, up the center channel and along
 the strip with length-matched branches to the tile pins. That trunk is not
 built. The builder's tree meets the insertion and skew targets of the
 strip as the flow measures them (see the run records), and the flat
-measurement over both levels is an own check.
+measurement over both levels is an own check. On the layout of commit
+a75aa78 that check puts the earliest register of every tile between 361.1
+and 369.1 ps at the slow corner, so the sixteen tile pins already lie within
+8 ps of each other and a trunk of our own has little to gain there. The
+spread over both levels comes from the strip's own registers, whose early
+arrivals run from 336.8 to 390.0 ps.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
