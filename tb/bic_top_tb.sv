@@ -21,6 +21,11 @@ module bic_top_tb;
   // STATUS[0] rises by this pclk edge after the later reset pin
   localparam int STATUS_PCLK_EDGES = 10;
 
+  // The strip's schedule repeats every 128 cycles, and a pair's last decision write in its third
+  // pass comes 16 + 2 * 128 + 99 cycles after its take
+  localparam int PERIOD = 128;
+  localparam int TAKE_TO_LAST_WRITE = 371;
+
   localparam real PCLK_SPECIFIED_NS = 10.0;
   localparam real PCLK_FAST_NS = 2.04;
 
@@ -268,6 +273,17 @@ module bic_top_tb;
     pulse_pclk_edges = pclk_edges - pclk_edges_at_reset;
   end
 
+  // The schedule's period starts a fixed number of clk cycles after rst_n rises
+  longint rst_n_rise_cycle;
+
+  initial begin
+    rst_n_rise_cycle = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_n_rise_cycle = cycle;
+  end
+
   // Input source
   typedef struct packed {
     logic [383:0] data;
@@ -327,6 +343,7 @@ module bic_top_tb;
   int assembly_beats;
   int assembly_min_epoch;
   int pairs_accepted;
+  longint pair_accepted_cycle;
   int partial_pairs;
 
   initial begin
@@ -340,6 +357,7 @@ module bic_top_tb;
     assembly_beats = 0;
     assembly_min_epoch = 0;
     pairs_accepted = 0;
+    pair_accepted_cycle = 0;
     partial_pairs = 0;
   end
 
@@ -383,6 +401,7 @@ module bic_top_tb;
       expect_min_epoch.push_back(assembly_min_epoch);
       expect_max_epoch.push_back(epoch_high);
       pairs_accepted = pairs_accepted + 1;
+      pair_accepted_cycle = cycle;
       assembling = 1'b0;
     end
   endfunction
@@ -1205,6 +1224,112 @@ module bic_top_tb;
     drain(12);
   endtask
 
+  // Lone pairs for the bank hold. A pair that is complete between the take of the position before
+  // and that of the chosen one is taken alone by it, so it is started at a fixed cycle of the period.
+  // The start cycles, counted from the rise of rst_n, come from a trace of the takes.
+  localparam int HOLD_POSITIONS [8] = '{0, 1, 2, 3, 1, 0, 3, 2};
+  localparam int HOLD_START [4] = '{40, 78, 80, 84};
+
+  // First output beat of a lone pair, as cycles of the period from the rise of rst_n, by position
+  localparam int HOLD_FIRST_OUT [4] = '{110, 126, 14, 30};
+
+  task automatic wait_period_cycle(input int target);
+    while ((cycle - rst_n_rise_cycle) % PERIOD != longint'(target)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The pair holds its bank through its third pass after the other bank is selected. A wrong tap
+  // goes to that bank on every access until one is taken, with a BUSY read after each refusal.
+  // Equalizer taps are written, because each one scales the beat estimate of its own bin.
+  task automatic lone_pair_bank_hold(input int pair, input int position, input int variant,
+                                     input int next_variant);
+    int bank;
+    int earlier_pairs;
+    int index;
+    int attempt;
+    int out_cycle;
+    longint accepted;
+    longint earliest_end;
+    longint taken;
+    bit free_seen;
+    bit pair_left;
+    logic [31:0] data;
+    logic [31:0] busy;
+    logic error;
+    bank = int'(variant_bank(variant));
+    earlier_pairs = pairs_done;
+
+    wait_period_cycle(HOLD_START[position]);
+    queue_pair(pair, BEATS);
+    wait_pairs_accepted(pairs_accepted + 1);
+    accepted = pair_accepted_cycle;
+    earliest_end = accepted + 1 + TAKE_TO_LAST_WRITE;
+
+    // With every position free the pair is taken at most 80 cycles after it is complete
+    wait_clk(100);
+    configuration_change(next_variant);
+    apb_write(BANK, variant_bank(next_variant));
+
+    free_seen = 1'b0;
+    attempt = 0;
+    forever begin
+      index = tap_index(attempt % 2, bank, 1, (23 * attempt + 7 * pair) % SUBCARRIERS);
+      pair_left = pairs_done > earlier_pairs;
+      apb_access(1'b1, tap_address(index), {8'd0, ~taps[index]}, data, error);
+      if (error !== 1'b1) begin
+        break;
+      end
+      if (free_seen || pair_left) begin
+        fail($sformatf("tap write to bank %0d refused after %s", bank,
+                       pair_left ? "its last pair had left" : "BUSY showed it free"));
+      end
+      attempt = attempt + 1;
+      if (attempt > 100) begin
+        fail($sformatf("bank %0d stayed busy through %0d tap writes", bank, attempt));
+      end
+      apb_read(BUSY, busy);
+      if (busy[31:2] != 0) begin
+        fail($sformatf("BUSY read 0x%h", busy));
+      end
+      if (busy[bank] !== 1'b1) begin
+        if (cycle < earliest_end) begin
+          fail($sformatf("BUSY showed bank %0d free %0d cycles after lone pair %0d went in, before its third pass could end",
+                         bank, cycle - accepted, pair));
+        end
+        free_seen = 1'b1;
+      end
+    end
+    taken = cycle;
+    if (taken < earliest_end) begin
+      fail($sformatf("tap write to bank %0d taken %0d cycles after lone pair %0d went in, before its third pass could end",
+                     bank, taken - accepted, pair));
+    end
+
+    apb_write(LEAK, variant_leak(next_variant));
+    apb_read_check(LEAK, variant_leak(next_variant));
+    apb_read_check(BANK, variant_bank(next_variant));
+    wait_crossing();
+    configuration_settled();
+
+    // The pair used the bank it held, and its output places it in the chosen position
+    drain(earlier_pairs + 1);
+    if (done_variant[earlier_pairs] != variant) begin
+      fail($sformatf("lone pair %0d used variant %0d, expected %0d", pair, done_variant[earlier_pairs], variant));
+    end
+    out_cycle = int'((done_first_cycle[earlier_pairs] - rst_n_rise_cycle) % PERIOD);
+    $display("lone pair %0d, bank %0d: tap write taken after %0d refusals, %0d cycles after the pair went in; first beat out after %0d, in cycle %0d of the period",
+             pair, bank, attempt, taken - accepted, done_first_cycle[earlier_pairs] - accepted, out_cycle);
+    if (out_cycle != HOLD_FIRST_OUT[position]) begin
+      fail($sformatf("lone pair %0d left in cycle %0d of the period, not in that of position %0d",
+                     pair, out_cycle, position));
+    end
+
+    // The wrong word stays in the table until the pair has left, so that a pass can read it
+    apb_write(tap_address(index), {8'd0, taps[index]});
+    apb_read_check(tap_address(index), {8'd0, taps[index]});
+  endtask
+
   task automatic test_apb_traffic();
     int held;
     int fresh;
@@ -1339,21 +1464,12 @@ module bic_top_tb;
       fail($sformatf("LATENCY read 0x%h", data));
     end
 
-    // Lone pairs on alternating banks, each after a random wait so that they meet every
-    // position while the other positions are empty and the staged tap entries hold the other bank
+    // Lone pairs on alternating banks, each in a chosen position while the other positions are
+    // empty and the staged tap entries hold the other bank. Every position holds each bank once.
     apb_write(tap_address(switch_index), {8'd0, taps[switch_index]});
     for (int p = 0; p < 8; p++) begin
-      int variant;
-      variant = (p % 2 == 0) ? PROGRAMMED : NEW_BANK;
-      configuration_change(variant);
-      program_variant(variant);
-      configuration_settled();
-      wait_clk($urandom_range(0, 127));
-      queue_pair(p, BEATS);
-      drain(17 + p);
-      if (done_variant[16 + p] != variant) begin
-        fail($sformatf("lone pair %0d used variant %0d, expected %0d", p, done_variant[16 + p], variant));
-      end
+      lone_pair_bank_hold(p, HOLD_POSITIONS[p], (p % 2 == 0) ? NEW_BANK : PROGRAMMED,
+                          (p % 2 == 0) ? PROGRAMMED : NEW_BANK);
     end
   endtask
 
