@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 
 # Before
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Without -for_timing the timer sees no wires until the next read of parasitics.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -15,6 +16,57 @@ if {$eco_rounds > 0} {
     source $::env(ECO_HOOK)
     global_connect
     source $::env(FLOW_DIR)/check_supplies.tcl
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# Hold buffers that only cost setup
+# Hold repair buffers a register's input first and its short side branches later, so a buffer at the input can
+# end up delaying a long path that no longer needs it for hold. Buffers on paths within the limit of setup are
+# taken out, worst setup first, where hold keeps its own limit without them.
+if {[info exists eco_trim_setup_limit]} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach cell [get_cells -quiet hold*] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $output] != 1} continue
+        set slack [get_property $output slack_max]
+        if {$slack < $eco_trim_setup_limit} {
+            lappend candidates [list $slack [get_full_name $cell]]
+        }
+    }
+    set trimmed 0
+    set loads {}
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set name [lindex $candidate 1]
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set delay 0.0
+        foreach edge {rise fall} {
+            set step [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+            set delay [expr {max($delay, $step)}]
+        }
+        if {[get_property $output slack_min] - $delay < $eco_trim_hold_limit} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            lappend loads [list [get_full_name [get_cells -of_objects $load]] [get_property $load lib_pin_name]]
+        }
+        remove_buffers [list $name]
+        incr trimmed
+    }
+    foreach load [lsort -unique $loads] {
+        set cell [$block findInst [lindex $load 0]]
+        if {$cell eq "NULL"} continue
+        set net [[$cell findITerm [lindex $load 1]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "hold buffers taken out: $trimmed of [llength $candidates] on paths within $eco_trim_setup_limit ps of setup"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

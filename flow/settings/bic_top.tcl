@@ -93,6 +93,9 @@ set top_layer M7
 set eco_rounds 6
 set eco_hold_margin 10
 set eco_setup_margin 12
+# Hold buffers on paths within 22 ps of setup come out where hold keeps 15 ps without them
+set eco_trim_setup_limit 22
+set eco_trim_hold_limit 15
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
