@@ -134,6 +134,70 @@ has risen. The usual checks then require that the next beat to leave has
 ``out_first``, that the pair it starts matches the model in all fourteen
 beats, and that no beat of the cut pair leaves.
 
+Bank hold
+---------
+
+At the end of the apb_traffic run eight pairs go in one at a time, each on
+the bank that the pair before it did not use, so every pair is the only one
+that holds its bank. A position takes a pair only in its own take cycle,
+16 cycles ahead of its inverse slot, so a pair that becomes complete between
+the takes of two positions goes to the later one. The bench therefore starts
+each pair in a fixed cycle of the 128-cycle period, counted from the rise of
+``rst_n``:
+
+========  ============  ================================
+position  start cycle   first output beat, cycle
+========  ============  ================================
+0         40            110
+1         78            126
+2         80            14
+3         84            30
+========  ============  ================================
+
+The start cycles come from a trace of the takes over every even start cycle,
+which is not part of the repository. Positions 1 and 2 each take a lone
+pair from a single even start cycle, because input rows can be written only
+in the cycles that the ``rx`` port leaves free. From the cycle of each
+pair's first output beat the bench checks that the pair ran in the intended
+position, so a change in the schedule or the input timing fails the run
+instead of quietly moving the pairs.
+
+A hundred cycles after the pair is complete, when it has been taken in any
+case, ``BANK`` selects the other bank. From then on the bench writes a wrong
+equalizer tap (every bit of the word inverted) to the pair's bank on every
+access, alternating the sidebands and moving to a new subcarrier each time,
+and reads ``BUSY`` after each refused write. Equalizer taps are used because
+each one scales the beat estimate of its own bin in every pass.
+
+The pair is taken one cycle after its last beat at the earliest, and its
+last decision write follows its take by 371 cycles (16 + 2 × 128 + 99 in the
+specification's schedule). Until 372 cycles after the last beat the pair
+has therefore not finished its third pass, whatever the order of a read and
+a finish. The bench checks that
+
+* every ``BUSY`` read that ends before that bound shows the pair's bank busy
+* the tap write that is taken ends no earlier than the bound
+* once ``BUSY`` has shown the bank free, or once the pair has left, the next
+  write is taken
+* the pair matches the model, which keeps the correct taps, so a wrong word
+  that reaches the table before the pair's last tap read shows as a mismatch
+* the pair used the configuration of its own bank
+
+The word that was taken stays in the table until the pair has left, so that
+any pass still to come reads it. It is then written back and read back,
+before the bank is selected again. In the Verilator run the write was taken
+411 to 464 cycles after the pair's last beat, after 5 or 6 refusals, and the
+pair's first output beat left 388 to 440 cycles after that beat.
+
+The check has two known gaps. The bound counts from the last beat, while
+in this run the take came 12 to 64 cycles after it (by the first output
+beat, which follows the take by 376 cycles), so a bank freed up to that much
+too early at the end of the third pass passes the ``BUSY`` checks. A write and a
+``BUSY`` read take about 40 ``clk`` cycles together, so a bank shown free
+for a shorter time can fall between two accesses. Such a fault is caught
+only if a wrong word lands before the pair's last equalizer read, seven
+cycles before its last decision write.
+
 Clocks
 ======
 
@@ -177,10 +241,11 @@ run               scenario
                   that must show both banks busy, the register map's
                   error cases, and read-back; with the block empty only the
                   selected bank is busy and the old one can be written; then
-                  eight lone pairs on alternating banks, each after a random
-                  wait, so every position reads its channel taps ahead with the
-                  other positions empty and the staged entries holding the
-                  other bank's taps
+                  eight lone pairs on alternating banks, two in each position
+                  (one per bank), each holding its bank alone while wrong taps
+                  are written to that bank (see Bank hold); every position
+                  reads its channel taps ahead with the other positions empty
+                  and the staged entries holding the other bank's taps
 ``reset_clk``     ``rst_n`` in the middle of an input pair with a tap read waiting
                   for the ``clk`` domain (ends with ``apb_pslverr``), then again in
                   the middle of an output pair with a tap read in the first
@@ -320,6 +385,15 @@ which passed all twelve. The tile's bench check of the same bench passed in
 39 s, and the top's took 41 s while four builds shared the machine, so the
 40 s budget has little room left.
 
+The bank hold check of commit 9e7b95d replaced the random waits of the
+eight lone pairs and their full reprogramming, so apb_traffic did not grow.
+In the top's sign-off bench check of that commit (run with ``--only
+bench``) all twelve runs passed in 29.9 s together, with apb_traffic at
+4.7 s and reset_short, the longest, at 4.8 s. The same twelve runs took
+25.1 s in Verilator while other builds shared the machine. In the
+four-state simulator apb_traffic passed with seeds 1 to 3 and the other
+eleven runs with seed 1. The tile's bench check was not run on this commit.
+
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
 seeds 2 and 3 in the four-state simulator). ``in_ready`` rises 80 to
@@ -363,7 +437,34 @@ partial pairs of every length       midpair        ``in_first`` ignored while a 
                                                    fail on it too)
 output pair cut at every beat       output_cut     ``rows_read`` without reset: after the cut at
                                                    12 beats no pair left; reset_clk passes on it
+``BUSY`` shows a lone pair's bank   apb_traffic    ``holds_bank[3]`` inverted at each new pass of
+busy until its third pass can                      position 3 (the survivor): bank 0 read free
+have ended                                         177 cycles after lone pair 3 went in; the same
+                                                   for position 0: bank 1 free 230 cycles after
+                                                   lone pair 0; for position 1: bank 0 free 179
+                                                   cycles after lone pair 1
+the taken write ends after that     apb_traffic    the position 3 fault, with the ``BUSY`` check
+bound                                              taken out of the bench: the write was taken 213
+                                                   cycles after lone pair 3 went in
+a lone pair matches the model       apb_traffic    the position 3 fault, with both checks above
+while a wrong tap sits in its                      taken out: lone pair 3 differed in subcarrier
+bank                                               44 of sideband ``r`` (Z -306-3j, expected
+                                                   -296+157j), the word written wrong
+the next write is taken once        apb_traffic    bench that counts the pair as gone from the
+``BUSY`` showed the bank free or                   start: failed on the first refused write
+the pair left
+each lone pair ran in its           apb_traffic    bench starting the position 2 pairs two cycles
+position                                           later: lone pair 2 left in cycle 30 of the
+                                                   period, which is position 3's
 ==================================  =============  ===============================================
+
+The position 1 fault and the three scratch copies of the bench for the
+second, fourth and fifth of these rows ran on a draft of the bank hold check
+that also wrote channel taps and put the word back as soon as it was taken.
+The checks in these rows were the same in the draft. With that draft and
+both ``BUSY`` checks taken out, the position 3 fault passed, because the
+word was put back before the pair read it again, which is why the word now
+stays until the pair has left.
 
 A single fault that keeps ``received`` through ``rst_n`` alone raises
 ``cfg_ready`` before the bundle has landed. The five-period ``in_ready``
@@ -493,14 +594,23 @@ draws of the same RTL in a function run ahead of the whole run
 over its bar. The six control survivors are the kinds that the table lists
 (the input row address, the acknowledge synchronizer, ``config_enable`` of
 tiles 9 and 7, the reset value of tile 12's ``phase`` and tile 13's
-``valid_seen``). The one survivor of the all-modules draw, an inverted bit
-of the sequencer's ``holds_bank``, was not analysed. The whole run
-``top-72c45d2``, on the same RTL, drew the same mutants with the same
-verdicts (``build/signoff/bic_top/mutants/mutants.csv`` of that run).
-The whole runs ``tile-0be3791`` and ``top-a75aa78``, on the same RTL with
-the twelve runs of the bench, caught 29 of 30 and 18 of 20 (tile) and 29 of
-30 and 14 of 20 (top), and passed their bench, coverage and gate simulation
-checks.
+``valid_seen``). The whole run ``top-72c45d2``, on the same RTL, drew the
+same mutants with the same verdicts
+(``build/signoff/bic_top/mutants/mutants.csv`` of that run). The whole runs
+``tile-0be3791`` and ``top-a75aa78``, on the same RTL with the twelve runs
+of the bench, caught 29 of 30 and 18 of 20 (tile) and 29 of 30 and 14 of 20
+(top), and passed their bench, coverage and gate simulation checks.
+
+The one survivor of the top's all-modules draw in these runs (survivor 7 of
+``top-a75aa78``) inverts ``holds_bank[3]`` of the sequencer whenever
+position 3 starts its next pass. A pair in position 3 then drops its hold
+on the bank during its second pass and takes it up again for its third. The
+bench of those runs wrote the old bank only right after a switch, while
+pairs in other positions still held it, so ``BUSY`` never showed the bank
+free. The bank hold check of apb_traffic now catches it (see Bad inputs),
+as it does the same fault in positions 0 and 1. The faults were applied by
+hand to scratch copies of the RTL, and no sign-off draw has run with the new
+bench yet.
 
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design
