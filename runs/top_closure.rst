@@ -251,6 +251,46 @@ flat insertion, SS                 458.9 ps               438.9 ps
 flat setup / hold (SS, FF)         +11.9 / +9.9 ps        +6.5 / +10.0 ps
 =================================  =====================  =====================
 
-The flow's worst setup path on the new layout is a recovery path, from the reset
-synchronizer of ``presetn`` in the ``clk`` domain to the asynchronous reset of the request
-synchronizer, and not one of the moved registers.
+An earlier version of this record named a recovery path as the flow's worst setup path on
+the new layout. That path only heads the final report's first path group, with 400 ps of
+slack. The worst setup path was the one sign-off found, below.
+
+Hold buffers on a memory read path
+----------------------------------
+
+Sign-off's worst setup path on the layout of commit a75aa78 (+0.6 ps at SS, run
+``top-a75aa78``) runs from the read data of a ``tap`` SRAM to the channel read register
+``rb_tap[85]``. After the SRAM's 240 ps of clock-to-output, fourteen buffers carry the bit
+some 270 ps across the strip to an AO221 that chooses between the SRAMs and the staging rows,
+and then two hold buffers (35 ps at SS) stand between that gate and the register. The
+register's clock comes 50 ps after the staging rows' through its own gate, so the short
+paths from the staging rows need hold buffers. The route stage's hold repair had put two
+at the register's input and more on the staging rows' branches later. With all of them the
+staging branches kept 43.5 ps of hold at FF, so the two at the input only delayed the SRAM's
+path. 656 of the 768 ``rb_tap`` inputs had a hold buffer in front.
+
+The ECO stage now ends with a step that takes out such buffers. It looks at every hold
+buffer on a path within 22 ps of setup (``eco_trim_setup_limit``), worst first, and removes
+it where the hold slack through it, less its own delay at FF, stays at 15 ps or more
+(``eco_trim_hold_limit``). The touched nets are routed again and extracted. On this layout
+it removed 69 of 94 such buffers.
+
+The stage's first report read 62.6 ps of setup and -25.6 ps of hold, because the timer saw
+no wires after the extraction. It now extracts for timing and reads -2.2 and +2.0 ps, the
+figures that the repair itself starts from.
+
+=================================  =====================  =====================
+figure                             commit a75aa78         commit 8efa8b1
+=================================  =====================  =====================
+flow setup / hold, final           +6.5 / +9.9 ps         +8.0 / +9.9 ps
+sign-off setup SS / hold FF        +0.6 / +7.0 ps         +9.3 / +7.0 ps (1)
+hold buffers removed at the end    none                   69 of 94
+=================================  =====================  =====================
+
+(1) ``signoff run signoff/bic_top.toml --only slack`` on a scratch build whose final DEF is
+the same file (same SHA-256) as the one the Makefile builds from commit 8efa8b1.
+
+Sign-off's worst setup paths are now ``rb_tap[98]``, ``rb_tap[104]`` and ``rb_tap[119]``
+from the stage register ``channel_from_stage[0]`` (+9.3 to +10.7 ps) and ``eq_tap[85]`` from
+the same SRAM (+10.3 ps). The worst hold path is unchanged: ``eq_tap[345]`` to
+``result_z[342]`` at +7.0 ps at FF.
