@@ -392,7 +392,9 @@ bench``) all twelve runs passed in 29.9 s together, with apb_traffic at
 4.7 s and reset_short, the longest, at 4.8 s. The same twelve runs took
 25.1 s in Verilator while other builds shared the machine. In the
 four-state simulator apb_traffic passed with seeds 1 to 3 and the other
-eleven runs with seed 1. The tile's bench check was not run on this commit.
+eleven runs with seed 1. In the whole run ``top-40a9a80`` the twelve runs
+took 37.4 s, with apb_traffic and reset_short at 6.4 s each, while the
+command's other checks ran beside them.
 
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
@@ -608,9 +610,11 @@ on the bank during its second pass and takes it up again for its third. The
 bench of those runs wrote the old bank only right after a switch, while
 pairs in other positions still held it, so ``BUSY`` never showed the bank
 free. The bank hold check of apb_traffic now catches it (see Bad inputs),
-as it does the same fault in positions 0 and 1. The faults were applied by
-hand to scratch copies of the RTL, and no sign-off draw has run with the new
-bench yet.
+as it does the same fault in positions 0 and 1. Those faults were applied
+by hand to scratch copies of the RTL. The whole run ``top-40a9a80``, with the
+new bench, drew the same mutants and caught survivor 7 in apb_traffic, so
+its all-modules draw caught 30 of 30. Its control draw kept the six
+survivors above (14 of 20).
 
 A sweep of ``rst_n`` over every ``clk`` cycle of one tap read (34 offsets,
 run once with the acknowledge mutant) shows the acknowledge case. The design

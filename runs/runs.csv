@@ -39,3 +39,6 @@ top-timing1,bic_top,signoff,15.7,0,-2.2,,,,,slack and clocks only on the top of 
 top-b651cab,bic_top,final,12.3,0,9.9,0,0,,,routed-layout hold repair aimed 10 ps high; flat spread over both levels 122.5 ps at SS against 120 (own check)
 top-a75aa78,bic_top,final,6.5,0,9.9,0,0,127477,,registers over 30 ps late taken one level higher (13); flat spread 102.1 ps and insertion 438.9 ps at SS; furthest port register -26.9 ps in the flow
 top-a75aa78,bic_top,signoff,0.6,0,7.0,,0,,153452,whole run: SIGNOFF PASS with tiles at 11.94 mW; port register skew 28.8 ps at SS; drop 1.009% VDD and 0.948% VSS; mutants 29 of 30 and control 14 of 20
+top-8efa8b1,bic_top,final,8.0,0,9.9,0,0,,,routed-layout repair ends by taking out 69 of 94 hold buffers on paths within 22 ps of setup that keep 15 ps of hold without them
+top-trim,bic_top,signoff,9.3,0,7.0,,,,,slack only on a scratch build with the final DEF of commit 8efa8b1 (same SHA-256): setup SS +9.3 ps (was +0.6) and hold FF +7.0 ps
+top-40a9a80,bic_top,signoff,9.3,0,7.0,,0,,153383,whole run: SIGNOFF PASS on the layout of 8efa8b1 and the bank hold bench; mutants 30 of 30 and control 14 of 20; drop 1.009% VDD and 0.948% VSS

@@ -29,7 +29,7 @@ bic_top,bench_pass_latency_cycles,99
 bic_top,bench_tap_read_clk_cycles,32
 bic_top,bench_workload_from_ns,10437.3
 bic_top,bench_workload_to_ns,10959.6
-bic_top,cell_area_um2,20659.9
+bic_top,cell_area_um2,20654.2
 bic_top,core_area_um2,176751
 bic_top,die_area_um2,176751
 bic_top,excepted_endpoints,344
@@ -38,9 +38,9 @@ bic_top,hold_slack_ns,0.007044
 bic_top,max_delays_ns,0.68
 bic_top,multicycles,3
 bic_top,period_ns,0.68
-bic_top,power_mw,266.459
-bic_top,setup_slack_ns,0.000558
+bic_top,power_mw,266.444
+bic_top,setup_slack_ns,0.009294
 bic_top,synth_cells,68194
 bic_top,throughput_gbps,13.7255
 bic_top,timed_endpoints,95521
-bic_top,wire_length_um,1.73869e+06
+bic_top,wire_length_um,1.73863e+06

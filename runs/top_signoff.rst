@@ -213,3 +213,44 @@ late. The drop is lower than in ``top-72c45d2`` although each tile now counts 11
 which was not investigated; both levels' drop reports are in the runs' ``ir`` folders.
 The drop split (tile 0.200%, top 1.009%, sum 1.209%) and the other own checks pass on these
 layouts (doc/own_checks.rst).
+
+Fifth whole sign-off run of the top
+-----------------------------------
+
+Run ``top-40a9a80``: ``signoff run signoff/bic_top.toml -j 4 --record`` on commit 40a9a80,
+in 123 minutes, with the machine to itself. The layout is that of commit 8efa8b1, whose
+routed-layout repair ends by taking out hold buffers that only delay near-critical paths
+(runs/top_closure.rst, section Hold buffers on a memory read path), on the same tile as
+before. The bench has the bank hold check of apb_traffic (commit 9e7b95d). The verdict::
+
+    PASS  bench        16 of 16 items passed, 713 s
+    PASS  slack        48 of 48 items passed, 4298 s
+    PASS  mutants      2 of 2 items passed, 4777 s
+    PASS  ir           2 of 2 items passed, 5386 s
+    PASS  clocks       16 of 16 items passed, 6165 s
+    PASS  drc          3 of 3 items passed, 7380 s
+    SIGNOFF PASS bic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ===================  ===================
+figure                             top-a75aa78          top-40a9a80
+=================================  ===================  ===================
+setup, SS                          +0.6 ps              +9.3 ps
+hold, FF                           +7.0 ps              +7.0 ps
+port register skew, SS / TT / FF   28.8 / 23.9 / 20.9   28.8 / 23.9 / 20.9
+power, full load, tiles included   266.46 mW            266.44 mW
+static drop VDD / VSS              1.009% / 0.948%      1.009% / 0.948%
+coverage, lines / branches         98.1% / 94.7%        98.1% / 94.7%
+mutants, all / control             29 of 30 / 14 of 20  30 of 30 / 14 of 20
+=================================  ===================  ===================
+
+The worst setup path now runs from the stage register ``channel_from_stage[0]`` to
+``rb_tap[98]`` (+9.3 ps at SS), and the path from the ``tap`` SRAM to ``rb_tap[85]``, worst
+before, is no longer among the five worst. Hold at FF is unchanged (``eq_tap[345]`` to
+``result_z[342]``), and so are the port registers and the drop, because the change touches
+only 69 hold buffers and their nets. The all-modules draw now catches survivor 7 of the run
+before (``holds_bank[3]`` inverted at each new pass of position 3) in apb_traffic. The
+control draw's six survivors are those of the run before. The twelve bench runs took 37.4 s
+in this run, with apb_traffic and reset_short at 6.4 s each, while the other checks ran
+beside them. The worst VDD drop sits in the center channel at (263.0, 161.7) um, at the
+clock buffer ``clkbuf_leaf_0_clk``. The run ``top-72c45d2``, whose drop was 1.27%, kept no
+drop map, so the fall between the two runs is still not explained.
