@@ -279,13 +279,13 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        input beat is registered at the west pins and framed in the next
        cycle.
      - Synthesis of commit 4f939a2: done. Sign-off timing of the top in
-       run top-a75aa78, setup +0.6 ps at SS: passed.
+       run top-40a9a80, setup +9.3 ps at SS: passed.
    * - R21
      - At the same global route a network's output register to a far tile
        column missed setup by 66 ps.
      - medium
      - No RTL change. The layout's timing repair closed it.
-     - Top's sign-off timing in run top-a75aa78: passed.
+     - Top's sign-off timing in run top-40a9a80: passed.
    * - R22
      - The layout repaired the scan enable's setup paths at 680 ps,
        although ``scan_en`` moves only in the shift mode at 10 ns, and
@@ -293,7 +293,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - The layout no longer repairs them. The constraints keep them, and
        the timing views and sign-off time them.
-     - Top's sign-off timing in both modes in run top-a75aa78: passed.
+     - Top's sign-off timing in both modes in run top-40a9a80: passed.
    * - R23
      - The floorplan check found the second decision register file 0.2 um
        off the site grid.

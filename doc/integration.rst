@@ -144,15 +144,15 @@ analysis takes 3 mW for each 64x256 macro and 2 mW for each register file,
 ========================================  ==================  ==================
 figure                                    ``bic_tile``        ``bic_top``
 ========================================  ==================  ==================
-power, full load                          11.94 mW            266.46 mW
+power, full load                          11.94 mW            266.44 mW
 power, idle                               0.94 mW             20.73 mW
 idle over full load (limit 15%)           7.8%                7.78%
 gated flops (limit at least 95%)          97.96% of 3,926     97.91% of 83,418
 static IR drop (limit 0.3% and 2.2%)      0.200%, 1.40 mV     1.009%, 7.06 mV
 ========================================  ==================  ==================
 
-The tile's figures come from its whole sign-off run tile-0be3791 and the
-top's from top-a75aa78, each over the bench's steady full-load stretch of
+The tile's figures come from its whole sign-off run tile-23ab2d9 and the
+top's from top-40a9a80, each over the bench's steady full-load stretch of
 the sustained workload run (the idle figures over the idle run, clock
 running and no traffic). A tile's power is for one tile, and the top's
 counts all sixteen tiles and the memories at the figures above. The gated

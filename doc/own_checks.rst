@@ -113,8 +113,8 @@ paths meet with +33 to +43 ps and the worst flat path is +10.2 ps. Each
 copy has its lane number on tied inputs, and the copies differ only in
 that, so the constants are what set those gates' inputs switching
 together. Neither the tile alone (its lane inputs free: +9.9 ps in that
-model) nor sign-off's timer sees it. On the layout of commit a75aa78 the
-same model reads -71.1 ps in the same multipliers. It stands as an open
+model) nor sign-off's timer sees it. On the layouts of commits a75aa78 and
+8efa8b1 the same model reads -71.1 ps in the same multipliers. It stands as an open
 weakness.
 
 The flow extracts one RC corner, so the same SPEF serves both timing
@@ -124,10 +124,13 @@ passes through them is an estimate.
 Results
 =======
 
-``make own-checks`` on the final layouts of commit a75aa78 (top) and of the
-tile that both whole runs read, after the whole runs ``tile-0be3791`` and
-``top-a75aa78`` and the idle power runs of the same layouts (``--only
-power`` on the bench's idle run at each level).
+``make own-checks`` on the final layouts of commit 8efa8b1 (top) and of the
+tile that both whole runs read, after the whole runs ``tile-23ab2d9`` and
+``top-40a9a80`` and the idle power runs of the same layouts (``--only
+power`` on the bench's idle run at each level). The top's idle run ran
+while the tile's whole run was rebuilding its folder, so it counted the
+tiles at nothing (5.75 mW), and the ratio check then added the tile's own
+idle figure for each copy, as it does for such a run.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +160,7 @@ power`` on the bench's idle run at each level).
      - pass
    * - SLVT, tile and both levels
      - both levels' ``final.def``
-     - 16.29% of 27,412 cells (tile), 19.33% of 592,044 (both levels)
+     - 16.29% of 27,412 cells (tile), 19.33% of 591,975 (both levels)
      - pass
    * - tile utilization
      - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
@@ -165,13 +168,13 @@ power`` on the bench's idle run at each level).
      - pass
    * - flat timing and clock
      - both levels' ``final.def`` with ``final.spef``
-     - setup +6.5 ps at SS and +137.6 ps at FF, hold +21.9 ps at SS and
+     - setup +7.6 ps at SS and +137.6 ps at FF, hold +21.9 ps at SS and
        +10.0 ps at FF; insertion 438.9 ps, register skew 102.1 ps at SS;
        with inputs switching together, setup -71.1 ps at SS (not judged)
      - pass
    * - idle power ratio
      - the top's whole run and idle run; the tile's whole run and idle run
-     - 7.78%: 20.73 of 266.46 mW
+     - 7.78%: 20.73 of 266.44 mW
      - pass
    * - static drop split
      - both levels' whole runs
