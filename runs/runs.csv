@@ -42,3 +42,5 @@ top-a75aa78,bic_top,signoff,0.6,0,7.0,,0,,153452,whole run: SIGNOFF PASS with ti
 top-8efa8b1,bic_top,final,8.0,0,9.9,0,0,,,routed-layout repair ends by taking out 69 of 94 hold buffers on paths within 22 ps of setup that keep 15 ps of hold without them
 top-trim,bic_top,signoff,9.3,0,7.0,,,,,slack only on a scratch build with the final DEF of commit 8efa8b1 (same SHA-256): setup SS +9.3 ps (was +0.6) and hold FF +7.0 ps
 top-40a9a80,bic_top,signoff,9.3,0,7.0,,0,,153383,whole run: SIGNOFF PASS on the layout of 8efa8b1 and the bank hold bench; mutants 30 of 30 and control 14 of 20; drop 1.009% VDD and 0.948% VSS
+tile-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,whole run: SIGNOFF PASS on the layout of 0be3791 with the bank hold bench; every figure of tile-0be3791 repeated
+tile-release-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,release run: SIGNOFF FAIL on mutants only: 25 of 30 and 6 of 20 by the top-level bench alone (bars 85% and 70%)

@@ -142,3 +142,41 @@ root clock buffer (24.3, 45.9), so no edge row stands out. The hold figure at FF
 3 ps with the new placement. It stays above zero, and the flat check at the top reads hold
 inside the tile copies again (doc/own_checks.rst). The idle power run on the same layout
 (``--only power`` on the idle run, ``build/signoff/bic_tile.idle``) read 0.936 mW.
+
+Run ``tile-23ab2d9``: ``signoff run signoff/bic_tile.toml -j 4 --record`` on commit 23ab2d9,
+whose tile layout is that of commit 0be3791 and whose testbench has the bank hold check of
+apb_traffic, in 23 minutes::
+
+    PASS  bench        15 of 15 items passed, 805 s
+    PASS  ir           2 of 2 items passed, 938 s
+    PASS  mutants      2 of 2 items passed, 1389 s
+    SIGNOFF PASS bic_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record
+
+Every figure of ``tile-0be3791`` repeated: setup +16.9 ps at SS, hold +4.3 ps at FF,
+11.945 mW at full load, drop 0.200% and 0.179%, coverage 100% and 100%, mutants 29 of 30
+and 18 of 20.
+
+Release run
+-----------
+
+Run ``tile-release-23ab2d9``: ``signoff run signoff/bic_tile.toml --release -j 4 --out
+build/signoff/tile-release`` on the same commit and layout, in 22 minutes. It failed on its
+mutants alone::
+
+    FAIL  mutants      0 of 2 items passed, 1334 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+            fail control: 30 % (at least 70), 6 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL bic_tile (not signed off): 26 passed; failed: mutants
+
+At a release the tile's mutants count by the design's own bench, the top-level testbench,
+alone. The tile's own testbench, whose gate check catches the mutants that open a stage's
+clock gate in cycles where the specification keeps it closed, counts only outside a
+release, as an extra bench. All 19 survivors are in ``bic_tile_control``. Most hold a
+stage's clock gate open in cycles where the specification keeps it closed (the enables of
+the twiddles, the squarer, the padding, the stage inputs and outputs, the configuration and
+the limits), which costs clock power and changes no tile pin in a cycle that the
+specification defines. Two more, ``data_rows`` inverted (98) and ``valid_seen`` inverted in
+``rebuild_enable`` (113), fall to the tile testbench's hold and zero-tap checks. Bringing
+those checks into the top-level bench, bound to each tile copy, would answer them. That was
+not done, so the tile is not signed off at the release bars.

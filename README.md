@@ -6,16 +6,17 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**Both levels end in SIGNOFF PASS on the current layouts:** the tile's whole run `tile-0be3791` (commit 0be3791)
-and the top's whole run `top-a75aa78` (commit a75aa78), which reads that tile. The project's own checks pass on
-the same layouts (doc/own_checks.rst). The weaknesses below remain, among them a setup margin of +0.6 ps at the
-top on a path from an SRAM whose timing view is typical only.
+**Both levels end in SIGNOFF PASS on the current layouts:** the tile's whole run `tile-23ab2d9` (commit 23ab2d9,
+tile layout unchanged since commit 0be3791) and the top's whole run `top-40a9a80` (commit 40a9a80, top layout of
+commit 8efa8b1), which reads that tile. The project's own checks pass on the same layouts (doc/own_checks.rst).
+The tile does not pass the command's release bars, on its mutants alone, and the other weaknesses listed below
+remain.
 
-![bic_top, routed (commit a75aa78)](doc/images/bic_top.png)
+![bic_top, routed (commit 8efa8b1)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-0be3791` and `top-a75aa78`, unless the row names another source.
+Figures come from the whole sign-off runs `tile-23ab2d9` and `top-40a9a80`, unless the row names another source.
 The idle power and the own checks come from power-only runs of the sign-off command on the bench's idle run and
 from `make own-checks`, on the same layouts. `runs/` holds the records.
 
@@ -24,25 +25,25 @@ from `make own-checks`, on the same layouts. `runs/` holds the records.
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps | tile-0be3791 |
-| tile hold, FF | slack at least 0 | +4.3 ps | tile-0be3791 |
-| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches | tile-0be3791 |
-| tile mutants | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 | tile-0be3791 |
-| tile static drop | at most 0.3% | 0.200% VDD, 0.179% VSS at 11.94 mW | tile-0be3791 |
-| top setup, SS, 5% OCV | slack at least 0 | +0.6 ps (SRAM read data to a register) | top-a75aa78 |
-| top hold, FF | slack at least 0 | +7.0 ps | top-a75aa78 |
-| top port register skew | at most 34 ps of the mean | 28.8 ps (SS), 23.9 ps (TT), 20.9 ps (FF) | top-a75aa78 |
-| top static drop | at most 2.2% | 1.009% VDD, 0.948% VSS, each tile at 11.94 mW | top-a75aa78 |
-| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-a75aa78 |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 29 of 30, control 14 of 20 | top-a75aa78 |
-| flat timing over both levels | setup and hold at least 0 | setup +6.5 ps (SS), hold +21.9 ps (SS) and +10.0 ps (FF) | own check, layout of a75aa78 |
-| insertion, skew across levels | 650 ps, 120 ps | 438.9 ps and 102.1 ps at SS over 83,325 registers, early and late with derates (memory clock pins 337.8 to 451.7 ps, not judged) | own check, layout of a75aa78 |
-| idle power | at most 15% of full load | 7.78%: 20.73 of 266.46 mW, the sixteen tiles included | power runs on the layouts of a75aa78 |
-| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.200% + 1.009% = 1.209% | own check on tile-0be3791 and top-a75aa78 |
-| SLVT share | at most 32% | 19.33% of all cells, tiles included | own check, layout of a75aa78 |
+| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps | tile-23ab2d9 |
+| tile hold, FF | slack at least 0 | +4.3 ps | tile-23ab2d9 |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches | tile-23ab2d9 |
+| tile mutants | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (with the tile's own testbench) | tile-23ab2d9 |
+| tile static drop | at most 0.3% | 0.200% VDD, 0.179% VSS at 11.94 mW | tile-23ab2d9 |
+| top setup, SS, 5% OCV | slack at least 0 | +9.3 ps (stage register to the channel read register) | top-40a9a80 |
+| top hold, FF | slack at least 0 | +7.0 ps | top-40a9a80 |
+| top port register skew | at most 34 ps of the mean | 28.8 ps (SS), 23.9 ps (TT), 20.9 ps (FF) | top-40a9a80 |
+| top static drop | at most 2.2% | 1.009% VDD, 0.948% VSS, each tile at 11.94 mW | top-40a9a80 |
+| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-40a9a80 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-40a9a80 |
+| flat timing over both levels | setup and hold at least 0 | setup +7.6 ps (SS), hold +21.9 ps (SS) and +10.0 ps (FF) | own check, layout of 8efa8b1 |
+| insertion, skew across levels | 650 ps, 120 ps | 438.9 ps and 102.1 ps at SS over 83,325 registers, early and late with derates (memory clock pins 337.8 to 451.7 ps, not judged) | own check, layout of 8efa8b1 |
+| idle power | at most 15% of full load | 7.78%: 20.73 of 266.44 mW, the sixteen tiles included | power runs on the layouts of 8efa8b1 |
+| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.200% + 1.009% = 1.209% | own check on tile-23ab2d9 and top-40a9a80 |
+| SLVT share | at most 32% | 19.33% of all cells, tiles included | own check, layout of 8efa8b1 |
 | flops behind a clock gate | at least 95% | 97.91% of 83,418 | own check, synthesized netlists |
-| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-0be3791 |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 68,194 synthesized | tile-0be3791, top-a75aa78 |
+| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-23ab2d9 |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 68,194 synthesized | tile-23ab2d9, top-40a9a80 |
 
 The records of the whole runs are in runs/tile_signoff.rst and runs/top_signoff.rst, and the closure steps in
 runs/top_closure.rst.
@@ -52,30 +53,39 @@ runs/top_closure.rst.
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with
 twelve runs checked against the model and the tile's own testbench, the schedule with no port conflict, both levels
 to GDS with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static
-drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants),
-and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile utilization, flat timing with
+drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants)
+at the command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile utilization, flat timing with
 insertion and skew, the idle power ratio and the drop split. A clean checkout of commit 86c41bb passed the landing
 checks (`.ci/run`) in 27 minutes.
 
 Open, and weaknesses found on the way:
 
-- The top's setup margin is +0.6 ps at SS, on the path from a `tap` SRAM's read data to the channel read register
-  `rb_tap[85]`. The SRAMs have a typical timing view only, so sign-off counts such paths as estimates. The top
-  before the last two layout changes read +15.7 ps; the cost was not traced.
+- The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates. Four of
+  the top's five worst setup paths (+9.3 to +10.7 ps at SS) end at the memories' channel and equalizer read
+  registers, one of them from an SRAM's read data.
+- The tile fails sign-off's release bars (run `tile-release-23ab2d9`, `--release`, SIGNOFF FAIL on mutants
+  alone). At a release the tile's mutants count by the top-level testbench alone, which catches 25 of 30 of the
+  all-modules draw and 6 of 20 of the control draw, under the bars of 85% and 70%. The gate, hold and zero-tap
+  checks that catch the rest are in the tile's own testbench, which counts only outside a release. Bringing
+  them into the top-level bench, bound to each tile copy, is the open fix (runs/tile_signoff.rst). The top was
+  not run at the release bars.
 - The flow extracts one RC corner and sign-off the slow corner at maximum and the fast at minimum RC, so sign-off
   reads hold some 7 ps worse than the flow; the top's routed-layout repair aims 10 ps high for that reason.
 - In the layout tool's model of a gate's inputs that carry one signal switching together, the flat top reads
   -71.1 ps of setup at SS in the forward multiplier of tile copies 0 and 8, whose tied lane numbers set such
-  inputs; sign-off's timer, which the flat check follows, times them one by one and reads +6.5 ps worst.
+  inputs; sign-off's timer, which the flat check follows, times them one by one and reads +7.6 ps worst.
   Neither the tile alone nor sign-off sees it (doc/own_checks.rst).
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
   so its earlier figures are void.
 - The clock trunk of the plan is not built: the tree builder's tree serves, with the late registers taken one
-  level higher (specification, section Clock plan).
+  level higher. It brings the sixteen tiles' registers within 8 ps of each other at SS, and the spread over both
+  levels (102.1 ps) comes from the strip's own registers (specification, section Clock plan).
 - The top's drop fell from 1.27% to 1.01% between the runs `top-72c45d2` and `top-a75aa78` although the tiles now
-  count at full load; the cause was not investigated.
+  count at full load. The worst point now lies in the center channel at a clock buffer; the earlier run kept no
+  drop map, so the fall is not explained.
 - The DRC deck runs on the windows that the command draws, not on the whole top.
-- The testbench's twelve runs take 33 to 39 s in sign-off's bench check, close to their 40 s budget.
+- The testbench's twelve runs took 29.9 s in sign-off's bench check alone and 37.4 s in the whole run
+  `top-40a9a80`, where other checks shared the machine, close to their 40 s budget.
 - The top's six control-mutant survivors and the tile's survivors are listed in doc/verification.rst; both
   draws of each level meet their bars, the top's control draw at exactly 14 of 20.
 
