@@ -50,13 +50,14 @@ runs/top_closure.rst.
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with
-twelve runs checked against the model and the tile's own testbench, the schedule with no port conflict, both levels
-to GDS with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static
-drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants)
-at the command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile utilization, flat timing with
-insertion and skew, the idle power ratio and the drop split. A clean checkout of commit 86c41bb passed the landing
-checks (`.ci/run`) in 27 minutes.
+Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with twelve
+runs checked against the model and the tile's own testbench, the schedule with no port conflict, both levels to GDS
+with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static drop, DRC,
+LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants) at the
+command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile
+utilization, flat timing with insertion and skew, the idle power ratio and the drop split. A clean checkout of
+commit 629333e passed the landing checks (`.ci/run`) in 26 minutes; the later commits change only documents and
+records.
 
 Open, and weaknesses found on the way:
 
