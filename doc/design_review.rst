@@ -95,7 +95,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        section Results) on the RTL and both synthesized netlists, no
        unknown control output: passed. Bench runs reset_clk and
        reset_both at the minimum length: passed. Gate-level runs from an
-       all-ones start: failing (R24).
+       all-ones start: passed in runs tile-23ab2d9 and top-40a9a80 (R24).
    * - R6
      - The two resets were not coupled across the APB crossing. After
        ``rst_n`` alone the ``clk``-side leakage and beat shift went back to
