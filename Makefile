@@ -21,6 +21,7 @@ OPENROAD ?= openroad
 include tools/tools.mk
 include flow/asap7.mk
 include tools/checks.mk
+include tools/unit.mk
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
 export FLOW_DIR := $(CURDIR)/flow

@@ -28,6 +28,9 @@ step() {
 # model and schedule
 step model python3 -m pytest -q tests/test_model.py tests/test_schedule.py
 
+# unit benches, each also on a bad input
+step unit make unit
+
 # lock, design, bench, coverage and mutants on the frozen RTL
 step signoff-function-bic_top signoff run signoff/bic_top.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci-bic_top-function

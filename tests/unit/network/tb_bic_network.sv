@@ -1,7 +1,10 @@
-// Forward network against the model's columns, one column every cycle
-module tb_bic_fwd_network;
+// Either cross-lane network against the model's columns, one column every cycle
+module tb_bic_network #(
+  parameter bit FORWARD = 1'b0
+);
 
-  localparam int IN_WIDTH  = 192;
+  localparam string NAME   = FORWARD ? "fwd" : "inv";
+  localparam int IN_WIDTH  = FORWARD ? 192 : 384;
   localparam int OUT_WIDTH = 384;
   localparam int LATENCY   = bic_pkg::NET_LAT;
   localparam int DEPTH     = 16384;
@@ -26,14 +29,25 @@ module tb_bic_fwd_network;
   int                            checked;
   int                            failed;
 
-  bic_fwd_network u_dut (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .active  (active),
-    .in_data (in_data),
-    .out_data(out_data)
-  );
+  if (FORWARD) begin : g_forward
+    bic_fwd_network u_dut (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .active  (active),
+      .in_data (in_data),
+      .out_data(out_data)
+    );
+  end else begin : g_inverse
+    bic_inv_network u_dut (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .active  (active),
+      .in_data (in_data),
+      .out_data(out_data)
+    );
+  end
 
   always #5 clk = ~clk;
 
@@ -81,10 +95,10 @@ module tb_bic_fwd_network;
     int gap_start;
 
     if (!$value$plusargs("vectors=%s", vector_file)) begin
-      vector_file = "build/net/fwd_vectors.hex";
+      vector_file = {"build/net/", NAME, "_vectors.hex"};
     end
     if (!$value$plusargs("count=%s", count_file)) begin
-      count_file = "build/net/fwd_count.hex";
+      count_file = {"build/net/", NAME, "_count.hex"};
     end
     $readmemh(count_file, count_word);
     count = int'(count_word[0]);
@@ -126,7 +140,7 @@ module tb_bic_fwd_network;
     if (checked != count + GAP_CYCLES) begin
       $error("checked %0d outputs, expected %0d", checked, count + GAP_CYCLES);
     end
-    $display("forward network: %0d passed, %0d failed", checked - failed, failed);
+    $display("%s network: %0d passed, %0d failed", NAME, checked - failed, failed);
     if (failed > 0) begin
       $error("%0d of %0d outputs differ from the model", failed, checked);
     end

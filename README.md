@@ -97,12 +97,13 @@ clock gate on each memory clock pin, for idle power and static drop).
 
 ## Building and testing
 
-    make ci                          # landing checks: model, function sign-off with coverage and mutants,
+    make ci                          # landing checks: model, unit benches, function sign-off with coverage and mutants,
                                      # both levels through detailed route, layout checks and equivalence
     make gds-bic_tile abstract-bic_tile
     make gds-bic_top
     make signoff                     # both levels to GDS, the whole sign-off at each level, idle power, own checks
     make own-checks                  # the project's own checks (doc/own_checks.rst)
+    make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
 The tools each step needs are listed in `tools/README.rst`. The sign-off command `signoff` (configurations in
 `signoff/`) is required; only its SIGNOFF PASS counts as signed off. `build/` holds every generated file.
