@@ -29,6 +29,7 @@ unit: unit-vectors
 	$(call unit_run,network-inv-twiddle,fail,outputs differ from the model,network/network.f,tb_bic_network,-G FORWARD=0 +vectors=$(UNIT)/net-twiddle/inv_vectors.hex +count=$(UNIT)/net-twiddle/inv_count.hex)
 	$(call unit_run,network-fwd-twiddle,fail,outputs differ from the model,network/network.f,tb_bic_network,-G FORWARD=1 +vectors=$(UNIT)/net-twiddle/fwd_vectors.hex +count=$(UNIT)/net-twiddle/fwd_count.hex)
 	$(call unit_run,apb,pass,apb: [0-9]+ passed$(,) 0 failed,apb/apb.f,tb_bic_apb,)
+	$(call unit_run,apb-read-fault,fail,apb: [0-9]+ passed$(,) [1-9][0-9]* failed,apb/apb.f,tb_bic_apb,+read_fault)
 	$(call unit_run,tap-hold,pass,TAP hold done,tap/tap.f,tb_bic_tap_stage,+test=hold)
 	$(call unit_run,tap-change,fail,tap index changed before its read data was taken,tap/tap.f,tb_bic_tap_stage,+test=change)
 	$(call unit_run,tile,pass,; 0 mismatches,tile/tile.f,tb_bic_tile,+vectors=$(UNIT)/tile)
