@@ -167,6 +167,9 @@ module tb_bic_apb;
   } tap_state_t;
 
   tap_state_t tap_state;
+
+  // +read_fault flips bit 0 of every tap word that the stand-in returns, to see the read checks fail
+  logic       read_fault;
   int         tap_countdown;
   logic       tap_bank_seen;
   logic       tap_req_before;
@@ -191,6 +194,7 @@ module tb_bic_apb;
     tap_latency_min = 1;
     tap_latency_max = TAP_LATENCY_FAST;
     pipeline_hold = 1'b0;
+    read_fault = $test$plusargs("read_fault");
     bank_busy = 2'b01;
     pass_latency = 8'd0;
   end
@@ -242,7 +246,7 @@ module tb_bic_apb;
                 tap_table[tap_index] = tap_wdata;
               end
             end else begin
-              tap_rdata <= tap_table[tap_index];
+              tap_rdata <= tap_table[tap_index] ^ {23'd0, read_fault};
             end
             tap_state = TAP_ACK;
           end
