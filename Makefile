@@ -225,7 +225,10 @@ ci-flow: check-bic_tile early-bic_tile route-check-bic_tile equiv-bic_tile abstr
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
-.PHONY: signoff
+release:
+	THREADS=$(THREADS) SIGNOFF_RELEASE=1 bash scripts/signoff.sh
+
+.PHONY: signoff release
 
 # ---- landing checks: the test command of the README ----
 

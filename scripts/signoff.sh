@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 JOBS=${SIGNOFF_JOBS:-4}
+WHOLE=(-j "$JOBS" --record)
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  WHOLE+=(--release)
+fi
 LOGS=build/signoff-logs
 mkdir -p "$LOGS"
 failed=()
@@ -26,9 +30,10 @@ step() {
 # Layouts, views and pictures
 step layout make gds-bic_tile abstract-bic_tile gds-bic_top picture-bic_tile picture-bic_top THREADS="$THREADS"
 
-# The sign-off command, a whole run at each level; OPEN (exit 0) lists what is pending
-step signoff-bic_tile signoff run signoff/bic_tile.toml -j "$JOBS" --record
-step signoff-bic_top signoff run signoff/bic_top.toml -j "$JOBS" --record
+# The sign-off command, a whole run at each level, at the release bars with SIGNOFF_RELEASE=1; OPEN (exit 0)
+# lists what is pending
+step signoff-bic_tile signoff run signoff/bic_tile.toml "${WHOLE[@]}"
+step signoff-bic_top signoff run signoff/bic_top.toml "${WHOLE[@]}"
 
 # Power of the idle run on the same layouts, at each level, for the idle power ratio
 IDLE=(-D workload=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns)

@@ -102,6 +102,7 @@ clock gate on each memory clock pin, for idle power and static drop).
     make gds-bic_tile abstract-bic_tile
     make gds-bic_top
     make signoff                     # both levels to GDS, the whole sign-off at each level, idle power, own checks
+    make release                     # the same, with the sign-off command at its release bars
     make own-checks                  # the project's own checks (doc/own_checks.rst)
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
