@@ -219,10 +219,21 @@ module bic_tile_checker
     res_slicing = SLICING_HISTORY'(span(RESULT_DELAY - FILL_CYCLES, RESULT_DELAY));
   end
 
-  // Every stage needs a gate in this copy, and no gate of the copy may lack a stage
+  // Every stage needs a gate in this copy, and no gate of the copy may lack a stage. The gate
+  // simulation of sign-off turns the cells of a netlist into expressions, which leaves no gate
+  // cell for a probe, so a copy without any gate is judged at its pins alone and says so.
   task automatic check_gates_found();
+    int found;
     if (tile < 0) begin
       fail("no tile copy in the instance path");
+    end
+    found = 0;
+    for (int g = 0; g <= GATES; g++) begin
+      found = found + gates_found[tile][g];
+    end
+    if (found == 0) begin
+      $display("%s: no clock gate cell in this tile copy, so its gates are not judged", name);
+      return;
     end
     if (gates_found[tile][UNKNOWN_GATE] != 0) begin
       fail($sformatf("%0d clock gates of no known stage", gates_found[tile][UNKNOWN_GATE]));
@@ -270,6 +281,11 @@ module bic_tile_checker
   endtask
 
   task automatic step();
+    // A falling edge at time zero comes from the power-up value of clk
+    if ($time == 0) begin
+      return;
+    end
+
     // pins of the edge ahead
     cycle = cycle + 1;
     resets = {resets[6:0], rst_n === 1'b0};
