@@ -300,11 +300,12 @@ module bic_tile_checker
       return;
     end
 
-    // judged once the local reset has forced the gates open, which sets every tile register
+    // Judged once the local reset has forced the gates open for two edges in a row. The enables
+    // that the control registers in the first of them still come from its power-up state.
     edges = gate_edges[tile];
     gate_edges[tile] = '0;
     if (resets[RESET_DELAY + 1]) begin
-      judged = 1'b1;
+      judged = judged || resets[RESET_DELAY + 2];
     end else if (judged) begin
       for (int g = 0; g < GATES; g++) begin
         if (edges[g] && (starts & gate_frames[g]) == '0 && (slicing & gate_slicing[g]) == '0) begin
