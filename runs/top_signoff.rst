@@ -254,3 +254,34 @@ in this run, with apb_traffic and reset_short at 6.4 s each, while the other che
 beside them. The worst VDD drop sits in the center channel at (263.0, 161.7) um, at the
 clock buffer ``clkbuf_leaf_0_clk``. The run ``top-72c45d2``, whose drop was 1.27%, kept no
 drop map, so the fall between the two runs is still not explained.
+
+Why the top's drop fell after run top-72c45d2
+---------------------------------------------
+
+We rebuilt the top of commit 72c45d2 from a clean checkout (both levels to GDS, 8.5 minutes on four
+threads) and ran only the drop check on it (``signoff run signoff/bic_top.toml --only ir``), with the
+tiles counted at 11.94 mW from the tile's run ``tile-23ab2d9``, as in ``top-40a9a80``. It read
+1.267% (VDD) and 1.140% (VSS), the figures of ``top-72c45d2``, with the worst point at a repair
+buffer in the center channel at (268.6, 160.7) um, 6 um from today's. So the fall does not come
+from the tiles' power figure, and it sits at the same place.
+
+The cells within the window 240 to 290 um by 140 to 185 um around both worst points draw nearly
+the same power in the two layouts (5.39 mW in the old one, 5.31 mW now), and the top's grid script
+did not change between them. What did change is the tile's grid: commit 3f8a048 halved the pitch
+of the tile's M5 and M6 straps to 2.7 um. The network that the drop analysis builds of the top
+takes the tile's M6 straps from its abstract, and now has 13,350 M6 segments and 9,468 M6 to M7
+vias, against 9,570 and 6,192 before. The top's M7 straps therefore reach each tile through about
+half as many vias again, and the tile's straps share the lateral current under them.
+
+============================  ===================  ===================
+figure                        layout of 72c45d2    layout of 8efa8b1
+============================  ===================  ===================
+drop VDD / VSS                1.267% / 1.140%      1.009% / 0.948%
+worst point (um)              (268.6, 160.7)       (263.0, 161.7)
+power in the window           5.39 mW              5.31 mW
+M6 segments / M6 to M7 vias   9,570 / 6,192        13,350 / 9,468
+============================  ===================  ===================
+
+This traces the fall to the tile's denser straps by comparison. No run changed the tile's grid
+alone on an otherwise equal top, so it is not proven. The rebuilt layout and its report are not
+kept in the repository.
