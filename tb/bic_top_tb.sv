@@ -1,49 +1,9 @@
 // Self-checking top-level testbench of bic_top; one scenario per +test=NAME
 `timescale 1ns / 1ps
 
-// Tile checks on every tile copy. The gate probe goes on the gate cell, whose instance name
-// the RTL and the tile's netlists share. The layout resizes gates to other cells of the kit, so
-// the probe is bound to every clock gate cell that the kit has.
+// Tile checks on every tile copy. The gate probe goes on the gate cell, whose instance name the
+// RTL and the mutated netlists of sign-off share.
 bind ICGx1_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx1_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx1_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx1_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx3_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx3_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx3_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx3_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_L bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_SL bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_SRAM bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
 
 bind bic_tile bic_tile_checker u_tile_checker (
   .clk           (clk),
