@@ -209,9 +209,8 @@ gate cells pass, so the tile is judged as the strip drives it, in all
 twelve runs. A probe finds its copy from the ``g_tile[N]`` part of its
 instance path and its stage from the gate's name, with the keys of the
 window table in Tile testbench. Both stay the same in the mutated netlists
-of the tile's sign-off draws, where the gate cells are kept as they are,
-under any cell size that the layout gives them. The strip's own gates have
-no tile in their path and are not judged.
+of the tile's sign-off draws, which keep the gate cells. The strip's own
+gates have no tile in their path and are not judged.
 
 On every copy the checker makes sure that
 
@@ -482,6 +481,9 @@ longest, took 5.2 s and 5.4 s in the tile's check. While other sign-off runs
 shared the machine, the same runs took 37.6 s (top) and 43.3 s (tile), so
 the 40 s budget holds only on a quiet machine. The checks of ``--only bench,gatesim`` passed for both
 (``tile-bench`` and ``top-bench``, 24 of 24 gate simulation runs each).
+Commit f342e24 binds the gate probe to the one gate cell of the RTL again, which
+changes no run, and the top's bench check of it passed in 32.3 s
+(``top-bench-final``).
 
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
