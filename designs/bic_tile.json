@@ -57,7 +57,6 @@
    "rtl/bic_output.sv",
    "rtl/bic_sequencer.sv",
    "rtl/bic_top.sv",
-   "tb/bic_tile_checker.sv",
    "tb/bic_top_tb.sv"
   ],
   "inc": [],

@@ -69,7 +69,6 @@
  "bench": {
   "top": "bic_top_tb",
   "files": [
-   "tb/bic_tile_checker.sv",
    "tb/bic_top_tb.sv"
   ],
   "inc": [],

@@ -198,69 +198,6 @@ for a shorter time can fall between two accesses. Such a fault is caught
 only if a wrong word lands before the pair's last equalizer read, seven
 cycles before its last decision write.
 
-Tile checks
------------
-
-Every one of the sixteen ``bic_tile`` copies carries a checker
-(``bic_tile_checker`` in ``tb/bic_tile_checker.sv``) that the bench binds to
-the tile module, and every clock gate cell inside a tile carries a small
-probe. The checker sees only the copy's own pins and the edges that its
-gate cells pass, so the tile is judged as the strip drives it, in all
-twelve runs. A probe finds its copy from the ``g_tile[N]`` part of its
-instance path and its stage from the gate's name, with the keys of the
-window table in Tile testbench. Both stay the same in the mutated netlists
-of the tile's sign-off draws, which keep the gate cells. The strip's own
-gates have no tile in their path and are not judged.
-
-On every copy the checker makes sure that
-
-* every clock gate passes an edge only in its stage's cycles of a frame or
-  of an initial-slicing row, as in the window table, or while the local
-  reset forces it open
-* ``xi_out``, ``xf_out`` and ``res_`` hold outside the cycles of their
-  frames and of the slicing rows' results, with the windows of the tile
-  testbench
-* every initial-slicing row gives ``Z`` equal to its received value and the
-  slicer table's decision on ``res_``, four cycles after its ``eq_`` cycle
-* every stage has a gate in the copy, and every gate of the copy has a
-  stage (checked in the first cycle)
-
-A frame starts in the cycle where the tile samples ``seq_inv_first`` high,
-and a slicing row where it samples ``seq_init_valid`` high. The local reset
-follows the copy's ``rst_n`` by two cycles. In the cycle where it first acts,
-the tile's control forgets the frames and slicing rows it has seen, and the
-checker drops them too, so a gate that still opens for a frame from before
-a reset fails. Nothing is judged before the local reset has forced the
-gates open for two edges in a row. Until then the registers hold their
-power-up values, and the enables that the control registers in the first
-of those edges still come from them.
-
-The tile testbench's zero-tap check has no counterpart here. The strip
-never sent a frame whose taps were zero on all sixteen rows in the
-workload, idle and reset_both runs, where we counted them, so that check
-stays in the tile testbench alone.
-
-The checker keeps frame starts, slicing rows and ``rst_n`` as shift
-registers with one bit per ``clk`` edge, shifted on the falling edge. Each
-window is then a fixed mask over such a history, and a cycle costs one
-shift and one AND for each gate that passed an edge, with no search over
-past cycles. With the checker the twelve runs take about 10% longer (peaks
-went from 2.05 s to 2.25 s of Verilator time, both binaries run one after
-the other).
-
-Two places leave part of the checks out. The top's own mutant draws run on
-a netlist that sign-off flattens through the tiles, so no ``bic_tile`` is
-left to bind the checker to. The probes still record the edges there, but
-nothing judges them, and the tile survivors of the top's draws are answered
-only by the tile's own draws. In gate simulation sign-off turns every cell
-of a netlist into expressions, so the tile's synthesized and routed netlists
-keep no gate cell for a probe. A copy in which no gate at all was found is
-therefore judged at its pins alone (hold and slicing checks), and the run
-prints a line for it. A copy with some gates but not every stage still
-fails. The tile's mutant draws keep the gate cells, and in the RTL runs
-every copy has all its gates, so the gate check runs in both. The top's
-gate simulation keeps the tiles as RTL, so there all the checks run.
-
 Clocks
 ======
 
@@ -343,10 +280,6 @@ run               scenario
                   with 1 to 13 of its beats gone, each followed by a whole pair
 ================  ==================================================================
 
-Every run also makes the tile checks on all sixteen tile copies (see Tile
-checks). Runs without traffic, such as idle, send no frame and no slicing
-row, so there the tile checks see only the reset and the gates held closed.
-
 Running the bench
 =================
 
@@ -354,8 +287,7 @@ The bench reads its vectors from ``tests/cases/`` relative to the current
 folder, so it is run from the repository's root. The sources are those of
 the design description (``designs/bic_top.json``), with the memory models
 from ``rtl/macros/``, the clock gate's simulation model from
-``tests/models/``, ``tb/bic_tile_checker.sv`` and ``tb/bic_top_tb.sv``, in
-that order. With Verilator, for example::
+``tests/models/`` and ``tb/bic_top_tb.sv``. With Verilator, for example::
 
     verilator --binary --timing -Wno-fatal --top-module bic_top_tb -Mdir build/bench/obj FILES
     build/bench/obj/Vbic_top_tb +test=workload
@@ -437,17 +369,9 @@ mixer, the squarer, the padding and the reorder share the whole span, and
 one of them opening a few cycles early or late inside it goes unseen.
 
 ``+seed=N`` picks the slots and the slicing rows, and a watchdog ends a run
-at 5 us. Each run takes well under a second.
-
-The top-level bench now makes the gate, hold and slicing checks on every
-tile copy (see Tile checks), and both benches take the window table, the
-output windows and the slicer table from the package ``bic_tile_schedule``
-in ``tb/bic_tile_checker.sv``. The tile testbench is not in the tile's
-design description, whose bench is the top-level one. Sign-off runs it as an
-extra bench of the tile, with ``+seed=1`` and ``+seed=2``, and does not count
-it at the release bars. It still covers what the strip's traffic does not
-give: random data on every pin that a frame leaves undefined, the zero-tap
-frame, and slicing rows placed at random between the frames.
+at 5 us. Each run takes well under a second. The tile testbench is not in
+the tile's design description, whose bench is the top-level one; sign-off
+runs it as an extra bench of the tile, with ``+seed=1`` and ``+seed=2``.
 
 Results
 =======
@@ -471,19 +395,6 @@ four-state simulator apb_traffic passed with seeds 1 to 3 and the other
 eleven runs with seed 1. In the whole run ``top-40a9a80`` the twelve runs
 took 37.4 s, with apb_traffic and reset_short at 6.4 s each, while the
 command's other checks ran beside them.
-
-With the tile checks (commit f254133) the twelve runs passed in the top's
-sign-off bench check in 32.6 s together (``top-bench-time``) and in the
-tile's in 33.1 s (``tile-bench-time``), each run with the machine otherwise
-quiet, against 29.6 s in the top's bench check of commit 0c4a1e1, before
-the checks, with one build beside it. apb_traffic and reset_short, the
-longest, took 5.2 s and 5.4 s in the tile's check. While other sign-off runs
-shared the machine, the same runs took 37.6 s (top) and 43.3 s (tile), so
-the 40 s budget holds only on a quiet machine. The checks of ``--only bench,gatesim`` passed for both
-(``tile-bench`` and ``top-bench``, 24 of 24 gate simulation runs each).
-Commit f342e24 binds the gate probe to the one gate cell of the RTL again, which
-changes no run, and the top's bench check of it passed in 32.3 s
-(``top-bench-final``).
 
 In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
 and of the fifteen cut writes 5 reached the table in Verilator (6 with
@@ -547,41 +458,7 @@ the pair left
 each lone pair ran in its           apb_traffic    bench starting the position 2 pairs two cycles
 position                                           later: lone pair 2 left in cycle 30 of the
                                                    period, which is position 3's
-tile clock gates pass edges only    every run      one fault at a time in a scratch copy of the
-in their stage's cycles                            RTL: the reset value of ``valid_seen`` (15),
-                                                   ``valid_seen`` inverted in ``rebuild_enable``
-                                                   (113), ``data_rows`` inverted (98),
-                                                   ``inverse_twiddle_enable`` (17) and
-                                                   ``limit_enable`` (102) on at their phases in
-                                                   every slot, ``xi_in_enable`` with slot flag 2
-                                                   stuck (97): all twelve runs failed on the gate
-                                                   of that stage; ``config_enable`` (32),
-                                                   ``xf_out_enable`` (103) and ``xf_in_enable``
-                                                   (90) with the phase compare stuck: every run
-                                                   but idle, which sends no frame, failed
-tile outputs hold outside their     every run but  faults 17 and 103 with the gate check taken out
-frames' cycles                      idle           of a scratch copy of the bench: ``xi_out`` and
-                                                   ``xf_out`` changed outside their frames; fault
-                                                   98 stopped first at the RTL's assertion
-                                                   ``a_equalizer_free``; a bench that ends the
-                                                   ``res_`` window one cycle early: ``res_``
-                                                   changed outside it (workload and reset_both,
-                                                   the only runs tried)
-initial-slicing rows on ``res_``    every run but  with the gate check taken out: bit 10 of the
-                                    idle           slicer's real ``Z`` stuck at 1 (9) failed in
-                                                   ten runs, all but idle and peaks; ``init_seen``
-                                                   stuck at 0 (100) failed in all but idle
-every stage of a tile has a gate,   workload,      a bench with the key of ``u_gate_config``
-every gate a stage                  reset_both     misspelt: one clock gate of no known stage, in
-                                                   the first cycle
 ==================================  =============  ===============================================
-
-The numbers in the tile rows are those of the tile's sign-off draws. Each
-fault was written by hand after the mutant's description, in one scratch
-copy of the RTL that picks a fault by a run option, and the runs used the
-tile checks of commit 8fc0f7d. With no fault picked, all twelve runs passed.
-The check that a copy lies in a ``g_tile[N]`` path was not tried on a bad
-input.
 
 The position 1 fault and the three scratch copies of the bench for the
 second, fourth and fifth of these rows ran on a draft of the bank hold check
@@ -655,25 +532,33 @@ Surviving mutants
 -----------------
 
 The survivors below are those of the sign-off draws with the top-level
-bench alone, which now makes the tile checks. None of them changes a
+bench and, for the tile, the tile testbench as well. None of them changes a
 pin of ``bic_top`` in any cycle that the interface defines. Each tile
 survivor opens a stage's clock gate in cycles where it would otherwise stay
 closed. It costs clock power, which the idle power check measures, and not
 function.
 
-At the release bars only the top-level bench counts. The release run
-``tile-release`` caught 25 of 30 in the tile's all-modules draw and 6 of 20
-in its control draw, with 19 survivors, all in the tile's control. A
-mutants-only run at the release bars (``tile-mutants-release``, commit
-f254133, the same draw) catches 29 of 30 and 18 of 20, with 8 more proved
-equivalent, so both draws meet their bars (26 and 14). Sign-off takes no
-``--only`` together with ``--release``, so that run used a copy of the
-tile's sign-off configuration without the extra bench, which counts the
-top-level bench alone as the release bars do. Of the 19 survivors it
-catches 16, most of them in the idle run and the rest in starvation. The
-three left (30, 104 and 108) open the squarer's or the padding's gate
-inside the span that the gate check allows, as the table below explains.
-The tile testbench does not catch them either.
+At the command's release bars a design's mutants count by its main bench
+alone, and the tile's main bench is the top-level one. The release run
+``tile-release-23ab2d9`` caught 25 of 30 of the tile's all-modules draw and
+6 of 20 of its control draw, under the bars of 26 and 14. All 19 survivors
+lie in the tile's control and open a stage's clock gate outside its cycles,
+or reset or invert a flag that only feeds such an enable. Their effect
+reaches the tile's pins only in cycles that the strip does not read, so no
+check at the pins of ``bic_top`` can see them.
+
+We tried a checker that the top-level bench bound to every tile copy, with
+the gate windows and output holds of the tile testbench judged from each
+copy's pins and gate cells (commit e0ed6a5). In a mutants-only run with a
+copy of the tile's configuration that had no extra bench, on the release
+draw, it caught 16 of the 19 and brought the draws to 29 of 30 and 18 of
+20, and it failed on nine of the survivors written by hand into a scratch
+copy of the RTL. The command's design check then refused the bench
+(``bench/inside``: the bench reaches inside the design at both ``bind``
+lines), because a main bench may only drive and watch the top's pins. We
+took the checker out again (commit after e0ed6a5), so the tile still misses
+its release bars on mutants, and the gate checks stay in the tile
+testbench, which counts outside a release.
 
 Before the gate check, fourteen tile mutants survived. Each was simulated
 against the unmutated RTL under the strip's schedule with random data, in

@@ -52,7 +52,7 @@ reason = "the angle is n2 * k1 for column and lane 0 to 15, whose low six bits n
 # each clock gate opening only in its stage's cycles or in the local reset
 [[extra_bench]]
 top = "bic_tile_tb"
-files = ["tb/bic_tile_checker.sv", "tb/bic_tile_tb.sv"]
+files = ["tb/bic_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # Power over the top bench's steady stretch, which its run prints; the idle run of make signoff names its own

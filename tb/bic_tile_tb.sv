@@ -28,13 +28,26 @@ bind ICGx1_ASAP7_75t_R bic_tile_gate_monitor u_gate_monitor (.CLK(CLK), .ENA(ENA
 
 module bic_tile_tb;
 
-  import bic_tile_schedule::*;
-
   localparam int PERIOD = 128;
   localparam int SLOT = 16;
   localparam int PERIODS = 13;
   localparam int RESET_CYCLES = 6;
   localparam int FIRST_FRAME = 32;
+
+  // Cycles of a frame in which each output group carries it: xi_out column n2 at 26 + n2,
+  // xf_out the squarer output of column br(t) at 57 + t, res_ the data rows 1 to 7 at 91 + k2
+  localparam int XI_FROM = 26;
+  localparam int XI_TO = 41;
+  localparam int XF_FROM = 57;
+  localparam int XF_TO = 72;
+  localparam int RES_FROM = 92;
+  localparam int RES_TO = 98;
+
+  // An output register may also move while the stages ahead of it fill, at most this early
+  localparam int FILL_CYCLES = 4;
+
+  // res_ of an initial-slicing row follows its eq_ cycle by this much
+  localparam int RESULT_DELAY = 4;
 
   localparam int CYCLES = FIRST_FRAME + PERIODS * PERIOD + 1;
 
@@ -251,19 +264,87 @@ module bic_tile_tb;
     return 1'b0;
   endfunction
 
+  // Initial slicing holds the beat estimate at zero, so Z is the received value
+  function automatic logic [1:0] level(input logic [11:0] value);
+    if ($signed(value) < -12'sd512) begin
+      return 2'b00;
+    end
+    if ($signed(value) < 12'sd0) begin
+      return 2'b01;
+    end
+    if ($signed(value) < 12'sd512) begin
+      return 2'b11;
+    end
+    return 2'b10;
+  endfunction
+
   task automatic check_slicing(input longint c, input logic [23:0] received, input logic [23:0] cleaned, input logic [3:0] decision, input string side);
     logic [3:0] expected;
-    expected = bic_tile_schedule::decision(received);
+    expected = {level(received[23:12]), level(received[11:0])};
     if (cleaned !== received || decision !== expected) begin
       fail($sformatf("res_%s of the initial-slicing row of cycle %0d is %h %h, expected %h %h", side, c - RESULT_DELAY, decision, cleaned, expected, received));
     end
   endtask
 
+  // Clock gates. A gate may pass an edge only in its stage's cycles of a frame or of an
+  // initial-slicing row, or while the local reset, two cycles behind rst_n, forces it open.
+  typedef struct {
+    string key;
+    int    first;
+    int    last;
+    int    forward_first;
+    int    forward_last;
+    int    slicing_first;
+    int    slicing_last;
+  } gate_window_t;
+
+  localparam int GATES = 18;
+  localparam int UNKNOWN_GATE = GATES;
+  localparam int RESET_DELAY = 2;
+
+  // Cycles from t = 0 of the frame and of its forward half, and from the eq_ cycle of a slicing
+  // row. No register between the xi_in and xf_out registers has a specified cycle, so those
+  // stages share the whole span. The lane twiddles look their column up ahead of the multiplier.
+  gate_window_t windows [GATES] = '{
+    '{"u_gate_rb.",                0,  15,  0,  -1, 0, -1},
+    '{"u_gate_rebuild.",           1,  17,  0,  -1, 0, -1},
+    '{"g_stage[",                  3,  38, 67, 102, 0, -1},
+    '{"u_gate_twiddle16.",         3,  38, 67, 102, 0, -1},
+    '{"u_gate_inverse_twiddle.",  20,  40,  0,  -1, 0, -1},
+    '{"u_gate_xi_in.",            33,  48,  0,  -1, 0, -1},
+    '{"u_gate_config.",           33,  33,  0,  -1, 0, -1},
+    '{"u_gate_mixer.",            34,  71,  0,  -1, 0, -1},
+    '{"u_gate_round.",            34,  71,  0,  -1, 0, -1},
+    '{"u_gate_limit.",            34,  71,  0,  -1, 0, -1},
+    '{"u_gate_squarer.",          34,  71,  0,  -1, 0, -1},
+    '{"u_gate_padding.",          34,  71,  0,  -1, 0, -1},
+    '{"g_slot[",                  34,  71,  0,  -1, 0, -1},
+    '{"u_gate_xf_out.",           56,  71,  0,  -1, 0, -1},
+    '{"u_gate_xf_in.",            64,  79,  0,  -1, 0, -1},
+    '{"u_gate_forward_twiddle.",  61,  81,  0,  -1, 0, -1},
+    '{"u_gate_eq_pins.",          88,  94,  0,  -1, 0,  0},
+    '{"u_gate_equalize.",         89,  97,  0,  -1, 1,  3}
+  };
+
   int gates_found [GATES + 1];
+
+  function automatic bit contains(input string text, input string key);
+    for (int i = 0; i + key.len() <= text.len(); i++) begin
+      if (text.substr(i, i + key.len() - 1) == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic int gate_stage(input string name);
     int stage;
-    stage = stage_of(name);
+    stage = UNKNOWN_GATE;
+    for (int k = 0; k < GATES; k++) begin
+      if (contains(name, windows[k].key)) begin
+        stage = k;
+      end
+    end
     gates_found[stage] = gates_found[stage] + 1;
     return stage;
   endfunction
@@ -274,9 +355,9 @@ module bic_tile_tb;
     if (c - RESET_DELAY < RESET_CYCLES || stage == UNKNOWN_GATE) begin
       return;
     end
-    if (frame_within(c, gate_windows[stage].first, gate_windows[stage].last)
-        || frame_within(c, gate_windows[stage].forward_first, gate_windows[stage].forward_last)
-        || slicing_within(c, gate_windows[stage].slicing_first, gate_windows[stage].slicing_last)) begin
+    if (frame_within(c, windows[stage].first, windows[stage].last)
+        || frame_within(c, windows[stage].forward_first, windows[stage].forward_last)
+        || slicing_within(c, windows[stage].slicing_first, windows[stage].slicing_last)) begin
       return;
     end
     fail($sformatf("clock gate %s passed an edge in cycle %0d, outside its stage's cycles", name, c));
@@ -344,7 +425,7 @@ module bic_tile_tb;
       end
       for (int k = 0; k < GATES; k++) begin
         if (gates_found[k] == 0) begin
-          fail($sformatf("no clock gate matches %s", gate_windows[k].key));
+          fail($sformatf("no clock gate matches %s", windows[k].key));
         end
       end
       $display("BENCH PASS");

@@ -1,27 +1,6 @@
 // Self-checking top-level testbench of bic_top; one scenario per +test=NAME
 `timescale 1ns / 1ps
 
-// Tile checks on every tile copy. The gate probe goes on the gate cell, whose instance name the
-// RTL and the mutated netlists of sign-off share.
-bind ICGx1_ASAP7_75t_R bic_tile_gate_probe u_tile_gate_probe (.GCLK(GCLK));
-
-bind bic_tile bic_tile_checker u_tile_checker (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .seq_inv_first (seq_inv_first),
-  .seq_init_valid(seq_init_valid),
-  .eq_rx_l       (eq_rx_l),
-  .eq_rx_r       (eq_rx_r),
-  .xi_out_l      (xi_out_l),
-  .xi_out_r      (xi_out_r),
-  .xf_out_l      (xf_out_l),
-  .xf_out_r      (xf_out_r),
-  .res_dec_l     (res_dec_l),
-  .res_dec_r     (res_dec_r),
-  .res_z_l       (res_z_l),
-  .res_z_r       (res_z_r)
-);
-
 module bic_top_tb;
 
   localparam int BEATS = 14;
