@@ -556,7 +556,7 @@ draw, it caught 16 of the 19 and brought the draws to 29 of 30 and 18 of
 copy of the RTL. The command's design check then refused the bench
 (``bench/inside``: the bench reaches inside the design at both ``bind``
 lines), because a main bench may only drive and watch the top's pins. We
-took the checker out again (commit after e0ed6a5), so the tile still misses
+took the checker out again (commit fa987f8), so the tile still misses
 its release bars on mutants, and the gate checks stay in the tile
 testbench, which counts outside a release.
 

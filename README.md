@@ -65,11 +65,12 @@ Open, and weaknesses found on the way:
   the top's five worst setup paths (+9.3 to +10.7 ps at SS) end at the memories' channel and equalizer read
   registers, one of them from an SRAM's read data.
 - The tile fails sign-off's release bars (run `tile-release-23ab2d9`, `--release`, SIGNOFF FAIL on mutants
-  alone). At a release the tile's mutants count by the top-level testbench alone, which catches 25 of 30 of the
-  all-modules draw and 6 of 20 of the control draw, under the bars of 85% and 70%. The gate, hold and zero-tap
-  checks that catch the rest are in the tile's own testbench, which counts only outside a release. Bringing
-  them into the top-level bench, bound to each tile copy, is the open fix (runs/tile_signoff.rst). The top was
-  not run at the release bars.
+  alone). At a release the tile's mutants count by its main bench, the top-level testbench, which catches 25 of 30
+  of the all-modules draw and 6 of 20 of the control draw, under bars of 26 and 14. The 19 survivors open tile clock
+  gates outside their cycles, which shows at tile pins only in cycles that the strip does not read. A checker bound
+  to each tile copy caught 16 of them, but the command refuses a main bench that reaches inside the design, so it
+  was taken out again (doc/verification.rst, Surviving mutants). The tile's own testbench catches them outside a
+  release. The top was not run at the release bars.
 - The flow extracts one RC corner and sign-off the slow corner at maximum and the fast at minimum RC, so sign-off
   reads hold some 7 ps worse than the flow; the top's routed-layout repair aims 10 ps high for that reason.
 - In the layout tool's model of a gate's inputs that carry one signal switching together, the flat top reads
