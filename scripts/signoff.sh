@@ -6,9 +6,10 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 JOBS=${SIGNOFF_JOBS:-4}
+# A release compares its figures with the record, so only a plain run writes it
 WHOLE=(-j "$JOBS" --record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  WHOLE+=(--release)
+  WHOLE=(-j "$JOBS" --release)
 fi
 LOGS=build/signoff-logs
 mkdir -p "$LOGS"
