@@ -51,7 +51,8 @@ runs/top_closure.rst.
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with twelve
-runs checked against the model and the tile's own testbench, the schedule with no port conflict, both levels to GDS
+runs checked against the model and the tile's own testbench, the unit benches (`make unit`, each also failing
+on a bad input), the schedule with no port conflict, both levels to GDS
 with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static drop, DRC,
 LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants) at the
 command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile
