@@ -273,15 +273,21 @@ takes the tile's M6 straps from its abstract, and now has 13,350 M6 segments and
 vias, against 9,570 and 6,192 before. The top's M7 straps therefore reach each tile through about
 half as many vias again, and the tile's straps share the lateral current under them.
 
-============================  ===================  ===================
-figure                        layout of 72c45d2    layout of 8efa8b1
-============================  ===================  ===================
-drop VDD / VSS                1.267% / 1.140%      1.009% / 0.948%
-worst point (um)              (268.6, 160.7)       (263.0, 161.7)
-power in the window           5.39 mW              5.31 mW
-M6 segments / M6 to M7 vias   9,570 / 6,192        13,350 / 9,468
-============================  ===================  ===================
+To isolate it, we rebuilt the same top of commit 72c45d2 once more with only the tile's grid
+(flow/grid_bic_tile.tcl, the tile's settings and the floorplan script's row keep-out that came with
+them) taken from commit 8efa8b1, and ran the drop check again. It read 0.957% (VDD) and 0.898% (VSS),
+with the worst point at ``clkbuf_leaf_0_clk`` (263.0, 161.7) um, today's place. The tile's denser
+straps therefore account for the whole fall. The remaining 0.05% up to today's 1.009% comes with
+the top's later changes (late registers one level higher, routed-layout hold repair), not traced.
 
-This traces the fall to the tile's denser straps by comparison. No run changed the tile's grid
-alone on an otherwise equal top, so it is not proven. The rebuilt layout and its report are not
+============================  =================  =================  =================
+figure                        72c45d2            72c45d2, new tile  8efa8b1 (today)
+============================  =================  =================  =================
+drop VDD / VSS                1.267% / 1.140%    0.957% / 0.898%    1.009% / 0.948%
+worst point (um)              (268.6, 160.7)     (263.0, 161.7)     (263.0, 161.7)
+power in the window           5.39 mW            not counted        5.31 mW
+M6 segments / M6 to M7 vias   9,570 / 6,192      not counted        13,350 / 9,468
+============================  =================  =================  =================
+
+Each of the three counts the tiles at 11.94 mW. The rebuilt layouts and their reports are not
 kept in the repository.

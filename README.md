@@ -83,9 +83,9 @@ Open, and weaknesses found on the way:
 - The clock trunk of the plan is not built: the tree builder's tree serves, with the late registers taken one
   level higher. It brings the sixteen tiles' registers within 8 ps of each other at SS, and the spread over both
   levels (102.1 ps) comes from the strip's own registers (specification, section Clock plan).
-- The top's drop fell from 1.27% to 1.01% between the runs `top-72c45d2` and `top-a75aa78`. The old layout,
-  rebuilt and analysed again with the tiles at today's power, reads 1.267%, and the power around the worst point is
-  unchanged, so the fall follows the tile's straps at half the pitch (runs/top_signoff.rst). No run isolated it.
+- The top's drop fell from 1.27% to 1.01% between the runs `top-72c45d2` and `top-a75aa78`. Rebuilding the old top
+  with only the tile's denser straps brings it from 1.267% to 0.957%, so the tile's grid accounts for the fall; the
+  last 0.05% up to today's figure is not traced (runs/top_signoff.rst).
 - The DRC deck runs on the windows that the command draws, not on the whole top.
 - The testbench's twelve runs took 29.9 s in sign-off's bench check alone and 37.4 s in the whole run
   `top-40a9a80`, where other checks shared the machine, close to their 40 s budget.
