@@ -44,3 +44,4 @@ top-trim,bic_top,signoff,9.3,0,7.0,,,,,slack only on a scratch build with the fi
 top-40a9a80,bic_top,signoff,9.3,0,7.0,,0,,153383,whole run: SIGNOFF PASS on the layout of 8efa8b1 and the bank hold bench; mutants 30 of 30 and control 14 of 20; drop 1.009% VDD and 0.948% VSS
 tile-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,whole run: SIGNOFF PASS on the layout of 0be3791 with the bank hold bench; every figure of tile-0be3791 repeated
 tile-release-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,release run: SIGNOFF FAIL on mutants only: 25 of 30 and 6 of 20 by the top-level bench alone (bars 85% and 70%)
+top-release-fbf038b,bic_top,signoff,9.3,0,7.0,,0,,153383,release run: SIGNOFF FAIL on levels only (the tile's release report says FAIL); every check of the top passed at the release bars

@@ -177,6 +177,8 @@ stage's clock gate open in cycles where the specification keeps it closed (the e
 the twiddles, the squarer, the padding, the stage inputs and outputs, the configuration and
 the limits), which costs clock power and changes no tile pin in a cycle that the
 specification defines. Two more, ``data_rows`` inverted (98) and ``valid_seen`` inverted in
-``rebuild_enable`` (113), fall to the tile testbench's hold and zero-tap checks. Bringing
-those checks into the top-level bench, bound to each tile copy, would answer them. That was
-not done, so the tile is not signed off at the release bars.
+``rebuild_enable`` (113), fall to the tile testbench's hold and zero-tap checks. A checker
+that the top-level bench bound to each tile copy answered 16 of the 19 in a mutants-only
+run, but the command's design check refuses a main bench that binds inside the design, so
+it was taken out again (doc/verification.rst, Surviving mutants). The tile is therefore not
+signed off at the release bars, and neither is the top, whose release run reads this one.

@@ -291,3 +291,24 @@ M6 segments / M6 to M7 vias   9,570 / 6,192      not counted        13,350 / 9,4
 
 Each of the three counts the tiles at 11.94 mW. The rebuilt layouts and their reports are not
 kept in the repository.
+
+Release run of the top
+----------------------
+
+Run ``top-release-fbf038b``: ``signoff run signoff/bic_top.toml --release -j 4 --out
+build/signoff/top-release`` on commit fbf038b, in 111 minutes, on the layout of commit 8efa8b1
+and the bench of ``top-40a9a80``. A clean-checkout landing run shared the machine for 26 of
+them. Every check of the top passed at the release bars, and the run failed only because the
+tile's release run failed::
+
+    PASS  mutants      2 of 2 items passed, 4163 s
+    PASS  ir           2 of 2 items passed, 5579 s
+    PASS  drc          3 of 3 items passed, 6650 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bic_tile: build/signoff/tile-release/report.json says FAIL
+    SIGNOFF FAIL bic_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top has no extra bench, so its mutants count as in a plain run: 30 of 30 and 14 of 20,
+with the six control survivors of ``top-40a9a80``. Setup (+9.3 ps at SS), hold (+7.0 ps at FF),
+the drop (1.009% and 0.948%), power (266.44 mW) and coverage (98.1% and 94.7%) repeat that
+run's figures, and its record check compared 26 figures with the record and passed.

@@ -9,8 +9,8 @@ networks, the pass sequencer, ten SRAMs and the APB registers.
 **Both levels end in SIGNOFF PASS on the current layouts:** the tile's whole run `tile-23ab2d9` (commit 23ab2d9,
 tile layout unchanged since commit 0be3791) and the top's whole run `top-40a9a80` (commit 40a9a80, top layout of
 commit 8efa8b1), which reads that tile. The project's own checks pass on the same layouts (doc/own_checks.rst).
-The tile does not pass the command's release bars, on its mutants alone, and the other weaknesses listed below
-remain.
+At the command's release bars the tile fails on its mutants alone, and the top on the tile's failed release
+report alone. The other weaknesses listed below remain.
 
 ![bic_top, routed (commit 8efa8b1)](doc/images/bic_top.png)
 
@@ -70,7 +70,8 @@ Open, and weaknesses found on the way:
   gates outside their cycles, which shows at tile pins only in cycles that the strip does not read. A checker bound
   to each tile copy caught 16 of them, but the command refuses a main bench that reaches inside the design, so it
   was taken out again (doc/verification.rst, Surviving mutants). The tile's own testbench catches them outside a
-  release. The top was not run at the release bars.
+  release. The top's release run `top-release-fbf038b` passed every check of its own and failed only on the
+  tile's failed release report (runs/top_signoff.rst).
 - The flow extracts one RC corner and sign-off the slow corner at maximum and the fast at minimum RC, so sign-off
   reads hold some 7 ps worse than the flow; the top's routed-layout repair aims 10 ps high for that reason.
 - In the layout tool's model of a gate's inputs that carry one signal switching together, the flat top reads
