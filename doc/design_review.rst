@@ -306,10 +306,17 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        ``out_first`` outside a pair. It passes from three random starts and
        on the RTL, so a register without reset reaches the output framing.
      - high
-     - The failure no longer shows on the present RTL. The change that
-       removed it was not traced.
+     - The failure does not reproduce. The tile of commit 99af7f8, where it
+       was recorded, rebuilt from that commit and simulated by the sign-off
+       command of today (version 1.6d), passes all 20 gate-level runs from
+       three random starts and from all ones, and so do commits d7f1c85 and
+       ab73650, the first two RTL changes after it. The change that removed
+       it therefore lies outside the repository's sources, most likely in
+       the installed tools, whose versions that run did not record.
      - Gate-level runs of the sign-off, three random starts and all ones,
-       in runs tile-0be3791 and top-a75aa78: passed.
+       in runs tile-0be3791, top-a75aa78, tile-23ab2d9 and top-40a9a80, and
+       on the rebuilt tiles of commits 99af7f8, d7f1c85 and ab73650 (gate
+       simulation only): passed.
    * - R25
      - Bit 11 of the tile's ``xf_out_l`` and ``xf_out_r`` is always 0,
        because the squarer clamps to 0 to 2047, and the structure check
