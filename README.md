@@ -57,7 +57,8 @@ with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and por
 LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants) at the
 command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile
 utilization, flat timing with insertion and skew, the idle power ratio and the drop split. A clean checkout of
-commit 5f2510c passed the landing checks (`.ci/run`, unit benches included) in 26 minutes.
+commit 5f2510c passed the landing checks (`.ci/run`, unit benches included) in 26 minutes; the later commits change
+only documents and records.
 
 Open, and weaknesses found on the way:
 
