@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 60.48 x 96.39 um, the cells at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5830

@@ -68,3 +68,8 @@ min = 13.7
 [[goal]]
 figure = "bench_pass_latency_cycles"
 max = 112
+
+# Outline fixed at RTL freeze: 530.9 x 332.9 um, two rows of eight tiles around the strip, 1.59:1
+[[goal]]
+figure = "die_area_um2"
+max = 176800
