@@ -975,7 +975,7 @@ The channels between tiles are 4.75 um wide, except the one between
 columns 3 and 4, which is 9.94 um. The floorplan asks for 5 and 10 um and
 rounds the tile pitch down to 0.432 um, the grid on which every tile origin
 meets the sites and the M3 to M5 tracks. The south part of the center
-channel carries the clock trunk, the APB, reset and scan nets from the
+channel carries the clock tree's root, the APB, reset and scan nets from the
 south pins up to the strip. The north row keeps the same 9.94 um gap so
 that the columns line up. The
 channels hold no logic except the buffers of the nets that run through
@@ -1161,16 +1161,33 @@ tree then balances the strip's registers against the tile pins plus that
 latency, so a tile's clock pin is reached some 150 ps before the strip's
 registers.
 
-The plan asked for a trunk of our own, up the center channel and along
-the strip with length-matched branches to the tile pins. That trunk is not
-built. The builder's tree meets the insertion and skew targets of the
-strip as the flow measures them (see the run records), and the flat
-measurement over both levels is an own check. On the layout of commit
-a75aa78 that check puts the earliest register of every tile between 361.1
-and 369.1 ps at the slow corner, so the sixteen tile pins already lie within
-8 ps of each other and a trunk of our own has little to gain there. The
-spread over both levels comes from the strip's own registers, whose early
-arrivals run from 336.8 to 390.0 ps.
+The tree is the builder's own, with two changes after it is built that
+the paragraphs below describe, and there is no hand-built trunk. We had
+first planned one up the center channel and along the strip, with
+length-matched branches to the tile pins. A trunk balances only the tile
+pins, and the builder's tree already brings them close together, so it
+was dropped. The table gives the targets and the figures of the own flat
+check over both levels at the slow corner, early and late arrivals with
+their 5% derates.
+
+===========================================  ========  =====================  ============
+quantity                                     target    as built               layout
+===========================================  ========  =====================  ============
+insertion, ``clk`` pin to any register       650 ps    438.9 ps               8efa8b1
+skew over the registers of both levels       120 ps    102.1 ps               8efa8b1
+earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
+early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
+===========================================  ========  =====================  ============
+
+The skew splits roughly as follows. The 5% early and late derates on a
+path of about 400 ps open some 40 ps between two registers with the same
+nominal arrival (0.10 x 400 ps). The strip's registers spread over about
+53 ps, because the builder balances each leaf net on its own and the
+strip's leaves lie at different depths. The tile pins add at most 8 ps.
+A trunk could only remove those last 8 ps, while the margin to the target
+is already 17.9 ps, and it would cost a hand-placed buffer chain that the
+builder would then have to balance against. The insertion target leaves
+211 ps, more than a trunk's buffers would add or save.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
@@ -1212,8 +1229,8 @@ registers and four tap selects), and the spread over both levels fell to
 Clock gating
 ------------
 
-The trunk is never gated. In a tile each pipeline stage has its own gate
-just below the root of the tile's tree, enabled from the broadcast frame
+The top's tree above the gates is never gated. In a tile each pipeline
+stage has its own gate just below the root of the tile's tree, enabled from the broadcast frame
 control (``seq_inv_valid``, ``seq_inv_first`` and ``seq_init_valid``)
 delayed to that stage. In the strip each network, each SRAM group with its
 read registers, the channel staging, the input assembly and the output
@@ -1223,8 +1240,8 @@ registers run ungated, which keeps at least 95% of the flops behind a gate.
 The local reset and ``scan_en`` both force every register's gate open, the
 reset so that gated flops see it. A memory's gate opens only for an access
 or ``scan_en``, because a memory holds no reset state. With no pair in the
-block every gate is closed and only the trunk and the tiles' root buffers
-toggle.
+block every gate is closed and only the top's tree above the gates and the
+tiles' root buffers toggle.
 
 Idle power and insertion delay pull against each other. A gate high in a
 tree stops everything beneath it, so the higher the gates sit, the less an
@@ -1232,7 +1249,7 @@ idle block burns. But a gate high in a tile's tree lies on the path to every
 register of its stage. It is slower than the buffer it replaces, and its
 enable must meet setup at the gate, whose clock arrives earlier than the
 registers' by the whole subtree below. We therefore use one level of gates
-in each tile, right below its root, and none in the trunk. The frame
+in each tile, right below its root, and none in the top's tree. The frame
 control is known cycles ahead, so each enable can be registered next to its
 gate, and the early clock at the gate costs no logic depth.
 

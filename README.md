@@ -81,9 +81,6 @@ Open, and weaknesses found on the way:
   Neither the tile alone nor sign-off sees it (doc/own_checks.rst).
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
   so its earlier figures are void.
-- The clock trunk of the plan is not built: the tree builder's tree serves, with the late registers taken one
-  level higher. It brings the sixteen tiles' registers within 8 ps of each other at SS, and the spread over both
-  levels (102.1 ps) comes from the strip's own registers (specification, section Clock plan).
 - The top's drop fell from 1.27% to 1.01% between the runs `top-72c45d2` and `top-a75aa78`. Rebuilding the old top
   with only the tile's denser straps brings it from 1.267% to 0.957%, so the tile's grid accounts for the fall; the
   last 0.05% up to today's figure is not traced (runs/top_signoff.rst).
