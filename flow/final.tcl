@@ -22,15 +22,23 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+# The router's own extraction reads some 12% more capacitance from the same rules and leaves out the vias, so
+# OpenROAD extracts the DEF as sign-off does. Each corner reads the SPEF for itself.
+set ::env(EXTRACT_DEF) $out/final.def
+set ::env(EXTRACT_SPEF) $out/final.spef
+exec openroad -threads $::env(THREADS) -no_splash -exit $::env(FLOW_DIR)/extract.tcl > $out/extract.log 2>@1
+foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+}
 report_design_area
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 foreach corner $corners {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -format slack_only -digits 1
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
     report_clock_latency -corner $corner -digits 1
     report_clock_skew -corner $corner -digits 1
 }
