@@ -32,52 +32,26 @@
   "sync": true
  },
  "bench": {
-  "top": "bic_top_tb",
+  "top": "bic_tile_main_tb",
   "files": [
-   "rtl/bic_sync.sv",
-   "rtl/bic_reset_sync.sv",
-   "rtl/bic_reset_ctrl.sv",
-   "rtl/bic_apb_pclk.sv",
-   "rtl/bic_apb_clk.sv",
-   "rtl/bic_apb.sv",
-   "rtl/bic_net_butterfly.sv",
-   "rtl/bic_net_half_butterfly.sv",
-   "rtl/bic_net_carry_save_butterfly.sv",
-   "rtl/bic_net_compressor.sv",
-   "rtl/bic_net_product.sv",
-   "rtl/bic_net_twiddle.sv",
-   "rtl/bic_inv_network.sv",
-   "rtl/bic_fwd_network.sv",
-   "rtl/bic_sram_64x256.sv",
-   "rtl/bic_regfile_64x64.sv",
-   "rtl/bic_memories.sv",
-   "rtl/bic_reset_pipeline.sv",
-   "rtl/bic_tap_stage.sv",
-   "rtl/bic_input.sv",
-   "rtl/bic_output.sv",
-   "rtl/bic_sequencer.sv",
-   "rtl/bic_top.sv",
-   "tb/bic_top_tb.sv"
+   "tb/bic_tile_main_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/tile"
   ],
-  "seconds": 40,
-  "instance": "dut.g_tile[0].u_tile",
+  "seconds": 5,
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=backpressure",
-   "+test=starvation",
-   "+test=apb_traffic",
-   "+test=reset_clk",
-   "+test=reset_apb",
-   "+test=reset_both",
-   "+test=midpair",
+   "+test=reset",
    "+test=peaks",
-   "+test=reset_short",
-   "+test=output_cut"
+   "+test=random_a",
+   "+test=random_b",
+   "+test=random_c",
+   "+test=random_d",
+   "+test=random_e",
+   "+test=random_f"
   ]
  },
  "spec": "doc/specification.rst",

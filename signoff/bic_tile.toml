@@ -14,15 +14,6 @@ sdc = ["constraints/bic_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/bic_tile_shift.sdc"]
 
-# the tile is tested where it stands, in the top's bench, which needs the strip's memories
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -48,14 +39,16 @@ module = "bic_twiddle_rom"
 text = ["6'd19: cosine", "6'd23: cosine", "6'd29: cosine", "6'd31: cosine", "6'd38: cosine", "6'd43: cosine", "6'd47: cosine", "6'd51: cosine", "6'd58: cosine", "6'd59: cosine", "6'd61: cosine", "6'd19: sine", "6'd23: sine", "6'd29: sine", "6'd31: sine", "6'd38: sine", "6'd43: sine", "6'd47: sine", "6'd51: sine", "6'd58: sine", "6'd59: sine", "6'd61: sine"]
 reason = "the angle is n2 * k1 for column and lane 0 to 15, whose low six bits never take these eleven values"
 
-# The tile alone: outputs held outside their frames' cycles, a zero-tap frame after reset, initial slicing, and
-# each clock gate opening only in its stage's cycles or in the local reset
+# Each clock gate opening only in its stage's cycles or in the local reset, seen through a monitor bound to
+# the gate cell, which a main bench may not do. The top-level bench, which tests every tile copy where it
+# stands, has another top and cannot be an extra bench here, so it counts for the top alone.
 [[extra_bench]]
 top = "bic_tile_tb"
 files = ["tb/bic_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# Power over the top bench's steady stretch, which its run prints; the idle run of make signoff names its own
+# Power over the steady stretch of the top's workload as the busiest tile copy sees it; the idle run of make
+# signoff names its own
 [vars]
 workload = "test=workload"
 power_from = "workload_from_ns"
