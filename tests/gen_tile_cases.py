@@ -45,13 +45,17 @@ GROUPS = {
 }
 FREE, HOLD, EXACT = 0, 1, 2
 
-# Cycles from t = 0 of a frame in which each group carries it, and the fill cycles ahead of
-# them in which the output register already moves
+# Cycles from t = 0 of a frame in which each group carries it
 LAT = sc.load_package()
 XI_FIRST = LAT.inverse_out
 XF_FIRST = LAT.forward_out
 RES_FIRST = LAT.equalizer + LAT.result + 1
-FILL = 4
+
+# Fill cycles ahead of a group's first value, in which its register already moves. xi_out shares
+# its clock with the lane twiddle lookup, which runs four cycles ahead. The three equalizer stages
+# share one clock, so res_ moves in the two cycles before a result. xf_out loads only when a
+# column leaves the reorder buffer.
+FILL = {"xi": 4, "xf": 0, "res": 2}
 
 # The local reset follows rst_n by two registers. A register loads under reset from the
 # third cycle of a low pin to the second after it rises, and holds from the third.
@@ -165,7 +169,7 @@ class Run:
             self.expect(cycle, "xi", (packed(detail["b_l"][k1][n2]), packed(detail["b_r"][k1][n2])))
             for side in ("l", "r"):
                 self.drive(cycle + LAT.network, "xi_in_" + side, packed(detail["e_" + side][16 * n1 + n2]))
-        self.allow("xi", start + XI_FIRST - FILL, start + XI_FIRST - 1)
+        self.allow("xi", start + XI_FIRST - FILL["xi"], start + XI_FIRST - 1)
 
         # forward network out and back, columns in bit-reversed order
         for t in range(16):
@@ -175,7 +179,6 @@ class Run:
             self.clamps["squarer"] += (detail["q_l"][n] == 2047) + (detail["q_r"][n] == 2047)
             for side in ("l", "r"):
                 self.drive(cycle + LAT.network, "xf_in_" + side, packed(detail["c_" + side][k1][bm.br4(t)]))
-        self.allow("xf", start + XF_FIRST - FILL, start + XF_FIRST - 1)
 
         # equalizer rows 1 to 7
         for k2 in range(1, 8):
@@ -192,7 +195,7 @@ class Run:
             self.expect(cycle + LAT.result, "res", (
                 detail["dec_l"][subcarrier], detail["dec_r"][subcarrier],
                 packed(detail["z_l"][subcarrier]), packed(detail["z_r"][subcarrier])))
-        self.allow("res", start + RES_FIRST - FILL, start + RES_FIRST - 1)
+        self.allow("res", start + RES_FIRST - FILL["res"], start + RES_FIRST - 1)
         for n in range(16 * n1, 16 * n1 + 16):
             for side in ("l", "r"):
                 m = detail["m_" + side][n] if "m_" + side in detail else (0, 0)
@@ -209,7 +212,7 @@ class Run:
         self.drive(cycle, "eq_rx_r", packed(y_r))
         self.expect(cycle + LAT.result, "res", (bm.slice_decision(y_l), bm.slice_decision(y_r),
                                                 packed(y_l), packed(y_r)))
-        self.allow("res", cycle + 1, cycle + LAT.result - 1)
+        self.allow("res", cycle + LAT.result - FILL["res"], cycle + LAT.result - 1)
         self.initial_rows += 1
 
     def idle_until(self, cycle):
