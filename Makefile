@@ -7,6 +7,7 @@
 #   make cts-bic_tile route-bic_tile final-bic_tile gds-bic_tile    clock tree, routing, fill, GDS
 #   make route-check-bic_tile equiv-bic_tile                      CI checks of the routed level
 #   make ci-flow                         both levels through detailed routing, checks and equivalence
+#   make handoff                         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -219,6 +220,12 @@ ci-flow: check-bic_tile early-bic_tile route-check-bic_tile equiv-bic_tile abstr
     check-bic_top early-bic_top route-check-bic_top equiv-bic_top
 
 .PHONY: ci-flow
+
+# ---- hand-off views of both levels ----
+
+include flow/handoff.mk
+
+.PHONY: handoff
 
 # ---- sign-off of both levels from a clean checkout ----
 

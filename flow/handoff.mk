@@ -1,0 +1,51 @@
+# Hand-off views of both levels, from their routed layouts and GDS
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+corner_kind_SS := slow
+corner_kind_TT := typical
+corner_kind_FF := fast
+
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/extract.tcl flow/lef_pin_access.py $(LAYOUT_SCRIPTS)
+
+bic_tile_HANDOFF_LIBS :=
+bic_tile_HANDOFF_NOTE :=
+bic_top_HANDOFF_LIBS = $(SRAM_LIBS) $(HANDOFF)/bic_tile_$(1).lib
+bic_top_HANDOFF_NOTE := Times through the bic_tile view of the same corner and the memories' typical views, which the SDC derates by 10%.
+
+# The slow session also extracts, and writes the LEF and the netlist. The other corners read its SPEF.
+# The layout's DEF is written with its database, so the database stands for both.
+define handoff_rules
+$(HANDOFF)/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $$(call $(1)_HANDOFF_LIBS,%) $$($(1)_SDC) $$(HANDOFF_SCRIPTS) \
+    flow/settings/$(1).tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) SDC=$$(firstword $$($(1)_SDC)) MACRO_LEFS="$$($(1)_MACRO_LEFS)" CORNER=$$(corner_kind_$$*) \
+	  MACRO_SLOW_LIBS="$$(call $(1)_HANDOFF_LIBS,$$*)" MACRO_TYPICAL_LIBS="$$(call $(1)_HANDOFF_LIBS,$$*)" \
+	  MACRO_FAST_LIBS="$$(call $(1)_HANDOFF_LIBS,$$*)" MACRO_NOTE="$$($(1)_HANDOFF_NOTE)" \
+	  STAGE_DIR=$$(@D) PREVIOUS_DIR=$(BUILD)/$(1)/final \
+	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/$(1)_$$*.log flow/handoff.tcl
+
+$(HANDOFF)/$(1).spef $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v: $(HANDOFF)/$(1)_SS.lib ;
+$(HANDOFF)/$(1)_TT.lib $(HANDOFF)/$(1)_FF.lib: $(HANDOFF)/$(1).spef
+
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/gds/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_HANDOFF_VIEWS := $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).lib) \
+  $(foreach mode,func shift ports,$(HANDOFF)/$(1)_$(mode).sdc)
+endef
+
+$(foreach level,bic_tile bic_top,$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/manifest.json: $(bic_tile_HANDOFF_VIEWS) $(bic_top_HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --build $(BUILD) --out $@ \
+	  $(foreach box,$(bic_top_BLACKBOXES),--block bic_top:$(box)) --top-reads "bic_top:$(bic_top_HANDOFF_NOTE)" \
+	  $(bic_tile_HANDOFF_VIEWS) $(bic_top_HANDOFF_VIEWS)
+
+handoff: $(HANDOFF)/manifest.json
