@@ -47,12 +47,42 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.txt
 check_setup -verbose > $out/final_check_setup.txt
 
+# Each corner again on its own in OpenROAD, as sign-off times it
+# This session picks the port budgets' reference registers over both corners and before the wires are read, and
+# the router's timer counts an output delay from the early clock arrival at its reference pin, where OpenROAD
+# takes the late one. On the top that read fast-corner hold 3 ps under sign-off's and output ports at SS up to
+# 48 ps under it.
+set threads [expr {max(1, $::env(THREADS) / [llength $corners])}]
+set runs {}
+foreach corner $corners {
+    file delete -force $out/final_$corner.txt
+    lappend runs [open "|env CORNER=$corner openroad -threads $threads -no_splash -exit $::env(FLOW_DIR)/corner_timing.tcl >& $out/final_$corner.log" w]
+}
+foreach run $runs {
+    close $run
+}
+set figures {}
+foreach corner $corners {
+    set handle [open $out/final_$corner.txt]
+    set figures [dict merge $figures [read $handle]]
+    close $handle
+    foreach check {setup hold} {
+        if {![string is double -strict [dict get $figures ${check}_${corner}_ps]]} {
+            error "no $check slack at the $corner corner in $out/final_$corner.txt"
+        }
+    }
+}
+puts "each corner on its own: $figures"
+
 # Figures for CI
-with_output_to_variable setup {report_worst_slack -max -digits 1}
-with_output_to_variable hold {report_worst_slack -min -digits 1}
+set setup [tcl::mathfunc::min {*}[lmap corner $corners { dict get $figures setup_${corner}_ps }]]
+set hold [tcl::mathfunc::min {*}[lmap corner $corners { dict get $figures hold_${corner}_ps }]]
 set summary [open $out/final_summary.txt w]
-puts $summary "setup_worst_ps [lindex $setup end]"
-puts $summary "hold_worst_ps [lindex $hold end]"
+puts $summary "setup_worst_ps $setup"
+puts $summary "hold_worst_ps $hold"
+dict for {name value} $figures {
+    puts $summary "$name $value"
+}
 puts $summary "wiring_faults $wiring"
 puts $summary "antenna_violations $antennas"
 close $summary
