@@ -134,7 +134,7 @@ $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco/inputs.sha
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/eco.log flow/eco.tcl
 
 $$($(1)_DIR)/final/inputs.sha: $$($(1)_DIR)/eco/eco.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
-    flow/settings/$(1).tcl flow/final.tcl flow/check_supplies.tcl $$(ROUTE_CHECK_HOOK) FORCE
+    flow/settings/$(1).tcl flow/final.tcl flow/extract.tcl flow/corner_timing.tcl flow/check_supplies.tcl $$(ROUTE_CHECK_HOOK) FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/final/final.odb: $$($(1)_DIR)/final/inputs.sha
@@ -150,7 +150,7 @@ $$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/gds.log flow/gds.tcl
 
 # Timing views and LEF of the routed level, for the level above
-$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl \
+$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl flow/extract.tcl \
     flow/lef_pin_access.py FORCE
 	$$(call stamp)
 
