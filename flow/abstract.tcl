@@ -8,7 +8,7 @@ set from_db $::env(PREVIOUS_DIR)/final.odb
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(STAGE_DIR)
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file join [file dirname [info script]] extract.tcl]
 write_spef $out/$::env(LEVEL)_$::env(CORNER).spef
 read_spef $out/$::env(LEVEL)_$::env(CORNER).spef
 report_clock_latency -digits 1

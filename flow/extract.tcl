@@ -1,5 +1,7 @@
 # Parasitics of a routed layout, extracted as sign-off extracts them
-# Sourced in an OpenROAD session that holds the layout, or run alone with EXTRACT_DEF and EXTRACT_SPEF set.
+# Sourced in an OpenROAD session that holds the layout, or run alone with EXTRACT_DEF and EXTRACT_SPEF set. In the
+# router's own session the same commands run its own extraction, which takes no cut resistance and read 12% more
+# capacitance than sign-off on the tile, so stages that need sign-off's figures run this file in OpenROAD.
 
 # Layout from its DEF when run alone
 set extract_alone [expr {[[ord::get_db] getChip] eq "NULL"}]
