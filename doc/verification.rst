@@ -295,6 +295,145 @@ from ``rtl/macros/``, the clock gate's simulation model from
 ``+verbose`` prints every pair as it leaves, with the configuration it used.
 The four-state simulator takes the same file list (see ``tools/``).
 
+Tile main testbench
+===================
+
+``bic_tile_main_tb`` (``tb/bic_tile_main_tb.sv``) is the bench of the
+tile's design description. It drives one ``bic_tile`` through its ports
+alone, plays the strip and both networks around it, and judges ``xi_out``,
+``xf_out`` and ``res_`` in every cycle against the reference model. It binds
+nothing into the design, so the command counts its mutants at a release.
+
+Tile vectors
+------------
+
+``tests/gen_tile_cases.py`` runs the reference model and writes three files
+per run to ``tests/cases/tile/``: ``RUN_in.hex`` holds the tile's inputs of
+each cycle, ``RUN_out.hex`` a mode and the model's values for each output
+group and cycle, and ``RUN_shape.hex`` the number of cycles and the power
+window. A frame puts its rows on ``rb_`` at ``t = 0`` to 15, its
+configuration on ``cfg_`` at 33, the model's time samples for the tile's
+time lane on ``xi_in`` at ``33 + n2``, the forward network's ``C`` on
+``xf_in`` at ``64 + t`` and the received values and equalizer taps on
+``eq_`` at ``87 + k2``, as the specification's schedule places them. Run the
+generator again whenever the model or the package latencies change::
+
+    python3 tests/gen_tile_cases.py
+
+Each output group has one of three modes in each cycle:
+
+=========  ==================================================================
+mode       check
+=========  ==================================================================
+value      equal to the model: ``xi_out`` column ``n2`` at ``26 + n2``,
+           ``xf_out`` column ``br(t)`` at ``57 + t``, ``res_`` of data row
+           ``k2`` at ``91 + k2`` and of an initial-slicing row four cycles
+           after its ``eq_`` cycle
+hold       equal to the group's value in the cycle before
+free       not judged
+=========  ==================================================================
+
+A group is free only before the first reset has acted, while the local
+reset loads every register (from the third cycle of a low ``rst_n`` to the
+second after it rises), and in the fill cycles ahead of its values. Those
+are the four cycles before ``xi_out`` carries column 0, because the lane
+twiddle lookup shares the output register's clock and runs four cycles
+ahead, and the two cycles before each result on ``res_``, because the three
+equalizer stages share one clock. ``xf_out`` has no fill cycles, since its
+register loads only when a column leaves the reorder buffer. Every other
+cycle holds. A reset discards every frame in flight, so the values of those
+frames are judged up to the second cycle of the low pin, and nothing of
+them may show after the reset.
+
+A trace of the unmutated RTL over all ten runs (not part of the
+repository) showed ``xi_out`` moving in each of its four fill cycles and
+``res_`` in both of its, and ``xf_out`` never ahead of its first column, so
+no window is wider than the RTL needs. The delay of the local reset comes
+from the specification (two registers after the pin). The minimum length of
+``rst_n`` at the tile's pin is 7 cycles, the shortest pulse that the strip
+passes on from the block's own minimum reset.
+
+Pins that a frame leaves undefined carry new random data in every cycle in
+the reset, peaks and random runs, so a register that loads outside its
+cycles takes a wrong value. The workload and idle runs hold them, as the
+strip's registers do.
+
+Tile runs
+---------
+
+============  ==================================================================
+run           scenario
+============  ==================================================================
+``workload``  the top bench's workload run as one tile copy sees it (below);
+              prints ``workload_from_ns`` and ``workload_to_ns``
+``idle``      a minimum reset, then 3,000 cycles with every pin still; every
+              output holds; prints ``idle_from_ns`` and ``idle_to_ns``
+``reset``     lane 9: a minimum reset from the power-up state and a frame in
+              the first cycle out of it, then resets cut into a frame at its
+              rows (3), ``xi_out`` (30), ``xi_in`` (40), ``xf_out`` (60),
+              ``xf_in`` (70), ``eq_`` (90) and ``res_`` (96) and into
+              initial slicing alone, each followed by frames on a new slot
+              grid from the first cycle out of reset
+``peaks``     lane 5: full-scale pairs at beat shifts 5, 0 and 13, which clamp
+              the squarer and saturate the slicer stage, and four frames
+              whose network returns drive the mixer to 2047 and -2048 under
+              leakages of 2047, -2048, 1024 and -1024; initial slicing at
+              every pair of slicer thresholds and range ends
+``random_a``  three lanes each, with a reset of 7 to 12 cycles between
+to            them: one frame, a busy period, four random periods, two
+``random_f``  idle ones, one random and one idle; random, realistic and
+              strong-beat pairs with a random leakage and beat shift each;
+              initial slicing in about a third of the free cycles; the six
+              runs cover all sixteen lanes, so the twiddle table takes every
+              angle that it can
+============  ==================================================================
+
+The workload run feeds the schedule model of the strip
+(``model/schedule.py``) with the thirteen realistic pairs of the top bench's
+workload run (``tests/cases/realistic_*.hex`` on its programmed
+configuration) back to back, as that run does with ``in_valid`` and
+``out_ready`` high. It takes each frame start and each input row from the
+model, so the tile gets the passes of all thirteen pairs and their 91
+initial-slicing rows in the strip's order. The power window runs from the
+fifth pair's output to the thirteenth's, 768 cycles, as in the top bench.
+All sixteen copies see the same frames and rows and differ only in their
+lane's data. The generator builds the run for every lane and takes the one
+whose pins toggle most, inputs and outputs together: lane 13, with 97,128
+bit changes against 96,455 for lane 1 and 87,544 for lane 8, the quietest.
+
+Running the tile bench
+----------------------
+
+The bench reads its vectors from ``tests/cases/tile/`` relative to the
+current folder. With Verilator, from the repository's root::
+
+    verilator --binary --timing -Wno-fatal --top-module bic_tile_main_tb -Mdir build/tile_bench/obj FILES
+    build/tile_bench/obj/Vbic_tile_main_tb +test=workload
+
+where ``FILES`` are the design's files, the clock gate's model from
+``tests/models/`` and ``tb/bic_tile_main_tb.sv``. A run prints its counts of
+judged cycles, ends with ``BENCH PASS``, and stops at the fifth mismatch
+with ``BENCH FAIL``. A watchdog ends a run after 8,292 clock periods.
+
+Tile bench results
+------------------
+
+In the sign-off run ``tile-bench-cc55360`` (checks design, bench, coverage,
+mutants, gate simulation, power and static drop of the tile, on the current
+layout) all ten runs passed in 0.33 s of simulation together, and 56 s for
+the whole bench check with both benches built. Lines and branches reached
+100 % with the main bench alone. Every run passed on both netlists from
+three random starts and from all ones. The figures of power and drop are in
+the run record of the tile bench.
+
+Each check was seen to fail. A changed bit in one expected ``xf_out`` value
+of the workload run failed it (``MISMATCH cycle 194 xf_out: ...10d0aa, model
+...10d0ab``), and so did a column cycle of ``xi_out`` marked as hold. Of the
+mutants of the release draw, the hold check fails on 17, 91, 103 and 109
+(``xi_out`` or ``xf_out`` moving outside its cycles) and on 98 (``res_``),
+and the value check on 92, 100, 101, 105 and 113.
+
+
 Tile testbench
 ==============
 
@@ -369,9 +508,11 @@ mixer, the squarer, the padding and the reorder share the whole span, and
 one of them opening a few cycles early or late inside it goes unseen.
 
 ``+seed=N`` picks the slots and the slicing rows, and a watchdog ends a run
-at 5 us. Each run takes well under a second. The tile testbench is not in
-the tile's design description, whose bench is the top-level one; sign-off
-runs it as an extra bench of the tile, with ``+seed=1`` and ``+seed=2``.
+at 5 us. Each run takes well under a second. The gate check binds into the
+design, which a main bench may not do, so sign-off runs this bench as an
+extra bench of the tile, with ``+seed=1`` and ``+seed=2``, and its catches
+do not count at a release. The top-level bench has another top and cannot
+be an extra bench of the tile, so it now counts for the top alone.
 
 Results
 =======
@@ -531,15 +672,17 @@ its low six bits never take 19, 23, 29, 31, 38, 43, 47, 51, 58, 59 or 61.
 Surviving mutants
 -----------------
 
-The survivors below are those of the sign-off draws with the top-level
-bench and, for the tile, the tile testbench as well. None of them changes a
+The survivors in the last table of this section are those of the sign-off
+draws with the top-level bench and, for the tile, the tile testbench as
+well. None of them changes a
 pin of ``bic_top`` in any cycle that the interface defines. Each tile
 survivor opens a stage's clock gate in cycles where it would otherwise stay
 closed. It costs clock power, which the idle power check measures, and not
 function.
 
 At the command's release bars a design's mutants count by its main bench
-alone, and the tile's main bench is the top-level one. The release run
+alone, and until commit 1bbc880 the tile's main bench was the top-level
+one. The release run
 ``tile-release-23ab2d9`` caught 25 of 30 of the tile's all-modules draw and
 6 of 20 of its control draw, under the bars of 26 and 14. All 19 survivors
 lie in the tile's control and open a stage's clock gate outside its cycles,
@@ -556,9 +699,57 @@ draw, it caught 16 of the 19 and brought the draws to 29 of 30 and 18 of
 copy of the RTL. The command's design check then refused the bench
 (``bench/inside``: the bench reaches inside the design at both ``bind``
 lines), because a main bench may only drive and watch the top's pins. We
-took the checker out again (commit fa987f8), so the tile still misses
-its release bars on mutants, and the gate checks stay in the tile
-testbench, which counts outside a release.
+took the checker out again (commit fa987f8), and the gate checks stay in
+the tile testbench, which counts outside a release.
+
+The tile now has a main bench of its own (see Tile main testbench), which
+judges every output in every cycle at the tile's pins. A run of bench,
+coverage and mutants on a scratch copy of the tile's configuration without
+the extra bench (run ``mutants-tile-main-cc55360``, same draw) caught 26 of
+30 of the all-modules draw and 10 of 20 of the control draw, 5 more proved
+equivalent. The all-modules draw meets its release bar of 26. The control
+draw stays short of its bar of 14. With the gate-window bench as well, run
+``tile-bench-cc55360`` caught 29 of 30 and 18 of 20, as before.
+
+The fourteen survivors of the main bench alone are listed below. For each
+of them we compared a trace of the tile's outputs in every cycle of the ten
+runs with that of the unmutated RTL, from the same start (scratch bench,
+not part of the repository). Ten showed no difference in any cycle. The
+other four differed only in cycles where the bench is free, and in the
+value that an output holds after a reset, which the specification leaves
+open. The reasons are our reading of the RTL against those traces and are
+not proofs. A difference in a cycle that the specification defines needs a
+frame off the 16-cycle slot grid while another is still in flight, which
+the schedule never sends, so no test at the tile's pins can see them. They
+cost clock power only, which the idle power check measures.
+
+=======================================  ==========================================================
+survivor (main bench alone)              why no check at the tile's pins sees it
+=======================================  ==========================================================
+``xi_in_enable`` (96, 97),               the pin register also loads in cycles next to its
+``xf_in_enable`` (90),                   frames' cycles; the stage after it takes each value in
+``eq_pin_enable`` (95)                   the cycle after the frame's own load, so the extra value
+                                         is never used; 95 shows on ``res_`` only in the fill
+                                         cycles of initial slicing
+``twiddle16_enable`` (23, 99)            the W16 register loads the rank for the sample that
+                                         the second stage puts out next, so an extra load takes
+                                         the value that the stage uses; the traces differ only
+                                         under reset, in the fill of the first frame after it,
+                                         and in the value ``xi_out`` holds after a reset
+``config_enable`` (32)                   the extra load lands on the edge at which the mixer takes
+                                         the frame's last sample, or takes the value it holds; the
+                                         traces differ only in the ``xf_out`` value loaded under
+                                         reset and held after it
+``limit_enable`` (102)                   the limit loads from the configuration register, which
+                                         changes only at the next frame's configuration cycle,
+                                         ahead of that frame's own limit load
+``squarer_enable`` (30, 104),            loads inside the span between the ``xi_in`` and
+``padding_enable`` (94, 108, 114)        ``xf_out`` registers; the reorder buffer writes only the
+                                         frame's own samples
+reset value of ``valid_seen`` (15)       the rebuild loads once more in the first cycle out of
+                                         reset; the serial pipeline takes its output only from
+                                         ``t = 3`` of a frame, after the frame's own rows
+=======================================  ==========================================================
 
 Before the gate check, fourteen tile mutants survived. Each was simulated
 against the unmutated RTL under the strip's schedule with random data, in
