@@ -20,8 +20,9 @@ configuration, with the strip memories that only it needed.
 Runs
 ----
 
-All runs used commit cc55360 with the current tile layout under ``build/bic_tile``, on four
-threads.
+All runs used the tile's sources, bench and vectors of commit cc55360 (the commits that
+landed while they ran changed only the flow's hand-off and extraction scripts) with the current
+tile layout under ``build/bic_tile``, on four threads.
 
 =============================  =============================================================
 run                            command
