@@ -28,6 +28,7 @@ module bic_top_tb;
 
   localparam real PCLK_SPECIFIED_NS = 10.0;
   localparam real PCLK_FAST_NS = 2.04;
+  localparam real PCLK_LOAD_NS = 0.34;
 
   // Register map
   localparam logic [12:0] LEAK = 13'h000;
@@ -129,9 +130,11 @@ module bic_top_tb;
   end
 
   // Loading a tap bank over a 10 ns pclk takes 46,000 clk cycles, far over the time budget of the
-  // runs. Every run but idle therefore runs pclk at three clk periods unless +pclk_ns says otherwise.
-  // The crossing then sees the same order of events, only closer together.
+  // runs. Every run but idle therefore runs pclk at three clk periods, and loads its tap banks faster
+  // still (program_bank), unless +pclk_ns says otherwise. The crossing then sees the same order of
+  // events, only closer together.
   real pclk_period_ns;
+  bit pclk_forced;
 
   function automatic real pclk_from_plusargs();
     real period;
@@ -148,6 +151,7 @@ module bic_top_tb;
   // Start pclk on an odd picosecond so that its edges never meet those of clk
   initial begin
     pclk = 1'b0;
+    pclk_forced = $test$plusargs("pclk_ns=");
     pclk_period_ns = pclk_from_plusargs();
     pclk_offset_ns = 1.001 + 0.002 * $urandom_range(0, 2000);
     #(pclk_offset_ns);
@@ -856,8 +860,17 @@ module bic_top_tb;
     fail("STATUS never showed the datapath ready");
   endtask
 
-  // The selected bank is busy, so a bank is loaded while the other one is selected
+  // The selected bank is busy, so a bank is loaded while the other one is selected.
+  // Loading is the longest part of most runs and judges only that each write is taken, so it runs
+  // pclk at twice the clk rate, which takes a bank from about 9.4 us to 5.6 us. The handshake holds
+  // each level until the other side has answered, so its order of events does not depend on the
+  // ratio. The run's own pclk comes back before anything else happens.
   task automatic program_bank(input int bank);
+    real run_period_ns;
+    run_period_ns = pclk_period_ns;
+    if (!pclk_forced) begin
+      set_pclk_period(PCLK_LOAD_NS);
+    end
     for (int side = 0; side < 2; side++) begin
       for (int kind = 0; kind < 2; kind++) begin
         for (int s = 0; s < SUBCARRIERS; s++) begin
@@ -866,6 +879,9 @@ module bic_top_tb;
           apb_write(tap_address(index), {8'd0, taps[index]});
         end
       end
+    end
+    if (!pclk_forced) begin
+      set_pclk_period(run_period_ns);
     end
   endtask
 
@@ -961,11 +977,14 @@ module bic_top_tb;
     end
   endtask
 
-  // Every queued pair left and nothing else did
-  task automatic drain(input int expected_pairs);
+  // Every queued pair left and nothing else did. Where the run goes on, the output checker still
+  // fails on any later pair that no input accounts for, so the quiet stretch is left out.
+  task automatic drain(input int expected_pairs, input bit last = 1'b1);
     wait_source_empty(20000);
     wait_pairs_done(expected_pairs, 20000);
-    wait_clk(200);
+    if (last) begin
+      wait_clk(200);
+    end
     if (pairs_done != expected_pairs || expect_pair.size() != 0 || output_active) begin
       fail($sformatf("%0d pairs left, expected %0d", pairs_done, expected_pairs));
     end
@@ -1203,7 +1222,7 @@ module bic_top_tb;
       configuration_settled();
       queue_pair(v + 1, BEATS);
     end
-    drain(4);
+    drain(4, 1'b0);
     for (int i = 0; i < 4; i++) begin
       if (done_variant[i] != ((i < 2) ? 0 : i - 1)) begin
         fail($sformatf("peak pair %0d used variant %0d", i, done_variant[i]));
@@ -1313,7 +1332,7 @@ module bic_top_tb;
     configuration_settled();
 
     // The pair used the bank it held, and its output places it in the chosen position
-    drain(earlier_pairs + 1);
+    drain(earlier_pairs + 1, 1'b0);
     if (done_variant[earlier_pairs] != variant) begin
       fail($sformatf("lone pair %0d used variant %0d, expected %0d", pair, done_variant[earlier_pairs], variant));
     end
@@ -1420,7 +1439,7 @@ module bic_top_tb;
     apb_write(LEAK, 32'hFFFFF000 | variant_leak(NEW_BANK));
     apb_read_check(LEAK, variant_leak(NEW_BANK));
     apb_read_check(LEAK | 13'h3, variant_leak(NEW_BANK));
-    drain(16);
+    drain(16, 1'b0);
 
     // Outcome of the write after the switch, from the pairs that still used bank 0
     last_old_bank_first = 0;
@@ -1471,6 +1490,9 @@ module bic_top_tb;
       lone_pair_bank_hold(p, HOLD_POSITIONS[p], (p % 2 == 0) ? NEW_BANK : PROGRAMMED,
                           (p % 2 == 0) ? PROGRAMMED : NEW_BANK);
     end
+
+    // Nothing leaves after the last lone pair
+    drain(pairs_done);
   endtask
 
   // A clk-domain access waiting across the domains when the reset hits
@@ -1758,11 +1780,9 @@ module bic_top_tb;
     @(posedge clk);
   endtask
 
-  // A tap write that waits for the clk domain when a short rst_n falls between two pclk edges.
-  // Returns whether the word reached the table.
-  task automatic tap_write_cut_short(input int index, input int edges, input real offset_ns, output bit landed);
+  // A tap write that waits for the clk domain when a short rst_n falls between two pclk edges
+  task automatic tap_write_cut_short(input int index, input int edges, input real offset_ns);
     logic [31:0] data;
-    logic [31:0] stored;
     logic error;
     int setups;
     setups = apb_setups;
@@ -1790,14 +1810,6 @@ module bic_top_tb;
       fail($sformatf("tap write ended %0.2f ns after the short rst_n fell", apb_end_time - reset_start_time));
     end
     wait_status_ready();
-
-    // Either outcome of the write is allowed, and the word is put back
-    apb_read(tap_address(index), stored);
-    if (stored !== {8'd0, taps[index]} && stored !== {8'd0, ~taps[index]}) begin
-      fail($sformatf("tap word read 0x%h after a write cut by rst_n", stored));
-    end
-    landed = stored === {8'd0, ~taps[index]};
-    apb_write(tap_address(index), {8'd0, taps[index]});
   endtask
 
   task automatic expect_programmed_registers(input int variant);
@@ -1809,8 +1821,10 @@ module bic_top_tb;
 
   // rst_n at its minimum length, at the specified pclk period, with every register off its reset value
   task automatic test_reset_short();
+    int cut_words [15];
     int landed_count;
     int next;
+    logic [31:0] stored;
     real period;
     realtime start_time;
     load_case_set("realistic");
@@ -1820,7 +1834,14 @@ module bic_top_tb;
     wait_crossing();
     program_bank(1);
     program_variant(NEW_BANK);
-    program_bank(0);
+
+    // Bank 0 holds no pair's taps here, so only the words that the resets cut get a known value
+    for (int edges = 0; edges < 5; edges++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        cut_words[3 * edges + phase] = tap_index(edges % 2, 0, phase % 2, 10 * edges + phase);
+        apb_write(tap_address(cut_words[3 * edges + phase]), {8'd0, taps[cut_words[3 * edges + phase]]});
+      end
+    end
     if (!$value$plusargs("pclk_ns=%f", period)) begin
       set_pclk_period(PCLK_SPECIFIED_NS);
     end
@@ -1832,16 +1853,29 @@ module bic_top_tb;
 
     // A tap write to the free bank, cut after each of the first five pclk edges of its wait,
     // at three phases of each
-    landed_count = 0;
     for (int edges = 0; edges < 5; edges++) begin
       for (int phase = 0; phase < 3; phase++) begin
-        bit landed;
-        tap_write_cut_short(tap_index(edges % 2, 0, phase % 2, 10 * edges + phase), edges, 0.2 + 2.0 * phase,
-                            landed);
-        landed_count = landed_count + int'(landed);
+        tap_write_cut_short(cut_words[3 * edges + phase], edges, 0.2 + 2.0 * phase);
       end
     end
+
+    // Either outcome of each cut write is allowed. Every word is a different one and nothing else
+    // writes bank 0, so the words are read once all fifteen cuts are over.
+    if (!pclk_forced) begin
+      set_pclk_period(PCLK_FAST_NS);
+    end
+    landed_count = 0;
+    foreach (cut_words[i]) begin
+      apb_read(tap_address(cut_words[i]), stored);
+      if (stored !== {8'd0, taps[cut_words[i]]} && stored !== {8'd0, ~taps[cut_words[i]]}) begin
+        fail($sformatf("tap word 0x%h read 0x%h after a write cut by rst_n", cut_words[i], stored));
+      end
+      landed_count = landed_count + int'(stored === {8'd0, ~taps[cut_words[i]]});
+    end
     $display("tap writes cut by a short rst_n that reached the table: %0d of 15", landed_count);
+    if (!pclk_forced) begin
+      set_pclk_period(PCLK_SPECIFIED_NS);
+    end
 
     // The same pulse with no access open
     for (int phase = 0; phase < 2; phase++) begin
@@ -1854,7 +1888,7 @@ module bic_top_tb;
     expect_programmed_registers(NEW_BANK);
     queue_pair(0, BEATS);
     queue_pair(1, BEATS);
-    drain(2);
+    drain(2, 1'b0);
 
     // A whole pair waits at the input through each reset and enters at the first cycle in_ready
     // allows, with the end of the pulse at five phases of pclk
@@ -1878,7 +1912,7 @@ module bic_top_tb;
       $display("phase %0d: in_ready rose %0d cycles after the pulse", phase, cycle - start);
       wait_status_ready();
       expect_programmed_registers(NEW_BANK);
-      drain(4 + 2 * phase);
+      drain(4 + 2 * phase, phase == 4);
       next = next + 2;
     end
     expect_all(NEW_BANK);
