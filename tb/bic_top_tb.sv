@@ -28,7 +28,7 @@ module bic_top_tb;
 
   localparam real PCLK_SPECIFIED_NS = 10.0;
   localparam real PCLK_FAST_NS = 2.04;
-  localparam real PCLK_LOAD_NS = 0.34;
+  localparam real PCLK_LOAD_NS = 0.72;
 
   // Register map
   localparam logic [12:0] LEAK = 13'h000;
@@ -861,10 +861,10 @@ module bic_top_tb;
   endtask
 
   // The selected bank is busy, so a bank is loaded while the other one is selected.
-  // Loading is the longest part of most runs and judges only that each write is taken, so it runs
-  // pclk at twice the clk rate, which takes a bank from about 9.4 us to 5.6 us. The handshake holds
-  // each level until the other side has answered, so its order of events does not depend on the
-  // ratio. The run's own pclk comes back before anything else happens.
+  // Loading is the longest part of most runs and judges only that each write is taken. It runs pclk
+  // just slower than clk, which takes a bank from about 9.4 us to 6.5 us; a faster pclk saves
+  // simulated time but no run time, because each word still waits about 18 cycles in the clk half.
+  // The run's own pclk comes back before anything else happens.
   task automatic program_bank(input int bank);
     real run_period_ns;
     run_period_ns = pclk_period_ns;
