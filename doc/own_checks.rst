@@ -107,15 +107,23 @@ then (hold -12.2 ps at FF, insertion 295 ps, skew 92.5 ps) is void. The
 count of drivers without parasitics now catches that.
 
 In the layout tool's model of inputs that switch together, the flat top
-reads -63.6 ps of setup at SS on the layout of commit 72c45d2, in the
-forward multiplier of tile copies 0 and 8 only; timed one by one, the same
-paths meet with +33 to +43 ps and the worst flat path is +10.2 ps. Each
-copy has its lane number on tied inputs, and the copies differ only in
-that, so the constants are what set those gates' inputs switching
-together. Neither the tile alone (its lane inputs free: +9.9 ps in that
-model) nor sign-off's timer sees it. On the layouts of commits a75aa78 and
-8efa8b1 the same model reads -71.1 ps in the same multipliers. It stands as an open
-weakness.
+reads -71.1 ps of setup at SS on the layouts of commits a75aa78 and
+8efa8b1 (-63.6 ps on commit 72c45d2), in the forward multiplier of tile
+copies 0 and 8 only. This is pessimism of that model, not a timing fault,
+and the one-by-one figure is the one we judge. The SS Liberty of these
+cells has single-input arcs only, each with ``when`` conditions that hold
+the other inputs steady, and the model adds a delay term of its own to the
+same table values. Read on sign-off's netlists and extraction, where the
+model gives -63.9 ps, 75 of the 111 ps that it adds to the worst path sit on
+gates whose other inputs settle 62 to 334 ps before the path input, so
+those gates switch exactly as they were characterized. Even with the term
+kept on the gates just after the registers, where inputs can switch at the
+same time in any copy, the worst path to each of the 15 endpoints that
+fail in that model keeps at least +0.5 ps. The lane number is registered
+before the multiplier, and no constant reaches these gates, so the tied
+lane inputs do not make them switch together as we first assumed. The
+path read arc by arc in both timers, and what was left unchecked, is in
+``runs/flat_reading.rst``.
 
 The flow extracts one RC corner, so the same SPEF serves both timing
 corners. The SRAMs have a typical view only, so every timing figure that
