@@ -85,9 +85,10 @@ first cycles of a reset is neither taken nor compared.
 Every run starts with both resets at their minimum length (7 ``clk`` and 3
 ``pclk`` periods) from whatever state the flops power up in and waits for
 ``STATUS[0]``. A run that sends pairs then selects the other bank, loads the
-448 taps of one bank over APB, and writes ``LEAK``, ``SHIFT`` and ``BANK``
-and reads them back. A configuration counts as crossed 9 ``pclk`` and 5
-``clk`` periods after its write, the specification's crossing window.
+448 taps of one bank over APB with ``pclk`` just slower than ``clk`` (see
+Clocks), and writes ``LEAK``, ``SHIFT`` and ``BANK`` and reads them back. A
+configuration counts as crossed 9 ``pclk`` and 5 ``clk`` periods after its
+write, the specification's crossing window.
 
 The APB side checks the specification's figures: no wait states for the
 ``pclk`` registers and for accesses refused at decode (two more when the
@@ -116,7 +117,12 @@ it checks that
   pin fell, which is the block answering on the first
 * ``STATUS[0]`` returned within the limit above
 * the word holds either its old or its new value, since the write may or
-  may not have landed (it is then written back)
+  may not have landed
+
+Only these fifteen words of bank 0 are written before the cuts, because no
+pair of the run uses bank 0. Each cut hits a different word and nothing
+else writes the bank, so the bench reads all fifteen once the cuts are
+over, with ``pclk`` back at 2.04 ns.
 
 After the pulses without an access the run reads ``LEAK``, ``SHIFT``,
 ``BANK`` and ``STATUS`` back. For the pulses with a pair waiting, the bench
@@ -207,9 +213,24 @@ tap bank takes about seven ``pclk`` periods a word, which at the specified
 runs that load taps therefore run ``pclk`` at 2.04 ns, three ``clk``
 periods, which keeps ``pclk`` the slower clock and only moves the
 crossing's events closer together. The idle run keeps the specified 10 ns,
-and the reset_short run loads its taps at 2.04 ns and then moves ``pclk`` to
-10 ns for its resets. ``+pclk_ns`` overrides all of them. The ``pclk`` phase
-is random, on an odd picosecond, so its edges never meet those of ``clk``.
+and the reset_short run moves ``pclk`` to 10 ns for its resets.
+
+Even at 2.04 ns a bank took 9.4 us, most of the simulated time of nine of
+the twelve runs. While a bank loads the bench therefore runs ``pclk`` at
+0.72 ns, just slower than ``clk``, and returns to the run's own period
+before anything else happens. A bank then takes 6.5 us. Nothing but each
+write's own ``apb_pslverr`` is judged during a load. A faster ``pclk`` would
+not help. A tap write is a read and a write of the word in two free cycles
+of the memory port, so about 18 ``clk`` cycles of each word are spent in
+the ``clk`` half whatever ``pclk`` does. At 0.34 ns a bank took 5.6 us of
+simulated time, but the workload run of the earlier bench, with
+``+pclk_ns`` at 0.34 and at 0.72 ns, took the same processor time (1.52 s
+against 1.55 s in the sign-off build), because every extra ``pclk`` edge
+costs simulator time too.
+
+``+pclk_ns`` overrides all of these, the load included, so the power run
+(``+pclk_ns=10``) loads and runs exactly as before. The ``pclk`` phase is
+random, on an odd picosecond, so its edges never meet those of ``clk``.
 
 Runs
 ====
@@ -269,7 +290,7 @@ run               scenario
                   eight pairs at full rate while the shift flips between 0 and 13
                   about every 45 cycles, so neighbouring positions run on
                   different values and each pair must use one of them throughout
-``reset_short``   both banks loaded, ``LEAK``, ``SHIFT`` and ``BANK`` off their
+``reset_short``   bank 1 loaded, ``LEAK``, ``SHIFT`` and ``BANK`` off their
                   reset values (bank 1), then ``pclk`` at 10 ns: fifteen tap
                   writes to bank 0, each cut by a minimum-length ``rst_n`` that
                   falls 0.2, 2.2 or 4.2 ns after one of the first five ``pclk``
@@ -518,10 +539,10 @@ Results
 =======
 
 All twelve runs pass in Verilator from zeros and in the four-state
-simulator (seeds 1 to 3, which move the ``pclk`` phase). A changed bit in
-one expected beat makes the workload run fail with the differing
-subcarrier printed. Together the runs take about 24 s of Verilator time on
-this machine, and 33 s in the top's sign-off bench check of commit 84aab72,
+simulator (seeds 1 to 3, which move the ``pclk`` phase), last checked on
+the bench of commit 2c06726. A changed bit in one expected beat makes the
+workload run fail with the differing subcarrier printed. Together the runs
+took about 24 s of Verilator time on this machine, and 33 s in the top's sign-off bench check of commit 84aab72,
 which passed all twelve. The tile's bench check of the same bench passed in
 39 s, and the top's took 41 s while four builds shared the machine, so the
 40 s budget has little room left.
@@ -537,9 +558,39 @@ eleven runs with seed 1. In the whole run ``top-40a9a80`` the twelve runs
 took 37.4 s, with apb_traffic and reset_short at 6.4 s each, while the
 command's other checks ran beside them.
 
-In reset_short an uncut tap write to bank 0 takes 90 ns at 10 ns ``pclk``,
-and of the fifteen cut writes 5 reached the table in Verilator (6 with
-seeds 2 and 3 in the four-state simulator). ``in_ready`` rises 80 to
+Those times left little room, so commit 2c06726 cut the bench's
+simulated time from 165 to 112 us without taking out a check. The tap
+loads went from 9.4 to 6.5 us a bank (see Clocks), reset_short writes only
+the fifteen bank 0 words that it cuts instead of the whole bank, and the
+200-cycle quiet stretch after a drain stays only where a run ends, because
+anywhere else the output checker still fails on a later pair that no input
+accounts for. The workload run sends the same thirteen pairs in the same
+order, and its figures stay at 96 cycles a pair and a pass latency of 99.
+Its power window now starts at 7,216.8 ns instead of 10,437.3 ns, and the
+power run with ``+pclk_ns=10`` gives the same window as before.
+
+=========================  ===============  ===============
+bench check (run)          before           after
+=========================  ===============  ===============
+bench only, load 2 to 4    29.0 s           22.3 s
+bench only, load 8 to 10   29.6 s           23.4 s
+simulated time             165 us           112 us
+=========================  ===============  ===============
+
+The before column is the bench of commit fa987f8 and the after column that
+of commit 2c06726 (runs ``bench-top-8aa0339`` and ``bench-top-2c06726``,
+load average of the machine beside each). The bar of 25 s in a whole
+sign-off run, where the other checks ran beside the bench and turned
+29.9 s into 37.4 s, is probably still missed by two to three seconds. We
+did not measure it in a whole run. Loading is now about 78 of the 112 us,
+and each bank needs its 448 writes, so only a change of the design's tap
+port would make it much shorter. The draws of the new bench (run
+``mutants-top-2c06726``) caught 30 of 30 and 14 of 20, the same mutants as
+before, and line and branch coverage stayed at 98.1 % and 94.7 %.
+
+In reset_short an uncut tap write to bank 0 takes 80 to 90 ns at 10 ns
+``pclk``, and of the fifteen cut writes 6 to 8 reached the table in
+Verilator and 7 in the four-state simulator. ``in_ready`` rises 80 to
 92 ``clk`` cycles (54 to 63 ns) after the pin rises, so the bundle has
 landed by then.
 
@@ -564,7 +615,9 @@ the write was waiting, no           reset_short    bench cutting four edges late
                                                    pulse 6 ns later: failed on the first cut and
                                                    on the first pulse without an access
 the word is old or new              reset_short    bench that allows only the old word: failed on
-                                                   the first write that had landed
+                                                   the first write that had landed, and again with
+                                                   the read after all cuts (commit 2c06726) on
+                                                   word 0x016, which read 0x40691F
 pairs after a short ``rst_n`` use   reset_short    ``received`` kept through ``rst_n`` alone and no
 the programmed values                              bundle sent after it, with the five-period
                                                    ``in_ready`` rule and the cut writes taken out
@@ -779,32 +832,50 @@ on for a whole slot (104)              ``xi_in`` and ``xf_out`` registers that t
 tile: ``padding_enable`` with one      the padding's gate also opens in 62 to 65, inside the same
 term on for a whole slot (108)         span; the delay line moves on after the frame's last sample
                                        has gone to the reorder
-top: one adder bit of a forward        not analysed; the all-modules draw meets its bar without
-network's twiddle compressor           it
-top: read-ahead condition,             the staged channel reads belong to position 0 only, so
-position bit 1 of ``ahead_slot``       that bit is always 0 where it is used
-top: input row address loaded in       the address is used only at the end of the row write
-every cycle                            cycle, when it holds the value loaded for that row
-top: acknowledge synchronizer          only ``apb_prdata`` of an access that ends with
-without reset                          ``apb_pslverr`` differs, which the interface leaves
-                                       without meaning
-top: tile 9 ``config_enable`` held     the strip changes ``cfg_leak`` and ``cfg_shift`` only in
-high, tile 7 ``config_enable``         cycle 33 of a busy position and holds them for 16 cycles,
-with one phase inverted                so an extra load takes the value already held
-top: tile 12 ``phase`` reset to 8      ``seq_inv_first`` aligns the phase; only the slot parity
-                                       can differ, and the reorder writes and reads with it alike
-top: tile 13 ``valid_delayed`` held    the rebuild stage loads in every cycle; the serial
-high, tile 10 ``mixer_enable`` with    pipeline takes it only in the frame's rows, and the
-one term dropped                       dropped term is one that adds nothing at its phase
+top: input row address loaded in       ``row_address`` is read only in the row write cycle, by the
+every cycle (102)                      ``rx`` port and by the initial-slicing pipeline, whose copy
+                                       is used only with ``init_write``; in that cycle both
+                                       versions hold the value loaded on the odd beat's edge
+top: acknowledge synchronizer          a reset of either domain clears the request and
+without reset (104)                    ``clk_up_seen``, which holds back every new request for at
+                                       least two ``pclk`` edges, so a stale acknowledge can only
+                                       change ``apb_prdata`` of an access that ends with
+                                       ``apb_pslverr``, which the interface leaves without meaning
+top: tile 9 ``config_enable`` held     the strip loads ``tile_leak`` and ``tile_shift`` only in
+high (100), tile 7 ``config_enable``   the cycle before the configuration load of a busy position,
+with one phase inverted (106)          which every tile copy makes, and holds them otherwise, so an
+                                       extra load takes the value already held; 106 adds loads
+                                       only at the configuration phase of other slots
+top: tile 12 ``phase`` reset to 8      ``seq_inv_first`` aligns the phase, and before it the slot
+(101)                                  history shifts in only zeros; only the slot parity can
+                                       differ, and the reorder writes and reads with it alike
+top: tile 13 ``valid_delayed`` held    the rebuild's two registers load in every cycle instead of
+high (108)                             in each row and the cycle after; they have no feedback, and
+                                       the serial stages take their output only in cycles in which
+                                       the unmutated rebuild has loaded the same rows
 =====================================  ============================================================
 
-The top's reasons come from reading the RTL against the runs in which each
-mutant survived, and none of the reasons is a proof. The top's draws run
-only its own bench, which has no gate check.
+The top's survivors are those of the draws ``mutants-top-5120d48`` (the
+bench before its time was cut) and ``mutants-top-2c06726`` (the bench of
+commit 2c06726), which drew the same mutants. The numbers are those of that
+draw's ``mutants.csv``. The reasons come from reading the RTL against the
+runs in which each mutant survived. Only the one for 102 covers every input
+sequence, and none of them was checked with a proof tool. The top's draws
+run only its own bench, which has no gate check. Three kinds that an
+earlier draw left (an adder bit of a forward network's twiddle compressor,
+position bit 1 of the sequencer's ``ahead_slot`` and one term of tile 10's
+``mixer_enable``) are drawn again (12, 96 and 99) and now proved equivalent
+by the command.
 
-The top rows above are from the draws of earlier RTL. The memory clock gates
-(commit fde78df) changed the text that the top's draws come from, and the
-draws of the same RTL in a function run ahead of the whole run
+The control draw therefore stays at exactly its bar of 14 of 20. Each of
+the six survivors changes only registers whose extra or missing loads are
+overwritten or ignored before any pin of ``bic_top`` reads them, so we
+found no test at the top's pins that could catch one, and a redraw after an
+RTL change can fall below the bar for the same reason.
+
+The memory clock gates (commit fde78df) changed the text that the top's
+draws come from, and the draws of the same RTL in a function run ahead of
+the whole run
 ``top-936ac3f`` caught 29 of 30 and 14 of 20 control mutants, each at or
 over its bar. The six control survivors are the kinds that the table lists
 (the input row address, the acknowledge synchronizer, ``config_enable`` of
