@@ -1257,6 +1257,39 @@ The insertion delay from the ``clk`` pin to any register of either level
 must be at most 650 ps at the slow corner, and the skew over all registers
 of both levels at most 120 ps. Both are measured flat across the hierarchy.
 
+Timing margins
+--------------
+
+Sign-off needs a slack of 0 or more, and the SDC's uncertainties (20 ps
+for setup, 8 ps for hold) already stand in the constraints, so a margin
+in the flow only covers the difference between the flow's reading and
+sign-off's. The final stage reads no such difference, because it times
+each corner on its own on a SPEF that OpenROAD extracts as sign-off does.
+On the layouts of commits 0be3791 (tile) and 8efa8b1 (top) its setup and
+hold figures at SS and FF equal sign-off's to 0.1 ps.
+
+The repair on the routed top (ECO) cannot work that way. Its rounds
+extract again after every change with the router's own engine, which
+takes no via resistance and reads about 7% more capacitance than sign-off
+on the top, and they time both corners in one session. We compared the
+rounds' reading with sign-off's on every endpoint of the top of commit
+8efa8b1 that lies within 40 ps (setup) or 30 ps (hold) of its limit in
+either reading, and the margins are the largest gap rounded up to the
+next picosecond:
+
+=========  ======  =========  ===========  ==============  ======
+check      corner  endpoints  largest gap  99% of them     margin
+=========  ======  =========  ===========  ==============  ======
+setup      SS      298        9.0 ps       6.8 ps          9 ps
+hold       FF      2,996      7.3 ps       4.7 ps          8 ps
+=========  ======  =========  ===========  ==============  ======
+
+A positive gap means the rounds read more slack than sign-off. The
+output ports go the other way: the router's timer counts an output delay
+from the early clock arrival at its reference register, while sign-off
+takes the late one, so the rounds read those ports up to 56 ps worse
+than sign-off and repair them more than needed.
+
 Targets
 =======
 

@@ -87,12 +87,13 @@ set pin_edge_layers {}
 set bottom_layer M2
 set top_layer M7
 
-# Repair on the routed layout, in rounds that route their own changes. They aim 12 ps above the clock, since
-# sign-off read the routed top 7 ps worse than the flow (run top-945379d). Hold aims 10 ps high, since sign-off
-# read a scan link between two memory staging gates at -2.2 ps where the flow read +4.8 ps.
+# Repair on the routed layout, in rounds that route their own changes. The rounds read the router's own
+# extraction in one session with both corners, which read the top's endpoints up to 9.0 ps better than sign-off
+# for setup at SS and 7.3 ps better for hold at FF. The margins cover those gaps (see the specification's timing
+# margins).
 set eco_rounds 6
-set eco_hold_margin 10
-set eco_setup_margin 12
+set eco_hold_margin 8
+set eco_setup_margin 9
 # Hold buffers on paths within 22 ps of setup come out where hold keeps 15 ps without them
 set eco_trim_setup_limit 22
 set eco_trim_hold_limit 15
