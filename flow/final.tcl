@@ -22,7 +22,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Timing on extracted wires
-# The router's own extraction reads some 12% more capacitance from the same rules and leaves out the vias, so
+# The router's own extraction reads 7 to 12% more capacitance from the same rules and no via resistance, so
 # OpenROAD extracts the DEF as sign-off does. Each corner reads the SPEF for itself.
 set ::env(EXTRACT_DEF) $out/final.def
 set ::env(EXTRACT_SPEF) $out/final.spef
