@@ -119,5 +119,16 @@ on the bench of commit 2c06726. The read-back check of reset_short failed
 as it should on a scratch copy of the bench that accepts only the old word
 (word 0x016 read 0x40691F).
 
-Not run: the bench check of the tile, whose main bench is no longer the
-top-level one. The gate simulation of the top is recorded below.
+The gate simulation of the top (run ``gatesim-top-2c06726``, 4 threads)
+ran the new bench on the synthesized netlist and on the final layout's
+netlist in the build folder, which come from the same RTL:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 489 s
+          synth/test=workload passes from seed1, seed2, seed3, ones
+          final/test=output_cut passes from seed1, seed2, seed3, ones
+
+Not run: a whole sign-off run of the top with the new bench, so the bench
+time under a whole run's load is an estimate, and the bench check of the
+tile, whose main bench is no longer the top-level one.
