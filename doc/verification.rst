@@ -586,7 +586,10 @@ did not measure it in a whole run. Loading is now about 78 of the 112 us,
 and each bank needs its 448 writes, so only a change of the design's tap
 port would make it much shorter. The draws of the new bench (run
 ``mutants-top-2c06726``) caught 30 of 30 and 14 of 20, the same mutants as
-before, and line and branch coverage stayed at 98.1 % and 94.7 %.
+before, and line and branch coverage stayed at 98.1 % and 94.7 %. The
+top's gate simulation with the new bench passed all 24 items, on both
+netlists from three random starts and from all ones (run
+``gatesim-top-2c06726``).
 
 In reset_short an uncut tap write to bank 0 takes 80 to 90 ns at 10 ns
 ``pclk``, and of the fifteen cut writes 6 to 8 reached the table in
