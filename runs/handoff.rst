@@ -1,0 +1,251 @@
+Hand-off views of both levels
+=============================
+
+Run ``handoff-2e05bab``: ``make handoff`` at commit 2e05bab (clean tree), on copies of the
+routed layouts that the whole sign-off runs ``tile-23ab2d9`` and ``top-40a9a80`` judged (the
+manifest finds the same DEF and GDS hashes in both sign-off reports), on 2 threads. The views
+of both levels take about three minutes, most of it the top's extraction. The comparison
+below was made on the views of an earlier run of the same scripts, and the SS models of
+both levels, timed again after this run, gave the same slacks at every port.
+
+The views
+=========
+
+Every view is written into ``BUILD/handoff`` from the level's final database and GDS, and
+the manifest (``manifest.json``, written by ``scripts/handoff_manifest.py``) lists each file
+with its SHA-256, the commit, whether the tree was dirty, and the hashes of the layouts it
+came from.
+
+===========================  =========================================================
+file                         use
+===========================  =========================================================
+``LEVEL.gds``                layout of the level, standing alone; the top's holds the
+                             16 tiles and the 10 memories (see below)
+``LEVEL.lef``                abstract that chip integration places: signal pins, every
+                             used layer blocked over the block, ``VDD`` and ``VSS`` pins
+``LEVEL_SS.lib``             timing model at SS (0.63 V, 100 C)
+``LEVEL_TT.lib``             timing model at TT (0.70 V, 25 C)
+``LEVEL_FF.lib``             timing model at FF (0.77 V, 0 C)
+``LEVEL.v``                  routed netlist with the scan chains stitched, without fill,
+                             tap and decap cells
+``LEVEL.spef``               parasitics of the routed level, for flat timing of the chip
+                             (one file serves SS max RC, TT and FF min RC)
+``LEVEL_func.sdc``           constraints of the functional mode
+``LEVEL_shift.sdc``          constraints of the scan shift mode
+``LEVEL_ports.sdc``          port budgets of both modes, sourced by the two files above
+``manifest.json``            checksums, commit and sources of the files above
+===========================  =========================================================
+
+``LEVEL`` is ``bic_tile`` or ``bic_top``. The tile's files are there because the top's
+models and netlist name it, and a flat timing run of the chip reads its netlist and SPEF
+once for each of the 16 copies.
+
+How they are made
+-----------------
+
+Each timing model is written in a session that loads only its own corner, because with
+several corners loaded the fast model gets the slow clock-to-output. The session reads the
+functional SDC with ``timing_view`` set, so the ports get a 30 ps input slew in place of the
+``BUFx4`` driving cell, whose delay the model would otherwise count into every arc. Scan
+enable is left free, as in the abstract views, so the models keep its arcs. The models'
+delays are nominal and their setup and hold checks carry the derates, which means the level
+above must put the same 5% cell derates on the model's instance, as the top's SDC does for
+the tile.
+
+The SPEF is extracted once for each level by ``flow/extract.tcl`` in OpenROAD, from the
+final DEF, with the platform's resistance on every cut layer. Sign-off uses one rule set on
+ASAP7, so SS max RC, TT and FF min RC are one extraction, and the TT and FF sessions read the
+file that the SS session wrote. Apart from the date line, both files equal the SPEF of the
+sign-off runs. An earlier try that extracted with the router in each corner's session gave
+three files that differed in a few hundred nets' resistor networks, so a single extraction
+is used.
+
+The top's models time through the tile's hand-off model of the same corner and through
+the memories' typical views, which the top's SDC derates by 10%. The top's libraries say so in
+their header comment, and so does the manifest.
+
+The tile's LEF is byte-for-byte the abstract that the top was built with. The top's LEF
+has 943 signal pins and power pins on M1, M2, M6, M8 and M9.
+
+GDS check
+---------
+
+Before listing a GDS, the generator reads it with KLayout and checks for one top cell named
+after the level, no cell that is referenced but not drawn, and each hard block placed as
+often as the routed netlist has it. A block may be an empty cell only where its name
+matches ``fake.*``.
+
+=====================  ======  ===========  ==========
+block in bic_top.gds   placed  in netlist   drawn
+=====================  ======  ===========  ==========
+``bic_tile``           16      16           yes
+``fakeram7_64x256``    8       8            empty cell
+``fakeregfile_64x64``  2       2            empty cell
+=====================  ======  ===========  ==========
+
+The kit's memories have no layout, so the top's GDS stands alone except for them. The
+check was seen to fail on two bad copies of the top's GDS, one with a tile instance removed
+(``bic_tile: 15 placed, 16 in the netlist``) and one with the tile cell emptied.
+
+Check against sign-off
+======================
+
+Each model was placed in a wrapper of the level's ports and timed in OpenSTA with the
+port environment of the sign-off SDC: ``BUFx4`` driving cells, 10 fF loads, the clock
+uncertainty and the 5% cell derates. The sign-off SDC counts the port budgets from a
+register's clock arrival (``-reference_pin``), which the wrapper does not have, so each
+budget was moved by that register's late arrival for setup and its early arrival for hold.
+Those arrivals come from OpenROAD on the same DEF, SPEF and SDC as sign-off, whose mean of
+early and late equals sign-off's reference arrival to 1 fs at every corner:
+
+============  =======================  ===============  ================
+level         corner, clock            early / late ps  sign-off mean ps
+============  =======================  ===============  ================
+``bic_tile``  SS, ``clk``              145.5 / 171.0    158.2
+``bic_tile``  TT, ``clk``              109.1 / 126.6    117.8
+``bic_tile``  FF, ``clk``              89.0 / 103.6     96.3
+``bic_top``   SS, ``clk``              367.5 / 419.2    393.3
+``bic_top``   TT, ``clk``              288.8 / 328.0    308.4
+``bic_top``   FF, ``clk``              245.6 / 278.6    262.1
+``bic_top``   SS, ``pclk``             68.6 / 82.7      75.7
+``bic_top``   TT, ``pclk``             49.9 / 60.1      55.0
+``bic_top``   FF, ``pclk``             41.0 / 48.0      44.5
+============  =======================  ===============  ================
+
+The report that gave the late ``pclk`` arrival could not be read at SS and TT, so there it
+is twice sign-off's mean less the early arrival. At FF, where it was read, the two ways
+agree to 1 fs.
+
+The model's slack at each port was then compared with sign-off's slack list (``sta.tsv``
+of the func timing runs at SS, TT and FF), and with the same layout timed port by port in
+OpenROAD, because the sign-off list keeps only the worst path of each endpoint. Where the
+list has a port's path, the OpenROAD timing equals it to 0.05 ps.
+
+Port slacks in ps, func mode:
+
+============  ==================  ======  ======  =======  =============  =======  ==============
+level         port                check   corner  model    sign-off list  layout   model - layout
+============  ==================  ======  ======  =======  =============  =======  ==============
+``bic_tile``  ``rb_tap_l[19]``    setup   SS      241.7    239.3          239.3    +2.4
+``bic_tile``  ``rb_tap_l[19]``    setup   TT      301.0    298.8          298.8    +2.2
+``bic_tile``  ``rb_tap_l[19]``    setup   FF      331.4    329.2          329.2    +2.2
+``bic_tile``  ``rb_tap_l[19]``    hold    SS      64.7     65.4           65.3     -0.7
+``bic_tile``  ``rb_tap_l[19]``    hold    TT      40.0     41.1           41.1     -1.1
+``bic_tile``  ``rb_tap_l[19]``    hold    FF      27.0     28.5           28.5     -1.6
+``bic_tile``  ``seq_inv_first``   setup   SS      183.2    234.3          181.8    +1.4
+``bic_tile``  ``res_dec_l[3]``    setup   SS      265.5    266.4          266.4    -0.8
+``bic_tile``  ``res_dec_l[3]``    setup   TT      315.9    317.3          317.3    -1.4
+``bic_tile``  ``res_dec_l[3]``    setup   FF      344.4    346.2          346.2    -1.8
+``bic_tile``  ``res_dec_l[3]``    hold    SS      121.3    119.2          119.2    +2.2
+``bic_tile``  ``res_dec_l[3]``    hold    TT      80.3     78.3           78.3     +2.0
+``bic_tile``  ``res_dec_l[3]``    hold    FF      57.5     55.5           55.5     +2.0
+``bic_top``   ``in_valid``        setup   SS      48.1     87.7           47.5     +0.6
+``bic_top``   ``in_valid``        setup   TT      132.5    168.3          132.3    +0.2
+``bic_top``   ``in_valid``        setup   FF      177.3    209.6          177.3    +0.0
+``bic_top``   ``in_data[188]``    hold    SS      75.9     72.6           72.6     +3.2
+``bic_top``   ``in_data[188]``    hold    TT      44.7     41.6           41.6     +3.1
+``bic_top``   ``in_data[188]``    hold    FF      26.1     23.2           23.2     +2.9
+``bic_top``   ``out_data[63]``    setup   SS      128.2    128.9          128.9    -0.6
+``bic_top``   ``out_data[63]``    hold    FF      69.5     69.5           69.5     +0.0
+``bic_top``   ``apb_pwrite``      setup   SS      4492.3   4847.3         4491.5   +0.8
+============  ==================  ======  ======  =======  =============  =======  ==============
+
+Over all compared ports (the tile's 406 timed ports, and the top's 902 stream and APB ports
+that have a path), the model stays within 3.2 ps of the layout's own timing. The largest
+difference, in ps, for each kind of check:
+
+============  ======  ============  ===========  =============  ============
+level         corner  input setup   input hold   output setup   output hold
+============  ======  ============  ===========  =============  ============
+``bic_tile``  SS      2.5           0.7          1.3            2.5
+``bic_tile``  TT      2.2           1.2          1.6            2.2
+``bic_tile``  FF      2.2           1.7          1.9            2.2
+``bic_top``   SS      1.8           3.2          0.6            1.5
+``bic_top``   TT      2.2           3.1          0.9            1.4
+``bic_top``   FF      2.3           2.9          0.8            1.2
+============  ======  ============  ===========  =============  ============
+
+Differences over 5 ps
+---------------------
+
+Every difference over 5 ps is against the sign-off list, never against the layout's own
+timing of the same port. The list keeps only the worst path of each endpoint, so where a
+port's worst path ends at a register whose own worst path starts elsewhere, the list shows a
+later path of that port. ``seq_inv_first`` at SS is listed at 234.3 ps, while its worst
+path, into ``u_control.parity``, has 181.8 ps in OpenROAD and 183.2 ps in the model. At the
+top this holds for ``in_valid`` (87.7 ps listed, 47.5 ps into ``u_input.in_ready``) and the
+APB inputs (up to 555 ps, all with over 4.2 ns of slack at the 10 ns pclk).
+
+The first wrapper run left the derates out, and the outputs then read up to 20 ps better
+than sign-off in setup and 23 ps in hold at SS, and 10 and 13 ps at FF. The models'
+clock-to-output arcs are the nominal delays, so a user that does not derate the model's
+instance gets clock-to-output about 5% short for setup and 5% long for hold.
+
+The top was signed off with the tile's abstract views, which the router extracted with
+more capacitance and no vias. Against those, the hand-off tile models give clock-to-output
+up to 10.6 ps shorter at SS (3.9 ps at FF), and input checks within 2.5 ps.
+
+Timed in OpenROAD through the hand-off tile models, on the same DEF, SPEF and SDC, the top's
+worst slacks stay as sign-off read them with the abstract views (setup +9.3 ps at SS, hold
++7.0 ps at FF), since neither worst path touches a tile. Paths through the tiles' pins move
+as follows:
+
+=========================  ======  ==============  ===============
+paths                      corner  abstract views  hand-off models
+=========================  ======  ==============  ===============
+setup, out of the tiles    SS      +49.3 ps        +58.2 ps
+setup, into the tiles      SS      +10.8 ps        +13.4 ps
+hold, at the tiles' pins   SS      +57.3 ps        +57.0 ps
+hold, at the tiles' pins   FF      +16.3 ps        +16.8 ps
+=========================  ======  ==============  ===============
+
+The hold rows count paths through any tile pin, the clock pins included, so they do not
+tell paths into a tile from paths out of it.
+
+Layout stages and make
+======================
+
+In a build folder of its own, ``make handoff`` wanted to rebuild layout stages for four
+reasons:
+
+* The content stamps (``inputs.sha``) list their inputs by path, and the stage outputs among
+  them carry ``$(BUILD)``. A copy of ``build/`` used with another ``BUILD`` therefore gets a
+  new stamp at every stage from the floorplan on. The copies here had their stamps rewritten
+  to the new folder, with their dates kept.
+* Commit 92f712b changed ``flow/final.tcl``, an input of the final stage, so the final stage
+  of both levels, their GDS and the tile's abstract views are out of date in every build
+  folder, ``build2`` included.
+* Commit d239de1 changed ``flow/abstract.tcl`` and made ``flow/extract.tcl`` an input of the
+  abstract views.
+* Commit ae8f326 changed the top's repair margins in ``flow/settings/bic_top.tcl``, an input
+  of every stage of the top.
+
+The runs used ``-o`` on both final databases, which keeps them and everything made from
+them, but make still brings the stages before them up to date. In the last run it therefore
+built the tile's abstract views and the top's stages from the floorplan to the routed-layout
+repair again in the scratch folder, and wrote the tile's GDS again from the same database
+(with the same hash), which took 11 of the run's 14 minutes. Neither final database was
+rebuilt, so every view comes from the layouts that sign-off passed, but the scratch folder
+now holds a top whose earlier stages do not match its final database. ``build2`` was not
+touched.
+
+Not done and open
+=================
+
+* The comparison scripts (wrapper, reference arrivals, port timing) stayed in the scratch
+  folder and are not in the repository, so the comparison cannot be rerun from it. Only the
+  ``func`` mode was compared; ``shift``, the scan ports, the resets and ``scan_en`` were not.
+* The top's model sessions warn that path exceptions with ``-to`` or ``-through`` are left
+  out of a model (the pclk and clk crossings' ``set_max_delay``), so those arcs may be too
+  tight. The APB input arcs compared here agree with the layout.
+* ``xf_out_l[11]`` and ``xf_out_r[11]`` of the tile are tied low and have no arcs.
+* The models keep ``scan_en`` free, so its setup arc holds the shift paths (about 1 ns in the
+  tile) and is valid only at the 10 ns shift clock.
+* The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) and name registers
+  inside the level as reference pins, so they serve the level's own netlist, not its model.
+* The top's power pins on M9 reach 9 nm past the top and bottom edges of the block.
+* No LEF or GDS was read by a chip-level tool, and the manifest does not check the LEF,
+  netlist or Liberty beyond their checksums.
+* The views that were compared came from an earlier run of the same scripts at commit
+  1bbc880, whose tree held other work in progress. Only the SS models were timed again after
+  the recorded run.
