@@ -122,6 +122,13 @@ and corner at 0 or more (TT: 99.3 ps setup, 11.6 ps hold)::
     PASS  slack        48 of 48 items passed, 1525 s
     PASS  corners      11 of 11 items passed, 1525 s
     PASS  electrical   13 of 13 items passed, 1522 s
+    PASS  clocks       16 of 16 items passed, 2959 s
+    figures: period_ns=0.68 setup_slack_ns=0.006169 hold_slack_ns=0.004922 timed_endpoints=95521
+    SIGNOFF PARTIAL bic_top (not signed off): 8 passed; not run: lock, design, bench, ...
+
+All eight timing checks passed (parasitics, electrical, slack, corners, exceptions,
+clocks, constrained, sdc) in 49 minutes. The other checks of sign-off were not run on
+this layout.
 
 Slack in ps, the smaller of the two modes:
 
