@@ -45,3 +45,8 @@ top-40a9a80,bic_top,signoff,9.3,0,7.0,,0,,153383,whole run: SIGNOFF PASS on the 
 tile-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,whole run: SIGNOFF PASS on the layout of 0be3791 with the bank hold bench; every figure of tile-0be3791 repeated
 tile-release-23ab2d9,bic_tile,signoff,16.9,0,4.3,,0,,,release run: SIGNOFF FAIL on mutants only: 25 of 30 and 6 of 20 by the top-level bench alone (bars 85% and 70%)
 top-release-fbf038b,bic_top,signoff,9.3,0,7.0,,0,,153383,release run: SIGNOFF FAIL on levels only (the tile's release report says FAIL); every check of the top passed at the release bars
+tile-f971b51,bic_tile,signoff,16.9,0,4.3,,0,,27412,make signoff from a clean checkout of f971b51: SIGNOFF PASS; tile's own main bench; power 13.77 mW; drop 0.205%; mutants 29 of 30 and 18 of 20 with the extra bench
+top-f971b51,bic_top,signoff,6.2,0,4.9,,0,,153275,make signoff from a clean checkout of f971b51: SIGNOFF PASS; repair margins 9/8 ps; power 295.63 mW; drop 1.009%; bench 24.6 s; mutants 30 of 30 and 14 of 20
+tile-release-f971b51,bic_tile,signoff,16.9,0,4.3,,0,,27412,make release from a second clean checkout of f971b51: SIGNOFF FAIL on mutants (26 of 30 and 10 of 20 by the main bench alone; bar 14) and on record (figures of the previous committed record)
+top-release-f971b51,bic_top,signoff,6.2,0,4.9,,0,,153275,make release from a second clean checkout of f971b51: SIGNOFF FAIL on levels (tile's release report) and record (previous committed record); every other check passed
+handoff-f971b51,both,handoff,,,,,,,,make handoff in the checkout of tile-f971b51: 20 views and manifest in 3 min; tree dirty only by the redrawn top picture
