@@ -9,7 +9,8 @@ the design's own hazards. Every row below is a fault shown with a failing
 case, with the fix that the plan took and the test or flow step that covers
 it. Rows R15 to R18 came up later, when the specification was written from
 the plan, and rows R19 to R25 in the first synthesis, layout and sign-off
-runs. A second reading of the plan against the requirements, in which
+runs, and rows R26 to R31 in the closure toward the command's release
+bars. A second reading of the plan against the requirements, in which
 nothing was run, raised the cases of R15 to R18 again under sharper
 conditions. Each got a directed bench case, run on the design as it stood,
 and the design passed every one, so none of them changed the RTL. Their
@@ -326,6 +327,78 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        that reason.
      - Structure check of the tile's sign-off in run tile-0be3791:
        passed.
+   * - R26
+     - At the command's release bars only a level's main bench counts, and
+       the tile's main bench was the top-level one. It caught 25 of 30 and
+       6 of 20 of the tile's mutants (run tile-release-23ab2d9), because
+       the survivors open tile clock gates and change tile pins only in
+       cycles that the strip does not read.
+     - medium
+     - The tile has a main bench of its own at its pins, with vectors from
+       the reference model (the top's workload as lane 13 sees it, idle,
+       resets, peaks and six random runs), which judges every output in
+       every cycle. Alone it catches 26 of 30 and 10 of 20. The fourteen
+       control survivors are listed in the verification document, each
+       with the reason that no test at the tile's pins sees it. The
+       control bar of 14 stays unmet at a release.
+     - Mutants-only run mutants-tile-main-cc55360 and the release run
+       tile-release-f971b51: control draw missed (10 of 20).
+   * - R27
+     - The top's control draw was caught at exactly its bar of 14 of 20,
+       with no margin against a redraw.
+     - medium
+     - No new test. Each of the six survivors is listed in the
+       verification document with the reason, from a reading of the RTL,
+       that no test at the top's pins sees it. Only one reason covers
+       every input sequence, and none was proved.
+     - Mutants run of the top bench at commit 2c06726 and run
+       top-f971b51: 14 of 20, at the bar. Listed as a weakness.
+   * - R28
+     - The top bench's twelve runs took 29.9 s alone and 37.4 s in a whole
+       run, against a budget of 40 s that gate simulation and mutants
+       multiply.
+     - medium
+     - Tap banks load with ``pclk`` just slower than ``clk``, reset_short
+       writes only the words that its resets cut, and the quiet check
+       stays only at the end of a run. Simulated time fell from 165 to
+       112 us with every check kept.
+     - Bench-only runs: 29.0 s to 22.3 s. The whole run top-f971b51 gives
+       the figure under load (runs/top_bench.rst).
+   * - R29
+     - The flow's final timing differed from sign-off's on the same layout
+       (top hold at FF 9.9 ps against 7.0), and the routed-layout repair
+       aimed 10 ps high to cover it.
+     - medium
+     - The final stage extracts as sign-off does, with each cut layer's
+       resistance, and times each corner in a session of its own with the
+       SPEF read before the SDC. Its figures equal sign-off's to 0.1 ps on
+       both levels. The repair rounds still extract with the router, so
+       their margins (9 ps setup, 8 ps hold) are derived from the measured
+       gap in the specification, section Timing margins.
+     - runs/flow_corners.rst, and the final stages of run top-f971b51
+       against its sign-off figures.
+   * - R30
+     - The layout tool's timer read -71.1 ps of setup at SS in the forward
+       multiplier of tile copies 0 and 8 in the flat top, sign-off's timer
+       +7.6 ps.
+     - medium
+     - Not a timing fault. The difference is the layout tool's own term
+       for inputs that switch together, which the cells' Liberty does not
+       describe. 75 of its 111 ps on the worst path lie on gates whose
+       other inputs settle 62 to 334 ps earlier, and with the full term
+       kept on the five gates right after the registers every failing
+       endpoint keeps at least +0.5 ps.
+     - runs/flat_reading.rst and the own checks document, section on flat
+       timing (arc-by-arc reading; no circuit simulation).
+   * - R31
+     - The plan's clock trunk was not built, and the specification still
+       described it.
+     - low
+     - The clock plan now describes the tree as built, with the insertion
+       and skew budget against the flat figures (450.7 ps and 110.7 ps
+       against 650 and 120 on the layout of f971b51). A trunk could remove
+       at most the 8 ps between tile pins.
+     - Specification, section Clock plan, and the own flat clock check.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

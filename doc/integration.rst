@@ -22,29 +22,40 @@ layouts and the committed files. The views are not kept in the
 repository. A manifest beside them gives each file's checksum, the commit
 and the run it came from.
 
-=============  ===========================  ===========================================
-view           levels                       use
-=============  ===========================  ===========================================
-GDS            ``bic_tile``, ``bic_top``    mask data; the top's holds the tiles and
-                                            memories and stands alone
-LEF            ``bic_tile``, ``bic_top``    placement and routing of the block in the
-                                            chip: pins, obstructions by layer, power pins
-Liberty        ``bic_tile``, ``bic_top``    chip timing at SS (0.63 V, 100 C), TT
-                                            (0.70 V, 25 C) and FF (0.77 V, 0 C), from the
-                                            routed and extracted layout; the top's arcs
-                                            time through the tiles' and memories' views
-netlist        ``bic_tile``, ``bic_top``    routed netlist with the scan chains, for
-                                            gate-level simulation, equivalence and LVS
-SPEF           ``bic_tile``, ``bic_top``    parasitics at SS (maximum RC), TT and FF
-                                            (minimum RC), for flat timing of the chip
-SDC            ``bic_tile``, ``bic_top``    constraints of the modes ``func`` and
-                                            ``shift``, as the block was signed off
-manifest       both                         checksums, commit and source run of each view
-=============  ===========================  ===========================================
+=====================  ==========================================================
+file                   use
+=====================  ==========================================================
+``LEVEL.gds``          mask data of the level; the top's holds the sixteen tiles,
+                       and its ten memory cells are empty because the kit has no
+                       layout for them
+``LEVEL.lef``          abstract that chip integration places: signal pins, every
+                       used layer blocked over the block, ``VDD`` and ``VSS`` pins
+``LEVEL_SS.lib``       timing model at SS (0.63 V, 100 C)
+``LEVEL_TT.lib``       timing model at TT (0.70 V, 25 C)
+``LEVEL_FF.lib``       timing model at FF (0.77 V, 0 C)
+``LEVEL.v``            routed netlist with the scan chains, for gate-level
+                       simulation, equivalence and LVS
+``LEVEL.spef``         parasitics of the routed level, for flat timing of the chip
+``LEVEL_func.sdc``     constraints of the functional mode
+``LEVEL_shift.sdc``    constraints of the scan shift mode
+``LEVEL_ports.sdc``    port budgets of both modes, sourced by the two files above
+``manifest.json``      checksum, commit and source layout of every file above
+=====================  ==========================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files of a level
-hold the same extraction, and the corners differ only by their cell
-libraries. The SRAM macros have a typical timing view only. Sign-off
+``LEVEL`` is ``bic_tile`` or ``bic_top``. The tile's files are there
+because the top's models and netlist name it, and a flat timing run of the
+chip reads the tile's netlist and SPEF once for each of the sixteen copies.
+Each timing model is written from the routed, extracted layout in a
+session that loads only its own corner, from the functional SDC without
+the driving cell. The top's models time through the tile's model of the
+same corner and the memories' typical views. The models' delays are
+nominal, so the level above must put the 5% cell derates on the block's
+instance, as the top's SDC does for the tile. The record of the hand-off
+run compares every model with its level's own timing at the ports.
+
+ASAP7 has one set of extraction rules, so one SPEF of each level serves
+SS (maximum RC), TT and FF (minimum RC), as in sign-off, and the corners
+differ only by their cell libraries. The SRAM macros have a typical timing view only. Sign-off
 derates timing through them by 10% either way at every corner, and every
 figure that rests on those views (the paths to and from the memories, and
 the memories' share of power) is an estimate.
@@ -89,15 +100,16 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    393.3 ps  308.4 ps  262.1 ps  top-40a9a80
-mean arrival at the registers, pclk         75.7 ps   55.0 ps   44.4 ps   top-40a9a80
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-23ab2d9
-insertion to any register, both levels      438.9 ps                      own flat check
-skew over both levels (limit 120 ps)        102.1 ps                      own flat check
+mean arrival at the top's registers, clk    393.3 ps  308.4 ps  262.1 ps  top-f971b51
+mean arrival at the registers, pclk         75.7 ps   55.0 ps   44.4 ps   top-f971b51
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-f971b51
+insertion to any register, both levels      450.7 ps  n/a       304.3 ps  own flat check
+skew over both levels (limit 120 ps)        110.7 ps  n/a       78.8 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layout of commit 8efa8b1,
-with early and late arrivals and their 5% derates.
+The flat figures are from the own check on the layouts of commit f971b51,
+with early and late arrivals and their 5% derates. The memories' clock
+pins are reached 341.6 to 461.7 ps after the ``clk`` pin at SS.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip need not align their release
@@ -134,8 +146,7 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-28.8 ps (SS), 23.9 ps (TT) and 20.9 ps (FF) of the mean, against 34 ps
-(run top-40a9a80).
+28.8 ps of the mean at the worst corner, against 34 ps (run top-f971b51).
 
 Scan
 ====
@@ -179,52 +190,59 @@ above the bumps, in the package and the chip's grid, is outside it. The
 drop analysis takes 3 mW for each 64x256 SRAM and 2 mW for each 64x64
 register file, 28 mW in all.
 
-Power comes from sign-off's power check at TT (0.70 V, 25 C), with the
-activity of a simulation without cell delays, so glitch power is left
-out. The full-load figures are over the testbench's steady stretch of its
+Power comes from sign-off's power check at TT (0.70 V, 25 C), which the
+command uses, with the activity of a simulation without cell delays, so
+glitch power is left out. The full-load figures are over the testbench's steady stretch of its
 sustained workload, and the idle ones over its idle run (clock running, no
 traffic).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 18 30
 
    * - figure
-     - ``bic_tile``
-     - ``bic_top``
+     - full load
+     - idle
      - run
-   * - power, full load
-     - 11.94 mW
-     - 266.44 mW
-     - tile-23ab2d9, top-40a9a80
-   * - of it, clock network
-     - 1.73 mW
+   * - strip's standard cells
+     - 59.42 mW
+     - 4.46 mW
+     - top-f971b51, idle power run of the same layout
+   * - of them, the strip's clock network
      - 8.28 mW
+     - 2.44 mW
      - same
-   * - of it, macros (tiles and memories)
-     - none
-     - 207.02 mW
+   * - ten memories (from their views)
+     - 15.90 mW
+     - 1.29 mW
      - same
-   * - power, idle
-     - 0.94 mW
-     - 20.73 mW
-     - idle power runs on the same layouts
-   * - idle over full load (limit 15%)
-     - 7.8%
-     - 7.78%
+   * - sixteen tiles
+     - 220.32 mW (13.77 each)
+     - 15.43 mW (0.96 each)
+     - tile-f971b51, idle power run of the same layout
+   * - of them, the tiles' clock networks
+     - 27.18 mW
+     - 7.09 mW
      - same
-   * - current per rail at full load
-     - 17.1 mA
-     - 381 mA
-     - power over 0.70 V
-   * - static drop (limit 0.3% and 2.2%)
-     - 0.200%, 1.40 mV
-     - 1.009%, 7.06 mV
-     - tile-23ab2d9, top-40a9a80
-   * - flops behind a clock gate (limit 95%)
-     - 97.96% of 3,926
-     - 97.91% of 83,418
-     - own check, synthesized netlists
+   * - whole block
+     - 295.63 mW
+     - 21.18 mW
+     - sum of the rows above
+   * - current per rail at 0.70 V
+     - 422 mA
+     - 30 mA
+     - power over the supply
+
+The idle power of the standard cells, tiles included, is 7.11% of their
+full-load power (19.89 of 279.74 mW), and 7.17% with the memories, under
+the limit of 15%. The own checks count 97.91% of the 83,418 flops of both
+levels behind a clock gate (limit at least 95%) on the synthesized
+netlists. The tile's full-load figure comes from its own testbench's
+replay of lane 13, the busiest copy in the sustained workload, so the
+block's figure counts every tile at the busiest tile's power.
+
+The static drop is 0.205% (1.44 mV) in the tile (run tile-f971b51) and
+1.009% (7.07 mV) at the top (run top-f971b51), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -236,11 +254,30 @@ Known limitations
    * - limitation
      - figure and effect
    * - SRAM timing views typical only
-     - Paths to and from the memories are estimates. Four of the top's five
-       worst setup paths at SS (+9.3 to +10.7 ps) end at the memories'
-       read registers.
+     - Paths to and from the memories are estimates, derated by 10% either
+       way. The top's worst setup slack is +6.2 ps at SS (run
+       top-f971b51).
    * - DRC on drawn windows
      - Sign-off's DRC deck runs on the windows the command draws, not on
        the whole top.
    * - Glitch power
      - Power comes from a simulation without cell delays.
+   * - Power pins past the outline
+     - The top's vertical M9 straps, which are its ``VDD`` and ``VSS``
+       pins, reach 9 nm past the north and south edges of the outline
+       (LEF rectangles from -0.009 to 332.919 um against a height of
+       332.910 um).
+   * - Memories without layout
+     - The ten memory cells of the top's GDS are empty, because the kit
+       ships no layout for them. Their LEF and timing views come from the
+       kit.
+   * - Timing models
+     - The models leave out the clock-domain crossing's bounded paths,
+       which the layout tool warns of, and keep the ``scan_en`` arcs
+       (about 1 ns in the tile) that hold only in the shift mode. The SDC
+       files name registers inside their own level, so they serve that
+       level's netlist and not its model.
+   * - Release bars
+     - The tile's own testbench catches 10 of 20 control mutants, under
+       the release bar of 14, so both levels fail the release bars
+       (release note).

@@ -1173,21 +1173,27 @@ their 5% derates.
 ===========================================  ========  =====================  ============
 quantity                                     target    as built               layout
 ===========================================  ========  =====================  ============
-insertion, ``clk`` pin to any register       650 ps    438.9 ps               8efa8b1
-skew over the registers of both levels       120 ps    102.1 ps               8efa8b1
+insertion, ``clk`` pin to any register       650 ps    450.7 ps               f971b51
+skew over the registers of both levels       120 ps    110.7 ps               f971b51
 earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
 early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
 ===========================================  ========  =====================  ============
+
+On the layout of commit 8efa8b1 the same check read 438.9 and 102.1 ps.
+The clock tree is the same on both. Since commit 92f712b the final stage
+extracts with each via's resistance, as sign-off does, and the flat check
+reads that extraction. We take that for the cause of the later arrivals'
+12 ps, but did not trace it further.
 
 The skew splits roughly as follows. The 5% early and late derates on a
 path of about 400 ps open some 40 ps between two registers with the same
 nominal arrival (0.10 x 400 ps). The strip's registers spread over about
 53 ps, because the builder balances each leaf net on its own and the
 strip's leaves lie at different depths. The tile pins add at most 8 ps.
-A trunk could only remove those last 8 ps, while the margin to the target
-is already 17.9 ps, and it would cost a hand-placed buffer chain that the
-builder would then have to balance against. The insertion target leaves
-211 ps, more than a trunk's buffers would add or save.
+A trunk could only remove those last 8 ps, against a margin of 9.3 ps to
+the target, and it would cost a hand-placed buffer chain that the builder
+would then have to balance against. The insertion target leaves 199 ps,
+more than a trunk's buffers would add or save.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
