@@ -125,20 +125,19 @@ lane inputs do not make them switch together as we first assumed. The
 path read arc by arc in both timers, and what was left unchecked, is in
 ``runs/flat_reading.rst``.
 
-The flow extracts one RC corner, so the same SPEF serves both timing
-corners. The SRAMs have a typical view only, so every timing figure that
+ASAP7 has one set of extraction rules, so the same SPEF serves both
+timing corners, as in sign-off. The SRAMs have a typical view only, so every timing figure that
 passes through them is an estimate.
 
 Results
 =======
 
-``make own-checks`` on the final layouts of commit 8efa8b1 (top) and of the
-tile that both whole runs read, after the whole runs ``tile-23ab2d9`` and
-``top-40a9a80`` and the idle power runs of the same layouts (``--only
-power`` on the bench's idle run at each level). The top's idle run ran
-while the tile's whole run was rebuilding its folder, so it counted the
-tiles at nothing (5.75 mW), and the ratio check then added the tile's own
-idle figure for each copy, as it does for such a run.
+``make own-checks`` inside ``make signoff`` from a clean checkout of commit
+f971b51, on the layouts of the whole runs ``tile-f971b51`` and
+``top-f971b51`` and the idle power runs of the same layouts (``--only
+power`` on the bench's idle run at each level). The top's idle run counted
+each tile at the tile's full-load figure, and the ratio check replaces it
+with the tile's own idle figure for each copy, as it does for such a run.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +167,7 @@ idle figure for each copy, as it does for such a run.
      - pass
    * - SLVT, tile and both levels
      - both levels' ``final.def``
-     - 16.29% of 27,412 cells (tile), 19.33% of 591,975 (both levels)
+     - 16.29% of 27,412 cells (tile), 19.33% of 591,867 (both levels)
      - pass
    * - tile utilization
      - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
@@ -176,17 +175,17 @@ idle figure for each copy, as it does for such a run.
      - pass
    * - flat timing and clock
      - both levels' ``final.def`` with ``final.spef``
-     - setup +7.6 ps at SS and +137.6 ps at FF, hold +21.9 ps at SS and
-       +10.0 ps at FF; insertion 438.9 ps, register skew 102.1 ps at SS;
-       with inputs switching together, setup -71.1 ps at SS (not judged)
+     - setup +2.4 ps at SS and +130.4 ps at FF, hold +18.3 ps at SS and
+       +5.0 ps at FF; insertion 450.7 ps, register skew 110.7 ps at SS;
+       with inputs switching together, setup -63.9 ps at SS (not judged)
      - pass
    * - idle power ratio
      - the top's whole run and idle run; the tile's whole run and idle run
-     - 7.78%: 20.73 of 266.44 mW
+     - 7.17%: 21.18 of 295.63 mW
      - pass
    * - static drop split
      - both levels' whole runs
-     - tile 0.200%, top 1.009%, sum 1.209%
+     - tile 0.205%, top 1.009%, sum 1.215%
      - pass
 
 On the top of commit b651cab, the one before the late registers were taken

@@ -6,89 +6,95 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**Both levels end in SIGNOFF PASS on the current layouts:** the tile's whole run `tile-23ab2d9` (commit 23ab2d9,
-tile layout unchanged since commit 0be3791) and the top's whole run `top-40a9a80` (commit 40a9a80, top layout of
-commit 8efa8b1), which reads that tile. The project's own checks pass on the same layouts (doc/own_checks.rst).
-At the command's release bars the tile fails on its mutants alone, and the top on the tile's failed release
-report alone. The other weaknesses listed below remain.
+**Release 1.0 is commit f971b51. Both levels end in SIGNOFF PASS at the sign-off command's normal bars** (runs
+`tile-f971b51` and `top-f971b51`, `make signoff` from a clean checkout), and the own checks pass on the same
+layouts. **At the release bars neither level is signed off:** the tile's own testbench catches 10 of 20 of its
+control mutants under a bar of 14, and the top fails on the tile's report (runs `tile-release-f971b51` and
+`top-release-f971b51`). The release note (doc/release.rst) gives the details, and the weaknesses are listed below.
 
-![bic_top, routed (commit 8efa8b1)](doc/images/bic_top.png)
+![bic_top, routed (commit f971b51)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-23ab2d9` and `top-40a9a80`, unless the row names another source.
-The idle power and the own checks come from power-only runs of the sign-off command on the bench's idle run and
-from `make own-checks`, on the same layouts. `runs/` holds the records.
+Figures come from the whole sign-off runs `tile-f971b51` and `top-f971b51` of commit f971b51, unless the row names
+another source. The idle power and the own checks come from the same `make signoff` (power-only runs on the bench's
+idle run, and `make own-checks`). runs/release_f971b51.rst holds the record.
 
 | target | limit | result | run |
 |---|---|---|---|
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps | tile-23ab2d9 |
-| tile hold, FF | slack at least 0 | +4.3 ps | tile-23ab2d9 |
-| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches | tile-23ab2d9 |
-| tile mutants | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (with the tile's own testbench) | tile-23ab2d9 |
-| tile static drop | at most 0.3% | 0.200% VDD, 0.179% VSS at 11.94 mW | tile-23ab2d9 |
-| top setup, SS, 5% OCV | slack at least 0 | +9.3 ps (stage register to the channel read register) | top-40a9a80 |
-| top hold, FF | slack at least 0 | +7.0 ps | top-40a9a80 |
-| top port register skew | at most 34 ps of the mean | 28.8 ps (SS), 23.9 ps (TT), 20.9 ps (FF) | top-40a9a80 |
-| top static drop | at most 2.2% | 1.009% VDD, 0.948% VSS, each tile at 11.94 mW | top-40a9a80 |
-| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-40a9a80 |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-40a9a80 |
-| flat timing over both levels | setup and hold at least 0 | setup +7.6 ps (SS), hold +21.9 ps (SS) and +10.0 ps (FF) | own check, layout of 8efa8b1 |
-| insertion, skew across levels | 650 ps, 120 ps | 438.9 ps and 102.1 ps at SS over 83,325 registers, early and late with derates (memory clock pins 337.8 to 451.7 ps, not judged) | own check, layout of 8efa8b1 |
-| idle power | at most 15% of full load | 7.78%: 20.73 of 266.44 mW, the sixteen tiles included | power runs on the layouts of 8efa8b1 |
-| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.200% + 1.009% = 1.209% | own check on tile-23ab2d9 and top-40a9a80 |
-| SLVT share | at most 32% | 19.33% of all cells, tiles included | own check, layout of 8efa8b1 |
+| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps | tile-f971b51 |
+| tile hold, FF | slack at least 0 | +4.3 ps | tile-f971b51 |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-f971b51 |
+| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-f971b51 |
+| tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-f971b51 |
+| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-f971b51 |
+| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-f971b51 |
+| top setup, SS, 5% OCV | slack at least 0 | +6.2 ps | top-f971b51 |
+| top hold, FF | slack at least 0 | +4.9 ps | top-f971b51 |
+| top port register skew | at most 34 ps of the mean | 28.8 ps | top-f971b51 |
+| top static drop | at most 2.2% | 1.009%, each tile at 13.77 mW | top-f971b51 |
+| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-f971b51 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 (also at the release bars) | top-f971b51, top-release-f971b51 |
+| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-f971b51 |
+| bench time, twelve runs | 40 s budget; 25 s aimed | 24.6 s under a whole run's load (was 37.4 s) | top-f971b51 |
+| flat timing over both levels | setup and hold at least 0 | setup +2.4 ps (SS), hold +18.3 ps (SS) and +5.0 ps (FF) | own check, layouts of f971b51 |
+| insertion, skew across levels | 650 ps, 120 ps | 450.7 ps and 110.7 ps at SS, early and late with derates | own check, layouts of f971b51 |
+| idle power | at most 15% of full load | 7.17%: 21.18 of 295.63 mW, the sixteen tiles included | own check on tile-f971b51, top-f971b51 and their idle runs |
+| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.009% = 1.215% | own check |
+| SLVT share | at most 32% | 19.33% of all cells, tiles included | own check, layouts of f971b51 |
 | flops behind a clock gate | at least 95% | 97.91% of 83,418 | own check, synthesized netlists |
-| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-23ab2d9 |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 68,194 synthesized | tile-23ab2d9, top-40a9a80 |
+| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-f971b51 |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 68,194 synthesized | tile-f971b51, top-f971b51 |
 
-The records of the whole runs are in runs/tile_signoff.rst and runs/top_signoff.rst, and the closure steps in
-runs/top_closure.rst.
+The records of the whole runs are in runs/, the hand-off views and the power report in doc/integration.rst.
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the testbench with twelve
-runs checked against the model and the tile's own testbench, the unit benches (`make unit`, each also failing
-on a bad input), the schedule with no port conflict, both levels to GDS
-with SIGNOFF PASS (setup and hold in every mode and corner, port budgets and port register skew, static drop, DRC,
-LVS, a clean route, equivalence to the RTL, gate simulation from random starts, coverage and mutants) at the
-command's normal bars, and the own checks of scan shift, reset propagation, clock gating, SLVT share, tile
-utilization, flat timing with insertion and skew, the idle power ratio and the drop split. A clean checkout of
-commit 5f2510c passed the landing checks (`.ci/run`, unit benches included) in 26 minutes; the later commits change
-only documents and records.
+Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the top's testbench
+with twelve runs checked against the model, the tile's own main testbench at its pins and its gate-window bench,
+the unit benches (`make unit`, each also failing on a bad input), the schedule with no port conflict, both levels
+to GDS with SIGNOFF PASS at the command's normal bars (setup and hold in every mode and corner, port budgets and
+port register skew, static drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random
+starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, clock gating,
+SLVT share, tile utilization, flat timing with insertion and skew, the idle power ratio and the drop split, and
+the hand-off views (`make handoff`). The flow's final timing equals sign-off's on the same layout, because it
+extracts and times each corner as sign-off does (runs/flow_corners.rst). The flat reading of -71.1 ps with inputs
+that switch together is explained as the layout tool's own model and not a timing fault (runs/flat_reading.rst).
+The clock plan describes the tree as built.
 
 Open, and weaknesses found on the way:
 
-- The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates. Four of
-  the top's five worst setup paths (+9.3 to +10.7 ps at SS) end at the memories' channel and equalizer read
-  registers, one of them from an SRAM's read data.
-- The tile fails sign-off's release bars (run `tile-release-23ab2d9`, `--release`, SIGNOFF FAIL on mutants
-  alone). At a release the tile's mutants count by its main bench, the top-level testbench, which catches 25 of 30
-  of the all-modules draw and 6 of 20 of the control draw, under bars of 26 and 14. The 19 survivors open tile clock
-  gates outside their cycles, which shows at tile pins only in cycles that the strip does not read. A checker bound
-  to each tile copy caught 16 of them, but the command refuses a main bench that reaches inside the design, so it
-  was taken out again (doc/verification.rst, Surviving mutants). The tile's own testbench catches them outside a
-  release. The top's release run `top-release-fbf038b` passed every check of its own and failed only on the
-  tile's failed release report (runs/top_signoff.rst).
-- The flow extracts one RC corner and sign-off the slow corner at maximum and the fast at minimum RC, so sign-off
-  reads hold some 7 ps worse than the flow; the top's routed-layout repair aims 10 ps high for that reason.
-- In the layout tool's model of a gate's inputs that carry one signal switching together, the flat top reads
-  -71.1 ps of setup at SS in the forward multiplier of tile copies 0 and 8, whose tied lane numbers set such
-  inputs; sign-off's timer, which the flat check follows, times them one by one and reads +7.6 ps worst.
-  Neither the tile alone nor sign-off sees it (doc/own_checks.rst).
+- **Release bars.** The tile's main bench, its own testbench at its pins, catches 26 of 30 and 10 of 20 of the
+  tile's mutants. The ten control survivors and four more each open a tile clock gate outside its cycles, and
+  the traces of our runs show no difference at the tile's pins in any cycle that the specification defines. The
+  command's equivalence search finds a difference for each of them under unconstrained inputs from a start of
+  zeros, which the strip's schedule and our runs do not reach. Earlier tries were the top-level bench alone (6 of 20) and a checker bound inside each
+  tile copy (18 of 20, refused by the command's design check). The top's release run fails only because the
+  tile's does, apart from its record check (below). Both are listed in doc/verification.rst (Surviving mutants).
+  No pending row stands for them, because at the normal bars nothing fails under them and the command asks for
+  such a row to be removed.
+- The release runs of f971b51 ran beside the plain runs, so their record check compared against the figures of the
+  previous plain runs and failed on those that this commit moved. The plain runs' record is now committed. A
+  release run after it was not made.
+- The top's control mutants are caught at exactly 14 of 20. The six survivors are listed with reasons from a
+  reading of the RTL; only one reason covers every input sequence, and none was proved.
+- The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates, derated
+  by 10% either way.
+- The repair on the routed layout still extracts with the layout tool, whose figures differ from sign-off's, so it
+  aims 9 ps (setup) and 8 ps (hold) high. One endpoint's gap was 9.13 ps on the measured layout.
+- The flat setup slack is +2.4 ps at SS with the derived repair margins, thinner than before (+7.6 ps).
+- The tile's timing views for the top come from the layout tool's extraction, not sign-off's.
+- The top's M9 power pins reach 9 nm past the north and south edges of its outline.
+- The tile bench's fill windows, the cycles in which an output may move before its first defined value, were
+  narrowed to what the design does, and are partly derived from it rather than from the specification.
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
   so its earlier figures are void.
-- The top's drop fell from 1.27% to 1.01% between the runs `top-72c45d2` and `top-a75aa78`. Rebuilding the old top
-  with only the tile's denser straps brings it from 1.267% to 0.957%, so the tile's grid accounts for the fall; the
-  last 0.05% up to today's figure is not traced (runs/top_signoff.rst).
 - The DRC deck runs on the windows that the command draws, not on the whole top.
-- The testbench's twelve runs took 29.9 s in sign-off's bench check alone and 37.4 s in the whole run
-  `top-40a9a80`, where other checks shared the machine, close to their 40 s budget.
-- The top's six control-mutant survivors and the tile's survivors are listed in doc/verification.rst; both
-  draws of each level meet their bars, the top's control draw at exactly 14 of 20.
+- 0.05% of the top's drop change between runs `top-72c45d2` and `top-a75aa78` is not traced
+  (runs/top_signoff.rst).
 
 RTL freeze: the RTL was frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
 or a failing test, named in its commit message. Since the freeze: a6f10d9 (tile assertions, for the top's gate
@@ -102,7 +108,9 @@ clock gate on each memory clock pin, for idle power and static drop).
     make gds-bic_tile abstract-bic_tile
     make gds-bic_top
     make signoff                     # both levels to GDS, the whole sign-off at each level, idle power, own checks
-    make release                     # the same, with the sign-off command at its release bars
+    make release                     # the same, with the sign-off command at its release bars; it compares its
+                                     # figures with the record that the last make signoff wrote
+    make handoff                     # GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest in build/handoff/
     make own-checks                  # the project's own checks (doc/own_checks.rst)
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
@@ -113,7 +121,7 @@ The tools each step needs are listed in `tools/README.rst`. The sign-off command
 
 | folder | content |
 |---|---|
-| doc/ | specification, interface, design review, integration notes, verification, own checks |
+| doc/ | specification, interface, design review, integration notes, release note, verification, own checks |
 | rtl/ | SystemVerilog, one module per file; macro models in rtl/macros/ |
 | model/ | bit-exact reference model and cycle-level schedule model |
 | tb/, tests/ | testbenches, generated vectors (tests/cases/), unit benches, model tests |
