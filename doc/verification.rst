@@ -579,10 +579,10 @@ simulated time             165 us           112 us
 
 The before column is the bench of commit fa987f8 and the after column that
 of commit 2c06726 (runs ``bench-top-8aa0339`` and ``bench-top-2c06726``,
-load average of the machine beside each). The bar of 25 s in a whole
-sign-off run, where the other checks ran beside the bench and turned
-29.9 s into 37.4 s, is probably still missed by two to three seconds. We
-did not measure it in a whole run. Loading is now about 78 of the 112 us,
+load average of the machine beside each). In the whole run
+``top-f971b51``, with a second whole run beside it (load average 6 to
+12), the simulator's wall times of the twelve runs add up to 24.6 s,
+under the aim of 25 s, against 37.4 s in ``top-40a9a80``. Loading is now about 78 of the 112 us,
 and each bank needs its 448 writes, so only a change of the design's tap
 port would make it much shorter. The draws of the new bench (run
 ``mutants-top-2c06726``) caught 30 of 30 and 14 of 20, the same mutants as

@@ -83,9 +83,12 @@ The workload window now runs from 7,216.8 to 7,739.1 ns instead of
 (``+pclk_ns=10``) loads at 10 ns as before and gives the same window,
 34,199.2 to 34,721.5 ns.
 
-The bar of 25 s under a whole run's load was not measured. With the factor
-that ``top-40a9a80`` showed (37.4 s for 29.9 s) the twelve runs would take
-about 28 s there, so the bar is probably missed. The loads still take
+The bar of 25 s under a whole run's load was not measured at first. From the
+factor that ``top-40a9a80`` showed (37.4 s for 29.9 s) we expected about
+28 s. The whole run ``top-f971b51`` then measured it: the simulator's wall
+times of the twelve runs add up to 24.6 s (the longest, apb_traffic, 3.9 s),
+with a second whole run on the machine (load average 6 to 12), so the aim
+is met with 0.4 s to spare. The loads still take
 about 78 of the 112 us, and each run that sends pairs must write a whole
 bank.
 
@@ -129,6 +132,6 @@ netlist in the build folder, which come from the same RTL:
           synth/test=workload passes from seed1, seed2, seed3, ones
           final/test=output_cut passes from seed1, seed2, seed3, ones
 
-Not run: a whole sign-off run of the top with the new bench, so the bench
-time under a whole run's load is an estimate, and the bench check of the
-tile, whose main bench is no longer the top-level one.
+Not run at first: a whole sign-off run of the top with the new bench, which
+``top-f971b51`` later made (above), and the bench check of the tile, whose
+main bench is no longer the top-level one.
