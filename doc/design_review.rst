@@ -362,8 +362,8 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        writes only the words that its resets cut, and the quiet check
        stays only at the end of a run. Simulated time fell from 165 to
        112 us with every check kept.
-     - Bench-only runs: 29.0 s to 22.3 s. The whole run top-f971b51 gives
-       the figure under load (runs/top_bench.rst).
+     - Bench-only runs: 29.0 s to 22.3 s. In the whole run top-f971b51,
+       under load, 24.6 s: passed.
    * - R29
      - The flow's final timing differed from sign-off's on the same layout
        (top hold at FF 9.9 ps against 7.0), and the routed-layout repair
