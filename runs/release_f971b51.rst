@@ -101,8 +101,16 @@ top's power through the tile's)::
     fail bench_workload_from_ns: 7216.8, recorded as 10437 (within 209)
     fail power_mw: 295.63, recorded as 266.44 (within 5.33)
 
-The record of the plain run is now committed, so a release run after it compares against
-these figures. That run was not made in this session.
+The record of the plain run was then committed (commit cbb1e2e). A clean checkout of that
+commit, with the tile's layout of f971b51 copied into its build folder, ran the tile's
+release again (run ``tile-release-cbb1e2e``)::
+
+    FAIL  mutants      1 of 2 items passed, 459 s
+            fail control: 50 % (at least 70), 10 of 20 caught (5 others proved equivalent)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL bic_tile (not signed off): 26 passed; failed: mutants
+
+so the tile's only miss at the release bars is its control draw.
 
 Idle power and own checks
 -------------------------
