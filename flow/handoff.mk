@@ -49,3 +49,44 @@ $(HANDOFF)/manifest.json: $(bic_tile_HANDOFF_VIEWS) $(bic_top_HANDOFF_VIEWS) scr
 	  $(bic_tile_HANDOFF_VIEWS) $(bic_top_HANDOFF_VIEWS)
 
 handoff: $(HANDOFF)/manifest.json
+
+# Port slacks of each model in a wrapper against its routed level, at every corner
+# The views and layouts can be taken from another build folder, where make has no rules for them and so leaves
+# them as they are: make handoff-check HANDOFF_VIEWS=other/handoff HANDOFF_LAYOUTS=other
+HANDOFF_VIEWS ?= $(HANDOFF)
+HANDOFF_LAYOUTS ?= $(BUILD)
+HANDOFF_CHECK := $(BUILD)/handoff-check
+handoff_check_libs = $(patsubst $(HANDOFF)/%,$(HANDOFF_VIEWS)/%,$(call $(1)_HANDOFF_LIBS,$(2)))
+HANDOFF_PICKS := rb_tap_l[19] seq_inv_first res_dec_l[3] in_valid in_data[188] out_data[63] apb_pwrite
+
+$(HANDOFF_CHECK)/%_wrap.v: $(HANDOFF_VIEWS)/%.v scripts/handoff_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_ports.py wrapper $< $* $@
+
+define handoff_check_rules
+$(HANDOFF_CHECK)/$(1)_$(2)_model.tsv: $(HANDOFF_CHECK)/$(1)_wrap.v $(HANDOFF_VIEWS)/$(1)_$(2).lib $(HANDOFF_VIEWS)/$(1).lef \
+    $(HANDOFF_VIEWS)/$(1)_func.sdc scripts/handoff_ports.tcl
+	SIDE=model LEVEL=$(1) LIBS="$$(call corner_libs,$(2))" MODEL=$(HANDOFF_VIEWS)/$(1)_$(2).lib \
+	  LEVEL_LEF=$(HANDOFF_VIEWS)/$(1).lef WRAPPER=$$< SDC=$(HANDOFF_VIEWS)/$(1)_func.sdc OUT=$$@ \
+	  $$(OPENROAD) -threads $$(THREADS) -no_splash -exit scripts/handoff_ports.tcl > $$(@:.tsv=.log) 2>&1
+
+# The layout is read from its DEF, which the final stage writes with the database.
+$(HANDOFF_CHECK)/$(1)_$(2)_layout.tsv: $(HANDOFF_LAYOUTS)/$(1)/final/final.odb $(HANDOFF_VIEWS)/$(1).spef \
+    $$(call handoff_check_libs,$(1),$(2)) $(HANDOFF_VIEWS)/$(1)_func.sdc scripts/handoff_ports.tcl
+	SIDE=layout LEVEL=$(1) LIBS="$$(call corner_libs,$(2))" MACRO_LIBS="$$(call handoff_check_libs,$(1),$(2))" \
+	  MACRO_LEFS="$$(patsubst $(TILE_VIEWS)/%,$(HANDOFF_VIEWS)/%,$$($(1)_MACRO_LEFS))" DEF=$$(<:.odb=.def) \
+	  SPEF=$(HANDOFF_VIEWS)/$(1).spef SDC=$(HANDOFF_VIEWS)/$(1)_func.sdc OUT=$$@ \
+	  $$(OPENROAD) -threads $$(THREADS) -no_splash -exit scripts/handoff_ports.tcl > $$(@:.tsv=.log) 2>&1
+endef
+
+$(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rules,$(level),$(corner)))))
+
+$(HANDOFF_CHECK)/ports.tsv: scripts/handoff_ports.py \
+    $(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
+      $(HANDOFF_CHECK)/$(level)_$(corner)_model.tsv $(HANDOFF_CHECK)/$(level)_$(corner)_layout.tsv))
+	$(PYTHON) scripts/handoff_ports.py compare --folder $(@D) --levels bic_tile bic_top --corners $(HANDOFF_CORNERS) \
+	  --pick $(foreach port,$(HANDOFF_PICKS),'$(port)') --out $@ | tee $(@D)/summary.txt
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_CHECK)/ports.tsv
