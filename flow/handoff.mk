@@ -82,11 +82,16 @@ endef
 $(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check_rules,$(level),$(corner)))))
 
-$(HANDOFF_CHECK)/ports.tsv: scripts/handoff_ports.py \
+# The table and summary stay when the comparison fails, and only a pass leaves the stamp.
+$(HANDOFF_CHECK)/passed: scripts/handoff_ports.py \
     $(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
       $(HANDOFF_CHECK)/$(level)_$(corner)_model.tsv $(HANDOFF_CHECK)/$(level)_$(corner)_layout.tsv))
+	rm -f $@
 	$(PYTHON) scripts/handoff_ports.py compare --folder $(@D) --levels bic_tile bic_top --corners $(HANDOFF_CORNERS) \
-	  --pick $(foreach port,$(HANDOFF_PICKS),'$(port)') --out $@ | tee $(@D)/summary.txt
+	  --pick $(foreach port,$(HANDOFF_PICKS),'$(port)') --out $(@D)/ports.tsv > $(@D)/summary.txt \
+	  || { cat $(@D)/summary.txt; exit 1; }
+	cat $(@D)/summary.txt
+	touch $@
 
 .PHONY: handoff-check
-handoff-check: $(HANDOFF_CHECK)/ports.tsv
+handoff-check: $(HANDOFF_CHECK)/passed

@@ -40,6 +40,8 @@ def write_wrapper(netlist, level, out):
 def read_slacks(path):
     """{(port, check): (direction, slack or None)} of one session's table."""
     rows = {}
+    if not Path(path).is_file():
+        sys.exit(f"handoff_ports: no port table {path}")
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         if header != ["port", "direction", "check", "slack"]:

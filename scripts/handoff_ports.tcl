@@ -48,18 +48,21 @@ set out [open $::env(OUT) w]
 puts $out "port\tdirection\tcheck\tslack"
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $clocks} continue
+    # Scan enable is held low in the functional mode, which leaves it a meaningless slack as well
+    if {$name in $clocks || $name eq "scan_en"} continue
     set direction [get_property $port direction]
     if {$direction ni {input output}} continue
+    # A port that the layout leaves unconnected (the low address bits, the upper write data) has no path, but
+    # its slack reads as minus its budget, so it is listed as untimed, as the model has no arc for it.
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set connected [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
     foreach check {max min} {
-        if {$direction eq "input"} {
-            set paths [find_timing_paths -from $port -path_delay $check]
+        # The port's own slack is that of the worst path through it, which one timing update gives for all ports
+        set slack [get_property $port slack_$check]
+        if {!$connected || $slack eq "" || abs($slack) > 1e20} {
+            set slack none
         } else {
-            set paths [find_timing_paths -to $port -path_delay $check]
-        }
-        set slack none
-        if {[llength $paths]} {
-            set slack [format %.3f [get_property [lindex $paths 0] slack]]
+            set slack [format %.3f $slack]
         }
         puts $out "$name\t$direction\t[dict get {max setup min hold} $check]\t$slack"
     }
