@@ -52,7 +52,8 @@ handoff: $(HANDOFF)/manifest.json
 
 # Port slacks of each model in a wrapper against its routed level, at every corner
 # The views and layouts can be taken from another build folder, where make has no rules for them and so leaves
-# them as they are: make handoff-check HANDOFF_VIEWS=other/handoff HANDOFF_LAYOUTS=other
+# them as they are: make handoff-check BUILD=scratch HANDOFF_VIEWS=other/handoff HANDOFF_LAYOUTS=other. The views
+# must not lie in scratch/handoff, where make would build them again from scratch's own layouts.
 HANDOFF_VIEWS ?= $(HANDOFF)
 HANDOFF_LAYOUTS ?= $(BUILD)
 HANDOFF_CHECK := $(BUILD)/handoff-check
