@@ -8,6 +8,151 @@ of both levels take about three minutes, most of it the top's extraction. The co
 below was made on the views of an earlier run of the same scripts, and the SS models of
 both levels, timed again after this run, gave the same slacks at every port.
 
+Run handoff-f971b51
+===================
+
+The views of ``make handoff`` at commit f971b51 (manifest run ``handoff-f971b51-dirty``,
+dirty only by the top's picture) were checked against the layouts that the sign-off runs
+``tile-f971b51`` and ``top-f971b51`` passed, with ``make handoff-check`` at commit 4c68504.
+The views and layouts were read from a clean checkout of f971b51, and the outputs went to a
+scratch build folder::
+
+    make handoff-check -j 2 THREADS=1 BUILD=scratch \
+        HANDOFF_VIEWS=f971b51/build/handoff HANDOFF_LAYOUTS=f971b51/build
+
+The check takes about four minutes on 2 threads, most of it the top's three layout sessions
+of about two minutes each. In a build folder that holds its own views and layouts,
+``make handoff-check`` is enough.
+
+How it works
+------------
+
+For each level and corner, ``scripts/handoff_ports.tcl`` runs twice in OpenROAD. One session
+times a wrapper that holds a single instance of the level's Liberty model (the wrapper is
+written by ``scripts/handoff_ports.py`` from the ports of the hand-off netlist). The other
+times the routed DEF with the hand-off SPEF and the same cell libraries, the top reading the
+tile's hand-off model of that corner. Both sessions read the level's own ``LEVEL_func.sdc``,
+so driving cells, loads, uncertainty, derates and port budgets are the same on both sides,
+and each writes the worst setup and hold slack of every port. ``handoff_ports.py compare``
+then writes both slacks and their difference (model less layout) into
+``BUILD/handoff-check/ports.tsv`` with a summary, and exits non-zero where a difference
+exceeds 5 ps or a port is timed on one side only.
+
+The SDC is read before the clock tree is declared, so the budgets count from the clock edge
+at the clock pin and not from sign-off's reference register, which the wrapper does not
+have. The slacks are therefore not sign-off's. An input's setup slack reads larger and its
+hold slack smaller by about the clock arrival at the capturing register, and an output the
+other way round (``out_data[63]`` has -291 ps of setup slack at SS here, since it leaves
+about 390 ps after the edge). Both sides see the same shift, so the difference is not
+affected. Scan enable, held low by the SDC, and the top's unconnected inputs
+(``apb_paddr[1:0]``, ``apb_pwdata[31:24]``) are listed as untimed.
+
+Results
+-------
+
+Port slacks in ps, func mode:
+
+============  ==================  ======  ======  =======  =======  ==============
+level         port                check   corner  model    layout   model - layout
+============  ==================  ======  ======  =======  =======  ==============
+``bic_tile``  ``rb_tap_l[19]``    setup   SS      411.7    410.3    +1.4
+``bic_tile``  ``rb_tap_l[19]``    setup   TT      426.9    425.4    +1.5
+``bic_tile``  ``rb_tap_l[19]``    setup   FF      434.5    432.7    +1.7
+``bic_tile``  ``rb_tap_l[19]``    hold    SS      -81.8    -80.1    -1.7
+``bic_tile``  ``rb_tap_l[19]``    hold    TT      -69.7    -68.0    -1.8
+``bic_tile``  ``rb_tap_l[19]``    hold    FF      -62.5    -60.5    -2.0
+``bic_tile``  ``seq_inv_first``   setup   SS      353.2    352.8    +0.4
+``bic_tile``  ``seq_inv_first``   setup   TT      379.4    378.4    +1.0
+``bic_tile``  ``seq_inv_first``   setup   FF      394.7    393.3    +1.4
+``bic_tile``  ``res_dec_l[3]``    setup   SS      93.6     95.4     -1.8
+``bic_tile``  ``res_dec_l[3]``    setup   TT      188.7    190.7    -2.0
+``bic_tile``  ``res_dec_l[3]``    setup   FF      240.4    242.6    -2.2
+``bic_tile``  ``res_dec_l[3]``    hold    SS      265.9    264.7    +1.2
+``bic_tile``  ``res_dec_l[3]``    hold    TT      188.8    187.4    +1.4
+``bic_tile``  ``res_dec_l[3]``    hold    FF      146.1    144.5    +1.6
+``bic_top``   ``in_valid``        setup   SS      466.5    466.6    -0.1
+``bic_top``   ``in_valid``        setup   TT      460.0    460.3    -0.3
+``bic_top``   ``in_valid``        setup   FF      455.6    455.9    -0.3
+``bic_top``   ``in_data[188]``    hold    SS      -292.6   -294.8   +2.3
+``bic_top``   ``in_data[188]``    hold    TT      -244.8   -247.2   +2.4
+``bic_top``   ``in_data[188]``    hold    FF      -220.0   -222.5   +2.4
+``bic_top``   ``out_data[63]``    setup   SS      -291.1   -290.2   -0.9
+``bic_top``   ``out_data[63]``    setup   TT      -134.7   -134.0   -0.7
+``bic_top``   ``out_data[63]``    setup   FF      -48.8    -48.6    -0.2
+``bic_top``   ``out_data[63]``    hold    SS      515.3    515.6    -0.3
+``bic_top``   ``out_data[63]``    hold    TT      386.4    386.6    -0.2
+``bic_top``   ``out_data[63]``    hold    FF      315.1    315.1    -0.1
+``bic_top``   ``apb_pwrite``      setup   SS      4574.0   4574.2   -0.2
+``bic_top``   ``apb_pwrite``      setup   TT      4711.7   4711.6   +0.2
+``bic_top``   ``apb_pwrite``      setup   FF      4791.1   4790.9   +0.2
+``bic_top``   ``rst_n``           setup   SS      677.9    621.8    +56.1
+``bic_top``   ``rst_n``           setup   TT      682.0    639.2    +42.8
+``bic_top``   ``rst_n``           setup   FF      686.1    650.5    +35.7
+============  ==================  ======  ======  =======  =======  ==============
+
+7,962 port checks were compared: the tile's 406 timed ports and the top's 921 at three
+corners, setup and hold. Apart from the top's two reset inputs, every model slack is within
+3.9 ps of the layout's. The largest difference, in ps, for each kind of check (the top's
+resets left out):
+
+============  ======  ============  ===========  =============  ============
+level         corner  input setup   input hold   output setup   output hold
+============  ======  ============  ===========  =============  ============
+``bic_tile``  SS      +1.5          -1.7         -2.3           +1.6
+``bic_tile``  TT      +1.6          -1.8         -2.3           +1.6
+``bic_tile``  FF      +1.8          -2.1         -2.3           +1.8
+``bic_top``   SS      -2.7          -3.9         -1.3           +0.8
+``bic_top``   TT      -2.8          -3.1         -1.4           +0.9
+``bic_top``   FF      -2.8          +2.4         -1.1           +0.8
+============  ======  ============  ===========  =============  ============
+
+The run therefore fails, on six rows::
+
+    FAULT bic_top SS presetn setup: model 677.0 ps, layout 620.9 ps, difference +56.1 ps
+    FAULT bic_top SS rst_n setup: model 677.9 ps, layout 621.8 ps, difference +56.1 ps
+    FAULT bic_top TT presetn setup: model 681.0 ps, layout 638.2 ps, difference +42.8 ps
+    FAULT bic_top TT rst_n setup: model 682.0 ps, layout 639.2 ps, difference +42.8 ps
+    FAULT bic_top FF presetn setup: model 685.4 ps, layout 649.8 ps, difference +35.6 ps
+    FAULT bic_top FF rst_n setup: model 686.1 ps, layout 650.5 ps, difference +35.7 ps
+
+Resets of the top
+-----------------
+
+The top's SDC bounds ``rst_n`` and ``presetn`` with ``set_max_delay -ignore_clock_latency
+680``. In the layout at SS, the worst path from ``rst_n`` runs through two buffers to the
+clear pin of ``u_reset_ctrl.u_clk_rst_in_pclk.first_stage`` (83.7 ps arrival, 25.5 ps of
+recovery credit, 621.8 ps slack). In the model, the reset pins carry setup arcs against
+``clk`` and ``pclk``, and such an arc holds the internal delay less the register's clock
+arrival. The exception ignores clock latency, which the layout honours, but in the wrapper
+the arrival is already inside the arc, so the model reads the slack larger by about the
+synchronizer's clock arrival. That arrival was not read in this run, so the match is our
+inference from the arc's form and from the difference shrinking from SS to FF as the tree
+does. The layout's figure is the right one, and a user of the model must bound the resets
+with the clock arrival counted, or take the layout's slack. The tile's SDC has no such
+exception and its ``rst_n`` agrees within 2 ps. The earlier comparison below left the resets
+out, so it did not show this.
+
+Bad input
+---------
+
+To see the check fail on a faulty model, the tile's SS model was copied into a scratch
+folder of views with every entry of the setup arc of ``rb_tap_l[19]`` raised by 20 ps. Make
+timed again only what reads that file (the tile's SS model and the top's SS layout) and
+stopped with exit 2, adding this row to the six above::
+
+    FAULT bic_tile SS rb_tap_l[19] setup: model 391.7 ps, layout 410.3 ps, difference -18.6 ps
+
+Compared at the tile alone (``handoff_ports.py compare --levels bic_tile``), the hand-off
+models give 0 faults and exit 0, and the edited one gives this fault and exit 1.
+
+Not rerun
+---------
+
+Only the port comparison was run on f971b51. The comparison with sign-off's slack list, the
+reference arrivals, the timing of the top through the hand-off tile models and the GDS
+check by hand were not repeated (the manifest's own GDS check ran in ``make handoff``). The
+``shift`` mode, scan enable and the scan ports' shift timing are still not compared.
+
 The views
 =========
 
@@ -232,9 +377,11 @@ touched.
 Not done and open
 =================
 
-* The comparison scripts (wrapper, reference arrivals, port timing) stayed in the scratch
-  folder and are not in the repository, so the comparison cannot be rerun from it. Only the
-  ``func`` mode was compared; ``shift``, the scan ports, the resets and ``scan_en`` were not.
+* The port comparison is now ``make handoff-check`` (see run ``handoff-f971b51``). The
+  scripts for the reference arrivals, the sign-off list and the top's timing through the
+  tile models stayed outside the repository. Only the ``func`` mode is compared.
+* The top's model reads the reset inputs' slack 36 to 56 ps larger than the layout, so
+  ``make handoff-check`` fails on them (see the resets of the top, above).
 * The top's model sessions warn that path exceptions with ``-to`` or ``-through`` are left
   out of a model (the pclk and clk crossings' ``set_max_delay``), so those arcs may be too
   tight. The APB input arcs compared here agree with the layout.
