@@ -48,7 +48,7 @@ set out [open $::env(OUT) w]
 puts $out "port\tdirection\tcheck\tslack"
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    # Scan enable is held low in the functional mode, which leaves it a meaningless slack as well
+    # Scan enable is held low in the functional mode, so its slack means nothing
     if {$name in $clocks || $name eq "scan_en"} continue
     set direction [get_property $port direction]
     if {$direction ni {input output}} continue
