@@ -272,7 +272,11 @@ Known limitations
        ships no layout for them. Their LEF and timing views come from the
        kit.
    * - Timing models
-     - The models leave out the clock-domain crossing's bounded paths,
+     - The top's models read the setup of ``rst_n`` and ``presetn`` 36 to
+       56 ps better than the layout (``make handoff-check`` on the views of
+       f971b51; every other port agrees within 3.9 ps). The layout has
+       621.8 ps of slack on the worst reset path at SS. The models leave
+       out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs
        (about 1 ns in the tile) that hold only in the shift mode. The SDC
        files name registers inside their own level, so they serve that

@@ -60,7 +60,7 @@ to GDS with SIGNOFF PASS at the command's normal bars (setup and hold in every m
 port register skew, static drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random
 starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, clock gating,
 SLVT share, tile utilization, flat timing with insertion and skew, the idle power ratio and the drop split, and
-the hand-off views (`make handoff`). The flow's final timing equals sign-off's on the same layout, because it
+the hand-off views (`make handoff`, compared port by port with the layouts by `make handoff-check`). The flow's final timing equals sign-off's on the same layout, because it
 extracts and times each corner as sign-off does (runs/flow_corners.rst). The flat reading of -71.1 ps with inputs
 that switch together is explained as the layout tool's own model and not a timing fault (runs/flat_reading.rst).
 The clock plan describes the tree as built.
@@ -88,6 +88,9 @@ Open, and weaknesses found on the way:
 - The flat setup slack is +2.4 ps at SS with the derived repair margins, thinner than before (+7.6 ps).
 - The tile's timing views for the top come from the layout tool's extraction, not sign-off's.
 - The top's M9 power pins reach 9 nm past the north and south edges of its outline.
+- The top's hand-off timing models read the setup of `rst_n` and `presetn` 36 to 56 ps better than its layout
+  (`make handoff-check` on the views of f971b51, which fails on it); every other port of both levels agrees within
+  3.9 ps (runs/handoff.rst).
 - The tile bench's fill windows, the cycles in which an output may move before its first defined value, were
   narrowed to what the design does, and are partly derived from it rather than from the specification.
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
@@ -111,6 +114,7 @@ clock gate on each memory clock pin, for idle power and static drop).
     make release                     # the same, with the sign-off command at its release bars; it compares its
                                      # figures with the record that the last make signoff wrote
     make handoff                     # GDS, LEF, Liberty, netlist, SPEF, SDC and a manifest in build/handoff/
+    make handoff-check               # the hand-off Liberty models against their layouts, port by port
     make own-checks                  # the project's own checks (doc/own_checks.rst)
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
