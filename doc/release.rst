@@ -90,8 +90,12 @@ What is open
   each survivor with its reason.
 - The top's release run fails on ``levels`` because of the tile, and both
   release runs on ``record``, because they ran beside the plain runs and
-  compared with the previous record. The new record is committed, and a
-  release run after it was not made.
+  compared with the previous record. Run again on the same layouts after
+  the record was committed (runs ``tile-release-cbb1e2e`` and
+  ``top-release-cbb1e2e``), both pass ``record``, the tile fails only on
+  its control mutants and the top only on ``levels``.
+- The top's hand-off models read the reset inputs' setup 36 to 56 ps
+  better than its layout. Every other port agrees within 3.9 ps.
 - The top's control mutants are caught at exactly their bar, 14 of 20.
 - The memories have typical timing views only, so paths through them are
   estimates, and their GDS cells are empty.

@@ -110,7 +110,15 @@ release again (run ``tile-release-cbb1e2e``)::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF FAIL bic_tile (not signed off): 26 passed; failed: mutants
 
-so the tile's only miss at the release bars is its control draw.
+so the tile's only miss at the release bars is its control draw. The top's release in the
+same checkout, reading that tile report (run ``top-release-cbb1e2e``, 5,480 s)::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bic_tile: build/signoff/bic_tile/report.json says FAIL
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL bic_top (not signed off): 28 passed; failed: levels
+
+Every check of the top passes at the release bars, and it fails only through the tile.
 
 Idle power and own checks
 -------------------------

@@ -51,3 +51,4 @@ tile-release-f971b51,bic_tile,signoff,16.9,0,4.3,,0,,27412,make release from a s
 top-release-f971b51,bic_top,signoff,6.2,0,4.9,,0,,153275,make release from a second clean checkout of f971b51: SIGNOFF FAIL on levels (tile's release report) and record (previous committed record); every other check passed
 handoff-f971b51,both,handoff,,,,,,,,make handoff in the checkout of tile-f971b51: 20 views and manifest in 3 min; tree dirty only by the redrawn top picture
 tile-release-cbb1e2e,bic_tile,signoff,16.9,0,4.3,,0,,27412,release run after the plain run's record was committed (layout of f971b51 copied into a clean checkout of cbb1e2e): SIGNOFF FAIL on mutants only (control 10 of 20); record passed
+top-release-cbb1e2e,bic_top,signoff,6.2,0,4.9,,0,,153275,release run after the plain run's record was committed (layouts of f971b51 in a clean checkout of cbb1e2e): SIGNOFF FAIL on levels only (the tile's release report); record and every other check passed

@@ -77,8 +77,9 @@ Open, and weaknesses found on the way:
   No pending row stands for them, because at the normal bars nothing fails under them and the command asks for
   such a row to be removed.
 - The release runs of f971b51 ran beside the plain runs, so their record check compared against the figures of the
-  previous plain runs and failed on those that this commit moved. The plain runs' record is now committed. A
-  release run after it was not made.
+  previous plain runs and failed on those that this commit moved. With the plain runs' record committed, the
+  release runs `tile-release-cbb1e2e` and `top-release-cbb1e2e` (same layouts) pass their record checks and fail
+  only on the tile's control mutants and, at the top, on `levels` through the tile.
 - The top's control mutants are caught at exactly 14 of 20. The six survivors are listed with reasons from a
   reading of the RTL; only one reason covers every input sequence, and none was proved.
 - The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates, derated
