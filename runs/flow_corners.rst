@@ -32,7 +32,7 @@ The router's extraction options (``-cc_model``, ``-context_depth``,
 it to sign-off's figures, so the final stage now runs that file in OpenROAD.
 
 **Port references picked over both corners.** The SDC counts the port budgets from the
-register nearest the mean clock arrival, which the helper picks when the SDC is read. The
+register nearest the mean clock arrival, which a procedure of the SDC picks when it is read. The
 layout sessions read the SDC before any wires and with both corners loaded, so the top's
 fast-corner reference sat 4.6 ps before the mean. With sign-off's SPEF in both corners, the
 two-corner session read FF hold 4.07 ps at ``u_input.beat_data[299]`` where sign-off read
