@@ -86,7 +86,7 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth/inputs.sha
 
 $$($(1)_DIR)/floorplan/inputs.sha: $$($(1)_DIR)/synth/synth.v $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
     flow/settings/$(1).tcl flow/floorplan.tcl flow/place_objects.py flow/keep_out.tcl flow/grid_$(1).tcl \
-    flow/scan_swap.tcl FORCE
+    flow/clip_grid.tcl flow/scan_swap.tcl FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/floorplan/floorplan.odb: $$($(1)_DIR)/floorplan/inputs.sha

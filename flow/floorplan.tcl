@@ -32,6 +32,8 @@ tapcell -distance $tap_distance \
 # Power grid
 source $::env(FLOW_DIR)/grid_$::env(LEVEL).tcl
 pdngen
+source $::env(FLOW_DIR)/clip_grid.tcl
+clip_grid_to_die $grid_pin_layers
 
 report_design_area
 write_db $out/floorplan.odb

@@ -6,6 +6,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
+set grid_pin_layers M6
 
 # Rails
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins

@@ -7,6 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
+set grid_pin_layers M9
 
 # Rails
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
