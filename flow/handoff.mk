@@ -84,17 +84,17 @@ $(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check_rules,$(level),$(corner)))))
 
 # The tables and summaries stay when a comparison fails, and only a pass of both leaves the stamp: the port
-# slacks of each model against its layout, and every pin and obstruction shape of each abstract against its
-# outline.
+# slacks of each model against its layout, and every pin and obstruction shape of each abstract, and the mask
+# data of each GDS, against its outline.
 $(HANDOFF_CHECK)/passed: scripts/handoff_ports.py scripts/handoff_outline.py \
-    $(foreach level,bic_tile bic_top,$(HANDOFF_VIEWS)/$(level).lef) \
+    $(foreach level,bic_tile bic_top,$(HANDOFF_VIEWS)/$(level).lef $(HANDOFF_VIEWS)/$(level).gds) \
     $(foreach level,bic_tile bic_top,$(foreach corner,$(HANDOFF_CORNERS),\
       $(HANDOFF_CHECK)/$(level)_$(corner)_model.tsv $(HANDOFF_CHECK)/$(level)_$(corner)_layout.tsv))
 	rm -f $@
 	status=0; \
 	$(PYTHON) scripts/handoff_ports.py compare --folder $(@D) --levels bic_tile bic_top --corners $(HANDOFF_CORNERS) \
 	  --pick $(foreach port,$(HANDOFF_PICKS),'$(port)') --out $(@D)/ports.tsv > $(@D)/summary.txt || status=1; \
-	$(PYTHON) scripts/handoff_outline.py $(foreach level,bic_tile bic_top,$(HANDOFF_VIEWS)/$(level).lef) \
+	$(PYTHON) scripts/handoff_outline.py --gds $(foreach level,bic_tile bic_top,$(HANDOFF_VIEWS)/$(level).lef) \
 	  --out $(@D)/outline.tsv > $(@D)/outline.txt || status=1; \
 	cat $(@D)/summary.txt $(@D)/outline.txt; \
 	exit $$status
