@@ -19,20 +19,6 @@ source $::env(FLOW_DIR)/keep_out.tcl
 foreach box $row_keep_out {
     ::keep_out {*}$box
 }
-# No row along the edges that edge_rows_out names. A cell in a row on the die's edge, with its rails and the
-# grid's vias on them, reaches up to 23 nm past that edge.
-if {[info exists edge_rows_out]} {
-    set die_box [[ord::get_db_block] getDieArea]
-    set die_x1 [ord::dbu_to_microns [$die_box xMax]]
-    set die_y1 [ord::dbu_to_microns [$die_box yMax]]
-    foreach edge $edge_rows_out {
-        switch $edge {
-            south {::keep_out 0 0 $die_x1 $edge_row_height}
-            north {::keep_out 0 [expr {$die_y1 - $edge_row_height}] $die_x1 $die_y1}
-            default {error "edge_rows_out: no edge $edge"}
-        }
-    }
-}
 
 # Scan flops in place of the plain ones
 source $::env(FLOW_DIR)/scan_swap.tcl

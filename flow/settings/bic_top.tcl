@@ -16,11 +16,6 @@ set margin_y 5.4
 # cells within 2 um of a memory
 set row_halo {0.54 0.54}
 set row_keep_out {}
-
-# No row in the first and last row height of the die, so that no cell, rail or grid via reaches past the north
-# and south edges: with rows up to the edges the GDS reached 23 nm past them on 13 layers
-set edge_rows_out {south north}
-set edge_row_height 0.27
 set memory_keepout 2.0
 
 # Routing: the top uses M1 to M7, M8 and M9 carry power only
