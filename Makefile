@@ -149,10 +149,8 @@ $$($(1)_DIR)/gds/$(1).gds: $$($(1)_DIR)/gds/inputs.sha
 	$$($(1)_ENV) MACRO_GDS="$$($(1)_MACRO_GDS)" GDS=$$@ PREVIOUS_DIR=$$($(1)_DIR)/final \
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/gds.log flow/gds.tcl
 
-# Timing views and LEF of the routed level, for the level above, from the final stage's parasitics
-$$($(1)_DIR)/final/final.spef: $$($(1)_DIR)/final/final.odb ;
-
-$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_DIR)/final/final.spef $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl \
+# Timing views and LEF of the routed level, for the level above
+$$($(1)_DIR)/abstract/inputs.sha: $$($(1)_DIR)/final/final.odb $$($(1)_SDC) $$(LAYOUT_SCRIPTS) flow/abstract.tcl flow/extract.tcl \
     flow/lef_pin_access.py FORCE
 	$$(call stamp)
 
