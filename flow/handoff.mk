@@ -67,6 +67,7 @@ $(HANDOFF_CHECK)/%_wrap.v: $(HANDOFF_VIEWS)/%.v scripts/handoff_ports.py
 define handoff_check_rules
 $(HANDOFF_CHECK)/$(1)_$(2)_model.tsv: $(HANDOFF_CHECK)/$(1)_wrap.v $(HANDOFF_VIEWS)/$(1)_$(2).lib $(HANDOFF_VIEWS)/$(1).lef \
     $(HANDOFF_VIEWS)/$(1)_func.sdc scripts/handoff_ports.tcl
+	@mkdir -p $$(@D)
 	SIDE=model LEVEL=$(1) LIBS="$$(call corner_libs,$(2))" MODEL=$(HANDOFF_VIEWS)/$(1)_$(2).lib \
 	  LEVEL_LEF=$(HANDOFF_VIEWS)/$(1).lef WRAPPER=$$< SDC=$(HANDOFF_VIEWS)/$(1)_func.sdc OUT=$$@ \
 	  $$(OPENROAD) -threads $$(THREADS) -no_splash -exit scripts/handoff_ports.tcl > $$(@:.tsv=.log) 2>&1
@@ -74,6 +75,7 @@ $(HANDOFF_CHECK)/$(1)_$(2)_model.tsv: $(HANDOFF_CHECK)/$(1)_wrap.v $(HANDOFF_VIE
 # The layout is read from its DEF, which the final stage writes with the database.
 $(HANDOFF_CHECK)/$(1)_$(2)_layout.tsv: $(HANDOFF_LAYOUTS)/$(1)/final/final.odb $(HANDOFF_VIEWS)/$(1).spef \
     $$(call handoff_check_libs,$(1),$(2)) $(HANDOFF_VIEWS)/$(1)_func.sdc scripts/handoff_ports.tcl
+	@mkdir -p $$(@D)
 	SIDE=layout LEVEL=$(1) LIBS="$$(call corner_libs,$(2))" MACRO_LIBS="$$(call handoff_check_libs,$(1),$(2))" \
 	  MACRO_LEFS="$$(patsubst $(TILE_VIEWS)/%,$(HANDOFF_VIEWS)/%,$$($(1)_MACRO_LEFS))" DEF=$$(<:.odb=.def) \
 	  SPEF=$(HANDOFF_VIEWS)/$(1).spef SDC=$(HANDOFF_VIEWS)/$(1)_func.sdc OUT=$$@ \
