@@ -8,6 +8,85 @@ of both levels take about three minutes, most of it the top's extraction. The co
 below was made on the views of an earlier run of the same scripts, and the SS models of
 both levels, timed again after this run, gave the same slacks at every port.
 
+Run handoff-ce7651b
+===================
+
+``make handoff THREADS=2`` and then ``make handoff-check -j 2 THREADS=1`` ran in the clean
+checkout of commit ce7651b that ``make signoff`` used, after its runs (manifest run
+``handoff-ce7651b``, clean tree). The views took 156 s and the check 265 s. The check's first
+try stopped at once, because its timing rules did not create their folder and the parallel
+make reached them first; with the folder made by hand it ran through (the rules make it
+since commit 40b54cd).
+
+The layouts are those of f971b51 but for the top's power pins, whose M9 straps and pin
+shapes now end at the die's edges (commit ab52a55). The port comparison gives the same
+figures as on f971b51 (run handoff-f971b51, below): the same six rows of the top's resets
+fail, 36 to 56 ps, and every other port agrees within 3.9 ps.
+
+The views of commit 7982abe, whose top was built with other tile views and was taken back
+(runs/release_ce7651b.rst), were compared too. There the resets read 65 to 102 ps better in
+the model, ``out_ready`` at SS read its hold 5.5 ps worse in the model than in the layout
+(the safe side, cause not traced), and every other port agreed within 3 ps.
+
+Outline
+-------
+
+``scripts/handoff_outline.py`` reads each level's LEF and lists every pin and obstruction
+rectangle that reaches past the macro's size, and with ``--gds`` flattens each layer of the
+level's GDS in a 2 um band around the outline and lists the parts outside. On the views of
+ce7651b::
+
+    bic_tile: 2054 shapes, outline 60.48 x 96.39 um, 4 outside
+    bic_tile: GDS bic_tile.gds, 15 layers with shapes outside the outline
+    bic_top: 6101 shapes, outline 530.928 x 332.91 um, 0 outside
+    bic_top: GDS bic_top.gds, 13 layers with shapes outside the outline
+    FAULT bic_tile VDD M1: 2 shapes reach up to 9 nm past the outline of 60.48 x 96.39 um
+    FAULT bic_tile VDD M2: 2 shapes reach up to 9 nm past the outline of 60.48 x 96.39 um
+    FAULT bic_top GDS layer 50/0: 197 pieces outside the outline, up to 23 nm south, 23 nm north
+    FAULT bic_top GDS layer 10/0: 2 pieces outside the outline, up to 22 nm south, 22 nm north
+    FAULT bic_top GDS layer 30/0: 197 pieces outside the outline, up to 17 nm south, 17 nm north
+
+(three of the 30 FAULT lines; the tile's GDS lines name its north edge only). The top's LEF
+now lies inside its outline: on f971b51 its 27 M9 pin rectangles and eight corner squares of
+the rails on M1 and M2 reached 9 nm out. The corner squares are parts of the power pins,
+which the floorplan now cuts back with the straps; the rails themselves still reach 9 nm
+out in the GDS. The mask data of both levels still reaches out
+where the rows run up to the die: the top's north and south edges and the tile's north edge
+(the tile has no row along its pin edge):
+
+=====================  ======================  ==========================================
+layers (GDS)           overshoot               source
+=====================  ======================  ==========================================
+10/0, 16/0, 18/0, 7/0  22, 8, 9 and 5 to 6 nm  the cells of the first and last rows,
+                                               whose layers reach past their own outline
+19/0, 20/0, 21/0       9 nm                    the M1 and M2 rails on the edge and their
+                                               vias
+25/0 to 50/0           9 to 23 nm              the grid's via stacks from M2 to M5 on the
+                                               edge rails, at the M5 straps (every 5.4 um)
+=====================  ======================  ==========================================
+
+The top's LEF does not show these shapes, so a chip-level router reads the block as clear
+up to its edge. The cause is the floorplan: the rows reach the die's edges.
+
+We tried it at the top (commit b925f4d): the floorplan removed the rows in the first and
+last 0.27 um of the die, two of 1,233, and the top's floorplan database then had no
+special-net shape past the die, against 197 M5 strap ends, 197 M3 pads of the via stacks
+and the two edge rails on M1 and M2 before.
+But the top no longer closed. Its placement came out differently (setup -83.0 ps after
+global placement, against -27.9), and the final stage read -157.0 ps at SS, on the path
+from ``u_input.beat_data[163]`` at the west pins to ``u_input.low_beat[163]`` in the
+strip's far half, 353 um apart against 313 um before, through 35 buffers; the repair after
+routing was taken back as worse than its start. We stopped that run before sign-off and
+took the change back (commit 0220bf3). The tile would need the same change at its north
+edge, at the cost of its northmost row, since its outline goal leaves it no height to grow.
+Both stay open.
+
+To see the check pass, a GDS of one cell with one M1 box inside a 10 x 5 um outline and its
+LEF passed with exit 0, and the same cell with the box moved 9 nm south failed with
+``FAULT blk2 GDS layer 19/0: 1 pieces outside the outline, up to 9 nm south`` and exit 1
+(scratch files, not in the repository). On the abstracts of f971b51 it failed on the top's
+M9 pins, as the integration notes had listed.
+
 Run handoff-f971b51
 ===================
 

@@ -19,15 +19,15 @@ top-753a600,bic_top,cts,-84.2,-28054,1.7,,,123673,,tree from the clk pin balance
 top-753a600,bic_top,route,-84.3,,1.5,5,6830,,,global route 5 edges over; detailed route stops at 6830 violations at the tiles' M5 pins (M6 shorts inside the abstract)
 top-fa359e2,bic_top,route,-62.3,,0.9,0,9228,,,macros on the row and M4 grid; tile abstract cleared 0.06 um round its pins; 14346 hold buffers
 top-4555267,bic_top,final,-60.4,,2.5,0,0,,,abstract cleared 0.08 um: no router violation; memory clock buffers four levels up; chains end on strip flops; ECO stage
-top-945379d,bic_top,final,-8.3,-9.6,4.4,0,0,,,network and sequencer RTL, derated synthesis estimate, port bands; sign-off read -15.1 ps setup and +3.6 ps hold
+top-945379d,bic_top,final,-8.3,-9.6,4.4,0,0,,,"network and sequencer RTL, derated synthesis estimate, port bands; sign-off read -15.1 ps setup and +3.6 ps hold"
 top-97d219e,bic_top,final,18.1,0,6.3,0,0,,,west band 40 um; ECO aims 12 ps above the clock; result not repeated after the packed arrays resynthesized
-top-e875acd,bic_top,final,-32.4,-2588,1.2,0,0,125531,,packed arrays, memory clocks three levels up, load strobe in the east band, tap read select over two cycles
+top-e875acd,bic_top,final,-32.4,-2588,1.2,0,0,125531,,"packed arrays, memory clocks three levels up, load strobe in the east band, tap read select over two cycles"
 tile-e875acd,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: 24 pass; mutants control 10 of 20 open; coverage 100% lines and branches
 top-w2c,bic_top,final,-3.3,-3.3,4.5,0,0,,,working tree after af4d1d6: output gate enable on registered state and register-file M5 straps; sign-off timing read -8.8 ps setup (2 endpoints) and hold pass
 top-w2a,bic_top,final,-0.2,-0.2,5.0,0,0,,,top-w2c with repair's price of period at 20; sign-off timing read -12.7 ps setup (7 endpoints); drop analysis 2.96% VDD and a pass on VSS
 top-w2b,bic_top,final,15.9,0,4.0,0,0,,,top-w2a with high repair effort; sign-off timing passed every mode and corner: setup +21.3 ps and hold +4.4 ps; same layout as commit 7ff5bb9
 top-w3a,bic_top,final,-134.5,,0.8,0,0,,,top-w2b with a clock gate on each memory clock pin left where the placer put it: 220 ps from gate to pin
-top-w3,bic_top,final,12.7,0,2.3,0,0,,,gates beside the memory pins, buffer one level higher; sign-off timing +12.6 ps setup and +3.0 ps hold; drop 1.31% VDD and 1.14% VSS; power 72.0 mW full load and 5.23 mW idle; same layout as commit 936ac3f
+top-w3,bic_top,final,12.7,0,2.3,0,0,,,"gates beside the memory pins, buffer one level higher; sign-off timing +12.6 ps setup and +3.0 ps hold; drop 1.31% VDD and 1.14% VSS; power 72.0 mW full load and 5.23 mW idle; same layout as commit 936ac3f"
 tile-eb7029a,bic_tile,signoff,13.2,0,7.2,,0,4027,27217,whole run: SIGNOFF PASS; mutants 29 of 30 and control 18 of 20; coverage 100% lines and branches; drop 0.22%
 top-936ac3f,bic_top,signoff,12.6,0,3.0,0,0,,,whole run in 141 minutes: 28 checks pass; clocks fails on port register skew 37.1 ps against 34 ps; drop 1.31% VDD and 1.14% VSS; DRC on 368 of 1836 windows passes
 top-p1,bic_top,final,-100.3,,1.6,0,0,,,output gate one level higher; design repair on global-route wires took setup from -45 to -563 ps and repair stopped at -165 ps; not committed
@@ -52,3 +52,11 @@ top-release-f971b51,bic_top,signoff,6.2,0,4.9,,0,,153275,make release from a sec
 handoff-f971b51,both,handoff,,,,,,,,make handoff in the checkout of tile-f971b51: 20 views and manifest in 3 min; tree dirty only by the redrawn top picture
 tile-release-cbb1e2e,bic_tile,signoff,16.9,0,4.3,,0,,27412,release run after the plain run's record was committed (layout of f971b51 copied into a clean checkout of cbb1e2e): SIGNOFF FAIL on mutants only (control 10 of 20); record passed
 top-release-cbb1e2e,bic_top,signoff,6.2,0,4.9,,0,,153275,release run after the plain run's record was committed (layouts of f971b51 in a clean checkout of cbb1e2e): SIGNOFF FAIL on levels only (the tile's release report); record and every other check passed
+tile-7982abe,bic_tile,signoff,16.9,0,4.3,,0,,27412,make signoff from a clean checkout of 7982abe (tile views for the top from the final stage's SPEF): SIGNOFF PASS; same tile DEF as f971b51
+top-7982abe,bic_top,signoff,7.3,,7.6,,0,,,make signoff of 7982abe: the top built with the new tile views (slacks of the flow's final stage); sign-off stopped after its ir check with clocks failed (port register skew 57.4 ps against 34; clock slew 204 ps at TT against 60); change taken back in ce7651b
+top-b925f4d,bic_top,final,-157.0,,3.8,,,,,clean checkout of b925f4d (rows kept off the top's north and south edges): final stage -157.0 ps at SS on u_input.beat_data to low_beat; stopped before sign-off; change taken back in 0220bf3
+tile-ce7651b,bic_tile,signoff,16.9,0,4.3,,0,,27412,make signoff from a clean checkout of ce7651b (release 1.1): SIGNOFF PASS; every figure as tile-f971b51
+top-ce7651b,bic_top,signoff,6.2,0,4.9,,0,,153275,make signoff from a clean checkout of ce7651b (release 1.1; M9 power pins cut back to the die): SIGNOFF PASS; every figure as top-f971b51; bench 23.6 s
+tile-release-ce7651b,bic_tile,signoff,16.9,0,4.3,,0,,27412,make release from a second clean checkout of ce7651b: SIGNOFF FAIL on mutants only (control 10 of 20 by the main bench; bar 14); record passed
+top-release-ce7651b,bic_top,signoff,6.2,0,4.9,,0,,153275,make release from a second clean checkout of ce7651b: SIGNOFF FAIL on levels only (the tile's release report); record and every other check passed
+handoff-ce7651b,both,handoff,,,,,,,,make handoff (156 s) and make handoff-check (265 s) in the checkout of tile-ce7651b: 20 views; check fails on the top's reset models (36 to 56 ps) and on the GDS of both levels past the outline
