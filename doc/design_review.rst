@@ -400,5 +400,44 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        at most the 8 ps between tile pins.
      - Specification, section Clock plan, and the own flat clock check.
 
+   * - R32
+     - The top's M9 power straps, which are its ``VDD`` and ``VSS`` pins,
+       reached 9 nm past its north and south edges in the LEF and the GDS,
+       and the hand-off had no check of its shapes against the outline.
+     - medium
+     - The floorplan cuts each strap and pin shape of the pin layer back to
+       the die after the grid is built (commit ab52a55), and ``make
+       handoff-check`` now compares every LEF shape and the GDS of each
+       level with its outline. The top's LEF lies inside. Its GDS still
+       reaches up to 23 nm past the north and south edges on 13 layers, and
+       the tile's at its north edge, because rows run up to those edges. A
+       floorplan without the edge rows (commit b925f4d) left the top 157 ps
+       short of setup and was taken back, so this stays open.
+     - ``make handoff-check`` in run handoff-ce7651b: the top's LEF passes,
+       the GDS of both levels and the tile's LEF fail (listed).
+   * - R33
+     - The tile's timing views for the top came from the router's
+       extraction, whose clock-to-output reads 1 to 4 ps slower at FF than
+       sign-off's parasitics, so the top's hold at the tile outputs could
+       read better than it is.
+     - medium
+     - Timed on the top of f971b51, the paths from the tile outputs keep
+       +16.3 ps of hold at FF with these views and +16.8 ps with views from
+       the final stage's parasitics, so no miss was hidden. Views from the
+       final stage's parasitics (commit 7982abe) changed the top's clock tree
+       enough to fail sign-off's port register skew (57.4 ps against 34) and
+       clock slew, and were taken back. The flat own check, which reads each
+       tile copy's own SPEF, stays the check of the tile outputs' hold.
+     - runs/release_ce7651b.rst (attempts taken back); flat timing own
+       check on the layouts of ce7651b.
+   * - R34
+     - The top's closure depends on where the placer puts the input beat
+       registers' loads in the far half of the strip. Each of the two
+       changes above moved that placement, and with it setup or the clock
+       tree, by tens of ps.
+     - medium
+     - No fix in this release. Listed as a weakness in the README.
+     - Runs of 7982abe and b925f4d in runs/release_ce7651b.rst.
+
 Changes to the architecture get the same review, and their findings are
 added to this table.

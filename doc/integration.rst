@@ -51,7 +51,8 @@ the driving cell. The top's models time through the tile's model of the
 same corner and the memories' typical views. The models' delays are
 nominal, so the level above must put the 5% cell derates on the block's
 instance, as the top's SDC does for the tile. The record of the hand-off
-run compares every model with its level's own timing at the ports.
+run compares every model with its level's own timing at the ports,
+and every LEF shape and the GDS of each level with its outline.
 
 ASAP7 has one set of extraction rules, so one SPEF of each level serves
 SS (maximum RC), TT and FF (minimum RC), as in sign-off, and the corners
@@ -100,14 +101,14 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    393.3 ps  308.4 ps  262.1 ps  top-f971b51
-mean arrival at the registers, pclk         75.7 ps   55.0 ps   44.4 ps   top-f971b51
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-f971b51
+mean arrival at the top's registers, clk    393.3 ps  308.4 ps  262.1 ps  top-ce7651b
+mean arrival at the registers, pclk         75.7 ps   55.0 ps   44.4 ps   top-ce7651b
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-ce7651b
 insertion to any register, both levels      450.7 ps  n/a       304.3 ps  own flat check
 skew over both levels (limit 120 ps)        110.7 ps  n/a       78.8 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layouts of commit f971b51,
+The flat figures are from the own check on the layouts of commit ce7651b,
 with early and late arrivals and their 5% derates. The memories' clock
 pins are reached 341.6 to 461.7 ps after the ``clk`` pin at SS.
 
@@ -146,7 +147,7 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-28.8 ps of the mean at the worst corner, against 34 ps (run top-f971b51).
+28.8 ps of the mean at the worst corner, against 34 ps (run top-ce7651b).
 
 Scan
 ====
@@ -207,7 +208,7 @@ traffic).
    * - strip's standard cells
      - 59.42 mW
      - 4.46 mW
-     - top-f971b51, idle power run of the same layout
+     - top-ce7651b, idle power run of the same layout
    * - of them, the strip's clock network
      - 8.28 mW
      - 2.44 mW
@@ -219,7 +220,7 @@ traffic).
    * - sixteen tiles
      - 220.32 mW (13.77 each)
      - 15.43 mW (0.96 each)
-     - tile-f971b51, idle power run of the same layout
+     - tile-ce7651b, idle power run of the same layout
    * - of them, the tiles' clock networks
      - 27.18 mW
      - 7.09 mW
@@ -241,8 +242,8 @@ netlists. The tile's full-load figure comes from its own testbench's
 replay of lane 13, the busiest copy in the sustained workload, so the
 block's figure counts every tile at the busiest tile's power.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-f971b51) and
-1.009% (7.07 mV) at the top (run top-f971b51), against 0.3% and 2.2%.
+The static drop is 0.205% (1.44 mV) in the tile (run tile-ce7651b) and
+1.009% (7.07 mV) at the top (run top-ce7651b), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -256,17 +257,24 @@ Known limitations
    * - SRAM timing views typical only
      - Paths to and from the memories are estimates, derated by 10% either
        way. The top's worst setup slack is +6.2 ps at SS (run
-       top-f971b51).
+       top-ce7651b).
    * - DRC on drawn windows
      - Sign-off's DRC deck runs on the windows the command draws, not on
        the whole top.
    * - Glitch power
      - Power comes from a simulation without cell delays.
-   * - Power pins past the outline
-     - The top's vertical M9 straps, which are its ``VDD`` and ``VSS``
-       pins, reach 9 nm past the north and south edges of the outline
-       (LEF rectangles from -0.009 to 332.919 um against a height of
-       332.910 um).
+   * - Mask data past the outline
+     - The top's LEF lies inside its outline, and so do its M9 power pins
+       since release 1.1. Its GDS reaches up to 23 nm past the north and
+       south edges, on 13 layers, because its rows run up to those edges:
+       the cells of the first and last rows and their M1 and M2 rails (up
+       to 22 nm), and the grid's via stacks from M2 to M5 on the edge rails,
+       at each M5 strap (up to 23 nm on M5). The LEF does not show these
+       shapes. Keep the chip's own shapes at least 23 nm plus the layer's
+       spacing from the block's north and south edges, and do not abut the
+       block there. The tile's GDS and LEF reach 9 to 23 nm past its north
+       edge in the same way, inside the top. ``make handoff-check`` fails on
+       both (run handoff-ce7651b).
    * - Memories without layout
      - The ten memory cells of the top's GDS are empty, because the kit
        ships no layout for them. Their LEF and timing views come from the
@@ -274,7 +282,9 @@ Known limitations
    * - Timing models
      - The top's models read the setup of ``rst_n`` and ``presetn`` 36 to
        56 ps better than the layout (``make handoff-check`` on the views of
-       f971b51; every other port agrees within 3.9 ps). The layout has
+       ce7651b; every other port agrees within 3.9 ps), because the SDC
+       bounds them with a ``set_max_delay`` that ignores clock latency,
+       which a Liberty arc cannot carry. The layout has
        621.8 ps of slack on the worst reset path at SS. The models leave
        out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs

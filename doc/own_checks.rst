@@ -133,9 +133,10 @@ Results
 =======
 
 ``make own-checks`` inside ``make signoff`` from a clean checkout of commit
-f971b51, on the layouts of the whole runs ``tile-f971b51`` and
-``top-f971b51`` and the idle power runs of the same layouts (``--only
-power`` on the bench's idle run at each level). The top's idle run counted
+ce7651b, on the layouts of the whole runs ``tile-ce7651b`` and
+``top-ce7651b`` and the idle power runs of the same layouts (``--only
+power`` on the bench's idle run at each level). Every figure below came out
+as at commit f971b51, whose layouts differ only in the top's power pins. The top's idle run counted
 each tile at the tile's full-load figure, and the ratio check replaces it
 with the tile's own idle figure for each copy, as it does for such a run.
 

@@ -1,8 +1,8 @@
 ===========
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the first hand-off of the beat-interference canceller
+Release 1.1 is the second hand-off of the beat-interference canceller
 ``bic_top``, the block that cleans the equalized spectra of both sidebands
 of a twin-SSB receiver in three cancellation passes. It is one hard block
 on ASAP7 at 1.47 GHz (0.680 ns), 530.928 x 332.910 um, with sixteen hard
@@ -10,47 +10,56 @@ lane tiles ``bic_tile``, ten SRAM macros and the APB registers inside it.
 The integration notes describe how the chip places, clocks, resets, tests
 and powers it.
 
-The release is commit f971b51. **Both levels pass the sign-off command at
+The release is commit ce7651b. **Both levels pass the sign-off command at
 its normal bars, and both fail its release bars.** The tile's own
 testbench catches 10 of the 20 mutants of the control draw, under a bar of
-14, and the top fails its release because the tile's does. Release 1.0 is
-therefore not signed off at the release bars. The reasons are given under
-What is open.
+14, and the top fails its release only because the tile's does. Release
+1.1 is therefore not signed off at the release bars. The reasons are given
+under What is open.
+
+Changes from release 1.0
+========================
+
+Release 1.0 was commit f971b51. Release 1.1 has the same RTL, constraints,
+repair settings and layouts, with one change to the layout: the power
+straps and pins of each level's pin layer end at the die's edges, so the
+top's M9 power pins no longer reach 9 nm past its north and south edges.
+Each level's DEF is otherwise the same as in 1.0, and every sign-off
+figure came out the same. ``make handoff-check`` now also compares every
+LEF shape and the GDS of each level with the outline. Two more changes
+were tried and taken back, because the top then failed: the tile's timing
+views for the top written from sign-off's parasitics, and rows kept off
+the top's north and south edges. The run record "Whole runs of commit
+ce7651b" describes both.
 
 Runs
 ====
 
-Each run started from a clean checkout of commit f971b51, on 15 cores,
+Each run started from a clean checkout of commit ce7651b, on 15 cores,
 with six threads for the layout and six jobs for the sign-off command.
 ``make signoff`` and ``make release`` ran side by side in two checkouts.
 Both built the same layouts (the DEF of each level has the same checksum).
-``make handoff`` ran in the first checkout after its layouts were built.
+``make handoff`` and ``make handoff-check`` ran in the first checkout after
+its runs.
 
-==========================  =============================  ============
-run                         verdict                        wall time
-==========================  =============================  ============
-``make signoff``            every step ran                 2 h 07 min
-``tile-f971b51``            SIGNOFF PASS                   471 s
-``top-f971b51``             SIGNOFF PASS                   5,700 s
-``make release``            failed steps (exit 2)          2 h 07 min
-``tile-release-f971b51``    SIGNOFF FAIL: mutants, record  469 s
-``top-release-f971b51``     SIGNOFF FAIL: levels, record   5,727 s
-``make handoff``            20 views and the manifest      2 min 58 s
-==========================  =============================  ============
+==============================  ===============================  ============
+run                             verdict                          wall time
+==============================  ===============================  ============
+``make signoff``                every step ran                   2 h 08 min
+``tile-ce7651b``                SIGNOFF PASS                     453 s
+``top-ce7651b``                 SIGNOFF PASS                     5,663 s
+``make release``                failed steps (exit 2)            2 h 10 min
+``tile-release-ce7651b``        SIGNOFF FAIL: mutants            450 s
+``top-release-ce7651b``         SIGNOFF FAIL: levels             5,819 s
+``make handoff``                20 views and the manifest        156 s
+``make handoff-check``          fails (listed below)             265 s
+==============================  ===============================  ============
 
-Each ``make`` includes the layout of both levels from synthesis (706 s),
+Each ``make`` includes the layout of both levels from synthesis (742 s),
 and ``make signoff`` and ``make release`` also the idle power runs and the
-own checks, which passed in both. The run record "Whole runs of commit
-f971b51" gives the report lines.
-
-The release run compares its figures with the committed record of the
-last plain run. It ran beside the plain run, so the record still held the
-figures of the runs ``tile-23ab2d9`` and ``top-40a9a80``, and its record
-check failed on the figures that this release's changes moved (the tile's
-new bench, its power, and the top's slack after the new repair margins).
-That failure comes from the order of the two runs and not from the design.
-The misses of substance are the tile's control mutants and, through them,
-the top's ``levels`` check.
+own checks, which passed in both. The release runs' record checks passed:
+they compare with the committed record of the plain runs of f971b51, and
+the figures did not move.
 
 Targets and results
 ===================
@@ -87,22 +96,26 @@ What is open
   outside its cycles. Our traces show no difference at the tile's pins in
   any cycle that the specification defines, while the command's search
   finds one from unconstrained inputs. The verification document lists
-  each survivor with its reason.
-- The top's release run fails on ``levels`` because of the tile, and both
-  release runs on ``record``, because they ran beside the plain runs and
-  compared with the previous record. Run again on the same layouts after
-  the record was committed (runs ``tile-release-cbb1e2e`` and
-  ``top-release-cbb1e2e``), both pass ``record``, the tile fails only on
-  its control mutants and the top only on ``levels``.
+  each survivor with its reason. The top's release run fails on
+  ``levels`` because of the tile, and passes every other check.
+- The GDS of both levels reaches up to 23 nm past the outline where rows
+  run up to the die's edge: the top's north and south edges and the
+  tile's north edge. The top's LEF lies inside its outline. Keeping the
+  rows off those edges left the top 157 ps short of setup, and was taken
+  back.
 - The top's hand-off models read the reset inputs' setup 36 to 56 ps
   better than its layout. Every other port agrees within 3.9 ps.
+- The top's closure depends on the placement of the input beat registers'
+  loads: both changes that were taken back moved it by tens of ps.
+- The tile's timing views for the top come from the layout tool's
+  extraction, which reads the tile's clock-to-output 1 to 4 ps slower at
+  FF than sign-off's parasitics; the paths from the tile outputs keep
+  16 ps of hold either way.
 - The top's control mutants are caught at exactly their bar, 14 of 20.
 - The memories have typical timing views only, so paths through them are
   estimates, and their GDS cells are empty.
-- The top's M9 power pins reach 9 nm past its outline.
 - The repair on the routed layout aims 9 and 8 ps high for the gap
-  between the layout tool's extraction and sign-off's, and the tile's
-  timing views for the top come from that extraction.
+  between the layout tool's extraction and sign-off's.
 - The flat setup slack over both levels is +2.4 ps at SS.
 - DRC runs on the windows that the command draws, not on the whole top.
 
