@@ -87,10 +87,10 @@ Open, and weaknesses found on the way:
   aims 9 ps (setup) and 8 ps (hold) high. One endpoint's gap was 9.13 ps on the measured layout.
 - The flat setup slack is +2.4 ps at SS with the derived repair margins, thinner than before (+7.6 ps).
 - The tile's timing views for the top come from the layout tool's extraction, not sign-off's, and read the tile's
-  clock-to-output 1 to 4 ps slower at FF. On the top of f971b51, the released layout but for its power pins, the paths from the tile outputs keep +16.3 ps of hold
-  at FF with them and +16.8 ps with views from sign-off's parasitics. Building the top with the latter (commit
-  7982abe) changed its clock tree and failed sign-off's port register skew (57.4 ps against 34) and clock slew, so
-  it was taken back (runs/release_ce7651b.rst).
+  clock-to-output 1 to 4 ps slower at FF. On the top of f971b51, the released layout but for its power pins, the
+  paths from the tile outputs keep +16.3 ps of hold at FF with them and +16.8 ps with views from sign-off's
+  parasitics. Building the top with the latter (commit 7982abe) changed its clock tree and failed sign-off's port
+  register skew (57.4 ps against 34) and clock slew, so it was taken back (runs/release_ce7651b.rst).
 - The top's closure depends on the placement of the input beat registers' loads in the far half of the strip:
   each of the two changes tried for this release moved it by tens of ps (the views above, and rows kept off the
   north and south edges, which left -157 ps of setup).
