@@ -15,8 +15,10 @@ Run handoff-ce7651b
 checkout of commit ce7651b that ``make signoff`` used, after its runs (manifest run
 ``handoff-ce7651b``, clean tree). The views took 156 s and the check 265 s. The check's first
 try stopped at once, because its timing rules did not create their folder and the parallel
-make reached them first; with the folder made by hand it ran through (the rules make it
-since commit 40b54cd).
+make reached them first; with the folder made by hand it ran through. The rules make it
+since commit 40b54cd, which ran the whole check from an empty build folder on the same views
+and layouts (``make handoff-check -j 2 THREADS=1 BUILD=scratch HANDOFF_VIEWS=...
+HANDOFF_LAYOUTS=...``) in 276 s, with the same 36 FAULT lines and exit 2.
 
 The layouts are those of f971b51 but for the top's power pins, whose M9 straps and pin
 shapes now end at the die's edges (commit ab52a55). The port comparison gives the same
