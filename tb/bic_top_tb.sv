@@ -261,6 +261,7 @@ module bic_top_tb;
   bit access_waiting_at_reset;
   longint pclk_edges_at_reset;
   longint pulse_pclk_edges;
+  bit cut_write_answered [int];
 
   initial begin
     access_waiting_at_reset = 1'b0;
@@ -1515,8 +1516,8 @@ module bic_top_tb;
       fail($sformatf("tap read across a reset gave 0x%h", data));
     end
 
-    // The waiting access ends on the pclk edge after rst_n falls, seen here one edge later
-    if (clk_reset && !apb_reset && apb_end_time > reset_start_time + 2.0 * pclk_period_ns) begin
+    // The waiting access ends on the second pclk edge after rst_n falls, seen here one edge later
+    if (clk_reset && !apb_reset && apb_end_time > reset_start_time + 3.0 * pclk_period_ns) begin
       fail($sformatf("tap read ended %0.2f ns after rst_n fell", apb_end_time - reset_start_time));
     end
   endtask
@@ -1803,10 +1804,15 @@ module bic_top_tb;
     if (pulse_pclk_edges != 0) begin
       fail($sformatf("%0d pclk edges inside the short rst_n", pulse_pclk_edges));
     end
-    if (error !== 1'b1) begin
-      fail("tap write waiting across a short rst_n ended without pslverr");
+
+    // A write whose acknowledge the pclk half had already taken completes with OKAY on the first pclk edge
+    // after the pin falls, seen here one edge later. Any other ends with pslverr on the second.
+    cut_write_answered[index] = error === 1'b0;
+    if (error !== 1'b1 && apb_end_time > reset_start_time + 2.0 * pclk_period_ns) begin
+      fail($sformatf("tap write waiting across a short rst_n ended without pslverr %0.2f ns after it fell",
+                     apb_end_time - reset_start_time));
     end
-    if (apb_end_time > reset_start_time + 2.0 * pclk_period_ns) begin
+    if (apb_end_time > reset_start_time + 3.0 * pclk_period_ns) begin
       fail($sformatf("tap write ended %0.2f ns after the short rst_n fell", apb_end_time - reset_start_time));
     end
     wait_status_ready();
@@ -1870,9 +1876,13 @@ module bic_top_tb;
       if (stored !== {8'd0, taps[cut_words[i]]} && stored !== {8'd0, ~taps[cut_words[i]]}) begin
         fail($sformatf("tap word 0x%h read 0x%h after a write cut by rst_n", cut_words[i], stored));
       end
+      if (cut_write_answered[cut_words[i]] && stored !== {8'd0, ~taps[cut_words[i]]}) begin
+        fail($sformatf("tap word 0x%h read 0x%h after its cut write completed with OKAY", cut_words[i], stored));
+      end
       landed_count = landed_count + int'(stored === {8'd0, ~taps[cut_words[i]]});
     end
-    $display("tap writes cut by a short rst_n that reached the table: %0d of 15", landed_count);
+    $display("tap writes cut by a short rst_n that reached the table: %0d of 15, %0d of them answered OKAY",
+             landed_count, cut_write_answered.sum() with (int'(item)));
     if (!pclk_forced) begin
       set_pclk_period(PCLK_SPECIFIED_NS);
     end
