@@ -34,7 +34,7 @@ step unit make unit
 # lock, design, bench, coverage and mutants on the frozen RTL
 step signoff-function-bic_top signoff run signoff/bic_top.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci-bic_top-function
-step signoff-function-bic_tile signoff run signoff/bic_tile.toml --only lock,design,coverage \
+step signoff-function-bic_tile signoff run signoff/bic_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci-bic_tile-function
 
 # both levels at full size, with the layout checks, early sign-off and equivalence
