@@ -13,7 +13,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Every scan flop shifts and every clock gate is open in this mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# It is left free in this mode, so its paths to every scan flop and every clock gate's test enable are timed
+# at the shift clock, for setup and for hold.
 
 source [file join [file dirname [info script]] bic_tile_ports.sdc]

@@ -19,7 +19,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 
-# Every scan flop shifts and every clock gate is open in this mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# It is left free in this mode, so its paths to every scan flop and every clock gate's test enable are timed
+# at the shift clock, for setup and for hold.
 
 source [file join [file dirname [info script]] bic_top_ports.sdc]
