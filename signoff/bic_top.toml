@@ -76,6 +76,11 @@ workload = "$workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# Memory power for the static drop (integration notes, Power): 3 mW for each 64x256 SRAM and
+# 2 mW for each 64x64 register file
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0
+
 # APB bits that the register map leaves unused
 [[allow]]
 what = "constant_output"
