@@ -11,6 +11,12 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Extra hold margin on the level's listed input ports, for the rounds only
+if {[info exists eco_input_hold_extra]} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_extra}] [get_ports $eco_input_hold_ports]
+    report_worst_slack -min -digits 1
+}
+
 # Repair rounds
 if {$eco_rounds > 0} {
     source $::env(ECO_HOOK)

@@ -94,6 +94,12 @@ set top_layer M7
 set eco_rounds 6
 set eco_hold_margin 8
 set eco_setup_margin 9
+# The streaming inputs' hold paths end at registers whose clock sign-off reads up to 16 ps later than the
+# router's extraction, against about 6 ps at the ports' reference register, so the rounds read them up to
+# 14.1 ps better (in_data[234] on the layout of commit 3f929db: +11.9 ps in the rounds, -2.2 ps at FF in
+# sign-off). The rounds give those ports 10 ps more hold margin.
+set eco_input_hold_extra 10
+set eco_input_hold_ports {in_valid in_first in_data[*] out_ready}
 # Hold buffers on paths within 22 ps of setup come out where hold keeps 15 ps without them
 set eco_trim_setup_limit 22
 set eco_trim_hold_limit 15
