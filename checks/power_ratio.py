@@ -1,8 +1,11 @@
-"""Idle power against full-load power of the whole block, from sign-off runs on the same layouts.
+"""Idle standard-cell power against full-load standard-cell power of the whole block, from sign-off runs on the
+same layouts.
 
-The top's power check counts each tile copy with the power of the tile's whole sign-off run, or with nothing
-when that run has not passed. The top's own part is the rest. Each level's own part is taken at full load and
-idle from runs on the same stretches of the bench, and the block is the top's part plus the tile copies.
+The top's power check counts its macros apart: each tile copy with the power of the tile's whole sign-off run,
+and each memory with its view's power plus the fixed figure that the configuration gives it for the static drop.
+The top's own standard cells are the rest. Each level's cells are taken at full load and idle from runs on the
+same stretches of the bench, and the block is the top's own cells plus the tile copies. The memories are
+printed apart and left out of the ratio.
 """
 
 import argparse
@@ -38,6 +41,8 @@ def main():
         tile_idle = reports.load(arguments.tile_idle)
         top_full = reports.figure(workload, arguments.workload, "power_mw", "power")
         top_idle = reports.figure(idle, arguments.idle, "power_mw", "power")
+        macros_full = reports.figure(workload, arguments.workload, "macro_power_mw", "power")
+        macros_idle = reports.figure(idle, arguments.idle, "macro_power_mw", "power")
         tile_counted = reports.figure(tile_run, arguments.tile_run, "power_mw", "power")
         tile_full = reports.figure(tile_workload, arguments.tile_workload, "power_mw", "power")
         tile_rest = reports.figure(tile_idle, arguments.tile_idle, "power_mw", "power")
@@ -53,8 +58,10 @@ def main():
             print("FAIL %s: the %s runs read different layouts (%s)" % (name, level, " ".join(differ) or "no common layout file"))
             sys.exit(1)
 
-    own_full = top_full - (TILE_COPIES * tile_counted if tiles_counted(workload) else 0.0)
-    own_idle = top_idle - (TILE_COPIES * tile_counted if tiles_counted(idle) else 0.0)
+    own_full = top_full - macros_full
+    own_idle = top_idle - macros_idle
+    memories_full = macros_full - (TILE_COPIES * tile_counted if tiles_counted(workload) else 0.0)
+    memories_idle = macros_idle - (TILE_COPIES * tile_counted if tiles_counted(idle) else 0.0)
     if own_full <= 0 or tile_full <= 0 or own_idle < 0:
         print("FAIL %s: top's own part %.3f mW at full load and %.3f mW idle, tile %.3f mW at full load"
               % (name, own_full, own_idle, tile_full))
@@ -63,7 +70,8 @@ def main():
     block_full = own_full + TILE_COPIES * tile_full
     block_idle = own_idle + TILE_COPIES * tile_rest
     ratio = block_idle / block_full
-    print("top's own part: full load %.3f mW (%s), idle %.3f mW (%s)" % (own_full, arguments.workload, own_idle, arguments.idle))
+    print("top's own cells: full load %.3f mW (%s), idle %.3f mW (%s)" % (own_full, arguments.workload, own_idle, arguments.idle))
+    print("memories, left out: full load %.3f mW, idle %.3f mW" % (memories_full, memories_idle))
     print("tile: full load %.3f mW (%s), idle %.3f mW (%s), %d copies"
           % (tile_full, arguments.tile_workload, tile_rest, arguments.tile_idle, TILE_COPIES))
     print("FIGURE block_full_power_mw %.3f" % block_full)

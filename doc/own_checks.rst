@@ -3,10 +3,11 @@ Onaga-SSBI own checks
 ==========================
 
 The sign-off command judges most targets of both levels. The checks here
-cover the rest: scan shift through every chain, the four-state reset, the
-share of gated flops and of SLVT cells, the idle power ratio, the split of
-the static drop between the levels, and timing and clock insertion across
-the hierarchy. Each one is a script under ``checks/`` with a make target in
+cover the rest: scan shift through every chain, the four-state reset,
+reset-domain crossings, the timing of the scan enable in the shift mode,
+the share of gated flops and of SLVT cells, the idle power ratio, the split
+of the static drop between the levels, and timing and clock insertion
+across the hierarchy. Each one is a script under ``checks/`` with a make target in
 ``tools/checks.mk``, prints its figures as ``FIGURE name value`` and ends
 with ``PASS name`` or ``FAIL name`` and the reason. A check that can't run
 (a missing file, tool or report section, a line it can't read, a crash or
@@ -50,6 +51,28 @@ Checks
        never from the release of ``presetn`` on. ``in_ready`` is low until
        the sixth ``pclk`` edge after the later release, the earliest edge
        at which the bundle's request can rise, and does rise later.
+   * - ``check-reset-domains-bic_top`` (``reset_domains.py``)
+     - The top's synthesized netlist, with each cell's pins read from the
+       kit's Liberty. A register, clock gate or macro belongs to the clock
+       port that its clock pin traces back to through buffers, inverters
+       and the clock pins of clock gates. The reset pins are then followed
+       forward: ``rst_n`` and ``presetn`` carry themselves, a gate's output
+       carries all that its inputs carry, and a flop's output carries what
+       its set and reset pins carry, so a flop without them stops the
+       trace. Clock gate and macro outputs carry nothing. The check reads
+       structure only. It does not see inside the tiles and memories, nor
+       a reset that a flop of the wrong clock has sampled, nor the cells
+       that layout adds.
+     - ``clk`` owns ``rst_n`` and ``pclk`` owns ``presetn``. No register or
+       clock gate takes the other domain's pin at its set or reset, nor at
+       its data, scan or enable inputs, and no macro at any input but its
+       clocks. The stages of the two cross-domain reset synchronizers in
+       ``u_reset_ctrl`` may take it at their set and reset, and at their
+       data only from each other. The flop that samples each synchronizer
+       on the destination clock may take it at its data. Every name that
+       the make rule lists matches flops, each of which does take the other
+       domain's pin, and every register, clock gate and macro traces to
+       exactly one clock port.
    * - ``check-gating-bic_tile``, ``check-gating-bic_top``
        (``clock_gating.py``)
      - Each flop's clock pin in the synthesized netlist is traced back
@@ -72,10 +95,14 @@ Checks
        between the ``workload_from_ns`` and ``workload_to_ns`` that the run
        prints, and a second run of the power check on ``+test=idle``
        between ``idle_from_ns`` and ``idle_to_ns``. The layout files that
-       both reports list must have equal hashes. Each tile copy counts with
-       the power of a tile run on the same window: the tile's whole run at
-       full load, and its own idle run in the idle one.
-     - Idle at most 15% of full load.
+       both reports list must have equal hashes. The standard cells count:
+       the top's own part is ``power_mw`` less ``macro_power_mw``, which
+       holds the tiles and the memories, whose fixed figure for the static
+       drop would otherwise count as load. Each tile copy counts with the
+       power of a tile run on the same window: the tile's whole run at full
+       load, and its own idle run in the idle one. The memories are printed
+       apart.
+     - Idle standard-cell power at most 15% of full load.
    * - ``check-ir-bic_top`` (``ir_split.py``)
      - ``ir_drop_pct`` of both levels' sign-off reports.
      - Tile at most 0.3%, top at most 2.2%, sum at most 2.5%.
@@ -99,6 +126,20 @@ Checks
      - Setup and hold slack not negative at SS and FF; no loaded driver
        without parasitics; insertion from the ``clk`` pin to every
        register of both levels at most 650 ps, and skew at most 120 ps.
+   * - ``check-scan-enable-bic_tile``, ``check-scan-enable-bic_top``
+       (``scan_enable.tcl``, ``scan_enable.py``)
+     - OpenROAD's timer on the level's check views with its shift-mode
+       SDC as it stands, once at SS for setup and once at FF for hold, each
+       corner in a session of its own. Parasitics are chosen as for
+       ``check-clock-bic_top``, and at the top each tile is its Liberty
+       view. The endpoints are the ``SE`` pin of every scan flop and clock
+       gate and, at the top, the ``scan_en`` pin of every tile. One
+       ``find_timing_paths`` from ``scan_en`` gives the worst path to each
+       of them. An endpoint left without a timed path is listed with its
+       cause: a constant, a path without a check, a false path or disabled
+       arc, or no connection to ``scan_en``.
+     - Every endpoint has a timed path from ``scan_en`` at both corners,
+       and the worst slack from ``scan_en`` is not negative at either.
 
 Until commit 72c45d2 this check ran in sta 3.1.0, which keeps only the
 last of several ``read_spef`` of a corner: the top's nets and fifteen of
@@ -240,6 +281,13 @@ the hand-made reports in ``tests/cases/own_checks/``.
      - the RTL with ``out_valid``'s reset value taken out
      - ``FAIL reset_xprop: rtl-min: 471 samples with an unknown control
        output``
+   * - reset domains
+     - a gate-level case in which a ``pclk`` register takes the ``rst_n``
+       synchronizer's output with no ``pclk`` flop between, beside a twin
+       that has one and passes; the twin with a listed name that is not in
+       it
+     - ``FAIL reset_domains_rdc_bad: 1 violating cell in 1 register``;
+       ``listed u_other.* matches no flop``
    * - gated flops
      - the tile's netlist with every clock gate replaced by an unknown cell
      - ``FAIL clock_gating_bic_tile: 0.00% of 3926 flops gated``
@@ -257,3 +305,8 @@ the hand-made reports in ``tests/cases/own_checks/``.
        loaded drivers without parasitics
      - ``FAIL flat_timing: unread line in setup_slow.txt``; ``3 loaded
        drivers without parasitics at slow``
+   * - scan enable
+     - the tile's shift SDC with ``scan_en`` held at 1 by a second SDC
+       that sources it and adds ``set_case_analysis``
+     - ``FAIL scan_enable_bic_tile: 3956 of 3956 endpoints without a timed
+       setup path at slow (3956 held at 1)``
