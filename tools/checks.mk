@@ -69,6 +69,24 @@ check-xprop-bic_top: $(CHECK_MODELS)
 	$(PYTHON) checks/reset_xprop.py judge $(foreach view,rtl netlist,$(foreach run,min held,$(view)-$(run)=$(XPROP)/$(view)-$(run).log)) \
 	  | tee $(XPROP)/result.txt
 
+# ---- reset-domain crossings, synthesized netlist ----
+
+# Each clock owns one reset pin. The other domain's pin may reach only the listed synchronizers, and from
+# there only the flop of the destination clock that samples each one.
+RESET_DOMAINS := clk=rst_n pclk=presetn
+RESET_SYNCHRONIZERS := u_reset_ctrl.u_clk_rst_in_pclk.* u_reset_ctrl.u_pclk_rst_in_clk.*
+RESET_SAMPLERS := u_reset_ctrl.clk_rst_in_pclk_n u_reset_ctrl.pclk_rst_in_clk_n
+reset_rules = $(foreach pair,$(RESET_DOMAINS),--domain $(pair)) \
+  $(foreach pattern,$(1),--synchronizer '$(pattern)') $(foreach pattern,$(2),--sampler '$(pattern)')
+
+check-reset-domains-bic_top:
+	@mkdir -p $(CHECKS)/bic_top
+	$(PYTHON) checks/reset_domains.py bic_top $(CHECK_SYNTH_bic_top) --liberty $(SLOW_LIBS) \
+	  --macro-liberty $(filter %.lib,$(bic_top_MACRO_SLOW)) $(call reset_rules,$(RESET_SYNCHRONIZERS),$(RESET_SAMPLERS)) \
+	  | tee $(CHECKS)/bic_top/reset_domains.txt
+
+.PHONY: check-reset-domains-bic_top
+
 # ---- clock gating and threshold mix ----
 
 check-gating-bic_tile:
@@ -140,10 +158,45 @@ check-clock-bic_top: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST) tools/flat_timer
 	done
 	$(PYTHON) checks/flat_timing.py $(FLAT) $(FLAT_ESTIMATE) | tee $(FLAT)/result.txt
 
+# ---- scan enable in the shift mode ----
+
+# The shift SDC at SS for setup and at FF for hold, each corner a session of its own as sign-off runs them, on
+# the same parasitics as the flat timing check. At the top the tiles are their Liberty views.
+SCAN_ENABLE_SDC_bic_tile ?= constraints/bic_tile_shift.sdc
+SCAN_ENABLE_SDC_bic_top ?= constraints/bic_top_shift.sdc
+scan_enable_tree = $(if $(findstring /place/,$(CHECK_DEF_$(1))),0,1)
+
+# Timing sessions of one level's check views, both corners at once: level, SDC, report folder
+SCAN_ENABLE_THREADS := $(shell expr $(CHECK_THREADS) / 2)
+define scan_enable_run
+rm -rf $(3); mkdir -p $(3); started=""; for corner in slow fast; do \
+  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; macros="$($(1)_MACRO_SLOW)"; \
+  else libs="$(FAST_LIBS)"; macros="$($(1)_MACRO_FAST)"; fi; \
+  LEVEL=$(1) CORNER=$$corner LIBS="$$libs" MACRO_LIBS="$$macros" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+    NETLIST=$(CHECKS)/$(1)/views/$(1).v SPEF=$(call flat_spef,$(1)) SDC=$(2) REPORT=$(3) \
+    CLOCK_TREE_BUILT=$(call scan_enable_tree,$(1)) RUN="$(CHECK_DEF_$(1))" \
+    $(CHECK_TIMEOUT) $(OPENROAD) -threads $(SCAN_ENABLE_THREADS) -no_splash -exit checks/scan_enable.tcl \
+    > $(3)/$$corner.log 2>&1 & started="$$started $$!:$$corner"; \
+done; failed=0; for run in $$started; do \
+  wait $${run%%:*} || { grep -v WARNING $(3)/$${run#*:}.log | tail -5; failed=1; }; \
+done; [ $$failed = 0 ]
+endef
+
+check-scan-enable-bic_tile: $(TILE_CHECK_NETLIST) checks/scan_enable.tcl checks/scan_enable.py
+	$(call scan_enable_run,bic_tile,$(SCAN_ENABLE_SDC_bic_tile),$(CHECKS)/bic_tile/scan_enable)
+	$(PYTHON) checks/scan_enable.py bic_tile $(CHECKS)/bic_tile/scan_enable | tee $(CHECKS)/bic_tile/scan_enable/result.txt
+
+check-scan-enable-bic_top: $(TOP_CHECK_NETLIST) checks/scan_enable.tcl checks/scan_enable.py
+	$(call scan_enable_run,bic_top,$(SCAN_ENABLE_SDC_bic_top),$(CHECKS)/bic_top/scan_enable)
+	$(PYTHON) checks/scan_enable.py bic_top $(CHECKS)/bic_top/scan_enable | tee $(CHECKS)/bic_top/scan_enable/result.txt
+
+.PHONY: check-scan-enable-bic_tile check-scan-enable-bic_top
+
 # ---- all of them ----
 
 OWN_CHECKS := check-scan-bic_tile check-scan-bic_top check-xprop-bic_top check-gating-bic_tile check-gating-bic_top \
-  check-slvt-bic_tile check-slvt-bic_top check-utilization-bic_tile check-clock-bic_top check-power-bic_top check-ir-bic_top
+  check-slvt-bic_tile check-slvt-bic_top check-utilization-bic_tile check-clock-bic_top check-power-bic_top check-ir-bic_top \
+  check-reset-domains-bic_top check-scan-enable-bic_tile check-scan-enable-bic_top
 
 # Every check runs, whatever the others give; the summary fails if any of them failed. The sub-make reads
 # this file too where the main Makefile does not include it.
@@ -226,6 +279,26 @@ test-own-checks: $(TILE_CHECK_NETLIST) $(CHECK_MODELS)
 	printf 'run broken\ntiles 16\nunannotated 3 clkbuf_0_clk/Y\n' > $(CHECK_TESTS)/flat/run_slow.txt
 	! $(PYTHON) checks/flat_timing.py $(CHECK_TESTS)/flat > $(CHECK_TESTS)/flat_bare.txt
 	grep -H '^FAIL flat_timing: 3 loaded drivers without parasitics at slow' $(CHECK_TESTS)/flat_bare.txt
+
+	# a pclk register that takes rst_n straight from its synchronizer, beside a twin with a pclk flop between;
+	# then the twin with a listed name that is not in it
+	$(PYTHON) checks/reset_domains.py rdc_good $(CHECK_CASES)/rdc_good.v --liberty $(SLOW_LIBS) \
+	  $(call reset_rules,u_sync.*,rst_in_pclk_n)
+	! $(PYTHON) checks/reset_domains.py rdc_bad $(CHECK_CASES)/rdc_bad.v --liberty $(SLOW_LIBS) \
+	  $(call reset_rules,u_sync.*,rst_in_pclk_n) > $(CHECK_TESTS)/reset_domains.txt
+	grep -H '^FAIL reset_domains_rdc_bad: 1 violating cell in 1 register' $(CHECK_TESTS)/reset_domains.txt
+	! $(PYTHON) checks/reset_domains.py rdc_good $(CHECK_CASES)/rdc_good.v --liberty $(SLOW_LIBS) \
+	  $(call reset_rules,u_sync.*,rst_in_pclk_n u_other.*) > $(CHECK_TESTS)/reset_domains_unlisted.txt
+	grep -H '^FAIL reset_domains_rdc_good: listed u_other.\* matches no flop' $(CHECK_TESTS)/reset_domains_unlisted.txt
+
+	# the tile's scan enable held high in the shift mode
+	@mkdir -p $(CHECK_TESTS)/scan_enable
+	printf 'source $(SCAN_ENABLE_SDC_bic_tile)\nset_case_analysis 1 [get_ports scan_en]\n' \
+	  > $(CHECK_TESTS)/scan_enable/held_high.sdc
+	$(call scan_enable_run,bic_tile,$(CHECK_TESTS)/scan_enable/held_high.sdc,$(CHECK_TESTS)/scan_enable/run)
+	! $(PYTHON) checks/scan_enable.py bic_tile $(CHECK_TESTS)/scan_enable/run > $(CHECK_TESTS)/scan_enable.txt
+	grep -H '^FAIL scan_enable_bic_tile: \([0-9]*\) of \1 endpoints without a timed setup path at slow (\1 held at 1)' \
+	  $(CHECK_TESTS)/scan_enable.txt
 	@echo "PASS test-own-checks: every check failed on its broken input"
 
 .PHONY: test-own-checks
