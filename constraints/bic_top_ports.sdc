@@ -55,7 +55,10 @@ set_max_delay -ignore_clock_latency 680 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB crossing, pclk to clk
-set pclk_to_clk [get_cells {*u_clk_side.u_request_sync.first_stage* *u_clk_side.command_*_q*}]
+# The bounds below end at the registers' data pins, so the scan enable and the scan chains into the same
+# registers keep the shift mode's own timing.
+set pclk_to_clk [get_pins -of_objects [get_cells {*u_clk_side.u_request_sync.first_stage* *u_clk_side.command_*_q*}] \
+    -filter "lib_pin_name == D"]
 # The request enters a two-stage synchronizer. The command fields are loaded a pclk cycle before the request
 # rises and held until the acknowledge returns, and the clk side captures them two clk cycles after the
 # synchronized request at the earliest, so one clk period bounds both.
@@ -64,8 +67,9 @@ set_max_delay -ignore_clock_latency 680 -from [get_clocks pclk] -to $pclk_to_clk
 set_false_path -hold -from [get_clocks pclk] -to $pclk_to_clk
 
 # APB crossing, clk to pclk
-set clk_to_pclk [get_cells {*u_pclk_side.u_acknowledge_sync.first_stage* *u_pclk_side.u_clk_up_sync.first_stage*
-    *u_pclk_side.u_ready_sync.first_stage* *u_pclk_side.prdata_q* *u_pclk_side.pslverr_q*}]
+set clk_to_pclk [get_pins -of_objects [get_cells {*u_pclk_side.u_acknowledge_sync.first_stage*
+    *u_pclk_side.u_clk_up_sync.first_stage* *u_pclk_side.u_ready_sync.first_stage* *u_pclk_side.prdata_q*
+    *u_pclk_side.pslverr_q*}] -filter "lib_pin_name == D"]
 # Acknowledge, the clk side's start-up flag and the datapath's ready flag enter two-stage synchronizers. The
 # response is loaded a clk cycle before the acknowledge rises and held until the next command, and the pclk side
 # takes it into prdata and pslverr two pclk cycles later at the earliest, so one clk period bounds them.
