@@ -36,13 +36,13 @@ file                   use
 ``LEVEL.v``            routed netlist with the scan chains, for gate-level
                        simulation, equivalence and LVS
 ``LEVEL.spef``         parasitics of the routed level, for flat timing of the chip
-``LEVEL_func.sdc``     constraints of the functional mode
-``LEVEL_shift.sdc``    constraints of the scan shift mode
-``LEVEL_ports.sdc``    port budgets of both modes, sourced by the two files above
+``LEVEL_MODE_CC.sdc``  constraints of one mode (``func`` or ``shift``) at corner
+                       ``CC``, in plain SDC that needs no other file
 ``manifest.json``      checksum, commit and source layout of every file above
 =====================  ==========================================================
 
-``LEVEL`` is ``bic_tile`` or ``bic_top``. The tile's files are there
+``LEVEL`` is ``bic_tile`` or ``bic_top``, and ``CC`` is ``SS``, ``TT`` or
+``FF``. The tile's files are there
 because the top's models and netlist name it, and a flat timing run of the
 chip reads the tile's netlist and SPEF once for each of the sixteen copies.
 Each timing model is written from the routed, extracted layout in a
@@ -130,6 +130,12 @@ Port timing
 The external delays count from the mean clock arrival at the block's
 registers, not from the edge at the clock pin. The minimum external delay
 is zero for every port, and hold at the ports is checked against it.
+Sign-off takes the register nearest the mean as each clock's reference
+pin. The delivered SDC files give the delays from the edge at the clock
+pin instead, with that register's arrival at the file's corner written in.
+Each input delay is the budget plus the arrival and each output delay the
+budget minus it, the late arrival for ``-max`` and the early one for
+``-min``, and a comment names the register and both arrivals.
 
 ================================================  ========  ========  =================
 ports                                             clock     external  left in the block

@@ -29,7 +29,8 @@ PURPOSE = {
     "lib": "timing model at the ports",
     "spef": "parasitics of the routed level, for flat timing and the level's own checks",
     "v": "routed netlist with scan chains, without fill and tap cells",
-    "sdc": "constraints",
+    "sdc": "constraints of one mode at one corner, standing alone: plain SDC, with the port budgets' clock "
+           "reference written in as that corner's arrival at the reference register",
 }
 
 
@@ -152,7 +153,9 @@ def main():
         if kind == "spef":
             entry["corner"] = "SS max RC, TT and FF min RC: one extraction serves all three"
         if kind == "sdc":
-            entry["mode"] = variant if variant != "ports" else "ports of both modes, sourced by each mode's file"
+            mode, corner = variant.rsplit("_", 1)
+            entry["mode"] = mode
+            entry["corner"] = f"{corner} ({CORNERS[corner]})"
         if kind == "lib" and level in through:
             entry["times_through"] = through[level]
         if kind == "gds":
