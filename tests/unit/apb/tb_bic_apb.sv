@@ -19,7 +19,7 @@ module tb_bic_apb;
   localparam int LOCAL_WAITS = 0;
   localparam int BUNDLE_WAITS = 14;
   localparam realtime CONFIG_WINDOW = 100.0;
-  localparam realtime READY_AFTER_RELEASE = 10 * PCLK_PERIOD;
+  localparam realtime READY_AFTER_RELEASE = 11 * PCLK_PERIOD;
 
   localparam int HANG_LIMIT = 200;
   localparam int TAP_LATENCY_FAST = 8;
@@ -1016,26 +1016,36 @@ module tb_bic_apb;
     check(tap_requests == requests + 2, "tap requests across presetn");
   endtask
 
-  // presetn arriving on the clk edge after a tap command was captured: the
-  // access must not start, since the APB side is already being reset
+  // presetn around a tap command's capture. The clk half takes presetn on the
+  // first clk edge after the pin falls. A command captured on that edge must
+  // not start, since the APB side is already being reset, and one captured
+  // on the edge before it starts and runs to tap_ack.
   task automatic test_presetn_at_capture();
     logic [31:0] read_data;
     logic        error;
     int          waits;
     int          requests;
 
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 8; i++) begin
       requests = tap_requests;
       fork
         apb_transfer(1'b1, tap_address(valid_tap_index()), $urandom(), read_data, error, waits);
         begin
-          @(posedge u_apb.u_clk_side.captured);
-          #(CLK_PERIOD * (0.2 + 0.2 * i));
+          if (i < 4) begin
+            @(posedge u_apb.u_clk_side.request_seen);
+          end else begin
+            @(posedge u_apb.u_clk_side.captured);
+          end
+          #(CLK_PERIOD * (0.2 + 0.2 * (i % 4)));
           pulse_reset(RESET_PCLK, PRESETN_MIN);
         end
       join
       check(error === 1'b1, "access across presetn ends with pslverr");
-      check(tap_requests == requests, "a tap access started after presetn");
+      if (i < 4) begin
+        check(tap_requests == requests, "a tap access started after presetn");
+      end else begin
+        check(tap_requests == requests + 1, "a tap access captured before presetn did not start");
+      end
       next_pclk();
       wait_ready();
     end

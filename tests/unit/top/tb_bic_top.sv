@@ -134,6 +134,11 @@ module tb_bic_top;
     apb_access(1'b1, 13'h000, settings[1], read_data, error);
     apb_access(1'b1, 13'h004, settings[2], read_data, error);
 
+    // clk-side accesses wait for STATUS[0]
+    do begin
+      apb_access(1'b0, 13'h00C, 32'h0, read_data, error);
+    end while (read_data[0] !== 1'b1);
+
     // a tap write to the idle bank and its read-back (bank 1, sideband r, G, subcarrier 37)
     apb_access(1'b1, 13'h1000 + 13'(4 * 10'h3A5), 32'h00ABC123, read_data, error);
     if (error) begin
