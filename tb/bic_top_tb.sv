@@ -19,7 +19,7 @@ module bic_top_tb;
   localparam int CROSSING_CLK_CYCLES = 5;
 
   // STATUS[0] rises by this pclk edge after the later reset pin
-  localparam int STATUS_PCLK_EDGES = 10;
+  localparam int STATUS_PCLK_EDGES = 11;
 
   // The strip's schedule repeats every 128 cycles, and a pair's last decision write in its third
   // pass comes 16 + 2 * 128 + 99 cycles after its take
