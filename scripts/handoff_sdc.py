@@ -95,6 +95,29 @@ def words(command):
     return found
 
 
+def object_query(text):
+    """True for [get_* {names}], with -of_objects taking such a query and -filter a quoted expression."""
+    if not (text.startswith("[") and text.endswith("]") and balanced(text[1:-1])):
+        return False
+    parts = re.findall(r'"[^"$\[\]]*"|\{[^${}]*\}|\[.*\]|\S+', text[1:-1], re.S)
+    if not parts or parts[0] not in ("get_ports", "get_pins", "get_cells", "get_clocks", "get_nets", "get_lib_cells"):
+        return False
+    index = 1
+    names = 0
+    while index < len(parts):
+        part = parts[index]
+        if part == "-of_objects" and index + 1 < len(parts) and object_query(parts[index + 1]):
+            index += 2
+        elif part == "-filter" and index + 1 < len(parts) and re.fullmatch(r'"[^"$\[\]]*"', parts[index + 1]):
+            index += 2
+        elif re.fullmatch(r"\{[^${}]*\}", part, re.S):
+            names += 1
+            index += 1
+        else:
+            return False
+    return names == 1 or "-of_objects" in parts
+
+
 def one_line(value):
     """An object list on one line; whitespace inside braces only separates names."""
     return re.sub(r"\s+", " ", value)
@@ -169,8 +192,8 @@ class Writer:
                 "# output, subtracts the late arrival, and each -min delay the early one.",
             ]
             return
-        if not re.fullmatch(r"\[(get_ports|get_pins|get_cells|get_clocks|get_nets|get_lib_cells) \{[^${}]*\}\]",
-                            value, re.S):
+        value = value.replace("\\\n", " ")
+        if not object_query(value):
             raise Unplain(f"set {name} to something other than one object query: {value}")
         self.variables[name] = one_line(value)
 
