@@ -21,8 +21,9 @@ and depend on no input in the same cycle.
 =================  =====  ===  ======  =====  ==========================================
 port               width  dir  domain  edge   content
 =================  =====  ===  ======  =====  ==========================================
-``clk``            1      in   n/a     south  datapath clock, 1.47 GHz (0.680 ns)
-``pclk``           1      in   n/a     south  APB clock, 100 MHz, asynchronous to ``clk``
+``clk``            1      in   n/a     south  datapath clock, at most 1.47 GHz (0.680 ns)
+``pclk``           1      in   n/a     south  APB clock, at most 100 MHz, asynchronous
+                                              to and slower than ``clk``
 ``rst_n``          1      in   async   south  datapath reset, active low
 ``presetn``        1      in   async   south  APB reset, active low
 ``scan_en``        1      in   n/a     south  scan shift enable
@@ -115,9 +116,13 @@ pair are allowed.
 
 ``in_ready`` is low in each of these cases:
 
-* ``rst_n`` is asserted, or the ``clk`` domain has not yet left reset (the
-  strip and all tiles leave reset in the same cycle)
-* ``presetn`` is asserted
+* ``rst_n`` is asserted, from the third ``clk`` edge after it falls (the
+  fourth when it falls right at an edge), or the ``clk`` domain has not yet
+  left reset (the strip and all tiles leave reset in the same cycle). A beat
+  taken on an earlier edge is discarded with its pair.
+* ``presetn`` is asserted, from the fourth ``clk`` edge after it falls (the
+  fifth when it falls right at an edge). A beat taken on an earlier edge is
+  kept and processed.
 * after a reset of either domain, until the APB registers have been sent
   again and received in the ``clk`` domain (``STATUS[0]`` reads 1 from then
   on)
@@ -159,9 +164,10 @@ Pairs leave in the order in which their beat 0 was accepted. A discarded
 partial pair produces no output.
 
 A beat with ``out_first`` always starts a new pair, so a receiver discards
-whatever it holds of an unfinished pair when one arrives. After ``rst_n``
-the pair that was leaving may end short, and the next beat that leaves
-carries ``out_first`` and starts a whole pair.
+whatever it holds of an unfinished pair when one arrives. The output goes
+on for a few ``clk`` edges after ``rst_n`` falls (section Resets gives the
+count), so a pair that is leaving may end short. The next beat that leaves
+after those edges carries ``out_first`` and starts a whole pair.
 
 Buffering
 =========
@@ -174,9 +180,9 @@ leave.
 
 When all eight buffers are taken, ``in_ready`` stays low until one is
 freed. With ``out_ready`` held low, finished pairs wait in their buffers,
-the pairs already in their passes complete, no new pair starts, and input
-stops once the buffers are full. Nothing is dropped, and the stream
-resumes in order when ``out_ready`` rises.
+waiting pairs still start and run their passes, and input stops once the
+buffers are full. Nothing is dropped, and the stream resumes in order when
+``out_ready`` rises.
 
 APB
 ===
@@ -297,7 +303,7 @@ correct and the testbench must accept both.
    * - Access to ``BUSY``, ``LATENCY`` or ``TAP`` while ``STATUS[0]`` is 0, including during a ``clk``-domain reset
      - ``apb_pslverr`` in the first access cycle. The access never hangs.
    * - Such an access already waiting for the ``clk`` domain when ``rst_n`` is asserted
-     - It ends with ``apb_pslverr``. A tap write ended this way may or may not have reached the table.
+     - It ends with ``apb_pslverr``, unless the ``pclk`` half has already taken the ``clk`` domain's acknowledge, when it completes with its response on the next ``pclk`` edge. A tap write ended with ``apb_pslverr`` may or may not have reached the table.
    * - Access to ``LEAK``, ``SHIFT``, ``BANK`` or ``STATUS`` during a ``clk``-domain reset
      - Completes normally. The values are sent to the ``clk`` domain after it leaves reset.
    * - ``in_first`` on a beat in the middle of a pair
@@ -318,13 +324,21 @@ Resets
 Either may be asserted alone at any time, including in the middle of a
 pair or of an APB transfer. At the ports this means:
 
-* ``rst_n`` discards every pair in the block. ``out_valid`` is low until a
-  new pair is ready to leave, and ``in_ready`` stays low until the
-  configuration has been received again. The input then waits for
-  ``in_first``.
-* While ``presetn`` is asserted, ``in_ready`` is low and the APB port takes
-  no transfer. Pairs already in the block finish and leave with the values
-  they latched, and a partly received pair continues where it stopped.
+* ``rst_n`` discards every pair in the block. For five ``clk`` edges after
+  ``rst_n`` falls (six when it falls right at an edge) the output goes on as
+  before, so a pair may start or end short there. ``out_valid`` is then low
+  until a new pair is ready to leave, and ``in_ready`` is low from the edge
+  given under Input stream until the configuration has been received
+  again. The input then waits for ``in_first``.
+* While ``presetn`` is asserted, ``in_ready`` is low from the edge given
+  under Input stream, and the APB port takes no transfer except a transfer
+  whose ``apb_pready`` is already high when ``presetn`` falls, which
+  completes on the next ``pclk`` edge with that response. A write to
+  ``LEAK``, ``SHIFT`` or ``BANK`` answered this way is then cleared by the
+  reset. A tap access that the ``clk`` domain took before the reset reached
+  it runs to its end, so such a tap write can reach the table although its
+  transfer ends with ``apb_pslverr``. Pairs already in the block finish and leave with the values they
+  latched, and a partly received pair continues where it stopped.
 * After ``presetn`` the registers hold their reset values and are sent to
   the ``clk`` domain, so new pairs use those values.
 

@@ -9,7 +9,11 @@ the cleaned subcarriers with their Gray 16-QAM decisions. It is built as two
 levels: ``bic_tile``, one lane of sixteen, hardened once and placed sixteen
 times, and ``bic_top``, the center strip with the cross-lane networks, the
 pass sequencer, ten SRAMs and the APB registers. Everything runs on ``clk`` at
-1.47 GHz (0.680 ns) except the APB registers on ``pclk`` (100 MHz).
+up to 1.47 GHz (0.680 ns) except the APB registers on ``pclk``, which runs at
+up to 100 MHz and slower than ``clk``. Figures given in ns, such as the
+crossing window and the time to ``STATUS[0]`` after a reset, hold at those
+two rates. At slower clocks they follow from the periods as derived where
+they are given.
 
 This document is the reference for the RTL, the reference model
 (``model/``) and the testbench. Where they disagree, this document wins and
@@ -598,9 +602,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are asynchronous at the pin. Each enters a reset synchronizer with
-asynchronous assertion and synchronous release in its own domain, and each is
-also synchronized into the other domain the same way, to clear that
-domain's half of the APB handshake. The ``clk``-domain reset then runs
+asynchronous assertion and synchronous release in its own domain. Each is
+also carried into the other domain by a synchronizer of the same kind and
+one more flop of that domain's clock, which clears and releases that
+domain's half of the APB handshake on its own clock edges. The ``clk``-domain reset then runs
 through a reset pipeline to every tile and strip unit as a synchronous
 reset. The local reset forces every clock gate open, so gated flops see it.
 
@@ -613,7 +618,12 @@ Reset behaviour
 ``bic_reset_ctrl`` holds four reset synchronizers. Each one clears its two
 flops as soon as its pin falls and releases its output on the second edge of
 its clock after the pin rises, or on the third when the first flop resolves
-late.
+late. The two that carry a pin into the other domain drive one more flop of
+their clock, so ``clk_rst_in_pclk_n`` and ``pclk_rst_in_clk_n`` fall on the
+first edge of their clock after the pin falls (the second when it falls
+right at an edge) and rise one edge after their synchronizer releases. No
+register of either APB half sees the other domain's pin change between its
+own clock edges.
 
 =====================  ========  ===========  ======================================
 output                 clock     pin          clears
@@ -643,14 +653,17 @@ pipeline and one for the clock gates. We assume that the pipeline from
 sequencer's RTL has to keep to that. With the pin held this long every
 pipeline stage is in reset at the same time, and every clock gate, which the
 local reset forces open, passes at least one edge to its registers while
-they see the reset. The pin needs no ``pclk`` edge. ``clk_rst_in_pclk_n``
-falls with the pin and stays low until the second ``pclk`` edge after the
-pin rises, so a pulse of 7 ``clk`` periods that falls between two ``pclk``
-edges still clears the ``pclk`` half on the next edge.
+they see the reset. The pin needs no ``pclk`` edge. Its synchronizer in the
+``pclk`` domain falls with the pin and stays low until the second ``pclk``
+edge after the pin rises, so the flop behind it takes even a pulse of 7
+``clk`` periods that falls between two ``pclk`` edges, and
+``clk_rst_in_pclk_n`` then holds the ``pclk`` half in reset for at least one
+``pclk`` period.
 
 The ``pclk`` domain has no reset pipeline, so ``presetn`` needs the
-synchronizer and one more cycle. ``pclk_rst_in_clk_n`` falls with the pin,
-which holds the ``clk`` half in reset for the whole pulse.
+synchronizer and one more cycle. ``pclk_rst_in_clk_n`` falls on the first
+``clk`` edge after the pin falls and rises after the pulse, so it holds the
+``clk`` half in reset for the whole pulse.
 
 Each reset alone
 ----------------
@@ -665,13 +678,16 @@ copies ``cfg_*``                 0, 8 and 0 until the bundle       0, 8 and 0 un
                                  arrives                           arrives
 ``cfg_ready``, ``STATUS[0]``     low until the bundle arrives      low until the bundle arrives
 APB access, ``pclk`` registers   answered as usual                 waits for the end of the reset
-APB access, ``clk`` side         ``apb_pslverr`` at once           ``apb_pslverr`` after the reset
+                                                                   unless already answered
+APB access, ``clk`` side         ``apb_pslverr`` at once, or on    ``apb_pslverr`` after the reset
+                                 the second ``pclk`` edge when     unless already answered
+                                 already waiting (below)
 tap access at the sequencer      dropped with the sequencer        runs to ``tap_ack``, and the
                                                                    result is dropped
 tap table                        kept                              kept
 ===============================  ================================  ================================
 
-The sequencer keeps ``in_ready`` low while ``cfg_ready`` is low, so input
+The input stage keeps ``in_ready`` low while ``cfg_ready`` is low, so input
 waits in both cases until the bundle has arrived.
 
 After either reset the registers are sent to the ``clk`` domain again as the
@@ -679,10 +695,14 @@ configuration bundle (section APB crossing), so the datapath never runs on
 values that APB no longer reads back. After ``rst_n`` alone the bundle
 carries the programmed values, after ``presetn`` the reset values.
 
-A ``clk``-side access that is waiting for the handshake when either reset is
-asserted ends with ``apb_pslverr`` on the next ``pclk`` edge. The reset
-clears the command and the ready flag together, and the waiting transfer is
-decoded again and finds the ``clk`` side not ready. A tap write ended this
+A ``clk``-side access that is waiting for the handshake when ``rst_n`` alone
+is asserted ends with ``apb_pslverr`` on the second ``pclk`` edge after the
+pin falls (the third when it falls right at an edge). ``clk_rst_in_pclk_n``
+clears the command and the ready flag together on the first, and the
+waiting transfer is decoded again and finds the ``clk`` side not ready. An
+access whose acknowledge the ``pclk`` half has already taken before that
+first edge is answered on it with its response, as if the pin had fallen
+after it. A tap write ended this
 way may or may not have reached the table, because the sequencer may have
 taken it before the reset.
 
@@ -711,7 +731,12 @@ the bundle's request rises                    ``pclk`` edge 6   ``pclk`` edge 7
 ``STATUS[0]`` reads 1                         ``pclk`` edge 8   ``pclk`` edge 10
 ============================================  ================  =================
 
-``STATUS[0]`` is therefore 1 at most 100 ns after the later pin rises.
+The ``clk`` rows hold when ``rst_n`` rises last and the ``pclk`` rows when
+``presetn`` does. When the other pin rises last, its extra flop adds one
+edge to each row of the other domain, so the ``clk`` half leaves reset on
+``clk`` edge 3 after ``presetn`` and ``STATUS[0]`` reads 1 by ``pclk``
+edge 11 after ``rst_n``. ``STATUS[0]`` is therefore 1 at most 11 ``pclk``
+periods (110 ns) after the later pin rises.
 After ``presetn`` alone the ``clk`` half also waits for a tap access that the
 sequencer is still running, and the figures grow by the time the sequencer
 takes to acknowledge it.
@@ -814,14 +839,14 @@ write, and a pair that starts within it may use the old or the new value.
 Wait states
 -----------
 
-=====================================  ===================================
-access                                 wait states
-=====================================  ===================================
-``pclk`` registers, refused at decode  0
-``BUSY``, ``LATENCY``                  at most 7
-``TAP``                                at most 6 + ceil((6 + L) t / T)
-``clk`` side, behind a bundle          up to 14 more
-=====================================  ===================================
+==================================================================  ===================================
+access                                                              wait states
+==================================================================  ===================================
+``pclk`` registers, and every error but a tap write to a busy bank  0
+``BUSY``, ``LATENCY``                                               at most 6 + ceil(6 t / T)
+``TAP``                                                             at most 6 + ceil((6 + L) t / T)
+``clk`` side, behind a bundle                                       up to 14 more
+==================================================================  ===================================
 
 An access is behind a bundle when it comes right after a configuration
 write or right after ``STATUS[0]`` rises.
@@ -833,9 +858,11 @@ and ``T`` are the ``clk`` and ``pclk`` periods. The ``clk`` half answers
 ``LATENCY``. The access then takes 4 wait states, plus one for every
 started ``pclk`` period of that answer, one more if the acknowledge's
 synchronizer resolves late and one more if the previous command's release
-was late. At 0.680 ns and 10 ns a tap access with ``L`` up to 8 has at most
-7 wait states. With the channel free and no late synchronizer, ``BUSY`` and
-``LATENCY`` take 5.
+was late. ``L`` is at most 19 for a tap read and 26 for a tap write, when
+the request meets the tap port's longest run of taken cycles (127 to 12).
+At 0.680 ns and 10 ns ``BUSY`` and ``LATENCY`` therefore have at most 7 wait
+states, a tap read at most 8 and a tap write at most 9. With the channel
+free and no late synchronizer, ``BUSY`` and ``LATENCY`` take 5.
 
 Right after a configuration write the access may first wait for the bundle
 in flight and for one more bundle queued by a later write, each a round trip
@@ -847,16 +874,16 @@ Reset of the channel
 --------------------
 
 The two halves do not leave reset together. The ``clk`` half is released
-about two ``clk`` periods after the pin and the ``pclk`` half two ``pclk``
-periods after it, so a request that the ``pclk`` half left high can still be
+two or three ``clk`` periods after the pin and the ``pclk`` half two or
+three ``pclk`` periods after it, so a request that the ``pclk`` half left high can still be
 high when the ``clk`` half starts. To avoid taking it for a new one,
 the ``clk`` half waits two cycles after its reset for the request
 synchronizer to fill, because a cleared synchronizer reads low whatever the
 request is. It then waits for the request to read low and for the tap port
 to be idle, and only then raises ``clk_up``. The ``pclk`` half sends nothing
 before it sees ``clk_up``, and it always sends the bundle first. This holds
-for any order and distance of the two releases. It needs only one ``clk``
-edge between a pin falling and the ``pclk`` half's release, so that the
+for any order and distance of the two releases. It needs only two ``clk``
+edges between a pin falling and the ``pclk`` half's release, so that the
 ``clk`` half has cleared ``clk_up`` by then, which the two synchronizer
 cycles of ``pclk`` give many times over.
 
@@ -866,9 +893,10 @@ cleared ready flag and ends with ``apb_pslverr`` on the next edge, and
 ``apb_pready`` never hangs.
 
 ``tap_req`` is cleared by ``clk_rst_n`` alone. ``presetn`` alone never
-withdraws a tap access that the sequencer has not acknowledged, and a
-command captured on the ``clk`` edge before ``presetn`` arrives does not
-start. ``tap_write``, ``tap_index`` and ``tap_wdata`` are valid only while
+withdraws a tap access that the sequencer has not acknowledged. The
+``clk`` half takes ``presetn`` on the first ``clk`` edge after the pin
+falls, so a command captured on that edge does not start, and one
+captured on the edge before it starts and runs to ``tap_ack``. ``tap_write``, ``tap_index`` and ``tap_wdata`` are valid only while
 ``tap_req`` is high, and they do not change while it is.
 
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers.
@@ -1295,6 +1323,17 @@ output ports go the other way: the router's timer counts an output delay
 from the early clock arrival at its reference register, while sign-off
 takes the late one, so the rounds read those ports up to 56 ps worse
 than sign-off and repair them more than needed.
+
+The streaming inputs go the other way, by more than the margin. On the top
+of commit 3f929db the rounds read the hold of ``in_data[234]`` 14.1 ps
+better than sign-off (+11.9 against -2.2 ps at FF), because sign-off's
+extraction reads the input beat registers' clock up to 16 ps later than
+the router's, against about 6 ps at the ports' reference register. The
+rounds therefore lower the minimum input delay of ``in_valid``,
+``in_first``, ``in_data`` and ``out_ready`` by 10 ps more, 18 ps of margin
+in all, for the rounds only. On the layout of commit 7c6cdc4 no path from
+those ports is among the five worst hold paths at FF, the fifth of which
+keeps 4.8 ps.
 
 Targets
 =======

@@ -93,9 +93,11 @@ write, the specification's crossing window.
 The APB side checks the specification's figures: no wait states for the
 ``pclk`` registers and for accesses refused at decode (two more when the
 setup edge meets the end of ``presetn``), at most ``6 + ceil(6t/T) + 14``
-for ``BUSY`` and ``LATENCY``, ``STATUS[0]`` within ten ``pclk`` edges of the
-later reset pin, and a ``clk``-side access that a ``rst_n`` catches waiting
-ends on the next ``pclk`` edge with ``apb_pslverr``. ``in_ready`` must stay
+for ``BUSY`` and ``LATENCY``, ``STATUS[0]`` within eleven ``pclk`` edges of
+the later reset pin, and a ``clk``-side access that a ``rst_n`` catches
+waiting ends on the second ``pclk`` edge with ``apb_pslverr``, or on the
+first with its response when the ``pclk`` half had already taken the
+acknowledge. A tap write answered that way must be found in the table. ``in_ready`` must stay
 low for five ``pclk`` periods after a reset, because the configuration
 cannot have crossed before that. Every access has a limit of 500 wait states
 and every wait for the stream a limit of 20,000 cycles, and a watchdog ends
