@@ -206,23 +206,26 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        or the configuration would not be sent again.
      - high
      - Each reset is also synchronized into the other domain, with
-       asynchronous assertion, and the specification's section Reset
-       behaviour gives the minimum length of each reset.
+       asynchronous assertion and one more flop of that domain's clock
+       (R35), and the specification's section Reset behaviour gives the
+       minimum length of each reset.
      - Bench runs reset_clk, reset_apb and reset_both at the minimum
        length, alone and together, in each cycle of a transfer between the
        clocks: passed. Bench run reset_short at the specified 10 ns
        ``pclk``, with fifteen tap writes each cut by a 7-cycle ``rst_n``
        that no ``pclk`` edge falls into, and two such pulses with no access
-       open; each write ends with ``apb_pslverr`` within two ``pclk``
-       periods and ``STATUS[0]`` returns: passed.
+       open; each write ends within three ``pclk`` periods, with
+       ``apb_pslverr`` or, where the ``pclk`` half had already taken the
+       acknowledge, with OKAY and the word in the table, and ``STATUS[0]``
+       returns: passed.
    * - R16
      - After ``rst_n`` alone the ``clk``-domain copies of the registers
        hold their reset values, and the first pair could run all three
        passes on them before the programmed values arrive.
      - high
      - ``in_ready`` stays low until the registers have been sent again and
-       received in the ``clk`` domain. Input also waits while ``presetn``
-       is asserted.
+       received in the ``clk`` domain. Input also waits from the fourth
+       ``clk`` edge after ``presetn`` falls until the bundle is back.
      - Bench runs reset_clk and reset_apb, checking ``in_ready`` and the
        first pair after the reset against the model: passed. Bench run
        reset_short, with a pair waiting at the input after ``rst_n`` alone
@@ -292,9 +295,13 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        although ``scan_en`` moves only in the shift mode at 10 ns, and
        they showed at -195 ps into every tile (run top-w1).
      - medium
-     - The layout no longer repairs them. The constraints keep them, and
-       the timing views and sign-off time them.
-     - Top's sign-off timing in both modes in run top-40a9a80: passed.
+     - The layout no longer repairs them. The functional mode holds
+       ``scan_en`` low, and the shift mode leaves it free, so sign-off
+       times its setup and hold against the 10 ns shift clock at SS and FF
+       at both levels. Until commit e4e1b11 the shift mode held it high and
+       no mode timed it.
+     - Own check check-scan-enable at both levels, and sign-off's shift
+       mode in runs tile-3f929db and top-7c6cdc4 (README).
    * - R23
      - The floorplan check found the second decision register file 0.2 um
        off the site grid.
@@ -438,6 +445,34 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - No fix in this release. Listed as a weakness in the README.
      - Runs of 7982abe and b925f4d in runs/release_ce7651b.rst.
+
+   * - R35
+     - ``clk_rst_in_pclk_n`` fell with ``rst_n`` and cleared the ``pclk``
+       half's synchronizers and handshake state between ``pclk`` edges.
+       ``pready_q``, ``pslverr_q``, ``prdata_q`` and the gate of
+       ``prdata_q`` sample functions of those flags, so a clear that landed
+       within the spread of their sampling instants could complete a
+       ``BUSY``, ``LATENCY`` or ``TAP`` read with OKAY and wrong data. The
+       ``clk`` half had the same pattern with ``presetn``. Zero-delay
+       simulation cannot show it, and sign-off's crossing check does not
+       judge reset-domain crossings.
+     - high
+     - Each cross-domain synchronizer drives one flop of the destination
+       clock (commit 26f280f), so each half is cleared and released on its
+       own clock's edges. A waiting access now ends one ``pclk`` edge
+       later, as the specification's Reset behaviour gives.
+     - Own check check-reset-domains-bic_top: fails on the netlist of the
+       old reset control (68 cells in 30 registers), passes on the new.
+       Top bench runs reset_clk and reset_short: passed.
+   * - R36
+     - The APB crossing bounds named whole registers, so with ``scan_en``
+       free in the shift mode they also bounded ``scan_en`` at the SE pins
+       of ``prdata_q`` and ``pslverr_q`` to 680 ps (-716.2 ps at SS) and
+       dropped its hold check there.
+     - medium
+     - The bounds end at the registers' D pins (commit 7c6cdc4).
+     - Own check check-scan-enable-bic_top, and sign-off's shift mode in
+       run top-7c6cdc4.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.
