@@ -194,8 +194,8 @@ at most 40 um apart for each rail, which is at least 14 x 9 sites per
 rail over the die. The static drop limit of 2.5% per rail counts from
 those bumps and is split as 0.3% inside a tile and 2.2% at the top. Drop
 above the bumps, in the package and the chip's grid, is outside it. The
-drop analysis takes 3 mW for each 64x256 SRAM and 2 mW for each 64x64
-register file, 28 mW in all.
+power and drop checks add 3 mW to each 64x256 SRAM and 2 mW to each 64x64
+register file over their views' own power, 28 mW in all.
 
 Power comes from sign-off's power check at TT (0.70 V, 25 C), which the
 command uses, with the activity of a simulation without cell delays, so
@@ -248,8 +248,12 @@ netlists. The tile's full-load figure comes from its own testbench's
 replay of lane 13, the busiest copy in the sustained workload, so the
 block's figure counts every tile at the busiest tile's power.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-ce7651b) and
-1.009% (7.07 mV) at the top (run top-ce7651b), against 0.3% and 2.2%.
+The static drop is 0.205% (1.44 mV) in the tile (run tile-3f929db) and
+1.60% (11.2 mV) on ``VDD`` and 1.19% on ``VSS`` at the top (run
+top-7c6cdc4, with the memories' 28 mW above), against 0.3% and 2.2%. The
+power table above is of the layouts of ce7651b, with the memories at their
+views' power alone; the top's run of 7c6cdc4 had not written its figures
+when this was committed.
 
 Known limitations
 =================

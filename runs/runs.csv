@@ -60,3 +60,8 @@ top-ce7651b,bic_top,signoff,6.2,0,4.9,,0,,153275,make signoff from a clean check
 tile-release-ce7651b,bic_tile,signoff,16.9,0,4.3,,0,,27412,make release from a second clean checkout of ce7651b: SIGNOFF FAIL on mutants only (control 10 of 20 by the main bench; bar 14); record passed
 top-release-ce7651b,bic_top,signoff,6.2,0,4.9,,0,,153275,make release from a second clean checkout of ce7651b: SIGNOFF FAIL on levels only (the tile's release report); record and every other check passed
 handoff-ce7651b,both,handoff,,,,,,,,make handoff (156 s) and make handoff-check (265 s) in the checkout of tile-ce7651b: 20 views; check fails on the top's reset models (36 to 56 ps) and on the GDS of both levels past the outline
+top-26f280f,bic_top,final,10.2,0,-2.2,,0,,,new machine; reset crossings through one flop of the destination clock; flow's final timing (sign-off's extraction): hold misses on four in_data paths at FF; not signed off
+top-81bf2f9,bic_top,final,10.0,0,1.0,,0,,,streaming inputs get 10 ps more hold margin in the routed repair rounds; flow's final timing; not signed off (the scan enable's crossing bounds were found next)
+tile-3f929db,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS; same DEF as f971b51; shift mode times scan_en (setup +8643.7 ps at SS); 1364 s with 4 jobs
+top-7c6cdc4,bic_top,final,1.3,0,2.6,,0,,,crossing bounds end at D pins; flow's final timing of the signed-off layout
+handoff-58afbed,both,handoff,,,,,,,,make handoff (1547 s) and make handoff-check (1182 s) on the layouts of 7c6cdc4: 26 views; SDC per level mode and corner reads alone; check fails on the top's reset models (61 to 142 ps) and the GDS past the outline

@@ -8,13 +8,13 @@ bic_tile,cell_area_um2,4048.5
 bic_tile,core_area_um2,5813.34
 bic_tile,die_area_um2,5829.67
 bic_tile,excepted_endpoints,0
-bic_tile,exceptions,2
+bic_tile,exceptions,1
 bic_tile,hold_slack_ns,0.004324
 bic_tile,period_ns,0.68
 bic_tile,power_mw,13.7698
 bic_tile,setup_slack_ns,0.016873
 bic_tile,synth_cells,24966
-bic_tile,timed_endpoints,16004
+bic_tile,timed_endpoints,19960
 bic_tile,wire_length_um,109794
 bic_top,bench_cycles_per_pair,96
 bic_top,bench_idle_from_ns,760.6

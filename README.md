@@ -6,50 +6,55 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**Release 1.1 is commit ce7651b**, the layout of release 1.0 (commit f971b51) with the top's M9 power pins cut
-back to its outline. **Both levels end in SIGNOFF PASS at the sign-off command's normal bars** (runs `tile-ce7651b`
-and `top-ce7651b`, `make signoff` from a clean checkout), and the own checks pass on the same layouts. **At the
-release bars neither level is signed off:** the tile's own testbench catches 10 of 20 of its control mutants under
-a bar of 14, and the top fails only on the tile's report (runs `tile-release-ce7651b` and `top-release-ce7651b`).
-The release note (doc/release.rst) gives the details, and the weaknesses are listed below.
+**The current layouts are those of commit 7c6cdc4**: the top laid out again for three repairs since release 1.1
+(commit ce7651b): the APB block's reset crossings, the scan enable timed in the shift mode, and the memories' power
+in the static drop. The tile's layout is unchanged (same DEF). **The tile ends in SIGNOFF PASS** at the sign-off
+command's normal bars (run `tile-3f929db`). **The top is not signed off:** run `top-7c6cdc4` ends in SIGNOFF FAIL
+on one check, the port register skew of `clk`, 49.9 ps at SS and 38.2 ps at TT against 34 ps, where the clock of
+the `in_ready` register arrives 49.9 ps after the mean of the 855 port registers; every other check of the run
+passes, setup and hold in both modes included. **The own flat timing check fails too**, with setup across the
+hierarchy at -0.6 ps and the clock skew over both levels at 124.7 ps (limit 120). Every other own check passes.
+The release bars were not run on these layouts. The weaknesses are listed below, and runs/signoff_7c6cdc4.rst
+holds the record.
 
-![bic_top, routed (commit ce7651b)](doc/images/bic_top.png)
+![bic_top, routed (commit 7c6cdc4)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-ce7651b` and `top-ce7651b` of commit ce7651b, unless the row names
-another source. The idle power and the own checks come from the same `make signoff` (power-only runs on the bench's
-idle run, and `make own-checks`). runs/release_ce7651b.rst holds the record. The layouts are those of release 1.0
-but for the top's power pins, and every figure below came out as in the runs of f971b51.
+Figures come from the whole sign-off runs `tile-3f929db` (the working tree of commit 3f929db, whose tile inputs
+are those of 7c6cdc4) and `top-7c6cdc4`, unless the row names another source. The idle power comes from
+power-only runs on the bench's idle run of the same layouts, and the own checks from `make own-checks` on them.
 
 | target | limit | result | run |
 |---|---|---|---|
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps | tile-ce7651b |
-| tile hold, FF | slack at least 0 | +4.3 ps | tile-ce7651b |
-| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-ce7651b |
-| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-ce7651b |
-| tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-ce7651b |
-| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-ce7651b |
-| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-ce7651b |
-| top setup, SS, 5% OCV | slack at least 0 | +6.2 ps | top-ce7651b |
-| top hold, FF | slack at least 0 | +4.9 ps | top-ce7651b |
-| top port register skew | at most 34 ps of the mean | 28.8 ps | top-ce7651b |
-| top static drop | at most 2.2% | 1.009%, each tile at 13.77 mW | top-ce7651b |
-| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-ce7651b |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 (also at the release bars) | top-ce7651b, top-release-ce7651b |
-| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-ce7651b |
-| bench time, twelve runs | 40 s budget; 25 s aimed | 23.6 s under a whole run's load (37.4 s before the bench was cut) | top-ce7651b |
-| flat timing over both levels | setup and hold at least 0 | setup +2.4 ps (SS), hold +18.3 ps (SS) and +5.0 ps (FF) | own check, layouts of ce7651b |
-| insertion, skew across levels | 650 ps, 120 ps | 450.7 ps and 110.7 ps at SS, early and late with derates | own check, layouts of ce7651b |
-| idle power | at most 15% of full load | 7.17%: 21.18 of 295.63 mW, the sixteen tiles included | own check on tile-ce7651b, top-ce7651b and their idle runs |
-| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.009% = 1.215% | own check |
-| SLVT share | at most 32% | 19.33% of all cells, tiles included | own check, layouts of ce7651b |
-| flops behind a clock gate | at least 95% | 97.91% of 83,418 | own check, synthesized netlists |
-| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-ce7651b |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 68,194 synthesized | tile-ce7651b, top-ce7651b |
+| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps (shift mode, scan enable timed: +8,643.7 ps) | tile-3f929db |
+| tile hold, FF | slack at least 0 | +4.3 ps | tile-3f929db |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-3f929db |
+| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-3f929db |
+| tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-ce7651b, same tile |
+| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-3f929db |
+| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-3f929db |
+| top setup, SS, 5% OCV | slack at least 0 | +1.3 ps in the flow's final timing, which extracts and times as sign-off does; sign-off's slack check passed in both modes | top-7c6cdc4 |
+| top hold, FF | slack at least 0 | +2.6 ps (as above) | top-7c6cdc4 |
+| top port register skew | at most 34 ps of the mean | **49.9 ps at SS and 38.2 ps at TT (missed)**, at the `in_ready` register | top-7c6cdc4 |
+| top static drop | at most 2.2% | 1.60% on VDD and 1.19% on VSS, the memories at their views' power plus 3 or 2 mW each, each tile at 13.77 mW | top-7c6cdc4 |
+| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-7c6cdc4 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass | top-7c6cdc4 |
+| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-7c6cdc4 |
+| bench time, twelve runs | 40 s budget; 25 s aimed | within the budget (the bench check passed); the time was not read | top-7c6cdc4 |
+| flat timing over both levels | setup and hold at least 0 | **setup -0.6 ps (SS, missed)**, hold +18.6 ps (SS) and +2.6 ps (FF) | own check, layouts of 7c6cdc4 |
+| insertion, skew across levels | 650 ps, 120 ps | 450.8 ps and **124.7 ps (missed)** at SS, early and late with derates | own check, layouts of 7c6cdc4 |
+| idle power | at most 15% of full load, standard cells | not run on these layouts (the own check needs the top's run report, written after this commit) | own check on tile-3f929db, top-7c6cdc4 and their idle runs |
+| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.60% = 1.805%, added by hand from the two runs' logs (own check not run) | own check |
+| reset-domain crossings at the top | none | none in 20,669 registers, clock gates and macros | own check, synthesized netlist |
+| scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,000.8 ps at SS, hold +27.4 and +29.7 ps at FF | own check, layouts of 7c6cdc4 |
+| SLVT share | at most 32% | tile 16.29%, top 18.72% of all cells, tiles included | own check, layouts of 7c6cdc4 |
+| flops behind a clock gate | at least 95% | 97.91% of 83,420 | own check, synthesized netlists |
+| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-3f929db |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 65,404 (synthesis log) synthesized | tile-3f929db, top-7c6cdc4 |
 
 The records of the whole runs are in runs/, the hand-off views and the power report in doc/integration.rst.
 
@@ -60,10 +65,11 @@ with twelve runs checked against the model, the tile's own main testbench at its
 the unit benches (`make unit`, each also failing on a bad input), the schedule with no port conflict, both levels
 to GDS with SIGNOFF PASS at the command's normal bars (setup and hold in every mode and corner, port budgets and
 port register skew, static drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random
-starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, clock gating,
-SLVT share, tile utilization, flat timing with insertion and skew, the idle power ratio and the drop split, and
-the hand-off views (`make handoff`, compared port by port with the layouts, and shape by shape with the outline,
-by `make handoff-check`). The flow's final timing equals sign-off's on the same layout, because it
+starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, reset-domain
+crossings, the scan enable's timing in the shift mode, clock gating, SLVT share, tile utilization, the idle power
+ratio and the drop split, and the hand-off views (`make handoff`, compared port by port with the layouts, and
+shape by shape with the outline, by `make handoff-check`), with an SDC of each level, mode and corner that reads
+alone in a standard timer. The flow's final timing equals sign-off's on the same layout, because it
 extracts and times each corner as sign-off does (runs/flow_corners.rst). The flat reading of -71.1 ps with inputs
 that switch together is explained as the layout tool's own model and not a timing fault (runs/flat_reading.rst).
 The clock plan describes the tree as built.
@@ -83,9 +89,19 @@ Open, and weaknesses found on the way:
   reading of the RTL; only one reason covers every input sequence, and none was proved.
 - The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates, derated
   by 10% either way.
+- **The top's port register skew.** Sign-off fails the top on the skew of `clk` at its 855 port registers: the
+  clock of `u_input.in_ready` arrives 49.9 ps after their mean at SS (38.2 ps at TT), against 34 ps, and two more
+  registers at SS are over. The layout of 81bf2f9, before the crossing bounds ended at the D pins, had a different
+  clock tree; no layout run after 7c6cdc4 fitted the session. The figures of the top's run that its report holds
+  (power, coverage, mutants, bench time) were not read into this README, because the run was still on its last
+  check when this was committed.
+- **Flat timing and skew across the levels.** On the layouts of 7c6cdc4 the own flat check reads setup -0.6 ps
+  at SS (sign-off's +1.3 ps at the top alone) and a clock skew of 124.7 ps over both levels (limit 120 ps, 110.7 ps
+  at ce7651b): the earliest register is `u_memories.eq_rx[416]` at 326.1 ps, next to the memories that the tree
+  clocks early, and the latest `u_input.beat[0]` at 450.8 ps. The layout was not rerun for them (time).
 - The repair on the routed layout still extracts with the layout tool, whose figures differ from sign-off's, so it
-  aims 9 ps (setup) and 8 ps (hold) high. One endpoint's gap was 9.13 ps on the measured layout.
-- The flat setup slack is +2.4 ps at SS with the derived repair margins, thinner than before (+7.6 ps).
+  aims 9 ps (setup) and 8 ps (hold) high, and 18 ps for the streaming inputs' hold, whose gap was 14.1 ps on one
+  path. The top's setup (+1.3 ps) and hold (+2.6 ps) at sign-off are thin.
 - The tile's timing views for the top come from the layout tool's extraction, not sign-off's, and read the tile's
   clock-to-output 1 to 4 ps slower at FF. On the top of f971b51, the released layout but for its power pins, the
   paths from the tile outputs keep +16.3 ps of hold at FF with them and +16.8 ps with views from sign-off's
@@ -99,9 +115,10 @@ Open, and weaknesses found on the way:
   from M2 to M5 on the edge rails. The top's LEF lies inside its outline, including its M9 power pins since
   release 1.1. `make handoff-check` fails on the GDS of both levels and on four corner squares of the tile's rails
   in its LEF (runs/handoff.rst).
-- The top's hand-off timing models read the setup of `rst_n` and `presetn` 36 to 56 ps better than its layout,
-  because the SDC bounds them with a `set_max_delay` that ignores clock latency, which a Liberty arc cannot carry
-  (`make handoff-check` fails on it); every other port of both levels agrees within 3.9 ps (runs/handoff.rst).
+- The top's hand-off timing models read the setup of `rst_n` and `presetn` 61 to 142 ps better than its layout
+  (36 to 56 ps at ce7651b), because the SDC bounds them with a `set_max_delay` that ignores clock latency, which a
+  Liberty arc cannot carry (`make handoff-check` fails on it); every other port of both levels agrees within
+  2.3 ps (run handoff-58afbed, runs/signoff_7c6cdc4.rst).
 - The tile bench's fill windows, the cycles in which an output may move before its first defined value, were
   narrowed to what the design does, and are partly derived from it rather than from the specification.
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
@@ -112,13 +129,15 @@ Open, and weaknesses found on the way:
 
 RTL freeze: the RTL was frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
 or a failing test, named in its commit message. Since the freeze: a6f10d9 (tile assertions, for the top's gate
-simulation), af4d1d6 (the output register's clock gate enable, for setup at the slow corner) and fde78df (a
-clock gate on each memory clock pin, for idle power and static drop).
+simulation), af4d1d6 (the output register's clock gate enable, for setup at the slow corner), fde78df (a
+clock gate on each memory clock pin, for idle power and static drop) and 26f280f (one flop of the destination
+clock after each cross-domain reset synchronizer, for the APB response when `rst_n` falls).
 
 ## Building and testing
 
-    make ci                          # landing checks: model, unit benches, function sign-off with coverage and mutants,
-                                     # both levels through detailed route, layout checks and equivalence
+    make ci                          # landing checks: model, unit benches, function sign-off of both levels with the
+                                     # bench, coverage and mutants, both levels through detailed route, layout
+                                     # checks and equivalence
     make gds-bic_tile abstract-bic_tile
     make gds-bic_top
     make signoff                     # both levels to GDS, the whole sign-off at each level, idle power, own checks
@@ -129,6 +148,10 @@ clock gate on each memory clock pin, for idle power and static drop).
                                      # every LEF shape and the GDS of each level against its outline
     make own-checks                  # the project's own checks (doc/own_checks.rst)
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
+
+`make ci` runs past its 30-minute aim by about 3 minutes: it took 1,777 s at commit 11a9471 with 8 threads on an
+otherwise idle machine, and the tile's bench and mutants, which it now runs too, add 191 s. On commit 58afbed it
+passed (5 of 5) in 3,511 s with 4 threads, beside the sign-off runs.
 
 The tools each step needs are listed in `tools/README.rst`. The sign-off command `signoff` (configurations in
 `signoff/`) is required; only its SIGNOFF PASS counts as signed off. `build/` holds every generated file.
