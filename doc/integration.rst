@@ -252,8 +252,9 @@ The static drop is 0.205% (1.44 mV) in the tile (run tile-3f929db) and
 1.60% (11.2 mV) on ``VDD`` and 1.19% on ``VSS`` at the top (run
 top-7c6cdc4, with the memories' 28 mW above), against 0.3% and 2.2%. The
 power table above is of the layouts of ce7651b, with the memories at their
-views' power alone; the top's run of 7c6cdc4 had not written its figures
-when this was committed.
+views' power alone. On the layouts of 7c6cdc4 the top's run gives 319.34 mW
+with the memories at 43.81 mW, and the idle standard-cell power is 7.03%
+of full load (19.37 of 275.53 mW).
 
 Known limitations
 =================

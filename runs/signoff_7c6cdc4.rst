@@ -22,7 +22,7 @@ top layout, 26f280f         setup +10.2 ps, hold -2.2 ps at FF      about 25 min
 top layout, 81bf2f9         setup +10.0 ps, hold +1.0 ps            about 25 min   8
 top layout, 7c6cdc4         setup +1.3 ps, hold +2.6 ps             about 27 min   6
 ``tile-3f929db``            SIGNOFF PASS, 27 passed                 1,364 s        4 jobs
-``top-7c6cdc4``             SIGNOFF FAIL: clocks (port skew);     over 10,468 s  6 jobs
+``top-7c6cdc4``             SIGNOFF FAIL: clocks (port skew);     11,345 s       6 jobs
                             every other check passed
 idle power, tile and top    power passed (``--only power``)         304 s, 1,302 s
 own checks                  FAIL own-checks: check-clock-bic_top     about 10 min   4
@@ -91,13 +91,14 @@ in both modes among them (slack 48 of 48 items), and failed one, the port regist
 The static drop with the memories' power from their views plus 3 mW for each SRAM and 2 mW
 for each register file is 1.60% on ``VDD`` (11.2 mV) and 1.19% on ``VSS`` (8.3 mV), from the
 drop check's logs, against 1.009% at ce7651b with the views' power alone. With the tile's
-0.205% the split is 1.805% of the 2.5%. The routing check was still running, and the run's
-report not yet written, when this record was committed, so the figures that only the report
-holds (power, coverage, mutants, bench time) are not given here.
+0.205% the split is 1.805% of the 2.5%. The run ended in 11,345 s with ``SIGNOFF FAIL bic_top (not signed off): 28 passed; failed:
+clocks``. Its report gives 319.34 mW (the memories 43.81 mW with their fixed 28 mW), drop
+1.597%, coverage 98.1% of lines and 94.7% of branches, mutants 30 of 30 and control 14 of 20,
+and 65,378 synthesized cells. The idle power ratio and the drop split, run after it, pass:
+7.03% of standard-cell power (19.37 of 275.53 mW) and 1.803%.
 
-The own checks ran on the same layouts before the top's report existed, so the idle power
-ratio and the drop split could not run; every other own check passed but the flat timing
-check::
+The own checks ran on the same layouts before the top's report existed; every other own check
+passed but the flat timing check::
 
     corner   setup ps    hold ps  latency min  latency max    skew ps
     slow         -0.6       18.6        326.1        450.8      124.7

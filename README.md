@@ -37,24 +37,24 @@ power-only runs on the bench's idle run of the same layouts, and the own checks 
 | tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-ce7651b, same tile |
 | tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-3f929db |
 | tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-3f929db |
-| top setup, SS, 5% OCV | slack at least 0 | +1.3 ps in the flow's final timing, which extracts and times as sign-off does; sign-off's slack check passed in both modes | top-7c6cdc4 |
-| top hold, FF | slack at least 0 | +2.6 ps (as above) | top-7c6cdc4 |
+| top setup, SS, 5% OCV | slack at least 0 | +1.3 ps | top-7c6cdc4 |
+| top hold, FF | slack at least 0 | +2.6 ps | top-7c6cdc4 |
 | top port register skew | at most 34 ps of the mean | **49.9 ps at SS and 38.2 ps at TT (missed)**, at the `in_ready` register | top-7c6cdc4 |
-| top static drop | at most 2.2% | 1.60% on VDD and 1.19% on VSS, the memories at their views' power plus 3 or 2 mW each, each tile at 13.77 mW | top-7c6cdc4 |
+| top static drop | at most 2.2% | 1.597% (VDD; VSS 1.19%) at 319.34 mW, the memories at their views' power plus 3 or 2 mW each (43.81 mW), each tile at 13.77 mW | top-7c6cdc4 |
 | top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-7c6cdc4 |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass | top-7c6cdc4 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-7c6cdc4 |
 | top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-7c6cdc4 |
 | bench time, twelve runs | 40 s budget; 25 s aimed | within the budget (the bench check passed); the time was not read | top-7c6cdc4 |
 | flat timing over both levels | setup and hold at least 0 | **setup -0.6 ps (SS, missed)**, hold +18.6 ps (SS) and +2.6 ps (FF) | own check, layouts of 7c6cdc4 |
 | insertion, skew across levels | 650 ps, 120 ps | 450.8 ps and **124.7 ps (missed)** at SS, early and late with derates | own check, layouts of 7c6cdc4 |
-| idle power | at most 15% of full load, standard cells | not run on these layouts (the own check needs the top's run report, written after this commit) | own check on tile-3f929db, top-7c6cdc4 and their idle runs |
-| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.60% = 1.805%, added by hand from the two runs' logs (own check not run) | own check |
+| idle power | at most 15% of full load, standard cells | 7.03%: 19.37 of 275.53 mW of standard cells, the sixteen tiles included | own check on tile-3f929db, top-7c6cdc4 and their idle runs |
+| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.597% = 1.803% | own check |
 | reset-domain crossings at the top | none | none in 20,669 registers, clock gates and macros | own check, synthesized netlist |
 | scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,000.8 ps at SS, hold +27.4 and +29.7 ps at FF | own check, layouts of 7c6cdc4 |
 | SLVT share | at most 32% | tile 16.29%, top 18.72% of all cells, tiles included | own check, layouts of 7c6cdc4 |
 | flops behind a clock gate | at least 95% | 97.91% of 83,420 | own check, synthesized netlists |
 | tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-3f929db |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 65,404 (synthesis log) synthesized | tile-3f929db, top-7c6cdc4 |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 65,378 synthesized | tile-3f929db, top-7c6cdc4 |
 
 The records of the whole runs are in runs/, the hand-off views and the power report in doc/integration.rst.
 
@@ -92,9 +92,8 @@ Open, and weaknesses found on the way:
 - **The top's port register skew.** Sign-off fails the top on the skew of `clk` at its 855 port registers: the
   clock of `u_input.in_ready` arrives 49.9 ps after their mean at SS (38.2 ps at TT), against 34 ps, and two more
   registers at SS are over. The layout of 81bf2f9, before the crossing bounds ended at the D pins, had a different
-  clock tree; no layout run after 7c6cdc4 fitted the session. The figures of the top's run that its report holds
-  (power, coverage, mutants, bench time) were not read into this README, because the run was still on its last
-  check when this was committed.
+  clock tree; no layout run after 7c6cdc4 fitted the session. The run's verdict is SIGNOFF FAIL, 28 passed,
+  failed: clocks (11,345 s). Its bench time was not read.
 - **Flat timing and skew across the levels.** On the layouts of 7c6cdc4 the own flat check reads setup -0.6 ps
   at SS (sign-off's +1.3 ps at the top alone) and a clock skew of 124.7 ps over both levels (limit 120 ps, 110.7 ps
   at ce7651b): the earliest register is `u_memories.eq_rx[416]` at 326.1 ps, next to the memories that the tree
