@@ -11,6 +11,28 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Registers that the routed tree clocks late
+# The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
+# extracted. Registers over the level's limits take their clock from the net above their leaf buffer, and the
+# clock nets that changed are routed again before the rounds repair what the earlier clocks move.
+if {[info exists eco_late_register_limit]} {
+    source $::env(FLOW_DIR)/port_clock.tcl
+    report_port_registers clk
+    global_route -start_incremental
+    set late_nets [raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
+    foreach net $late_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    report_port_registers clk
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Extra hold margin on the level's listed input ports, for the rounds only
 if {[info exists eco_input_hold_extra]} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_extra}] [get_ports $eco_input_hold_ports]
@@ -75,6 +97,10 @@ if {[info exists eco_trim_setup_limit]} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+}
+
+if {[info exists eco_late_register_limit]} {
+    report_port_registers clk
 }
 
 write_db $out/eco.odb

@@ -1,10 +1,12 @@
 # Port registers' clock: gates in front of port registers taken higher up the tree, and the spread of the port
 # registers' clock arrival around their mean, which the port budgets count from
 
-# Port registers: those that the stream ports (in_*, out_*) reach or come from without a register between
-proc port_registers {} {
-    set inputs [get_ports -quiet -filter "direction == input" {in_* out_*}]
-    set outputs [get_ports -quiet -filter "direction == output" {in_* out_*}]
+# Port registers: those that the stream ports (in_*, out_*) and the scan chains' ends (scan_in*, scan_out*) reach
+# or come from without a register between, clocked by the clock given. The chains' ends are timed in the functional
+# mode too, and a chain can end on a register of either clock.
+proc port_registers {clock} {
+    set inputs [get_ports -quiet -filter "direction == input" {in_* out_* scan_in*}]
+    set outputs [get_ports -quiet -filter "direction == output" {in_* out_* scan_out*}]
     set cells {}
     if {[llength $inputs]} {
         lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
@@ -12,10 +14,14 @@ proc port_registers {} {
     if {[llength $outputs]} {
         lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
     }
+    set clocked {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
     set pins {}
     foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
         set pin [get_pins -quiet "$cell/CLK"]
-        if {[llength $pin] && [get_property $pin is_register_clock]} {
+        if {[llength $pin] && [dict exists $clocked [get_full_name $pin]]} {
             lappend pins $pin
         }
     }
@@ -35,7 +41,7 @@ proc register_clock_arrival {pin clock corner} {
 # Spread of the port registers' clock arrival around the mean arrival at all the clock's registers (macros and
 # clock gates aside), which the port budgets count from, at each corner, in ps
 proc report_port_registers {clock} {
-    set pins [port_registers]
+    set pins [port_registers $clock]
     if {![llength $pins]} {
         puts "port registers: none"
         return
@@ -99,8 +105,15 @@ proc raise_port_gates {gates} {
 
 # Registers that the tree leaves more than a limit after the mean arrival at the slow corner take their clock from
 # the net above their leaf buffer. The tree builder balances each leaf net on its own, and a leaf that it left
-# deep sets the spread of arrivals over both levels.
-proc raise_late_registers {clock limit} {
+# deep sets the spread of arrivals over both levels. Port registers take the second limit where one is given,
+# since their budgets count from the mean. Returns the clock nets that lost or gained a register.
+proc raise_late_registers {clock limit {port_limit ""}} {
+    set ports {}
+    if {$port_limit ne ""} {
+        foreach pin [port_registers $clock] {
+            dict set ports [get_full_name $pin] 1
+        }
+    }
     set registers {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
@@ -115,20 +128,31 @@ proc raise_late_registers {clock limit} {
     set mean [expr {$sum / ([llength $registers] / 2)}]
     set block [ord::get_db_block]
     set raised 0
+    set nets {}
     foreach {pin arrival} $registers {
-        if {$arrival - $mean <= $limit} continue
-        set iterm [$block findITerm [get_full_name $pin]]
-        set driver [[$iterm getNet] getFirstOutput]
+        set name [get_full_name $pin]
+        set kind register
+        set allowed $limit
+        if {[dict exists $ports $name]} {
+            set kind "port register"
+            set allowed $port_limit
+        }
+        if {$arrival - $mean <= $allowed} continue
+        set iterm [$block findITerm $name]
+        set leaf [$iterm getNet]
+        set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            puts [format "late register %s: %+.1f ps, no buffer above it" [get_full_name $pin] [expr {$arrival - $mean}]]
+            puts [format "late %s %s: %+.1f ps, no buffer above it" $kind $name [expr {$arrival - $mean}]]
             continue
         }
         set net [[[$driver getInst] findITerm A] getNet]
         $iterm disconnect
         $iterm connect $net
         incr raised
-        puts [format "late register %s: %+.1f ps after the mean of %.1f ps, clock from %s" [get_full_name $pin] \
+        lappend nets $leaf $net
+        puts [format "late %s %s: %+.1f ps after the mean of %.1f ps, clock from %s" $kind $name \
             [expr {$arrival - $mean}] $mean [$net getName]]
     }
     puts "late registers: $raised raised"
+    return [lsort -unique $nets]
 }

@@ -100,6 +100,13 @@ set eco_setup_margin 9
 # sign-off). The rounds give those ports 10 ps more hold margin.
 set eco_input_hold_extra 10
 set eco_input_hold_ports {in_valid in_first in_data[*] out_ready}
+# Late registers on extracted wires: port registers more than 26 ps after the mean clock arrival at the slow
+# corner, where sign-off allows 34 ps at every corner, and other registers more than 40 ps after it take their
+# clock from one level higher. On the layout of commit 7c6cdc4, whose tree stage had raised registers over 30 ps
+# on estimated wires, sign-off read the in_ready register 49.9 ps after the mean at SS and two more port
+# registers over 34 ps, and the flat check's latest registers set the spread to 124.7 ps.
+set eco_late_register_limit 40
+set eco_late_port_register_limit 20
 # Hold buffers on paths within 22 ps of setup come out where hold keeps 15 ps without them
 set eco_trim_setup_limit 22
 set eco_trim_hold_limit 15
