@@ -65,3 +65,7 @@ top-81bf2f9,bic_top,final,10.0,0,1.0,,0,,,streaming inputs get 10 ps more hold m
 tile-3f929db,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS; same DEF as f971b51; shift mode times scan_en (setup +8643.7 ps at SS); 1364 s with 4 jobs
 top-7c6cdc4,bic_top,final,1.3,0,2.6,,0,,,crossing bounds end at D pins; flow's final timing of the signed-off layout
 handoff-58afbed,both,handoff,,,,,,,,make handoff (1547 s) and make handoff-check (1182 s) on the layouts of 7c6cdc4: 26 views; SDC per level mode and corner reads alone; check fails on the top's reset models (61 to 142 ps) and the GDS past the outline
+top-e7a2341,bic_top,final,4.9,0,2.6,,0,,,routed repair takes 20 late registers one level up the tree on extracted wires (port registers over 20 ps and others over 40 ps after the mean at SS); flow's final timing; make signoff from a clean checkout and an empty build folder; layout of both levels 1188 s
+tile-e7a2341,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as f971b51; make signoff from a clean checkout; 973 s with 6 jobs
+top-e7a2341,bic_top,signoff,4.9,0,2.6,,0,,149572,SIGNOFF PASS 29 passed; port register skew 25.8 ps at SS (in_ready) 25.0 at TT 27.7 at FF against 34; clock slew 58.5 ps at TT; 319.33 mW; drop 1.597%; bench runs 31.6 s; 10239 s with 6 jobs beside make handoff and make ci
+handoff-e7a2341,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of e7a2341 beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (61.1 to 142.2 ps) and the GDS past the outline as before
