@@ -301,7 +301,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        at both levels. Until commit e4e1b11 the shift mode held it high and
        no mode timed it.
      - Own check check-scan-enable at both levels, and sign-off's shift
-       mode in runs tile-3f929db and top-7c6cdc4 (README).
+       mode in runs tile-e7a2341 and top-e7a2341 (README).
    * - R23
      - The floorplan check found the second decision register file 0.2 um
        off the site grid.
@@ -472,7 +472,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - The bounds end at the registers' D pins (commit 7c6cdc4).
      - Own check check-scan-enable-bic_top, and sign-off's shift mode in
-       run top-7c6cdc4.
+       runs top-7c6cdc4 and top-e7a2341.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

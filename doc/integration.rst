@@ -11,8 +11,9 @@ south, and powers it through bumps on its M9 mesh. The ports and registers
 are specified in the interface document, and the floorplan and clock plan
 in the specification.
 
-The figures below come from the sign-off runs that the release note names.
-Each figure names its run.
+The figures below come from the sign-off runs of the layouts of commit
+e7a2341 (runs tile-e7a2341 and top-e7a2341, README), unless a figure names
+another run.
 
 Hand-off views
 ==============
@@ -101,16 +102,16 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    393.3 ps  308.4 ps  262.1 ps  top-ce7651b
-mean arrival at the registers, pclk         75.7 ps   55.0 ps   44.4 ps   top-ce7651b
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-ce7651b
-insertion to any register, both levels      450.7 ps  n/a       304.3 ps  own flat check
-skew over both levels (limit 120 ps)        110.7 ps  n/a       78.8 ps   own flat check
+mean arrival at the top's registers, clk    372.4 ps  286.6 ps  240.1 ps  top-e7a2341
+mean arrival at the registers, pclk         123.6 ps  91.7 ps   74.8 ps   top-e7a2341
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-e7a2341
+insertion to any register, both levels      443.6 ps  n/a       299.7 ps  own flat check
+skew over both levels (limit 120 ps)        117.5 ps  n/a       93.2 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layouts of commit ce7651b,
+The flat figures are from the own check on the layouts of commit e7a2341,
 with early and late arrivals and their 5% derates. The memories' clock
-pins are reached 341.6 to 461.7 ps after the ``clk`` pin at SS.
+pins are reached 321.3 to 431.7 ps after the ``clk`` pin at SS.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip need not align their release
@@ -153,7 +154,8 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-28.8 ps of the mean at the worst corner, against 34 ps (run top-ce7651b).
+27.7 ps of the mean at the worst corner (FF), against 34 ps (run
+top-e7a2341).
 
 Scan
 ====
@@ -212,49 +214,51 @@ traffic).
      - idle
      - run
    * - strip's standard cells
-     - 59.42 mW
-     - 4.46 mW
-     - top-ce7651b, idle power run of the same layout
+     - 55.21 mW
+     - 3.93 mW
+     - top-e7a2341, idle power run of the same layout
    * - of them, the strip's clock network
-     - 8.28 mW
-     - 2.44 mW
+     - 8.14 mW
+     - 2.23 mW
      - same
    * - ten memories (from their views)
-     - 15.90 mW
+     - 15.81 mW
      - 1.29 mW
      - same
    * - sixteen tiles
      - 220.32 mW (13.77 each)
      - 15.43 mW (0.96 each)
-     - tile-ce7651b, idle power run of the same layout
+     - tile-e7a2341, idle power run of the same layout
    * - of them, the tiles' clock networks
      - 27.18 mW
      - 7.09 mW
      - same
    * - whole block
-     - 295.63 mW
-     - 21.18 mW
+     - 291.34 mW
+     - 20.65 mW
      - sum of the rows above
    * - current per rail at 0.70 V
-     - 422 mA
+     - 416 mA
      - 30 mA
      - power over the supply
 
-The idle power of the standard cells, tiles included, is 7.11% of their
-full-load power (19.89 of 279.74 mW), and 7.17% with the memories, under
-the limit of 15%. The own checks count 97.91% of the 83,418 flops of both
-levels behind a clock gate (limit at least 95%) on the synthesized
-netlists. The tile's full-load figure comes from its own testbench's
-replay of lane 13, the busiest copy in the sustained workload, so the
-block's figure counts every tile at the busiest tile's power.
+The power and drop checks add the memories' fixed 28 mW to their views'
+power in both runs, so the top's full-load run reads 319.33 mW (456 mA per
+rail), with the memories at 43.81 mW. That figure is a floor set by the
+specification's memory power, not a measurement, and it is left out of the
+idle column.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-3f929db) and
+The idle power of the standard cells, tiles included, is 7.03% of their
+full-load power (19.36 of 275.52 mW), under the limit of 15%. The
+own checks count 97.91% of the 83,418 flops of both levels behind a clock
+gate (limit at least 95%) on the synthesized netlists. The tile's
+full-load figure comes from its own testbench's replay of lane 13, the
+busiest copy in the sustained workload, so the block's figure counts every
+tile at the busiest tile's power.
+
+The static drop is 0.205% (1.44 mV) in the tile (run tile-e7a2341) and
 1.60% (11.2 mV) on ``VDD`` and 1.19% on ``VSS`` at the top (run
-top-7c6cdc4, with the memories' 28 mW above), against 0.3% and 2.2%. The
-power table above is of the layouts of ce7651b, with the memories at their
-views' power alone. On the layouts of 7c6cdc4 the top's run gives 319.34 mW
-with the memories at 43.81 mW, and the idle standard-cell power is 7.03%
-of full load (19.37 of 275.53 mW).
+top-e7a2341, with the memories' 28 mW above), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -267,8 +271,8 @@ Known limitations
      - figure and effect
    * - SRAM timing views typical only
      - Paths to and from the memories are estimates, derated by 10% either
-       way. The top's worst setup slack is +6.2 ps at SS (run
-       top-ce7651b).
+       way. The top's worst setup slack is +4.9 ps at SS (run
+       top-e7a2341).
    * - DRC on drawn windows
      - Sign-off's DRC deck runs on the windows the command draws, not on
        the whole top.
@@ -285,18 +289,18 @@ Known limitations
        spacing from the block's north and south edges, and do not abut the
        block there. The tile's GDS and LEF reach 9 to 23 nm past its north
        edge in the same way, inside the top. ``make handoff-check`` fails on
-       both (run handoff-ce7651b).
+       both (run handoff-e7a2341).
    * - Memories without layout
      - The ten memory cells of the top's GDS are empty, because the kit
        ships no layout for them. Their LEF and timing views come from the
        kit.
    * - Timing models
-     - The top's models read the setup of ``rst_n`` and ``presetn`` 36 to
-       56 ps better than the layout (``make handoff-check`` on the views of
-       ce7651b; every other port agrees within 3.9 ps), because the SDC
-       bounds them with a ``set_max_delay`` that ignores clock latency,
-       which a Liberty arc cannot carry. The layout has
-       621.8 ps of slack on the worst reset path at SS. The models leave
+     - The top's models read the setup of ``rst_n`` and ``presetn`` 61.1
+       to 142.2 ps better than the layout (``make handoff-check`` on the
+       views of e7a2341; every other port agrees within 2.6 ps), because
+       the SDC bounds them with a ``set_max_delay`` that ignores clock
+       latency, which a Liberty arc cannot carry. The layout has
+       621.3 ps of slack on the worst reset path at SS. The models leave
        out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs
        (about 1 ns in the tile) that hold only in the shift mode. The SDC

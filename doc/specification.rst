@@ -1201,27 +1201,30 @@ their 5% derates.
 ===========================================  ========  =====================  ============
 quantity                                     target    as built               layout
 ===========================================  ========  =====================  ============
-insertion, ``clk`` pin to any register       650 ps    450.7 ps               f971b51
-skew over the registers of both levels       120 ps    110.7 ps               f971b51
+insertion, ``clk`` pin to any register       650 ps    443.6 ps               e7a2341
+skew over the registers of both levels       120 ps    117.5 ps               e7a2341
 earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
 early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
 ===========================================  ========  =====================  ============
 
-On the layout of commit 8efa8b1 the same check read 438.9 and 102.1 ps.
-The clock tree is the same on both. Since commit 92f712b the final stage
+On the layout of commit f971b51 the same check read 450.7 and 110.7 ps,
+and on that of 8efa8b1, whose clock tree is the same as f971b51's, 438.9
+and 102.1 ps. Since commit 92f712b the final stage
 extracts with each via's resistance, as sign-off does, and the flat check
 reads that extraction. We take that for the cause of the later arrivals'
 12 ps, but did not trace it further.
 
-The skew splits roughly as follows. The 5% early and late derates on a
-path of about 400 ps open some 40 ps between two registers with the same
-nominal arrival (0.10 x 400 ps). The strip's registers spread over about
-53 ps, because the builder balances each leaf net on its own and the
-strip's leaves lie at different depths. The tile pins add at most 8 ps.
-A trunk could only remove those last 8 ps, against a margin of 9.3 ps to
-the target, and it would cost a hand-placed buffer chain that the builder
-would then have to balance against. The insertion target leaves 199 ps,
-more than a trunk's buffers would add or save.
+On the layout of f971b51 the skew split roughly as follows. The 5% early
+and late derates on a path of about 400 ps open some 40 ps between two
+registers with the same nominal arrival (0.10 x 400 ps). The strip's
+registers spread over about 53 ps, because the builder balances each leaf
+net on its own and the strip's leaves lie at different depths. The tile
+pins add at most 8 ps. A trunk could only remove those last 8 ps, against
+a margin of 9.3 ps to the target, and it would cost a hand-placed buffer
+chain that the builder would then have to balance against. The insertion
+target leaves 199 ps, more than a trunk's buffers would add or save. On
+the layout of e7a2341 the margin is 2.5 ps: the latest registers are a
+tile's, and the earliest the strip's registers beside the memories.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
@@ -1259,6 +1262,20 @@ net above its leaf buffer. On that layout this moved thirteen registers
 (seven reset pipeline stages, the output stage's valid, first and load
 registers and four tap selects), and the spread over both levels fell to
 102.1 ps.
+
+That step reads estimated wires, and some leaves come out later once they
+are routed. On the layout of commit 7c6cdc4 sign-off read the ``in_ready``
+register 49.9 ps after the mean at the slow corner, and two more port
+registers over 34 ps. The repair stage on the routed layout therefore
+repeats the step on extracted wires before its rounds: port registers
+more than 20 ps after the mean and other registers more than 40 ps after
+it take their clock from the net above their leaf buffer, and the clock
+nets that changed are routed again. The layout tool's extraction reads
+these registers some 7 ps earlier than sign-off, which the lower limit for
+port registers allows for. On the layout of commit e7a2341 this moved 20
+registers, among them ``in_ready``, the output stage's valid, first and
+second-beat registers and the end of one scan chain, and the rounds then
+repaired what the earlier clocks moved.
 
 Clock gating
 ------------
@@ -1331,9 +1348,9 @@ extraction reads the input beat registers' clock up to 16 ps later than
 the router's, against about 6 ps at the ports' reference register. The
 rounds therefore lower the minimum input delay of ``in_valid``,
 ``in_first``, ``in_data`` and ``out_ready`` by 10 ps more, 18 ps of margin
-in all, for the rounds only. On the layout of commit 7c6cdc4 no path from
+in all, for the rounds only. On the layout of commit e7a2341 no path from
 those ports is among the five worst hold paths at FF, the fifth of which
-keeps 4.8 ps.
+keeps 4.8 ps; the worst of them, ``in_data[342]``, keeps 8.2 ps.
 
 Targets
 =======

@@ -6,55 +6,54 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**The current layouts are those of commit 7c6cdc4**: the top laid out again for three repairs since release 1.1
-(commit ce7651b): the APB block's reset crossings, the scan enable timed in the shift mode, and the memories' power
-in the static drop. The tile's layout is unchanged (same DEF). **The tile ends in SIGNOFF PASS** at the sign-off
-command's normal bars (run `tile-3f929db`). **The top is not signed off:** run `top-7c6cdc4` ends in SIGNOFF FAIL
-on one check, the port register skew of `clk`, 49.9 ps at SS and 38.2 ps at TT against 34 ps, where the clock of
-the `in_ready` register arrives 49.9 ps after the mean of the 855 port registers; every other check of the run
-passes, setup and hold in both modes included. **The own flat timing check fails too**, with setup across the
-hierarchy at -0.6 ps and the clock skew over both levels at 124.7 ps (limit 120). Every other own check passes.
-The release bars were not run on these layouts. The weaknesses are listed below, and runs/signoff_7c6cdc4.rst
-holds the record.
+**The current layouts are those of commit e7a2341**: the top laid out again, after the repairs of commits
+26f280f to 7c6cdc4 (the APB block's reset crossings, the scan enable timed in the shift mode and the memories'
+power in the static drop), with registers that the routed clock tree clocks late taken one level up the tree.
+The tile's layout is unchanged (same DEF). **Both levels end in SIGNOFF PASS** at the sign-off command's normal
+bars, from one `make signoff` in a clean checkout of e7a2341 (runs `tile-e7a2341` and `top-e7a2341`).
+Every own check passes (`make own-checks`, 14 checks), the flat timing over both levels included. The release
+bars were not run on these layouts. The weaknesses are listed below, and runs/signoff_e7a2341.rst holds the
+record.
 
-![bic_top, routed (commit 7c6cdc4)](doc/images/bic_top.png)
+![bic_top, routed (commit e7a2341)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-3f929db` (the working tree of commit 3f929db, whose tile inputs
-are those of 7c6cdc4) and `top-7c6cdc4`, unless the row names another source. The idle power comes from
-power-only runs on the bench's idle run of the same layouts, and the own checks from `make own-checks` on them.
+Figures come from the whole sign-off runs `tile-e7a2341` and `top-e7a2341` of one `make signoff` in a clean
+checkout of commit e7a2341, unless the row names another source. The idle power comes from the power-only runs
+on the bench's idle run that the same `make signoff` made, and the own checks from its `make own-checks`.
 
 | target | limit | result | run |
 |---|---|---|---|
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps (shift mode, scan enable timed: +8,643.7 ps) | tile-3f929db |
-| tile hold, FF | slack at least 0 | +4.3 ps | tile-3f929db |
-| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-3f929db |
-| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-3f929db |
+| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps (shift mode, scan enable timed: +8,643.7 ps) | tile-e7a2341 |
+| tile hold, FF | slack at least 0 | +4.3 ps | tile-e7a2341 |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-e7a2341 |
+| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-e7a2341 |
 | tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-ce7651b, same tile |
-| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-3f929db |
-| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-3f929db |
-| top setup, SS, 5% OCV | slack at least 0 | +1.3 ps | top-7c6cdc4 |
-| top hold, FF | slack at least 0 | +2.6 ps | top-7c6cdc4 |
-| top port register skew | at most 34 ps of the mean | **49.9 ps at SS and 38.2 ps at TT (missed)**, at the `in_ready` register | top-7c6cdc4 |
-| top static drop | at most 2.2% | 1.597% (VDD; VSS 1.19%) at 319.34 mW, the memories at their views' power plus 3 or 2 mW each (43.81 mW), each tile at 13.77 mW | top-7c6cdc4 |
-| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-7c6cdc4 |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-7c6cdc4 |
-| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-7c6cdc4 |
-| bench time, twelve runs | 40 s budget; 25 s aimed | within the budget (the bench check passed); the time was not read | top-7c6cdc4 |
-| flat timing over both levels | setup and hold at least 0 | **setup -0.6 ps (SS, missed)**, hold +18.6 ps (SS) and +2.6 ps (FF) | own check, layouts of 7c6cdc4 |
-| insertion, skew across levels | 650 ps, 120 ps | 450.8 ps and **124.7 ps (missed)** at SS, early and late with derates | own check, layouts of 7c6cdc4 |
-| idle power | at most 15% of full load, standard cells | 7.03%: 19.37 of 275.53 mW of standard cells, the sixteen tiles included | own check on tile-3f929db, top-7c6cdc4 and their idle runs |
+| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-e7a2341 |
+| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-e7a2341 |
+| top setup, SS, 5% OCV | slack at least 0 | +4.9 ps (shift mode: +415.7 ps) | top-e7a2341 |
+| top hold, FF | slack at least 0 | +2.6 ps | top-e7a2341 |
+| top port register skew | at most 34 ps of the mean | 25.8 ps at SS (`in_ready`), 25.0 ps at TT and 27.7 ps at FF, of 855 registers | top-e7a2341 |
+| top clock slew, TT | at most 60 ps | 58.5 ps | top-e7a2341 |
+| top static drop | at most 2.2% | 1.597% (VDD; VSS 1.19%) at 319.33 mW, the memories at their views' power plus 3 or 2 mW each (43.81 mW), each tile at 13.77 mW | top-e7a2341 |
+| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-e7a2341 |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-e7a2341 |
+| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-e7a2341 |
+| bench time, twelve runs | 40 s budget; 25 s aimed | 31.6 s, the sum of the runs' simulator wall times while other checks ran beside them: within the budget, **over the aim** | top-e7a2341 |
+| flat timing over both levels | setup and hold at least 0 | setup +4.8 ps (SS), hold +16.9 ps (SS) and +2.6 ps (FF) | own check, layouts of e7a2341 |
+| insertion, skew across levels | 650 ps, 120 ps | 443.6 ps and 117.5 ps at SS, early and late with derates | own check, layouts of e7a2341 |
+| idle power | at most 15% of full load, standard cells | 7.03%: 19.36 of 275.52 mW of standard cells, the sixteen tiles included | own check on tile-e7a2341, top-e7a2341 and their idle runs |
 | drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.597% = 1.803% | own check |
 | reset-domain crossings at the top | none | none in 20,669 registers, clock gates and macros | own check, synthesized netlist |
-| scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,000.8 ps at SS, hold +27.4 and +29.7 ps at FF | own check, layouts of 7c6cdc4 |
-| SLVT share | at most 32% | tile 16.29%, top 18.72% of all cells, tiles included | own check, layouts of 7c6cdc4 |
+| scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,002.0 ps at SS, hold +27.4 and +30.0 ps at FF | own check, layouts of e7a2341 |
+| SLVT share | at most 32% | tile 16.29%, top 18.72% of all cells, tiles included | own check, layouts of e7a2341 |
 | flops behind a clock gate | at least 95% | 97.91% of 83,420 | own check, synthesized netlists |
-| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-3f929db |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 65,378 synthesized | tile-3f929db, top-7c6cdc4 |
+| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-e7a2341 |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 65,378 synthesized | tile-e7a2341, top-e7a2341 |
 
 The records of the whole runs are in runs/, the hand-off views and the power report in doc/integration.rst.
 
@@ -89,18 +88,17 @@ Open, and weaknesses found on the way:
   reading of the RTL; only one reason covers every input sequence, and none was proved.
 - The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates, derated
   by 10% either way.
-- **The top's port register skew.** Sign-off fails the top on the skew of `clk` at its 855 port registers: the
-  clock of `u_input.in_ready` arrives 49.9 ps after their mean at SS (38.2 ps at TT), against 34 ps, and two more
-  registers at SS are over. The layout of 81bf2f9, before the crossing bounds ended at the D pins, had a different
-  clock tree; no layout run after 7c6cdc4 fitted the session. The run's verdict is SIGNOFF FAIL, 28 passed,
-  failed: clocks (11,345 s). Its bench time was not read.
-- **Flat timing and skew across the levels.** On the layouts of 7c6cdc4 the own flat check reads setup -0.6 ps
-  at SS (sign-off's +1.3 ps at the top alone) and a clock skew of 124.7 ps over both levels (limit 120 ps, 110.7 ps
-  at ce7651b): the earliest register is `u_memories.eq_rx[416]` at 326.1 ps, next to the memories that the tree
-  clocks early, and the latest `u_input.beat[0]` at 450.8 ps. The layout was not rerun for them (time).
+- **Thin clock margins at the top.** The port registers lie within 27.7 ps of the mean (FF), against 34 ps, only
+  because the routed repair takes late registers one level up the tree by the layout tool's extraction, which
+  reads them about 7 ps earlier than sign-off. Eight registers moved onto `clknet_8_8__f_clk`, a BUFx4 net, and
+  the clock slew at the reset pipeline stage `tile_rst_n[11]` on that net is now 58.5 ps at TT against 60 ps
+  (47.8 ps before). The raise neither resizes the driver nor bounds the load it adds to a net.
+- The own flat check's clock skew over both levels is 117.5 ps at SS against 120 ps: the latest registers are
+  now tile registers (443.6 ps), and the earliest the strip's registers beside the memories
+  (`u_memories.eq_rx[416]`, 326.1 ps).
 - The repair on the routed layout still extracts with the layout tool, whose figures differ from sign-off's, so it
   aims 9 ps (setup) and 8 ps (hold) high, and 18 ps for the streaming inputs' hold, whose gap was 14.1 ps on one
-  path. The top's setup (+1.3 ps) and hold (+2.6 ps) at sign-off are thin.
+  path. The top's setup (+4.9 ps) and hold (+2.6 ps) at sign-off are thin.
 - The tile's timing views for the top come from the layout tool's extraction, not sign-off's, and read the tile's
   clock-to-output 1 to 4 ps slower at FF. On the top of f971b51, the released layout but for its power pins, the
   paths from the tile outputs keep +16.3 ps of hold at FF with them and +16.8 ps with views from sign-off's
@@ -114,10 +112,10 @@ Open, and weaknesses found on the way:
   from M2 to M5 on the edge rails. The top's LEF lies inside its outline, including its M9 power pins since
   release 1.1. `make handoff-check` fails on the GDS of both levels and on four corner squares of the tile's rails
   in its LEF (runs/handoff.rst).
-- The top's hand-off timing models read the setup of `rst_n` and `presetn` 61 to 142 ps better than its layout
-  (36 to 56 ps at ce7651b), because the SDC bounds them with a `set_max_delay` that ignores clock latency, which a
-  Liberty arc cannot carry (`make handoff-check` fails on it); every other port of both levels agrees within
-  2.3 ps (run handoff-58afbed, runs/signoff_7c6cdc4.rst).
+- The top's hand-off timing models read the setup of `rst_n` and `presetn` 61.1 to 142.2 ps better than its
+  layout (36 to 56 ps at ce7651b), because the SDC bounds them with a `set_max_delay` that ignores clock latency,
+  which a Liberty arc cannot carry (`make handoff-check` fails on it); every other port of both levels agrees
+  within 2.6 ps (run handoff-e7a2341, runs/signoff_e7a2341.rst).
 - The tile bench's fill windows, the cycles in which an output may move before its first defined value, were
   narrowed to what the design does, and are partly derived from it rather than from the specification.
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
@@ -149,8 +147,8 @@ clock after each cross-domain reset synchronizer, for the APB response when `rst
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
 `make ci` runs past its 30-minute aim by about 3 minutes: it took 1,777 s at commit 11a9471 with 8 threads on an
-otherwise idle machine, and the tile's bench and mutants, which it now runs too, add 191 s. On commit 58afbed it
-passed (5 of 5) in 3,511 s with 4 threads, beside the sign-off runs.
+otherwise idle machine, and the tile's bench and mutants, which it now runs too, add 191 s. On commit e7a2341 it
+passed (5 of 5), its steps taking 3,242 s with 4 threads, beside the sign-off runs.
 
 The tools each step needs are listed in `tools/README.rst`. The sign-off command `signoff` (configurations in
 `signoff/`) is required; only its SIGNOFF PASS counts as signed off. `build/` holds every generated file.
