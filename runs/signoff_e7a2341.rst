@@ -83,7 +83,8 @@ the shift mode) and hold +2.6 ps at FF (``u_memories.rb_tap[108]`` into the scan
 1.597% on ``VDD`` and 1.190% on ``VSS``, coverage 98.1% of lines and 94.7% of branches, mutants
 30 of 30 and control 14 of 20 (the same six survivors), and 65,378 synthesized cells. The
 twelve bench runs took 31.6 s by the simulator's wall times, beside the other checks, within
-the 40 s budget and over the 25 s aim. The tile's run gave the figures of tile-3f929db:
+the 40 s budget and over the 25 s aim; a bench-only run afterwards (``--only bench -j 4`` on an
+otherwise idle machine) summed 32.5 s. The tile's run gave the figures of tile-3f929db:
 setup +16.9 ps, hold +4.3 ps, 13.77 mW, drop 0.205%.
 
 The own checks, run last on the same layouts and runs, all pass. The flat timing check over

@@ -43,7 +43,7 @@ on the bench's idle run that the same `make signoff` made, and the own checks fr
 | top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-e7a2341 |
 | top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-e7a2341 |
 | top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-e7a2341 |
-| bench time, twelve runs | 40 s budget; 25 s aimed | 31.6 s, the sum of the runs' simulator wall times while other checks ran beside them: within the budget, **over the aim** | top-e7a2341 |
+| bench time, twelve runs | 40 s budget; 25 s aimed | 31.6 s, the sum of the runs' simulator wall times while other checks ran beside them (32.5 s in a bench-only run with 4 jobs on an otherwise idle machine): within the budget, **over the aim** | top-e7a2341 |
 | flat timing over both levels | setup and hold at least 0 | setup +4.8 ps (SS), hold +16.9 ps (SS) and +2.6 ps (FF) | own check, layouts of e7a2341 |
 | insertion, skew across levels | 650 ps, 120 ps | 443.6 ps and 117.5 ps at SS, early and late with derates | own check, layouts of e7a2341 |
 | idle power | at most 15% of full load, standard cells | 7.03%: 19.36 of 275.52 mW of standard cells, the sixteen tiles included | own check on tile-e7a2341, top-e7a2341 and their idle runs |
@@ -93,6 +93,9 @@ Open, and weaknesses found on the way:
   reads them about 7 ps earlier than sign-off. Eight registers moved onto `clknet_8_8__f_clk`, a BUFx4 net, and
   the clock slew at the reset pipeline stage `tile_rst_n[11]` on that net is now 58.5 ps at TT against 60 ps
   (47.8 ps before). The raise neither resizes the driver nor bounds the load it adds to a net.
+- The top's bench takes 31.6 to 32.5 s for its twelve runs (the simulator's wall times summed), within the 40 s
+  budget but over the 25 s aim; release 1.1 took 23.6 s. The reset crossing mend and the bench's later bounds
+  came between; which of them costs the time was not measured.
 - The own flat check's clock skew over both levels is 117.5 ps at SS against 120 ps: the latest registers are
   now tile registers (443.6 ps), and the earliest the strip's registers beside the memories
   (`u_memories.eq_rx[416]`, 326.1 ps).
