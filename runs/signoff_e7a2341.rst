@@ -41,8 +41,8 @@ The late registers on the routed layout
 ---------------------------------------
 
 The tree stage takes registers more than 30 ps after the mean one level up, on estimated
-wires. Timed with sign-off's parasitics, the routed layout of 7c6cdc4 had 14 registers
-more than 40 ps after the mean at SS, ten of them under one leaf branch
+wires. Timed with sign-off's parasitics, the routed layout of 7c6cdc4 had ten registers
+more than 40 ps after the mean at SS, eight of them under one leaf branch
 (``clkbuf_8_8__f_clk``, a BUFx4 with a 53 ps output slew, and the leaves below it)::
 
     u_input.in_ready$_DFF_P_/CLK            422.4 ps  +50.0   clknet_leaf_47_clk
