@@ -19,6 +19,7 @@
   "rtl/bic_tile.sv",
   "rtl/bic_sync.sv",
   "rtl/bic_reset_sync.sv",
+  "rtl/bic_reset_stage.sv",
   "rtl/bic_reset_ctrl.sv",
   "rtl/bic_apb_pclk.sv",
   "rtl/bic_apb_clk.sv",

@@ -603,11 +603,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are asynchronous at the pin. Each enters a reset synchronizer with
 asynchronous assertion and synchronous release in its own domain. Each is
-also carried into the other domain by a synchronizer of the same kind and
-one more flop of that domain's clock, which clears and releases that
-domain's half of the APB handshake on its own clock edges. The ``clk``-domain reset then runs
-through a reset pipeline to every tile and strip unit as a synchronous
-reset. The local reset forces every clock gate open, so gated flops see it.
+also carried into the other domain by two flops of that domain's clock,
+which clear and release that domain's half of the APB handshake on its own
+clock edges. The ``clk``-domain reset then runs through a reset pipeline to
+every tile and strip unit as a synchronous reset. The local reset forces
+every clock gate open, so gated flops see it.
 
 Minimum lengths, what each reset alone does and the order of events at
 release are given under "Reset behaviour" below.
@@ -615,15 +615,15 @@ release are given under "Reset behaviour" below.
 Reset behaviour
 ===============
 
-``bic_reset_ctrl`` holds four reset synchronizers. Each one clears its two
-flops as soon as its pin falls and releases its output on the second edge of
-its clock after the pin rises, or on the third when the first flop resolves
-late. The two that carry a pin into the other domain drive one more flop of
-their clock, so ``clk_rst_in_pclk_n`` and ``pclk_rst_in_clk_n`` fall on the
-first edge of their clock after the pin falls (the second when it falls
-right at an edge) and rise one edge after their synchronizer releases. No
-register of either APB half sees the other domain's pin change between its
-own clock edges.
+``bic_reset_ctrl`` holds four reset synchronizers of two flops each. Each
+one releases its output on the second edge of its clock after the pin
+rises, or on the third when the first flop resolves late. In the two that
+serve the pin's own domain both flops clear as soon as the pin falls. In
+the two that carry a pin into the other domain only the first flop clears
+with the pin, and the second samples it, so ``clk_rst_in_pclk_n`` and
+``pclk_rst_in_clk_n`` fall on the first edge of their clock after the pin
+falls (the second when it falls right at an edge). No register of either
+APB half sees the other domain's pin change between its own clock edges.
 
 =====================  ========  ===========  ======================================
 output                 clock     pin          clears
@@ -638,8 +638,10 @@ output                 clock     pin          clears
 =====================  ========  ===========  ======================================
 
 Each half of the APB handshake is cleared by both resets of its domain, so
-either pin clears both halves. These four synchronizers and the four in the
-APB block (sixteen flops) clear asynchronously and are not scan flops.
+either pin clears both halves. The flops of these synchronizers that clear
+with a pin, and the four synchronizers in the APB block (fourteen flops),
+clear asynchronously and are not scan flops. The second flops of the two
+crossings have no clear and are scanned like the rest.
 
 Minimum lengths
 ---------------
@@ -653,10 +655,10 @@ pipeline and one for the clock gates. We assume that the pipeline from
 sequencer's RTL has to keep to that. With the pin held this long every
 pipeline stage is in reset at the same time, and every clock gate, which the
 local reset forces open, passes at least one edge to its registers while
-they see the reset. The pin needs no ``pclk`` edge. Its synchronizer in the
-``pclk`` domain falls with the pin and stays low until the second ``pclk``
-edge after the pin rises, so the flop behind it takes even a pulse of 7
-``clk`` periods that falls between two ``pclk`` edges, and
+they see the reset. The pin needs no ``pclk`` edge. The first flop of its
+synchronizer in the ``pclk`` domain falls with the pin and stays low until
+the first ``pclk`` edge after the pin rises, so the second flop takes even
+a pulse of 7 ``clk`` periods that falls between two ``pclk`` edges, and
 ``clk_rst_in_pclk_n`` then holds the ``pclk`` half in reset for at least one
 ``pclk`` period.
 
@@ -731,12 +733,8 @@ the bundle's request rises                    ``pclk`` edge 6   ``pclk`` edge 7
 ``STATUS[0]`` reads 1                         ``pclk`` edge 8   ``pclk`` edge 10
 ============================================  ================  =================
 
-The ``clk`` rows hold when ``rst_n`` rises last and the ``pclk`` rows when
-``presetn`` does. When the other pin rises last, its extra flop adds one
-edge to each row of the other domain, so the ``clk`` half leaves reset on
-``clk`` edge 3 after ``presetn`` and ``STATUS[0]`` reads 1 by ``pclk``
-edge 11 after ``rst_n``. ``STATUS[0]`` is therefore 1 at most 11 ``pclk``
-periods (110 ns) after the later pin rises.
+The rows hold whichever pin rises last. ``STATUS[0]`` is therefore 1 at
+most 100 ns after the later pin rises.
 After ``presetn`` alone the ``clk`` half also waits for a tap access that the
 sequencer is still running, and the figures grow by the time the sequencer
 takes to acknowledge it.

@@ -101,13 +101,13 @@ reason = "the handshake's request and acknowledge, the clk side's out-of-reset f
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_reset_ctrl.u_pclk_rst.first_stage", "u_reset_ctrl.u_pclk_rst.sync_rst_n", "u_reset_ctrl.u_pclk_rst_in_clk.first_stage", "u_reset_ctrl.u_pclk_rst_in_clk.sync_rst_n"]
+to = ["u_reset_ctrl.u_pclk_rst.first_stage", "u_reset_ctrl.u_pclk_rst.sync_rst_n", "u_reset_ctrl.u_pclk_rst_in_clk.first_stage"]
 reason = "presetn asserts both domains' synchronizers at once and each releases on its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_ctrl.u_clk_rst.first_stage", "u_reset_ctrl.u_clk_rst.sync_rst_n", "u_reset_ctrl.u_clk_rst_in_pclk.first_stage", "u_reset_ctrl.u_clk_rst_in_pclk.sync_rst_n"]
+to = ["u_reset_ctrl.u_clk_rst.first_stage", "u_reset_ctrl.u_clk_rst.sync_rst_n", "u_reset_ctrl.u_clk_rst_in_pclk.first_stage"]
 reason = "rst_n asserts both domains' synchronizers at once and each releases on its own clock"
 
 [[crossing]]

@@ -1,5 +1,6 @@
 rtl/bic_sync.sv
 rtl/bic_reset_sync.sv
+rtl/bic_reset_stage.sv
 rtl/bic_clock_gate.sv
 rtl/bic_reset_ctrl.sv
 rtl/bic_apb_pclk.sv

@@ -29,6 +29,7 @@ rtl/bic_reorder.sv
 rtl/bic_reset_ctrl.sv
 rtl/bic_reset_pipeline.sv
 rtl/bic_reset_sync.sv
+rtl/bic_reset_stage.sv
 rtl/bic_sdf_stage.sv
 rtl/bic_sequencer.sv
 rtl/bic_serial_fft.sv
