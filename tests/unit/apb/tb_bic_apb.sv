@@ -19,7 +19,7 @@ module tb_bic_apb;
   localparam int LOCAL_WAITS = 0;
   localparam int BUNDLE_WAITS = 14;
   localparam realtime CONFIG_WINDOW = 100.0;
-  localparam realtime READY_AFTER_RELEASE = 11 * PCLK_PERIOD;
+  localparam realtime READY_AFTER_RELEASE = 10 * PCLK_PERIOD;
 
   localparam int HANG_LIMIT = 200;
   localparam int TAP_LATENCY_FAST = 8;
@@ -176,6 +176,9 @@ module tb_bic_apb;
   logic       tap_ack_before;
   logic       clk_rst_n_before;
   logic [34:0] tap_fields;
+  logic        request_at_link_reset = 1'b0;
+  logic        request_before_edge;
+  logic        link_reset_before_edge;
 
   always @(posedge clk) begin
     pipeline <= {pipeline[PIPELINE_STAGES-2:0], clk_rst_n};
@@ -204,7 +207,7 @@ module tb_bic_apb;
     if (monitors_on && tap_req === 1'b1 && datapath_out_of_reset !== 1'b1) begin
       check(1'b0, "tap_req while the sequencer is in reset");
     end
-    if (monitors_on && tap_req === 1'b1 && tap_req_before !== 1'b1 && cfg_ready !== 1'b1) begin
+    if (monitors_on && tap_req === 1'b1 && tap_req_before !== 1'b1 && cfg_ready !== 1'b1 && !request_at_link_reset) begin
       check(1'b0, "tap access started while the datapath is not ready");
     end
     if (monitors_on && tap_req_before === 1'b1 && tap_req === 1'b0 && tap_ack_before !== 1'b1 && clk_rst_n_before !== 1'b0) begin
@@ -426,15 +429,30 @@ module tb_bic_apb;
   realtime     request_rise;
   realtime     acknowledge_rise;
 
+  // Request raised on the pclk edge that puts the pclk half in reset
+  // An rst_n pulse that ends before the first pclk edge after its fall lets the clk half leave reset first, and a
+  // command loaded before the fall then raises its request on that edge. The clk half takes and runs it, before
+  // any bundle, and acknowledges after the reset has cleared the request (specification, Order of events at
+  // release), so the two rules below exempt that one command.
+  always @(posedge pclk) begin
+    request_before_edge = u_apb.request;
+    link_reset_before_edge = clk_rst_in_pclk_n;
+    #(CLK_PERIOD / 8);
+    if (u_apb.request === 1'b1 && request_before_edge === 1'b0) begin
+      request_at_link_reset = clk_rst_in_pclk_n === 1'b0 && link_reset_before_edge === 1'b1;
+    end
+  end
+
   always @(posedge u_apb.request) begin
     request_rise = $realtime;
   end
 
   always @(posedge u_apb.acknowledge) begin
     acknowledge_rise = $realtime;
-    if (monitors_on && u_apb.request !== 1'b1) begin
+    if (monitors_on && u_apb.request !== 1'b1 && !request_at_link_reset) begin
       check(1'b0, "acknowledge raised without a request");
     end
+    request_at_link_reset = 1'b0;
   end
 
   always @(posedge pclk) begin
