@@ -125,7 +125,9 @@ pair are allowed.
   kept and processed.
 * after a reset of either domain, until the APB registers have been sent
   again and received in the ``clk`` domain (``STATUS[0]`` reads 1 from then
-  on)
+  on). After an ``rst_n`` pulse shorter than one ``pclk`` period, a bundle
+  sent just before the pin fell can be received after it, so ``in_ready``
+  can rise before ``STATUS[0]`` reads 1.
 * the input holds no pair buffer and none is free
 * the ``rx`` memories' port is taken in that cycle, so a completed row
   cannot be written

@@ -739,6 +739,13 @@ After ``presetn`` alone the ``clk`` half also waits for a tap access that the
 sequencer is still running, and the figures grow by the time the sequencer
 takes to acknowledge it.
 
+After an ``rst_n`` pulse shorter than one ``pclk`` period the ``clk`` half
+can leave reset before the ``pclk`` half enters it, on the first ``pclk``
+edge after the fall. A command that the ``pclk`` half loaded before the fall
+raises its request on that edge and is taken. A bundle then raises
+``cfg_ready`` before the rows above, and an access runs with ``cfg_*`` at
+their reset values and its transfer ends with ``apb_pslverr``.
+
 APB crossing
 ============
 
@@ -879,8 +886,9 @@ the ``clk`` half waits two cycles after its reset for the request
 synchronizer to fill, because a cleared synchronizer reads low whatever the
 request is. It then waits for the request to read low and for the tap port
 to be idle, and only then raises ``clk_up``. The ``pclk`` half sends nothing
-before it sees ``clk_up``, and it always sends the bundle first. This holds
-for any order and distance of the two releases. It needs only two ``clk``
+before it sees ``clk_up``, and it always sends the bundle first, except a
+command loaded just before an ``rst_n`` pulse shorter than one ``pclk``
+period (section Order of events at release). This holds for any order and distance of the two releases. It needs only two ``clk``
 edges between a pin falling and the ``pclk`` half's release, so that the
 ``clk`` half has cleared ``clk_up`` by then, which the two synchronizer
 cycles of ``pclk`` give many times over.
