@@ -205,10 +205,10 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        cleared without the ``pclk`` half seeing it, so an access could hang
        or the configuration would not be sent again.
      - high
-     - Each reset is also synchronized into the other domain, with
-       asynchronous assertion and one more flop of that domain's clock
-       (R35), and the specification's section Reset behaviour gives the
-       minimum length of each reset.
+     - Each reset is also carried into the other domain by two flops of
+       that domain's clock, the first cleared by the pin (R35), and the
+       specification's section Reset behaviour gives the minimum length of
+       each reset.
      - Bench runs reset_clk, reset_apb and reset_both at the minimum
        length, alone and together, in each cycle of a transfer between the
        clocks: passed. Bench run reset_short at the specified 10 ns
@@ -457,13 +457,18 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        simulation cannot show it, and sign-off's crossing check does not
        judge reset-domain crossings.
      - high
-     - Each cross-domain synchronizer drives one flop of the destination
-       clock (commit 26f280f), so each half is cleared and released on its
-       own clock's edges. A waiting access now ends one ``pclk`` edge
-       later, as the specification's Reset behaviour gives.
+     - Each crossing ends in one flop of the destination clock (commit
+       26f280f), so each half is cleared and released on its own clock's
+       edges. A waiting access now ends one ``pclk`` edge later, as the
+       specification's Reset behaviour gives. That flop samples the
+       crossing's first stage (commit 254ff10), so the release comes on
+       the second edge after the pin rises, as in the own domain.
      - Own check check-reset-domains-bic_top: fails on the netlist of the
        old reset control (68 cells in 30 registers), passes on the new.
-       Top bench runs reset_clk and reset_short: passed.
+       Top bench runs reset_clk and reset_short: passed. The reset_short
+       run's ``STATUS`` read on ``pclk`` edge 9 after ``rst_n`` alone
+       returned 0 with the crossing of commit 26f280f and returns 1 with
+       that of commit 254ff10.
    * - R36
      - The APB crossing bounds named whole registers, so with ``scan_en``
        free in the shift mode they also bounded ``scan_en`` at the SE pins

@@ -93,7 +93,7 @@ write, the specification's crossing window.
 The APB side checks the specification's figures: no wait states for the
 ``pclk`` registers and for accesses refused at decode (two more when the
 setup edge meets the end of ``presetn``), at most ``6 + ceil(6t/T) + 14``
-for ``BUSY`` and ``LATENCY``, ``STATUS[0]`` within eleven ``pclk`` edges of
+for ``BUSY`` and ``LATENCY``, ``STATUS[0]`` within ten ``pclk`` edges of
 the later reset pin, and a ``clk``-side access that a ``rst_n`` catches
 waiting ends on the second ``pclk`` edge with ``apb_pslverr``, or on the
 first with its response when the ``pclk`` half had already taken the
@@ -125,6 +125,14 @@ Only these fifteen words of bank 0 are written before the cuts, because no
 pair of the run uses bank 0. Each cut hits a different word and nothing
 else writes the bank, so the bench reads all fifteen once the cuts are
 over, with ``pclk`` back at 2.04 ns.
+
+After three more pulses of ``rst_n`` alone, of 7 to 27 ``clk`` periods at
+random phases, the bench reads ``STATUS`` back to back from the first
+``pclk`` cycle after the pin rises. The read decoded on ``pclk`` edge 9
+after the rise must return 1, because ``STATUS[0]`` is 1 from edge 8 in the
+specification's normal column and RTL simulation never resolves a
+synchronizer late. A run with its own ``pclk`` period leaves this part out
+and says so in its log.
 
 After the pulses without an access the run reads ``LEAK``, ``SHIFT``,
 ``BANK`` and ``STATUS`` back. For the pulses with a pair waiting, the bench
@@ -296,9 +304,11 @@ run               scenario
                   reset values (bank 1), then ``pclk`` at 10 ns: fifteen tap
                   writes to bank 0, each cut by a minimum-length ``rst_n`` that
                   falls 0.2, 2.2 or 4.2 ns after one of the first five ``pclk``
-                  edges of its wait; two such pulses with no access open; then
-                  five pulses whose end moves over the ``pclk`` period, each with
-                  a whole pair waiting at the input through the reset
+                  edges of its wait; two such pulses with no access open; three
+                  ``rst_n`` pulses of 7 to 27 ``clk`` periods at random phases,
+                  each followed by ``STATUS`` reads back to back; then five
+                  pulses whose end moves over the ``pclk`` period, each with a
+                  whole pair waiting at the input through the reset
 ``output_cut``    thirteen ``rst_n`` resets, each while an output pair waits
                   with 1 to 13 of its beats gone, each followed by a whole pair
 ================  ==================================================================
@@ -633,6 +643,9 @@ switch                                             without the selection: read 1
 tap write to bank 0 refused         idle           busy without the selection: the write was taken
 right after reset
 ``BUSY`` reads 1 right after reset  idle           bench expecting 2: failed
+``STATUS`` reads 1 on ``pclk``      reset_short    the reset crossing of commit 26f280f, which
+edge 9 after ``rst_n`` alone                       releases the ``pclk`` half one edge late:
+                                                   the read decoded on edge 9 returned 0
 partial pairs of every length       midpair        ``in_first`` ignored while a pair is open:
                                                    output pair 1 differed (the earlier lengths
                                                    fail on it too)

@@ -19,7 +19,7 @@ module bic_top_tb;
   localparam int CROSSING_CLK_CYCLES = 5;
 
   // STATUS[0] rises by this pclk edge after the later reset pin
-  localparam int STATUS_PCLK_EDGES = 11;
+  localparam int STATUS_PCLK_EDGES = 10;
 
   // The strip's schedule repeats every 128 cycles, and a pair's last decision write in its third
   // pass comes 16 + 2 * 128 + 99 cycles after its take
@@ -1523,7 +1523,8 @@ module bic_top_tb;
   endtask
 
   // Resets start together and each ends after its own minimum length
-  task automatic reset_together(input bit clk_reset, input bit apb_reset);
+  task automatic reset_together(input bit clk_reset, input bit apb_reset,
+                                input int clk_cycles = RESET_CLK_CYCLES);
     #(clk_period_ns / 4.0);
     reset_count = reset_count + 1;
     reset_start_time = $realtime;
@@ -1538,7 +1539,7 @@ module bic_top_tb;
     end
     fork
       if (clk_reset) begin
-        #(RESET_CLK_CYCLES * clk_period_ns);
+        #(clk_cycles * clk_period_ns);
         rst_n = 1'b1;
         clear_after_clk_reset();
       end
@@ -1892,6 +1893,35 @@ module bic_top_tb;
       short_clk_reset(1.1 + 2.0 * phase);
       if (pulse_pclk_edges != 0) begin
         fail("a pclk edge inside the short rst_n");
+      end
+      wait_status_ready();
+    end
+
+    // STATUS read back to back from the rise of rst_n, pulses of 7 to 27 clk periods at random phases.
+    // Edges are counted from the rise, the first pclk edge after it being edge 1. A read is decoded at
+    // its setup edge, one before the edge that ends it, so the fifth read is decoded on edge 9. The edge
+    // count holds at the specified pclk, so a run with its own pclk leaves this part out and says so.
+    if (pclk_forced) begin
+      $display("STATUS edge check after rst_n left out: pclk is not at its specified period");
+    end
+    for (int pulse = 0; pulse < 3 && !pclk_forced; pulse++) begin
+      logic [31:0] status;
+      logic error;
+      longint rise_edges;
+      @(posedge pclk);
+      #(0.001 * $urandom_range(0, 9999));
+      @(posedge clk);
+      reset_together(1'b1, 1'b0, $urandom_range(RESET_CLK_CYCLES, 27));
+      rise_edges = pclk_edges;
+      for (int read = 0; read < 5; read++) begin
+        apb_access(1'b0, STATUS, '0, status, error, 1'b1);
+      end
+      if (pclk_edges - rise_edges != 9) begin
+        fail($sformatf("the last STATUS read after rst_n was decoded on pclk edge %0d, not 9",
+                       pclk_edges - rise_edges));
+      end
+      if (error !== 1'b0 || status !== 32'd1) begin
+        fail($sformatf("STATUS read 0x%h (pslverr %b) on pclk edge 9 after rst_n alone", status, error));
       end
       wait_status_ready();
     end
