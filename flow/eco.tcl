@@ -13,7 +13,7 @@ report_worst_slack -min -digits 1
 
 # Registers that the routed tree clocks late
 # The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
-# extracted. Registers over the level's limits take their clock from the net above their leaf buffer, and the
+# extracted. Registers over the level's limits take their clock one level higher, as in the tree stage, and the
 # clock nets that changed are routed again before the rounds repair what the earlier clocks move.
 if {[info exists eco_late_register_limit]} {
     source $::env(FLOW_DIR)/port_clock.tcl

@@ -103,16 +103,23 @@ proc raise_port_gates {gates} {
     }
 }
 
-# Registers that the tree leaves more than a limit after the mean arrival at the slow corner take their clock from
-# the net above their leaf buffer. The tree builder balances each leaf net on its own, and a leaf that it left
-# deep sets the spread of arrivals over both levels. Port registers take the second limit where one is given,
-# since their budgets count from the mean. Returns the clock nets that lost or gained a register.
+# Registers that the tree leaves more than a limit after the mean arrival at the slow corner take their clock one
+# level higher. The tree builder balances each leaf net on its own, and a leaf that it left deep sets the spread of
+# arrivals over both levels. Port registers take the second limit where one is given, since their budgets count
+# from the mean. Returns the clock nets that lost or gained a pin.
+#
+# Where most registers of a leaf are late and one of them is a port register, the leaf's buffer takes its input
+# from the net above its driver, which moves the whole leaf one buffer earlier for one pin of load. Moving a whole
+# cluster of registers onto the net above their leaves instead overloaded that net's buffer and made them later
+# (layout of commit 254ff10: 229 registers onto one net, port registers up to 92 ps after the mean). Leaves without
+# a port register are not raised whole, because paths into them can depend on their late clock: raising every
+# mostly late leaf took 40 ps from long input paths into the beat registers (-71 ps on the routed layout). Single
+# registers move onto the net above their leaf buffer, at most raise_load_limit of them onto one net, the latest
+# first.
 proc raise_late_registers {clock limit {port_limit ""}} {
     set ports {}
-    if {$port_limit ne ""} {
-        foreach pin [port_registers $clock] {
-            dict set ports [get_full_name $pin] 1
-        }
+    foreach pin [port_registers $clock] {
+        dict set ports [get_full_name $pin] 1
     }
     set registers {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -126,32 +133,83 @@ proc raise_late_registers {clock limit {port_limit ""}} {
         set sum [expr {$sum + $arrival}]
     }
     set mean [expr {$sum / ([llength $registers] / 2)}]
-    set block [ord::get_db_block]
-    set raised 0
-    set nets {}
+
+    # Late registers, the latest first, by leaf net
+    set late {}
     foreach {pin arrival} $registers {
         set name [get_full_name $pin]
         set kind register
         set allowed $limit
         if {[dict exists $ports $name]} {
             set kind "port register"
-            set allowed $port_limit
+            if {$port_limit ne ""} {
+                set allowed $port_limit
+            }
         }
-        if {$arrival - $mean <= $allowed} continue
+        if {$arrival - $mean > $allowed} {
+            lappend late [list $name $kind [expr {$arrival - $mean}]]
+        }
+    }
+    set late [lsort -real -decreasing -index 2 $late]
+    set block [ord::get_db_block]
+    set by_leaf {}
+    foreach entry $late {
+        set leaf [[$block findITerm [lindex $entry 0]] getNet]
+        dict lappend by_leaf [$leaf getName] $entry
+    }
+
+    # Mostly late leaves with a port register, whole
+    set raised 0
+    set nets {}
+    set whole {}
+    dict for {leaf_name entries} $by_leaf {
+        set leaf [$block findNet $leaf_name]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set sinks [expr {[llength [$leaf getITerms]] - 1}]
+        if {4 * [llength $entries] < 3 * $sinks} continue
+        if {[lsearch -exact -index 1 $entries "port register"] < 0} continue
+        set input [[$driver getInst] findITerm A]
+        set parent [$input getNet]
+        set above [$parent getFirstOutput]
+        if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+        set grand [[[$above getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $grand
+        dict set whole $leaf_name 1
+        incr raised [llength $entries]
+        lappend nets $parent $grand
+        puts [format "late leaf %s: %d of %d pins late, up to %+.1f ps after the mean of %.1f ps, buffer %s from %s" \
+            $leaf_name [llength $entries] $sinks [lindex $entries 0 2] $mean [[$driver getInst] getName] \
+            [$grand getName]]
+    }
+
+    # Single registers
+    set added {}
+    foreach entry $late {
+        lassign $entry name kind deviation
         set iterm [$block findITerm $name]
         set leaf [$iterm getNet]
+        if {[dict exists $whole [$leaf getName]]} continue
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            puts [format "late %s %s: %+.1f ps, no buffer above it" $kind $name [expr {$arrival - $mean}]]
+            puts [format "late %s %s: %+.1f ps, no buffer above it" $kind $name $deviation]
             continue
         }
         set net [[[$driver getInst] findITerm A] getNet]
+        set count [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+        if {$count >= $::raise_load_limit} {
+            puts [format "late %s %s: %+.1f ps, left on its leaf, %s has taken %d" $kind $name $deviation \
+                [$net getName] $count]
+            continue
+        }
+        dict set added [$net getName] [expr {$count + 1}]
         $iterm disconnect
         $iterm connect $net
         incr raised
         lappend nets $leaf $net
-        puts [format "late %s %s: %+.1f ps after the mean of %.1f ps, clock from %s" $kind $name \
-            [expr {$arrival - $mean}] $mean [$net getName]]
+        puts [format "late %s %s: %+.1f ps after the mean of %.1f ps, clock from %s" $kind $name $deviation $mean \
+            [$net getName]]
     }
     puts "late registers: $raised raised"
     return [lsort -unique $nets]
