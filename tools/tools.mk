@@ -18,7 +18,8 @@ ROUTE_CHECK_HOOK := tools/route_checks.tcl
 GDS_HOOK := tools/gds.tcl
 ECO_HOOK := tools/eco.tcl
 REPAIR_HOOK := tools/repair.tcl
-export CLOCK_TREE_HOOK ROUTE_CHECK_HOOK GDS_HOOK ECO_HOOK REPAIR_HOOK
+LOOP_HOOK := tools/wiring_loops.tcl
+export CLOCK_TREE_HOOK ROUTE_CHECK_HOOK GDS_HOOK ECO_HOOK REPAIR_HOOK LOOP_HOOK
 
 # equivalence: level, netlist, synthesis stages, output folder, then the RTL
 EQUIV_RUN = $(PYTHON) tools/equiv.py
