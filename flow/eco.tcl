@@ -11,16 +11,27 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Nets routed again before the rounds
+# The router can leave a net whose wires close a loop (clknet_leaf_11_clk on the top of commit 530ecac), which
+# the routing check counts as a fault. Such a net is routed afresh.
+source $::env(LOOP_HOOK)
+set reroute_nets [wiring_loop_nets]
+foreach net $reroute_nets {
+    puts "wires of [$net getName] close a loop"
+}
+
 # Registers that the routed tree clocks late
 # The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
 # extracted. Registers over the level's limits take their clock one level higher, as in the tree stage, and the
 # clock nets that changed are routed again before the rounds repair what the earlier clocks move.
-if {[info exists eco_late_register_limit]} {
-    source $::env(FLOW_DIR)/port_clock.tcl
-    report_port_registers clk
+if {[info exists eco_late_register_limit] || [llength $reroute_nets]} {
     global_route -start_incremental
-    set late_nets [raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
-    foreach net $late_nets {
+    if {[info exists eco_late_register_limit]} {
+        source $::env(FLOW_DIR)/port_clock.tcl
+        report_port_registers clk
+        lappend reroute_nets {*}[raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
+    }
+    foreach net [lsort -unique $reroute_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -28,7 +39,9 @@ if {[info exists eco_late_register_limit]} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    report_port_registers clk
+    if {[info exists eco_late_register_limit]} {
+        report_port_registers clk
+    }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
