@@ -108,15 +108,15 @@ proc raise_port_gates {gates} {
 # arrivals over both levels. Port registers take the second limit where one is given, since their budgets count
 # from the mean. Returns the clock nets that lost or gained a pin.
 #
-# Where most registers of a leaf are late and one of them is a port register, the leaf's buffer takes its input
-# from the net above its driver, which moves the whole leaf one buffer earlier for one pin of load. Moving a whole
-# cluster of registers onto the net above their leaves instead overloaded that net's buffer and made them later
-# (layout of commit 254ff10: 229 registers onto one net, port registers up to 92 ps after the mean). Leaves without
-# a port register are not raised whole, because paths into them can depend on their late clock: raising every
-# mostly late leaf took 40 ps from long input paths into the beat registers (-71 ps on the routed layout). Single
-# registers move onto the net above their leaf buffer, at most raise_load_limit of them onto one net, the latest
-# first.
-proc raise_late_registers {clock limit {port_limit ""}} {
+# Where most registers of a leaf are late, the leaf's buffer takes its input from the net above its driver, which
+# moves the whole leaf one buffer earlier for one pin of load. Moving a whole cluster of registers onto the net
+# above their leaves instead overloaded that net's buffer and made them later (layout of commit 254ff10: 229
+# registers onto one net, port registers up to 92 ps after the mean). With whole set to port, only leaves with a
+# port register move whole, for the tree stage: raising every mostly late leaf there took 40 ps from long input
+# paths into the beat registers, which placement-time repair had timed against their late clock (-71 ps on the
+# routed layout). Single registers move onto the net above their leaf buffer, at most raise_load_limit of them
+# onto one net, the latest first.
+proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
     set ports {}
     foreach pin [port_registers $clock] {
         dict set ports [get_full_name $pin] 1
@@ -158,7 +158,7 @@ proc raise_late_registers {clock limit {port_limit ""}} {
         dict lappend by_leaf [$leaf getName] $entry
     }
 
-    # Mostly late leaves with a port register, whole
+    # Mostly late leaves, whole
     set raised 0
     set nets {}
     set whole {}
@@ -168,7 +168,7 @@ proc raise_late_registers {clock limit {port_limit ""}} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set sinks [expr {[llength [$leaf getITerms]] - 1}]
         if {4 * [llength $entries] < 3 * $sinks} continue
-        if {[lsearch -exact -index 1 $entries "port register"] < 0} continue
+        if {$whole eq "port" && [lsearch -exact -index 1 $entries "port register"] < 0} continue
         set input [[$driver getInst] findITerm A]
         set parent [$input getNet]
         set above [$parent getFirstOutput]
