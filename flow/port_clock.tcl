@@ -161,7 +161,7 @@ proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
     # Mostly late leaves, whole
     set raised 0
     set nets {}
-    set whole {}
+    set raised_leaves {}
     dict for {leaf_name entries} $by_leaf {
         set leaf [$block findNet $leaf_name]
         set driver [$leaf getFirstOutput]
@@ -176,7 +176,7 @@ proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
         set grand [[[$above getInst] findITerm A] getNet]
         $input disconnect
         $input connect $grand
-        dict set whole $leaf_name 1
+        dict set raised_leaves $leaf_name 1
         incr raised [llength $entries]
         lappend nets $parent $grand
         puts [format "late leaf %s: %d of %d pins late, up to %+.1f ps after the mean of %.1f ps, buffer %s from %s" \
@@ -190,7 +190,7 @@ proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
         lassign $entry name kind deviation
         set iterm [$block findITerm $name]
         set leaf [$iterm getNet]
-        if {[dict exists $whole [$leaf getName]]} continue
+        if {[dict exists $raised_leaves [$leaf getName]]} continue
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             puts [format "late %s %s: %+.1f ps, no buffer above it" $kind $name $deviation]
