@@ -23,16 +23,16 @@ foreach net $reroute_nets {
 # Registers that the routed tree clocks late
 # The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
 # extracted. Registers over the level's limits take their clock one level higher, as in the tree stage, and the
-# clock nets that changed are routed again before the rounds repair what the earlier clocks move. Here every
-# mostly late leaf moves whole: with only the port registers' leaves moved whole, 334 registers stayed 40 to 60 ps
-# after the mean on the top of commit 530ecac, and the spread over both levels came to 139.8 ps at SS (own flat
-# check), against 120 ps.
+# clock nets that changed are routed again before the rounds repair what the earlier clocks move. As in the tree
+# stage, only leaves with a port register move whole: moving all 28 mostly late leaves of the top of commit
+# 530ecac whole put 18 more buffers on clknet_9_3__f_clk, and a port register went from within 20 ps of the mean to
+# 40.8 ps after it at SS.
 if {[info exists eco_late_register_limit] || [llength $reroute_nets]} {
     global_route -start_incremental
     if {[info exists eco_late_register_limit]} {
         source $::env(FLOW_DIR)/port_clock.tcl
         report_port_registers clk
-        lappend reroute_nets {*}[raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit all]
+        lappend reroute_nets {*}[raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
     }
     foreach net [lsort -unique $reroute_nets] {
         if {[$net getWire] ne "NULL"} {

@@ -111,12 +111,12 @@ proc raise_port_gates {gates} {
 # Where most registers of a leaf are late, the leaf's buffer takes its input from the net above its driver, which
 # moves the whole leaf one buffer earlier for one pin of load. Moving a whole cluster of registers onto the net
 # above their leaves instead overloaded that net's buffer and made them later (layout of commit 254ff10: 229
-# registers onto one net, port registers up to 92 ps after the mean). With whole set to port, only leaves with a
-# port register move whole, for the tree stage: raising every mostly late leaf there took 40 ps from long input
-# paths into the beat registers, which placement-time repair had timed against their late clock (-71 ps on the
-# routed layout). Single registers move onto the net above their leaf buffer, at most raise_load_limit of them
-# onto one net, the latest first.
-proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
+# registers onto one net, port registers up to 92 ps after the mean). Only leaves with a port register move whole:
+# in the tree stage, raising every mostly late leaf took 40 ps from long input paths into the beat registers, which
+# placement-time repair had timed against their late clock (-71 ps on the routed layout), and in the routed
+# repair it loaded the nets above them with the moved buffers. Single registers move onto the net above their leaf
+# buffer, at most raise_load_limit of them onto one net, the latest first.
+proc raise_late_registers {clock limit {port_limit ""}} {
     set ports {}
     foreach pin [port_registers $clock] {
         dict set ports [get_full_name $pin] 1
@@ -158,7 +158,7 @@ proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
         dict lappend by_leaf [$leaf getName] $entry
     }
 
-    # Mostly late leaves, whole
+    # Mostly late leaves with a port register, whole
     set raised 0
     set nets {}
     set raised_leaves {}
@@ -168,7 +168,7 @@ proc raise_late_registers {clock limit {port_limit ""} {whole port}} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set sinks [expr {[llength [$leaf getITerms]] - 1}]
         if {4 * [llength $entries] < 3 * $sinks} continue
-        if {$whole eq "port" && [lsearch -exact -index 1 $entries "port register"] < 0} continue
+        if {[lsearch -exact -index 1 $entries "port register"] < 0} continue
         set input [[$driver getInst] findITerm A]
         set parent [$input getNet]
         set above [$parent getFirstOutput]

@@ -65,7 +65,7 @@ set port_clock_gates {u_output.u_out_gate.u_cell 1}
 # arrival spread over both levels to 122.5 ps at the slow corner (flat check of the layout of commit b651cab),
 # over the 120 ps allowed. Registers more than 30 ps after the mean take their clock from one level higher.
 set late_register_limit 30
-# A leaf net that is mostly late moves up as a whole, in the tree stage only where it holds a port register.
+# A leaf net that is mostly late and holds a port register moves up as a whole.
 # Single late registers move onto the net above their leaf, at most six onto one net: eight on one BUFx4 net
 # brought the clock slew at its registers to 58.5 ps at TT (run top-e7a2341), against 60 ps allowed.
 set raise_load_limit 6
