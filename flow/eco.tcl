@@ -11,15 +11,6 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Nets routed again before the rounds
-# The router can leave a net whose wires close a loop (clknet_leaf_11_clk on the top of commit 530ecac), which
-# the routing check counts as a fault. Such a net is routed afresh.
-source $::env(LOOP_HOOK)
-set reroute_nets [wiring_loop_nets]
-foreach net $reroute_nets {
-    puts "wires of [$net getName] close a loop"
-}
-
 # Registers that the routed tree clocks late
 # The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
 # extracted. Registers over the level's limits take their clock one level higher, as in the tree stage, and the
@@ -27,14 +18,12 @@ foreach net $reroute_nets {
 # stage, only leaves with a port register move whole: moving all 28 mostly late leaves of the top of commit
 # 530ecac whole put 18 more buffers on clknet_9_3__f_clk, and a port register went from within 20 ps of the mean to
 # 40.8 ps after it at SS.
-if {[info exists eco_late_register_limit] || [llength $reroute_nets]} {
+if {[info exists eco_late_register_limit]} {
+    source $::env(FLOW_DIR)/port_clock.tcl
+    report_port_registers clk
     global_route -start_incremental
-    if {[info exists eco_late_register_limit]} {
-        source $::env(FLOW_DIR)/port_clock.tcl
-        report_port_registers clk
-        lappend reroute_nets {*}[raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
-    }
-    foreach net [lsort -unique $reroute_nets] {
+    set late_nets [raise_late_registers clk $eco_late_register_limit $eco_late_port_register_limit]
+    foreach net $late_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -42,9 +31,7 @@ if {[info exists eco_late_register_limit] || [llength $reroute_nets]} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    if {[info exists eco_late_register_limit]} {
-        report_port_registers clk
-    }
+    report_port_registers clk
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
@@ -110,6 +97,32 @@ if {[info exists eco_trim_setup_limit]} {
     puts "hold buffers taken out: $trimmed of [llength $candidates] on paths within $eco_trim_setup_limit ps of setup"
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# Nets whose wires close a loop
+# The router can leave a net whose wires close a loop (clknet_leaf_11_clk on the top of commit 530ecac, at the
+# pin of a clock gate), which the routing check counts as a fault. Routed afresh in place, before the rounds,
+# that net came back with the same loop. After the rounds, with its driver moved eight sites and placed legally
+# again, which put it back on its own site, it routed without one.
+source $::env(LOOP_HOOK)
+set loop_nets [wiring_loop_nets]
+if {[llength $loop_nets]} {
+    global_route -start_incremental
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    foreach net $loop_nets {
+        puts "wires of [$net getName] close a loop"
+        odb::dbWire_destroy [$net getWire]
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        $driver setLocation [expr {$x + 8 * $site_width}] $y
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+    puts "nets whose wires close a loop, after routing them again: [llength [wiring_loop_nets]]"
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
