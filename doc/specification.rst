@@ -1207,8 +1207,8 @@ their 5% derates.
 ===========================================  ========  =====================  ============
 quantity                                     target    as built               layout
 ===========================================  ========  =====================  ============
-insertion, ``clk`` pin to any register       650 ps    443.6 ps               e7a2341
-skew over the registers of both levels       120 ps    117.5 ps               e7a2341
+insertion, ``clk`` pin to any register       650 ps    503.9 ps               0130aeb
+skew over the registers of both levels       120 ps    139.8 ps (missed)      0130aeb
 earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
 early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
 ===========================================  ========  =====================  ============
@@ -1229,8 +1229,10 @@ pins add at most 8 ps. A trunk could only remove those last 8 ps, against
 a margin of 9.3 ps to the target, and it would cost a hand-placed buffer
 chain that the builder would then have to balance against. The insertion
 target leaves 199 ps, more than a trunk's buffers would add or save. On
-the layout of e7a2341 the margin is 2.5 ps: the latest registers are a
-tile's, and the earliest the strip's registers beside the memories.
+the layout of 0130aeb the skew misses its target by 19.8 ps: the latest
+registers are the strip's, in the sequencer and the ``clk`` half of the
+APB block, which the tree clocks up to 60 ps after the top's mean (below),
+and the earliest the strip's registers beside the memories.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
@@ -1259,15 +1261,28 @@ corner. That gate therefore takes its clock one buffer higher up the tree
 than the builder hung it, which saves the leaf buffer. The tree stage
 reports the port registers' spread around the mean at each corner.
 
-The builder balances each leaf net on its own, and it leaves a few leaves
+The builder balances each leaf net on its own, and it leaves some leaves
 deep. On the layout of commit b651cab two reset pipeline stages next to
 the tiles came 54 ps after the top's mean at the slow corner, and set the
-spread over both levels to 122.5 ps. After the tree is built, every
-register more than 30 ps after the mean therefore takes its clock from the
-net above its leaf buffer. On that layout this moved thirteen registers
-(seven reset pipeline stages, the output stage's valid, first and load
-registers and four tap selects), and the spread over both levels fell to
-102.1 ps.
+spread over both levels to 122.5 ps. After the tree is built, registers
+more than 30 ps after the mean therefore take their clock one level
+higher. Where at least three quarters of a leaf's pins are late and one
+of them is a port register, the leaf's buffer takes its input from the
+net above its driver, which moves the whole leaf one buffer earlier for a
+single pin of load. Other late registers move singly onto the net above
+their leaf buffer, at most six onto one net, the latest first. Moving a
+whole cluster of registers onto one net overloads its buffer and makes
+them later (229 registers on one net put port registers 92 ps after the
+mean on a trial layout), and eight single registers on one BUFx4 net
+brought its clock slew to 58.5 ps at TT on the layout of commit e7a2341.
+Leaves without a port register do not move whole at this step, because
+the placement's repair then times long paths into them against their late
+clock: with every mostly late leaf moved, the input beat registers lost
+40 ps of setup. On the layout of commit 0130aeb the step moved 7 leaves
+whole (62 registers) and 51 registers singly, and the port registers then
+lay within 27.0 ps of the mean at the slow corner by the flow's estimate.
+It left 361 registers over 30 ps at the cap and 42 on nets with no buffer
+above them.
 
 That step reads estimated wires, and some leaves come out later once they
 are routed. On the layout of commit 7c6cdc4 sign-off read the ``in_ready``
@@ -1275,13 +1290,17 @@ register 49.9 ps after the mean at the slow corner, and two more port
 registers over 34 ps. The repair stage on the routed layout therefore
 repeats the step on extracted wires before its rounds: port registers
 more than 20 ps after the mean and other registers more than 40 ps after
-it take their clock from the net above their leaf buffer, and the clock
-nets that changed are routed again. The layout tool's extraction reads
-these registers some 7 ps earlier than sign-off, which the lower limit for
-port registers allows for. On the layout of commit e7a2341 this moved 20
-registers, among them ``in_ready``, the output stage's valid, first and
-second-beat registers and the end of one scan chain, and the rounds then
-repaired what the earlier clocks moved.
+it take their clock one level higher, and the clock nets that changed are
+routed again. The layout tool's extraction reads these registers some
+7 ps earlier than sign-off, which the lower limit for port registers
+allows for. The rounds then repair what the earlier clocks moved. Moving
+every mostly late leaf whole at this step was tried on the routed top of
+commit 530ecac: the 18 leaf buffers that it put on one net slowed that
+net, and a port register went to 40.8 ps after the mean. On the layout of
+commit 0130aeb no port register was over 20 ps, 44 other registers moved
+singly, and 334 more (up to 59.7 ps after the mean, in the sequencer and
+the ``clk`` half of the APB block) stayed on their leaves at the cap. They
+set the skew over both levels in the table above.
 
 Clock gating
 ------------
