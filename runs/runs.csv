@@ -69,3 +69,7 @@ top-e7a2341,bic_top,final,4.9,0,2.6,,0,,,routed repair takes 20 late registers o
 tile-e7a2341,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as f971b51; make signoff from a clean checkout; 973 s with 6 jobs
 top-e7a2341,bic_top,signoff,4.9,0,2.6,,0,,149572,SIGNOFF PASS 29 passed; port register skew 25.8 ps at SS (in_ready) 25.0 at TT 27.7 at FF against 34; clock slew 58.5 ps at TT; 319.33 mW; drop 1.597%; bench runs 31.6 s; 10239 s with 6 jobs beside make handoff and make ci
 handoff-e7a2341,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of e7a2341 beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (61.1 to 142.2 ps) and the GDS past the outline as before
+top-0130aeb,bic_top,final,28.2,0,5.3,,0,,,tree stage moves mostly late leaves with a port register whole (7) and at most six single registers a net (51); routed repair 44 single registers and the looped clknet_leaf_11_clk routed again; flow's final timing; make signoff from a clean checkout; layout of both levels 1354 s
+tile-0130aeb,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as e7a2341; make signoff from a clean checkout; 1025 s with 6 jobs
+top-0130aeb,bic_top,signoff,28.2,0,5.3,,0,,,SIGNOFF FAIL 28 passed failed clocks: clock slew 108.67 ps at TT on clknet_11_4__f_clk (17 pins over 60); port register skew 21.1 ps at SS 21.4 at TT 21.6 at FF; 320.21 mW; drop 1.594%; bench runs 33.6 s; 11881 s with 6 jobs beside own checks make handoff and make ci
+handoff-0130aeb,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of 0130aeb beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (58.1 to 90.3 ps) and the GDS past the outline as before
