@@ -301,7 +301,7 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        at both levels. Until commit e4e1b11 the shift mode held it high and
        no mode timed it.
      - Own check check-scan-enable at both levels, and sign-off's shift
-       mode in runs tile-e7a2341 and top-e7a2341 (README).
+       mode in runs tile-0130aeb and top-0130aeb (README).
    * - R23
      - The floorplan check found the second decision register file 0.2 um
        off the site grid.
@@ -477,7 +477,26 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
      - medium
      - The bounds end at the registers' D pins (commit 7c6cdc4).
      - Own check check-scan-enable-bic_top, and sign-off's shift mode in
-       runs top-7c6cdc4 and top-e7a2341.
+       runs top-7c6cdc4, top-e7a2341 and top-0130aeb.
+   * - R37
+     - The step that takes late registers one level up the tree moved every
+       late register onto the net above its leaf. On the top of commit
+       254ff10, whose tree clocked the input, output and APB logic late,
+       that put 229 registers on one net, and the loaded buffers clocked
+       port registers up to 91.7 ps after the mean (limit 34 ps).
+     - high
+     - Mostly late leaves that hold a port register move whole by their
+       buffer, and at most six single registers move onto one net (commit
+       530ecac). Moving every mostly late leaf whole cost setup in the tree
+       stage and loaded the net above the leaves in the routed repair, so
+       it was not kept. 334 registers of the sequencer and the APB block
+       stay 40 to 60 ps late, and the skew over both levels is 139.8 ps at
+       SS against 120 ps. The cap holds in each of the two steps, so both
+       moved six registers onto ``clknet_11_4__f_clk``, whose clock slew
+       then reached 108.67 ps at TT against 60 ps. Open.
+     - Sign-off's clock check in run top-0130aeb: port registers within
+       21.6 ps (FF) of the mean, clock slew failed; own flat check on the
+       layouts of 0130aeb: failed on skew.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

@@ -12,7 +12,7 @@ are specified in the interface document, and the floorplan and clock plan
 in the specification.
 
 The figures below come from the sign-off runs of the layouts of commit
-e7a2341 (runs tile-e7a2341 and top-e7a2341, README), unless a figure names
+0130aeb (runs tile-0130aeb and top-0130aeb, README), unless a figure names
 another run.
 
 Hand-off views
@@ -102,16 +102,19 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    372.4 ps  286.6 ps  240.1 ps  top-e7a2341
-mean arrival at the registers, pclk         123.6 ps  91.7 ps   74.8 ps   top-e7a2341
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-e7a2341
-insertion to any register, both levels      443.6 ps  n/a       299.7 ps  own flat check
-skew over both levels (limit 120 ps)        117.5 ps  n/a       93.2 ps   own flat check
+mean arrival at the top's registers, clk    413.3 ps  319.6 ps  268.8 ps  top-0130aeb
+mean arrival at the registers, pclk         113.2 ps  84.1 ps   68.5 ps   top-0130aeb
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-0130aeb
+insertion to any register, both levels      503.9 ps  n/a       324.6 ps  own flat check
+skew over both levels (limit 120 ps)        139.8 ps  n/a       91.9 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layouts of commit e7a2341,
-with early and late arrivals and their 5% derates. The memories' clock
-pins are reached 321.3 to 431.7 ps after the ``clk`` pin at SS.
+The flat figures are from the own check on the layouts of commit 0130aeb,
+with early and late arrivals and their 5% derates. The skew misses its
+limit of 120 ps at SS: registers of the sequencer and of the APB block's
+``clk`` half are clocked up to 60 ps after the top's mean (README). The
+memories' clock pins are reached 385.2 to 459.3 ps after the ``clk`` pin at
+SS.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip need not align their release
@@ -154,8 +157,8 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-27.7 ps of the mean at the worst corner (FF), against 34 ps (run
-top-e7a2341).
+21.6 ps (FF) of the mean at the worst corner, against 34 ps (run
+top-0130aeb).
 
 Scan
 ====
@@ -214,51 +217,51 @@ traffic).
      - idle
      - run
    * - strip's standard cells
-     - 55.21 mW
-     - 3.93 mW
-     - top-e7a2341, idle power run of the same layout
+     - 55.94 mW
+     - 4.05 mW
+     - top-0130aeb, idle power run of the same layout
    * - of them, the strip's clock network
-     - 8.14 mW
-     - 2.23 mW
+     - 8.09 mW
+     - 2.40 mW
      - same
    * - ten memories (from their views)
-     - 15.81 mW
+     - 15.95 mW
      - 1.29 mW
      - same
    * - sixteen tiles
      - 220.32 mW (13.77 each)
      - 15.43 mW (0.96 each)
-     - tile-e7a2341, idle power run of the same layout
+     - tile-0130aeb, idle power run of the same layout
    * - of them, the tiles' clock networks
      - 27.18 mW
      - 7.09 mW
      - same
    * - whole block
-     - 291.34 mW
-     - 20.65 mW
+     - 292.21 mW
+     - 20.77 mW
      - sum of the rows above
    * - current per rail at 0.70 V
-     - 416 mA
+     - 417 mA
      - 30 mA
      - power over the supply
 
 The power and drop checks add the memories' fixed 28 mW to their views'
-power in both runs, so the top's full-load run reads 319.33 mW (456 mA per
-rail), with the memories at 43.81 mW. That figure is a floor set by the
+power in both runs, so the top's full-load run reads 320.21 mW (457 mA per
+rail), with the memories at 43.95 mW. That figure is a floor set by the
 specification's memory power, not a measurement, and it is left out of the
 idle column.
 
-The idle power of the standard cells, tiles included, is 7.03% of their
-full-load power (19.36 of 275.52 mW), under the limit of 15%. The
+The idle power of the standard cells, tiles included, is 7.05% of their
+full-load power (19.48 of 276.25 mW), under the limit of 15%. The
 own checks count 97.91% of the 83,418 flops of both levels behind a clock
 gate (limit at least 95%) on the synthesized netlists. The tile's
 full-load figure comes from its own testbench's replay of lane 13, the
 busiest copy in the sustained workload, so the block's figure counts every
 tile at the busiest tile's power.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-e7a2341) and
-1.60% (11.2 mV) on ``VDD`` and 1.19% on ``VSS`` at the top (run
-top-e7a2341, with the memories' 28 mW above), against 0.3% and 2.2%.
+The static drop is 0.205% (1.44 mV) in the tile (run tile-0130aeb) and
+1.59% (11.2 mV) on ``VDD`` and 1.30% on ``VSS`` at the top (run
+top-0130aeb, with the memories' 28 mW above), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -271,8 +274,13 @@ Known limitations
      - figure and effect
    * - SRAM timing views typical only
      - Paths to and from the memories are estimates, derated by 10% either
-       way. The top's worst setup slack is +4.9 ps at SS (run
-       top-e7a2341).
+       way. The top's worst setup slack is +28.2 ps at SS (run
+       top-0130aeb).
+   * - Clock slew at the top
+     - Sign-off reads 108.67 ps at TT on ``clknet_11_4__f_clk`` against
+       60 ps (17 clock pins over, run top-0130aeb), so the top is not
+       signed off. The layout needs the net's load reduced or its driver
+       sized.
    * - DRC on drawn windows
      - Sign-off's DRC deck runs on the windows the command draws, not on
        the whole top.
@@ -289,18 +297,18 @@ Known limitations
        spacing from the block's north and south edges, and do not abut the
        block there. The tile's GDS and LEF reach 9 to 23 nm past its north
        edge in the same way, inside the top. ``make handoff-check`` fails on
-       both (run handoff-e7a2341).
+       both (run handoff-0130aeb).
    * - Memories without layout
      - The ten memory cells of the top's GDS are empty, because the kit
        ships no layout for them. Their LEF and timing views come from the
        kit.
    * - Timing models
-     - The top's models read the setup of ``rst_n`` and ``presetn`` 61.1
-       to 142.2 ps better than the layout (``make handoff-check`` on the
-       views of e7a2341; every other port agrees within 2.6 ps), because
+     - The top's models read the setup of ``rst_n`` and ``presetn`` 58.1
+       to 90.3 ps better than the layout (``make handoff-check`` on the
+       views of 0130aeb; every other port agrees within 2.3 ps), because
        the SDC bounds them with a ``set_max_delay`` that ignores clock
        latency, which a Liberty arc cannot carry. The layout has
-       621.3 ps of slack on the worst reset path at SS. The models leave
+       653.6 ps of slack on the worst reset path at SS. The models leave
        out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs
        (about 1 ns in the tile) that hold only in the shift mode. The SDC

@@ -6,54 +6,56 @@ and returns the cleaned subcarriers with their Gray 16-QAM decisions. It is hard
 (0.680 ns) as two levels: `bic_tile`, one lane of sixteen, and `bic_top`, the center strip with the cross-lane
 networks, the pass sequencer, ten SRAMs and the APB registers.
 
-**The current layouts are those of commit e7a2341**: the top laid out again, after the repairs of commits
-26f280f to 7c6cdc4 (the APB block's reset crossings, the scan enable timed in the shift mode and the memories'
-power in the static drop), with registers that the routed clock tree clocks late taken one level up the tree.
-The tile's layout is unchanged (same DEF). **Both levels end in SIGNOFF PASS** at the sign-off command's normal
-bars, from one `make signoff` in a clean checkout of e7a2341 (runs `tile-e7a2341` and `top-e7a2341`).
-Every own check passes (`make own-checks`, 14 checks), the flat timing over both levels included. The release
-bars were not run on these layouts. The weaknesses are listed below, and runs/signoff_e7a2341.rst holds the
-record.
+**The current layouts are those of commit 0130aeb**: the top laid out again after commit 254ff10, which has each
+APB half leave reset on the second edge of its clock after the other domain's pin rises, so that `STATUS[0]` is 1
+within 100 ns of the later reset pin. The new netlist gave a different clock tree, and commits 530ecac to 0130aeb
+change how the flow takes late registers up the tree and route again a clock net that the router had left with a
+loop. The tile's layout is unchanged (same DEF). The tile ends in SIGNOFF PASS (run `tile-0130aeb`). **The top's
+sign-off fails** on its clock check (run `top-0130aeb`, from the same `make signoff` in a clean checkout of
+0130aeb): the clock slew at TT reaches 108.7 ps at the reset pipeline stage `tile_rst_n[5]`, and 17 clock pins are
+over the 60 ps limit. Every other check of the top passed, the port register skew included. The own flat check over
+both levels **fails on the clock skew**, 139.8 ps at SS against 120 ps; the other own checks pass. The release bars
+were not run on these layouts. The weaknesses are listed below, and runs/signoff_0130aeb.rst holds the record.
 
-![bic_top, routed (commit e7a2341)](doc/images/bic_top.png)
+![bic_top, routed (commit 0130aeb)](doc/images/bic_top.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `tile-e7a2341` and `top-e7a2341` of one `make signoff` in a clean
-checkout of commit e7a2341, unless the row names another source. The idle power comes from the power-only runs
-on the bench's idle run that the same `make signoff` made, and the own checks from its `make own-checks`.
+Figures come from the whole sign-off runs `tile-0130aeb` and `top-0130aeb` of one `make signoff` in a clean
+checkout of commit 0130aeb, unless the row names another source. The idle power comes from the power-only runs on
+the bench's idle run, and the own checks from `make own-checks`, both run in the same checkout on the same layouts.
 
 | target | limit | result | run |
 |---|---|---|---|
 | cycles per pair | at most 96 | 96 | sign-off bench |
 | throughput | at least 13.7 Gb/s | 13.73 Gb/s (896 bits / 96 cycles / 0.680 ns) | sign-off bench |
 | pass latency | at most 112 cycles | 99 | sign-off bench |
-| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps (shift mode, scan enable timed: +8,643.7 ps) | tile-e7a2341 |
-| tile hold, FF | slack at least 0 | +4.3 ps | tile-e7a2341 |
-| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-e7a2341 |
-| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-e7a2341 |
+| tile setup, SS, 5% OCV | slack at least 0 | +16.9 ps (shift mode, scan enable timed: +8,643.7 ps) | tile-0130aeb |
+| tile hold, FF | slack at least 0 | +4.3 ps | tile-0130aeb |
+| tile DRC, LVS, gate simulation, coverage | pass, 90% | pass, 100% lines and branches by the tile's own bench | tile-0130aeb |
+| tile mutants, normal bars | 26 of 30, control 14 of 20 | 29 of 30, control 18 of 20 (own bench and gate-window bench) | tile-0130aeb |
 | tile mutants, release bars (main bench alone) | 26 of 30, control 14 of 20 | 26 of 30, **control 10 of 20 (missed)** | tile-release-ce7651b, same tile |
-| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-e7a2341 |
-| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-e7a2341 |
-| top setup, SS, 5% OCV | slack at least 0 | +4.9 ps (shift mode: +415.7 ps) | top-e7a2341 |
-| top hold, FF | slack at least 0 | +2.6 ps | top-e7a2341 |
-| top port register skew | at most 34 ps of the mean | 25.8 ps at SS (`in_ready`), 25.0 ps at TT and 27.7 ps at FF, of 855 registers | top-e7a2341 |
-| top clock slew, TT | at most 60 ps | 58.5 ps | top-e7a2341 |
-| top static drop | at most 2.2% | 1.597% (VDD; VSS 1.19%) at 319.33 mW, the memories at their views' power plus 3 or 2 mW each (43.81 mW), each tile at 13.77 mW | top-e7a2341 |
-| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-e7a2341 |
-| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-e7a2341 |
-| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-e7a2341 |
-| bench time, twelve runs | 40 s budget; 25 s aimed | 31.6 s, the sum of the runs' simulator wall times while other checks ran beside them (32.5 s in a bench-only run with 4 jobs on an otherwise idle machine): within the budget, **over the aim** | top-e7a2341 |
-| flat timing over both levels | setup and hold at least 0 | setup +4.8 ps (SS), hold +16.9 ps (SS) and +2.6 ps (FF) | own check, layouts of e7a2341 |
-| insertion, skew across levels | 650 ps, 120 ps | 443.6 ps and 117.5 ps at SS, early and late with derates | own check, layouts of e7a2341 |
-| idle power | at most 15% of full load, standard cells | 7.03%: 19.36 of 275.52 mW of standard cells, the sixteen tiles included | own check on tile-e7a2341, top-e7a2341 and their idle runs |
-| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.597% = 1.803% | own check |
-| reset-domain crossings at the top | none | none in 20,669 registers, clock gates and macros | own check, synthesized netlist |
-| scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,002.0 ps at SS, hold +27.4 and +30.0 ps at FF | own check, layouts of e7a2341 |
-| SLVT share | at most 32% | tile 16.29%, top 18.72% of all cells, tiles included | own check, layouts of e7a2341 |
-| flops behind a clock gate | at least 95% | 97.91% of 83,420 | own check, synthesized netlists |
-| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-e7a2341 |
-| cells | tile 34,000, top 70,000 planned | 24,966 and 65,378 synthesized | tile-e7a2341, top-e7a2341 |
+| tile static drop | at most 0.3% | 0.205% at 13.77 mW | tile-0130aeb |
+| tile outline | at most 5,830 um2 | 5,829.7 um2 (60.48 x 96.39 um) | tile-0130aeb |
+| top setup, SS, 5% OCV | slack at least 0 | +28.2 ps (shift mode: +410.6 ps) | top-0130aeb |
+| top hold, FF | slack at least 0 | +5.3 ps | top-0130aeb |
+| top port register skew | at most 34 ps of the mean | 21.1 ps at SS (`u_input.beat_data[185]`), 21.4 ps at TT and 21.6 ps at FF, of 855 registers | top-0130aeb |
+| top clock slew, TT | at most 60 ps | **108.7 ps (missed)** at `u_reset_pipeline.tile_rst_n[5]`, 17 of 20602 clock pins over | top-0130aeb |
+| top static drop | at most 2.2% | 1.594% (VDD; VSS 1.30%) at 320.21 mW, the memories at their views' power plus 3 or 2 mW each (43.95 mW), each tile at 13.77 mW | top-0130aeb |
+| top DRC, LVS, routing | pass | pass (DRC on the windows that the command draws) | top-0130aeb |
+| top equivalence, gate simulation, crossings, coverage, mutants | pass | pass; coverage 98.1% lines, 94.7% branches; mutants 30 of 30, control 14 of 20 | top-0130aeb |
+| top outline | at most 176,800 um2 | 176,751 um2 (530.928 x 332.910 um) | top-0130aeb |
+| bench time, twelve runs | 40 s budget; 25 s aimed | 33.6 s, the sum of the runs' simulator wall times while the own checks, the hand-off and `make ci` ran beside them: within the budget, **over the aim** | top-0130aeb |
+| flat timing over both levels | setup and hold at least 0 | setup +16.8 ps (SS), hold +19.9 ps (SS) and +5.3 ps (FF) | own check, layouts of 0130aeb |
+| insertion, skew across levels | 650 ps, 120 ps | 503.9 ps and **139.8 ps (missed)** at SS, early and late with derates | own check, layouts of 0130aeb |
+| idle power | at most 15% of full load, standard cells | 7.05%: 19.48 of 276.25 mW of standard cells, the sixteen tiles included | own check on tile-0130aeb, top-0130aeb and their idle runs |
+| drop split | tile 0.3%, top 2.2%, sum 2.5% | 0.205% + 1.594% = 1.799% | own check |
+| reset-domain crossings at the top | none | none in 20,667 registers, clock gates and macros | own check, synthesized netlist |
+| scan enable in the shift mode | every endpoint timed, slack at least 0 | tile 3,956 and top 20,643 endpoints; setup +8,643.7 and +7,185.7 ps at SS, hold +27.4 and +70.8 ps at FF | own check, layouts of 0130aeb |
+| SLVT share | at most 32% | tile 16.29%, top 17.72% of all cells, tiles included | own check, layouts of 0130aeb |
+| flops behind a clock gate | at least 95% | 97.91% of 83,418 | own check, synthesized netlists |
+| tile utilization | 66% | 66.1% at floorplan (own check), 70.2% routed | tile-0130aeb |
+| cells | tile 34,000, top 70,000 planned | 24,966 and 65,334 synthesized | tile-0130aeb, top-0130aeb |
 
 The records of the whole runs are in runs/, the hand-off views and the power report in doc/integration.rst.
 
@@ -62,19 +64,26 @@ The records of the whole runs are in runs/, the hand-off views and the power rep
 Closed: the specification and reference model, the full RTL at `TRANSFORM_DATAPATHS` = 2, the top's testbench
 with twelve runs checked against the model, the tile's own main testbench at its pins and its gate-window bench,
 the unit benches (`make unit`, each also failing on a bad input), the schedule with no port conflict, both levels
-to GDS with SIGNOFF PASS at the command's normal bars (setup and hold in every mode and corner, port budgets and
-port register skew, static drop, DRC, LVS, a clean route, equivalence to the RTL, gate simulation from random
-starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, reset-domain
+to GDS, the tile with SIGNOFF PASS at the command's normal bars and the top with every check passing but its clock
+slew (setup and hold in every mode and corner, port budgets and port register skew, static drop, DRC, LVS, a clean
+route, equivalence to the RTL, gate simulation from random starts, coverage, mutants and the outline goals), the own checks of scan shift, reset propagation, reset-domain
 crossings, the scan enable's timing in the shift mode, clock gating, SLVT share, tile utilization, the idle power
-ratio and the drop split, and the hand-off views (`make handoff`, compared port by port with the layouts, and
+ratio and the drop split (the flat timing check passes its slack and insertion but not its skew, below), and
+the hand-off views (`make handoff`, compared port by port with the layouts, and
 shape by shape with the outline, by `make handoff-check`), with an SDC of each level, mode and corner that reads
 alone in a standard timer. The flow's final timing equals sign-off's on the same layout, because it
-extracts and times each corner as sign-off does (runs/flow_corners.rst). The flat reading of -71.1 ps with inputs
-that switch together is explained as the layout tool's own model and not a timing fault (runs/flat_reading.rst).
+extracts and times each corner as sign-off does (runs/flow_corners.rst). The flat reading with inputs that switch
+together (-63.9 ps at SS on the layouts of 0130aeb) is explained as the layout tool's own model and not a timing
+fault (runs/flat_reading.rst).
 The clock plan describes the tree as built.
 
 Open, and weaknesses found on the way:
 
+- **Top clock slew, sign-off fails.** Sign-off reads 108.67 ps at TT at the clock pin of the reset pipeline
+  stage `tile_rst_n[5]`, and 17 clock pins over the 60 ps limit, all on `clknet_11_4__f_clk`, a BUFx8 net.
+  The flow's raise of late registers takes at most six single registers onto one net in each of its two steps,
+  so the tree stage and the routed repair each moved six onto that net. The cap must count what the net already
+  carries, or the driver must be sized for it; neither is done, and the top needs a new layout and sign-off.
 - **Release bars.** The tile's main bench, its own testbench at its pins, catches 26 of 30 and 10 of 20 of the
   tile's mutants. The ten control survivors and four more each open a tile clock gate outside its cycles, and
   the traces of our runs show no difference at the tile's pins in any cycle that the specification defines. The
@@ -88,20 +97,24 @@ Open, and weaknesses found on the way:
   reading of the RTL; only one reason covers every input sequence, and none was proved.
 - The SRAMs have a typical timing view only, so sign-off counts the paths that touch them as estimates, derated
   by 10% either way.
-- **Thin clock margins at the top.** The port registers lie within 27.7 ps of the mean (FF), against 34 ps, only
-  because the routed repair takes late registers one level up the tree by the layout tool's extraction, which
-  reads them about 7 ps earlier than sign-off. Eight registers moved onto `clknet_8_8__f_clk`, a BUFx4 net, and
-  the clock slew at the reset pipeline stage `tile_rst_n[11]` on that net is now 58.5 ps at TT against 60 ps
-  (47.8 ps before). The raise neither resizes the driver nor bounds the load it adds to a net.
-- The top's bench takes 31.6 to 32.5 s for its twelve runs (the simulator's wall times summed), within the 40 s
-  budget but over the 25 s aim; release 1.1 took 23.6 s. The reset crossing mend and the bench's later bounds
-  came between; which of them costs the time was not measured.
-- The own flat check's clock skew over both levels is 117.5 ps at SS against 120 ps: the latest registers are
-  now tile registers (443.6 ps), and the earliest the strip's registers beside the memories
-  (`u_memories.eq_rx[416]`, 326.1 ps).
+- **Clock skew over both levels.** The own flat check reads 139.8 ps at SS against 120 ps (insertion 503.9 ps,
+  within 650). The top's tree from the netlist of 254ff10 clocks the sequencer and the `clk` half of the APB
+  block 40 to 60 ps after the top's mean. The routed repair takes at most six single registers onto one net and
+  moves whole only leaves that hold a port register, so 334 such registers stayed late; the latest is
+  `u_apb.u_clk_side.command_data_q[17]` (503.9 ps late), the earliest `u_memories.eq_rx[44]` (364.1 ps early).
+  Moving every mostly late leaf whole loaded the net above them and put a port register 40.8 ps after the mean
+  (runs/signoff_0130aeb.rst). A fix needs the tree itself rebalanced, not done.
+- The port registers lie within 21.6 ps (FF) of the mean, against 34 ps, because the flow takes late leaves and
+  registers one level up the tree.
+- The top's bench takes 33.6 s for its twelve runs (the simulator's wall times summed), over the 25 s aim
+  and within the 40 s budget; release 1.1 took 23.6 s. Which change since then costs the time was not measured.
+- `make unit` runs each unit bench at one seed. Before commit 731b037 the APB unit bench failed at seeds 2 to 8
+  on the command that a short `rst_n` lets through (specification, Order of events at release), which its rules
+  did not allow, and passed only at the seed that `make unit` uses. It now passes at seeds 0 to 11; no other
+  unit bench was run at other seeds.
 - The repair on the routed layout still extracts with the layout tool, whose figures differ from sign-off's, so it
   aims 9 ps (setup) and 8 ps (hold) high, and 18 ps for the streaming inputs' hold, whose gap was 14.1 ps on one
-  path. The top's setup (+4.9 ps) and hold (+2.6 ps) at sign-off are thin.
+  path. The top's hold at sign-off (+5.3 ps at FF) is thin.
 - The tile's timing views for the top come from the layout tool's extraction, not sign-off's, and read the tile's
   clock-to-output 1 to 4 ps slower at FF. On the top of f971b51, the released layout but for its power pins, the
   paths from the tile outputs keep +16.3 ps of hold at FF with them and +16.8 ps with views from sign-off's
@@ -115,10 +128,10 @@ Open, and weaknesses found on the way:
   from M2 to M5 on the edge rails. The top's LEF lies inside its outline, including its M9 power pins since
   release 1.1. `make handoff-check` fails on the GDS of both levels and on four corner squares of the tile's rails
   in its LEF (runs/handoff.rst).
-- The top's hand-off timing models read the setup of `rst_n` and `presetn` 61.1 to 142.2 ps better than its
+- The top's hand-off timing models read the setup of `rst_n` and `presetn` 58.1 to 90.3 ps better than its
   layout (36 to 56 ps at ce7651b), because the SDC bounds them with a `set_max_delay` that ignores clock latency,
   which a Liberty arc cannot carry (`make handoff-check` fails on it); every other port of both levels agrees
-  within 2.6 ps (run handoff-e7a2341, runs/signoff_e7a2341.rst).
+  within 2.3 ps (run handoff-0130aeb, runs/signoff_0130aeb.rst).
 - The tile bench's fill windows, the cycles in which an output may move before its first defined value, were
   narrowed to what the design does, and are partly derived from it rather than from the specification.
 - Before commit f759259 the own flat timing check ran in a timer that kept only the last parasitics file read,
@@ -130,8 +143,10 @@ Open, and weaknesses found on the way:
 RTL freeze: the RTL was frozen at commit 0b942a5. A later change of the RTL needs a reason from a report, a review
 or a failing test, named in its commit message. Since the freeze: a6f10d9 (tile assertions, for the top's gate
 simulation), af4d1d6 (the output register's clock gate enable, for setup at the slow corner), fde78df (a
-clock gate on each memory clock pin, for idle power and static drop) and 26f280f (one flop of the destination
-clock after each cross-domain reset synchronizer, for the APB response when `rst_n` falls).
+clock gate on each memory clock pin, for idle power and static drop), 26f280f (one flop of the destination
+clock after each cross-domain reset synchronizer, for the APB response when `rst_n` falls) and 254ff10 (that flop
+samples the crossing's first stage, so that each APB half leaves reset on the second edge of its clock after the
+other domain's pin rises and `STATUS[0]` is 1 within 100 ns, as the specification gave before 26f280f).
 
 ## Building and testing
 
@@ -149,9 +164,9 @@ clock after each cross-domain reset synchronizer, for the APB response when `rst
     make own-checks                  # the project's own checks (doc/own_checks.rst)
     make unit                        # unit benches of tests/unit, each also on a bad input it must fail
 
-`make ci` runs past its 30-minute aim by about 3 minutes: it took 1,777 s at commit 11a9471 with 8 threads on an
-otherwise idle machine, and the tile's bench and mutants, which it now runs too, add 191 s. On commit e7a2341 it
-passed (5 of 5), its steps taking 3,242 s with 4 threads, beside the sign-off runs.
+`make ci` runs past its 30-minute aim: it took 1,777 s at commit 11a9471 with 8 threads on an otherwise idle
+machine, and the tile's bench and mutants, which it now runs too, add 191 s. On commit 0130aeb it passed (5 of 5),
+its steps taking 3,579 s with 4 threads, beside the sign-off runs.
 
 The tools each step needs are listed in `tools/README.rst`. The sign-off command `signoff` (configurations in
 `signoff/`) is required; only its SIGNOFF PASS counts as signed off. `build/` holds every generated file.
