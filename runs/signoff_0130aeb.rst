@@ -27,7 +27,7 @@ run                         result                                  time        
 layout, both levels         top: setup +28.2 ps at SS, hold +5.3    1,354 s        8
                             ps at FF (flow's final timing)
 ``tile-0130aeb``            SIGNOFF PASS, 27 passed                 1,025 s        6 jobs
-``top-0130aeb``            SIGNOFF FAIL, 28 passed, clocks failed  11,881 s       6 jobs
+``top-0130aeb``             SIGNOFF FAIL, 28 passed, clocks failed  11,881 s       6 jobs
 idle power, tile and top    power passed (``--only power``)         beside         6 jobs
 own checks                  13 of 14 pass; flat timing fails on     beside         4
                             skew (139.8 ps)
