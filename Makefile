@@ -24,7 +24,7 @@ include flow/asap7.mk
 include tools/checks.mk
 include tools/unit.mk
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS PYTHON THREADS CLOCK_SLEW_LIMIT
 export FLOW_DIR := $(CURDIR)/flow
 
 # RTL of a level, from its design description

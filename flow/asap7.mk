@@ -23,6 +23,9 @@ SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 
+# Sign-off's bound on the slew at clock pins, at the typical corner, ps
+CLOCK_SLEW_LIMIT := 60
+
 # Memories, typical view only
 SRAM_LEFS := $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeregfile_64x64.lef
 SRAM_LIBS := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_64x64.lib

@@ -68,6 +68,8 @@ def main():
         ("antenna violations", summary["antenna_violations"], summary["antenna_violations"] > 0, "antenna"),
         ("setup worst slack, ps", summary["setup_worst_ps"], summary["setup_worst_ps"] < 0, "slack"),
         ("hold worst slack, ps", summary["hold_worst_ps"], summary["hold_worst_ps"] < 0, "slack"),
+        ("clock slew at TT, ps", summary["clock_slew_typical_ps"],
+         summary["clock_slew_typical_ps"] > summary["clock_slew_limit_ps"], "clocks"),
         ("check_setup lines", len(unconstrained), len(unconstrained) > 0, "constrained"),
         ("constraints matching nothing", len(unmatched), len(unmatched) > 0, "sdc"),
     ]

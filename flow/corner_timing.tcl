@@ -28,4 +28,22 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 set figures [open $out/final_${corner}.txt w]
 puts $figures "setup_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "hold_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# Clock slew at the registers' and memories' clock pins, which sign-off bounds at the typical corner
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+        incr over
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "clock slew at %s: %.2f ps at %s, %d pins over %s ps" $corner $worst_slew $worst_pin $over $::env(CLOCK_SLEW_LIMIT)]
+puts $figures "clock_slew_${corner}_ps [format %.2f $worst_slew]"
+puts $figures "clock_slew_over_${corner} $over"
 close $figures

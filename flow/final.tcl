@@ -52,9 +52,11 @@ check_setup -verbose > $out/final_check_setup.txt
 # the router's timer counts an output delay from the early clock arrival at its reference pin, where OpenROAD
 # takes the late one. On the top that read fast-corner hold 3 ps under sign-off's and output ports at SS up to
 # 48 ps under it.
-set threads [expr {max(1, $::env(THREADS) / [llength $corners])}]
+# The typical corner runs too, for the clock slew that sign-off bounds there.
+set timing_corners [concat $corners typical]
+set threads [expr {max(1, $::env(THREADS) / [llength $timing_corners])}]
 set runs {}
-foreach corner $corners {
+foreach corner $timing_corners {
     file delete -force $out/final_$corner.txt
     lappend runs [open "|env CORNER=$corner openroad -threads $threads -no_splash -exit $::env(FLOW_DIR)/corner_timing.tcl >& $out/final_$corner.log" w]
 }
@@ -62,7 +64,7 @@ foreach run $runs {
     close $run
 }
 set figures {}
-foreach corner $corners {
+foreach corner $timing_corners {
     set handle [open $out/final_$corner.txt]
     set figures [dict merge $figures [read $handle]]
     close $handle
@@ -83,6 +85,7 @@ puts $summary "hold_worst_ps $hold"
 dict for {name value} $figures {
     puts $summary "$name $value"
 }
+puts $summary "clock_slew_limit_ps $::env(CLOCK_SLEW_LIMIT)"
 puts $summary "wiring_faults $wiring"
 puts $summary "antenna_violations $antennas"
 close $summary
