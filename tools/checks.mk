@@ -299,6 +299,14 @@ test-own-checks: $(TILE_CHECK_NETLIST) $(CHECK_MODELS)
 	! $(PYTHON) checks/scan_enable.py bic_tile $(CHECK_TESTS)/scan_enable/run > $(CHECK_TESTS)/scan_enable.txt
 	grep -H '^FAIL scan_enable_bic_tile: \([0-9]*\) of \1 endpoints without a timed setup path at slow (\1 held at 1)' \
 	  $(CHECK_TESTS)/scan_enable.txt
+	# a routed level whose clock pins see more slew at the typical corner than sign-off allows
+	@mkdir -p $(CHECK_TESTS)/route_check
+	printf 'setup_worst_ps 1.0\nhold_worst_ps 1.0\nclock_slew_typical_ps 108.67\nclock_slew_limit_ps 60\nwiring_faults 0\nantenna_violations 0\n' \
+	  > $(CHECK_TESTS)/route_check/final_summary.txt
+	: > $(CHECK_TESTS)/route_check/final_drc.rpt; : > $(CHECK_TESTS)/route_check/final_check_setup.txt
+	: > $(CHECK_TESTS)/route_check/final.log
+	! $(PYTHON) flow/ci_check.py bic_top $(CHECK_TESTS)/route_check > $(CHECK_TESTS)/route_check.txt 2>&1
+	grep -H '^FAIL  *clock slew at TT, ps  *108.67$$' $(CHECK_TESTS)/route_check.txt
 	@echo "PASS test-own-checks: every check failed on its broken input"
 
 .PHONY: test-own-checks
