@@ -124,9 +124,31 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_port_registers clk
 
+# Late branches lose a buffer of a pair, and those whose buffers drive a slow edge take stronger buffers, where
+# the level sets the limits
+if {[info exists late_skip_limit]} {
+    skip_late_buffers clk $late_skip_limit $late_skip_distance
+    report_port_registers clk
+}
+if {[info exists late_branch_limit]} {
+    size_late_branches clk $late_branch_limit $late_branch_slew_limit
+    report_port_registers clk
+}
+
+# Listed registers, one level higher
+if {[info exists early_registers]} {
+    raise_registers $early_registers
+    estimate_parasitics -placement
+    report_port_registers clk
+}
+
 # Late registers, taken one level higher where the level sets a limit
 if {[info exists late_register_limit]} {
-    raise_late_registers clk $late_register_limit
+    if {[info exists late_port_register_limit]} {
+        raise_late_registers clk $late_register_limit $late_port_register_limit
+    } else {
+        raise_late_registers clk $late_register_limit
+    }
     estimate_parasitics -placement
     report_port_registers clk
 }

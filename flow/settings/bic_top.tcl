@@ -61,14 +61,37 @@ set memory_clock_levels 4
 # levels of its own, so they came 37 ps after the registers' mean arrival at the slow corner (run top-936ac3f),
 # where sign-off allows 34 ps for port registers. Its clock comes from one buffer higher, which saves the leaf.
 set port_clock_gates {u_output.u_out_gate.u_cell 1}
+# Late branches, before single registers are raised. A branch whose registers come more than 25 ps after the mean
+# on average loses the first buffer of a pair within 10 um of each other, which takes it one buffer earlier. A
+# branch more than 20 ps late whose buffer's pins see a slew over 45 ps at the slow corner takes the next buffer
+# size. On the netlist of commit 0130aeb the tree builder had strung such pairs above 187 registers of the
+# sequencer, 37.8 ps after the mean on average, and above 347 registers of the APB block's clk half and the tap
+# stage, 35.6 ps after it; with six buffers taken out, no register was left more than 30 ps after the mean.
+set late_skip_limit 25
+set late_skip_distance 10
+set late_branch_limit 20
+set late_branch_slew_limit 45
 # A few registers hang on leaves that the tree left deep, and the latest of them, two reset pipeline stages, set the
 # arrival spread over both levels to 122.5 ps at the slow corner (flat check of the layout of commit b651cab),
-# over the 120 ps allowed. Registers more than 30 ps after the mean take their clock from one level higher.
+# over the 120 ps allowed. Registers more than 30 ps after the mean, and port registers more than 20 ps after it,
+# take their clock from one level higher. Port registers go first: on a trial layout of the tree above, other
+# registers had filled the net above the in_ready register's leaf, which the routed repair then left 36.8 ps late.
 set late_register_limit 30
+set late_port_register_limit 20
 # A leaf net that is mostly late and holds a port register moves up as a whole.
-# Single late registers move onto the net above their leaf, at most six onto one net: eight on one BUFx4 net
-# brought the clock slew at its registers to 58.5 ps at TT (run top-e7a2341), against 60 ps allowed.
+# Single late registers move onto the net above their leaf until it carries six: eight on one BUFx4 net brought
+# the clock slew at its registers to 58.5 ps at TT (run top-e7a2341), against 60 ps allowed. They move only where
+# that net's slew at the leaf buffer is at most 40 ps at the slow corner, which the typical corner reads some 6%
+# lower: a register that a trial put 149 um from a BUFx12, on its net's far end, read 92.4 ps at TT.
 set raise_load_limit 6
+set raise_slew_limit 40
+# The in_ready register sits with the framing logic in the middle of the strip, 263 um from its west pin, and
+# its port path takes some 250 ps of buffers at SS against the 340 ps that the budget leaves. It takes its clock
+# from the net above its leaf, which gives that path one buffer (about 30 ps) and keeps the register within the
+# port registers' window around the mean; its own input paths kept 51 ps of setup on the routed layout without it.
+# Placed in the west band instead, it moved the placement of the beat registers' loads, and the beat paths missed
+# by up to 360 ps after routing (trial of the clock tree change that follows commit 0130aeb).
+set early_registers {u_input.in_ready$_DFF_P_}
 
 # Repair
 # At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
