@@ -135,13 +135,6 @@ if {[info exists late_branch_limit]} {
     report_port_registers clk
 }
 
-# Listed registers, one level higher
-if {[info exists early_registers]} {
-    raise_registers $early_registers
-    estimate_parasitics -placement
-    report_port_registers clk
-}
-
 # Late registers, taken one level higher where the level sets a limit
 if {[info exists late_register_limit]} {
     if {[info exists late_port_register_limit]} {

@@ -102,6 +102,54 @@ if {[info exists eco_trim_setup_limit]} {
     report_worst_slack -min -digits 1
 }
 
+# Threshold flavour on the last setup paths
+# The rounds can end short of their setup margin (on the top's tree that follows commit 0130aeb they stopped on
+# the in_ready port path, which the layout tool reads some 50 ps worse than sign-off, and left a path of the
+# forward network at -4.8 ps in the final stage's reading). Cells on the worst path to each register endpoint
+# still under the margin then take the fastest threshold flavour of the same cell, which has the same footprint
+# and pins, so no wire changes. A swap goes back where it leaves a hold check of the cell's outputs under the hold
+# margin. Output ports are left to the rounds, since this session misreads their budgets.
+if {[info exists eco_swap_flavor]} {
+    set block [ord::get_db_block]
+    set barred [lsort -unique [lmap lib_cell [get_lib_cells -quiet $dont_use] {get_name $lib_cell}]]
+    set swapped {}
+    set undone 0
+    set paths 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin -sort_by_slack] {
+        if {![llength [get_cells -quiet -of_objects [get_property $path endpoint]]]} continue
+        incr paths
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {![llength $cell]} continue
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name]} continue
+            set inst [$block findInst [string map {\\ ""} $name]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base flavor]} continue
+            set faster_name $base$eco_swap_flavor
+            if {$flavor eq $eco_swap_flavor || $faster_name in $barred} continue
+            set faster [[ord::get_db] findMaster $faster_name]
+            if {$faster eq "NULL"} continue
+            $inst swapMaster $faster
+            dict set swapped $name $master
+        }
+    }
+    dict for {name master} $swapped {
+        set worst [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            get_property $pin slack_min}]]
+        if {$worst < $eco_hold_margin} {
+            [$block findInst [string map {\\ ""} $name]] swapMaster [[ord::get_db] findMaster $master]
+            incr undone
+        }
+    }
+    puts "threshold flavour: [dict size $swapped] cells on $paths register paths under $eco_setup_margin ps to\
+        $eco_swap_flavor, $undone back for hold"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Nets whose wires close a loop
 # The router can leave a net whose wires close a loop (clknet_leaf_11_clk on the top of commit 530ecac, at the
 # pin of a clock gate), which the routing check counts as a fault. Routed afresh in place, before the rounds,

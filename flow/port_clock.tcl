@@ -252,31 +252,6 @@ proc size_late_branches {clock limit slew_limit {rounds 8}} {
     return $resized
 }
 
-# Listed registers take their clock from the net above their leaf buffer, for a port path that the placement
-# leaves long. Returns the clock nets that lost or gained a pin.
-proc raise_registers {names} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "early register $name not found"
-        }
-        set iterm [$inst findITerm CLK]
-        set leaf [$iterm getNet]
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            error "early register $name: no buffer above it"
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $net
-        lappend nets $leaf $net
-        puts "early register $name: clock from [$net getName] in place of [$leaf getName]"
-    }
-    return $nets
-}
-
 # Sinks of a clock net other than buffers and clock gates, that is the registers that an earlier raise put on it
 proc net_registers {net} {
     set count 0

@@ -85,13 +85,6 @@ set late_port_register_limit 20
 # lower: a register that a trial put 149 um from a BUFx12, on its net's far end, read 92.4 ps at TT.
 set raise_load_limit 6
 set raise_slew_limit 40
-# The in_ready register sits with the framing logic in the middle of the strip, 263 um from its west pin, and
-# its port path takes some 250 ps of buffers at SS against the 340 ps that the budget leaves. It takes its clock
-# from the net above its leaf, which gives that path one buffer (about 30 ps) and keeps the register within the
-# port registers' window around the mean; its own input paths kept 51 ps of setup on the routed layout without it.
-# Placed in the west band instead, it moved the placement of the beat registers' loads, and the beat paths missed
-# by up to 360 ps after routing (trial of the clock tree change that follows commit 0130aeb).
-set early_registers {u_input.in_ready$_DFF_P_}
 
 # Repair
 # At the default price of area, setup repair stopped with two thirds of the room unused and the networks' adders
@@ -137,6 +130,8 @@ set eco_late_port_register_limit 20
 # Hold buffers on paths within 22 ps of setup come out where hold keeps 15 ps without them
 set eco_trim_setup_limit 22
 set eco_trim_hold_limit 15
+# Cells on register paths still under the setup margin after the rounds take the SLVT flavour
+set eco_swap_flavor SL
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
