@@ -73,3 +73,12 @@ top-0130aeb,bic_top,final,28.2,0,5.3,,0,,,tree stage moves mostly late leaves wi
 tile-0130aeb,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as e7a2341; make signoff from a clean checkout; 1025 s with 6 jobs
 top-0130aeb,bic_top,signoff,28.2,0,5.3,,0,,,SIGNOFF FAIL 28 passed failed clocks: clock slew 108.67 ps at TT on clknet_11_4__f_clk (17 pins over 60); port register skew 21.1 ps at SS 21.4 at TT 21.6 at FF; 320.21 mW; drop 1.594%; bench runs 33.6 s; 11881 s with 6 jobs beside own checks make handoff and make ci
 handoff-0130aeb,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of 0130aeb beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (58.1 to 90.3 ps) and the GDS past the outline as before
+trial-resize,bic_top,final,11.1,,7.5,,0,,,trial: late branches resized only and the raise's cap counting a net's load; clock slew 92.41 ps at TT (6 pins over 60) on a register raised onto a net's far end; not kept
+trial-pairs,bic_top,final,-4.8,,7.6,,0,,,trial: buffers of pairs taken out of late branches (6) and no register raised; clock slew 56.91 ps at TT; rounds stopped on in_ready and left twiddle1_q[27] to rank3_q[239] at -4.8 ps; kept
+trial-westband,bic_top,route,-359.9,,,,,,,trial: in_ready register in the west band; the placement of the beat registers' loads moved and the route stage ended at -359.9 ps on u_input.high_beat[159]; not kept
+top-ab035c8,bic_top,eco,-139.9,,6.5,,,,,layout of ab035c8 (make in a clean checkout; not signed off): in_ready clocked one level above its leaf; its input paths missed by 60 ps in the tree stage and the routed repair ended at -139.9 ps; not kept
+trial-relaxed-outputs,bic_top,final,-3.2,,7.6,,0,,,trial: the rounds read the stream outputs' budgets 51.2 ps looser; they ended at +9.5 ps in their own reading and the final stage read in_ready at -3.2 ps; not kept
+top-bf1e7eb,bic_top,final,6.1,0,7.6,,0,,,tree stage takes 6 buffers of pairs out of late branches and raises none; routed repair raises none and gives 416 cells on 48 register paths the SLVT flavour (1 back for hold); flow's final timing each corner alone; clock slew 56.91 ps at TT; same DEF (cedd8ba4) from make ci in a clean checkout
+tile-bf1e7eb,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as 0130aeb (124c6514); commands of make signoff in a clean checkout; 1076 s with 4 jobs beside the top's run
+top-bf1e7eb,bic_top,signoff,6.1,0,7.6,,0,,,SIGNOFF PASS 29 passed; setup +6.1 ps at the in_ready output port (+11.8 ps between registers); clock slew 35.18 ps at TT; port register skew 20.9 ps at SS 19.6 at TT 19.9 at FF; 318.92 mW; drop 1.588%; bench runs 24.4 s; 10186 s with 8 jobs beside the tile's run own checks and make handoff
+handoff-bf1e7eb,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of bf1e7eb beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (58.3 to 90.9 ps) and the GDS past the outline as before
