@@ -486,17 +486,38 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        port registers up to 91.7 ps after the mean (limit 34 ps).
      - high
      - Mostly late leaves that hold a port register move whole by their
-       buffer, and at most six single registers move onto one net (commit
-       530ecac). Moving every mostly late leaf whole cost setup in the tree
-       stage and loaded the net above the leaves in the routed repair, so
-       it was not kept. 334 registers of the sequencer and the APB block
-       stay 40 to 60 ps late, and the skew over both levels is 139.8 ps at
-       SS against 120 ps. The cap holds in each of the two steps, so both
-       moved six registers onto ``clknet_11_4__f_clk``, whose clock slew
-       then reached 108.67 ps at TT against 60 ps. Open.
-     - Sign-off's clock check in run top-0130aeb: port registers within
-       21.6 ps (FF) of the mean, clock slew failed; own flat check on the
-       layouts of 0130aeb: failed on skew.
+       buffer, and single registers move onto a net only until it carries
+       six, counting those it already has, and only where its slew at the
+       leaf buffer is at most 40 ps at SS (commits 530ecac, ab035c8). Moving
+       every mostly late leaf whole cost setup in the tree stage and loaded
+       the net above the leaves in the routed repair, so it was not kept.
+       The late branches themselves are mended first: a branch more than
+       25 ps late loses the first buffer of a pair a few um apart, which
+       the builder had strung to pad it (commit ab035c8); on the netlist of
+       254ff10 that took six buffers out and left no register over 30 ps
+       after the mean. The final stage reports the clock slew at TT and the
+       CI fails a level over 60 ps (commit fb4f842). On the layout of bf1e7eb sign-off reads 35.2 ps of clock slew at TT and port registers within 20.9 ps of the mean, and the flat check reads 113.5 ps of skew. Closed.
+     - Sign-off's clock check in runs top-0130aeb (clock slew failed) and
+       top-bf1e7eb (passed: slew 35.2 ps, port register skew 20.9 ps at SS); own flat check on the layouts of 0130aeb
+       (skew 139.8 ps, failed) and bf1e7eb (skew 113.5 ps).
+
+   * - R38
+     - The ``in_ready`` register sits with the framing logic in the middle
+       of the strip, 263 um from its pin, so its port path takes some
+       250 ps of buffers against the 340 ps that its budget leaves, and its
+       input paths come from the output stage's pointer in the east band.
+       Once the mended tree no longer raised its clock, the own flat check
+       read the port at -29.3 ps at SS.
+     - medium
+     - Open. The final stage's reading of each corner on its own, as
+       sign-off times it, gives +6.1 ps; sign-off reads +6.1 ps as well (run top-bf1e7eb). The layout tool,
+       whose timer the flat check and the routed repair use, counts an
+       output budget from the early clock arrival at the reference
+       register. The register in the west band moved the beat registers'
+       placement (-360 ps after routing), and its clock one level up the
+       tree made its input paths miss by 60 ps, so neither was kept.
+     - Own flat check on the layouts of bf1e7eb (failed); final stage of
+       that layout; trials in runs/signoff_bf1e7eb.rst.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

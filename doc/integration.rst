@@ -12,7 +12,7 @@ are specified in the interface document, and the floorplan and clock plan
 in the specification.
 
 The figures below come from the sign-off runs of the layouts of commit
-0130aeb (runs tile-0130aeb and top-0130aeb, README), unless a figure names
+bf1e7eb (runs tile-bf1e7eb and top-bf1e7eb, README), unless a figure names
 another run.
 
 Hand-off views
@@ -102,19 +102,16 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    413.3 ps  319.6 ps  268.8 ps  top-0130aeb
-mean arrival at the registers, pclk         113.2 ps  84.1 ps   68.5 ps   top-0130aeb
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-0130aeb
-insertion to any register, both levels      503.9 ps  n/a       324.6 ps  own flat check
-skew over both levels (limit 120 ps)        139.8 ps  n/a       91.9 ps   own flat check
+mean arrival at the top's registers, clk    408.1 ps  315.6 ps  265.3 ps  top-bf1e7eb
+mean arrival at the registers, pclk         113.4 ps  84.1 ps   68.5 ps   top-bf1e7eb
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-bf1e7eb
+insertion to any register, both levels      471.5 ps  n/a       314.6 ps  own flat check
+skew over both levels (limit 120 ps)        113.5 ps  n/a       86.5 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layouts of commit 0130aeb,
-with early and late arrivals and their 5% derates. The skew misses its
-limit of 120 ps at SS: registers of the sequencer and of the APB block's
-``clk`` half are clocked up to 60 ps after the top's mean (README). The
-memories' clock pins are reached 385.2 to 459.3 ps after the ``clk`` pin at
-SS.
+The flat figures are from the own check on the layouts of commit bf1e7eb,
+with early and late arrivals and their 5% derates. The memories' clock
+pins are reached 347.0 to 454.7 ps after the ``clk`` pin at SS.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip need not align their release
@@ -157,8 +154,8 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-21.6 ps (FF) of the mean at the worst corner, against 34 ps (run
-top-0130aeb).
+20.9 ps (SS) of the mean at the worst corner, against 34 ps (run
+top-bf1e7eb).
 
 Scan
 ====
@@ -217,51 +214,51 @@ traffic).
      - idle
      - run
    * - strip's standard cells
-     - 55.94 mW
-     - 4.05 mW
-     - top-0130aeb, idle power run of the same layout
+     - 54.66 mW
+     - 3.89 mW
+     - top-bf1e7eb, idle power run of the same layout
    * - of them, the strip's clock network
-     - 8.09 mW
-     - 2.40 mW
+     - 8.02 mW
+     - 2.34 mW
      - same
    * - ten memories (from their views)
-     - 15.95 mW
+     - 15.94 mW
      - 1.29 mW
      - same
    * - sixteen tiles
      - 220.32 mW (13.77 each)
      - 15.43 mW (0.96 each)
-     - tile-0130aeb, idle power run of the same layout
+     - tile-bf1e7eb, idle power run of the same layout
    * - of them, the tiles' clock networks
      - 27.18 mW
      - 7.09 mW
      - same
    * - whole block
-     - 292.21 mW
-     - 20.77 mW
+     - 290.92 mW
+     - 20.61 mW
      - sum of the rows above
    * - current per rail at 0.70 V
-     - 417 mA
-     - 30 mA
+     - 416 mA
+     - 29 mA
      - power over the supply
 
 The power and drop checks add the memories' fixed 28 mW to their views'
-power in both runs, so the top's full-load run reads 320.21 mW (457 mA per
-rail), with the memories at 43.95 mW. That figure is a floor set by the
+power in both runs, so the top's full-load run reads 318.92 mW (456 mA per
+rail), with the memories at 43.94 mW. That figure is a floor set by the
 specification's memory power, not a measurement, and it is left out of the
 idle column.
 
-The idle power of the standard cells, tiles included, is 7.05% of their
-full-load power (19.48 of 276.25 mW), under the limit of 15%. The
+The idle power of the standard cells, tiles included, is 7.03% of their
+full-load power (19.32 of 274.98 mW), under the limit of 15%. The
 own checks count 97.91% of the 83,418 flops of both levels behind a clock
 gate (limit at least 95%) on the synthesized netlists. The tile's
 full-load figure comes from its own testbench's replay of lane 13, the
 busiest copy in the sustained workload, so the block's figure counts every
 tile at the busiest tile's power.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-0130aeb) and
-1.59% (11.2 mV) on ``VDD`` and 1.30% on ``VSS`` at the top (run
-top-0130aeb, with the memories' 28 mW above), against 0.3% and 2.2%.
+The static drop is 0.205% (1.44 mV) in the tile (run tile-bf1e7eb) and
+1.59% (11.1 mV) on ``VDD`` and 1.31% on ``VSS`` at the top (run
+top-bf1e7eb, with the memories' 28 mW above), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -274,13 +271,12 @@ Known limitations
      - figure and effect
    * - SRAM timing views typical only
      - Paths to and from the memories are estimates, derated by 10% either
-       way. The top's worst setup slack is +28.2 ps at SS (run
-       top-0130aeb).
+       way. The top's worst setup slack is +6.1 ps at SS, at the
+       ``in_ready`` output port (run top-bf1e7eb).
    * - Clock slew at the top
-     - Sign-off reads 108.67 ps at TT on ``clknet_11_4__f_clk`` against
-       60 ps (17 clock pins over, run top-0130aeb), so the top is not
-       signed off. The layout needs the net's load reduced or its driver
-       sized.
+     - Sign-off reads 35.2 ps at TT (run top-bf1e7eb), against 60 ps.
+       The flow's final stage, which counts the memories' clock pins too,
+       reads 56.91 ps; the layout of 0130aeb had reached 108.67 ps.
    * - DRC on drawn windows
      - Sign-off's DRC deck runs on the windows the command draws, not on
        the whole top.
@@ -297,18 +293,19 @@ Known limitations
        spacing from the block's north and south edges, and do not abut the
        block there. The tile's GDS and LEF reach 9 to 23 nm past its north
        edge in the same way, inside the top. ``make handoff-check`` fails on
-       both (run handoff-0130aeb).
+       both (run handoff-bf1e7eb-dirty).
    * - Memories without layout
      - The ten memory cells of the top's GDS are empty, because the kit
        ships no layout for them. Their LEF and timing views come from the
        kit.
    * - Timing models
-     - The top's models read the setup of ``rst_n`` and ``presetn`` 58.1
-       to 90.3 ps better than the layout (``make handoff-check`` on the
-       views of 0130aeb; every other port agrees within 2.3 ps), because
+     - The top's models read the setup of ``rst_n`` and ``presetn`` 58.3
+       to 90.9 ps better than the layout (``make handoff-check`` on the
+       views of bf1e7eb; every other port agrees within 3.6 ps), because
        the SDC bounds them with a ``set_max_delay`` that ignores clock
        latency, which a Liberty arc cannot carry. The layout has
-       653.6 ps of slack on the worst reset path at SS. The models leave
+       635.1 ps of slack on the worst path from a reset pin at SS
+       (recovery, shift mode, run top-bf1e7eb). The models leave
        out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs
        (about 1 ns in the tile) that hold only in the shift mode. The SDC

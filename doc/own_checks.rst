@@ -305,6 +305,10 @@ the hand-made reports in ``tests/cases/own_checks/``.
        loaded drivers without parasitics
      - ``FAIL flat_timing: unread line in setup_slow.txt``; ``3 loaded
        drivers without parasitics at slow``
+   * - CI routing check (``flow/ci_check.py``)
+     - a final-stage summary with 108.67 ps of clock slew at TT, the
+       figure that sign-off read on the top of commit 0130aeb
+     - the row ``FAIL clock slew at TT, ps 108.67``
    * - scan enable
      - the tile's shift SDC with ``scan_en`` held at 1 by a second SDC
        that sources it and adds ``set_case_analysis``

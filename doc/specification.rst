@@ -1207,8 +1207,8 @@ their 5% derates.
 ===========================================  ========  =====================  ============
 quantity                                     target    as built               layout
 ===========================================  ========  =====================  ============
-insertion, ``clk`` pin to any register       650 ps    503.9 ps               0130aeb
-skew over the registers of both levels       120 ps    139.8 ps (missed)      0130aeb
+insertion, ``clk`` pin to any register       650 ps    471.5 ps               bf1e7eb
+skew over the registers of both levels       120 ps    113.5 ps               bf1e7eb
 earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
 early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
 ===========================================  ========  =====================  ============
@@ -1229,10 +1229,11 @@ pins add at most 8 ps. A trunk could only remove those last 8 ps, against
 a margin of 9.3 ps to the target, and it would cost a hand-placed buffer
 chain that the builder would then have to balance against. The insertion
 target leaves 199 ps, more than a trunk's buffers would add or save. On
-the layout of 0130aeb the skew misses its target by 19.8 ps: the latest
-registers are the strip's, in the sequencer and the ``clk`` half of the
-APB block, which the tree clocks up to 60 ps after the top's mean (below),
-and the earliest the strip's registers beside the memories.
+the layout of 0130aeb the skew was 139.8 ps, 19.8 ps over its target: the
+latest registers were the strip's, in the sequencer and the ``clk`` half
+of the APB block, which the tree clocked up to 60 ps after the top's mean,
+and the earliest the strip's registers beside the memories. With the
+late branches mended (below) it is 113.5 ps on the layout of bf1e7eb.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
@@ -1261,34 +1262,57 @@ corner. That gate therefore takes its clock one buffer higher up the tree
 than the builder hung it, which saves the leaf buffer. The tree stage
 reports the port registers' spread around the mean at each corner.
 
-The builder balances each leaf net on its own, and it leaves some leaves
-deep. On the layout of commit b651cab two reset pipeline stages next to
-the tiles came 54 ps after the top's mean at the slow corner, and set the
-spread over both levels to 122.5 ps. After the tree is built, registers
-more than 30 ps after the mean therefore take their clock one level
-higher. Where at least three quarters of a leaf's pins are late and one
-of them is a port register, the leaf's buffer takes its input from the
-net above its driver, which moves the whole leaf one buffer earlier for a
-single pin of load. Other late registers move singly onto the net above
-their leaf buffer, at most six onto one net, the latest first. Moving a
-whole cluster of registers onto one net overloads its buffer and makes
-them later (229 registers on one net put port registers 92 ps after the
-mean on a trial layout), and eight single registers on one BUFx4 net
-brought its clock slew to 58.5 ps at TT on the layout of commit e7a2341.
-Leaves without a port register do not move whole at this step, because
-the placement's repair then times long paths into them against their late
-clock: with every mostly late leaf moved, the input beat registers lost
-40 ps of setup. On the layout of commit 0130aeb the step moved 7 leaves
-whole (62 registers) and 51 registers singly, and the port registers then
-lay within 27.0 ps of the mean at the slow corner by the flow's estimate.
-It left 361 registers over 30 ps at the cap and 42 on nets with no buffer
-above them.
+The builder balances each leaf net on its own, and it leaves some
+branches deep. On the layout of commit b651cab two reset pipeline stages
+next to the tiles came 54 ps after the top's mean at the slow corner, and
+set the spread over both levels to 122.5 ps. On the netlist of commit
+0130aeb whole branches came late: the one above 187 registers of the
+sequencer 37.8 ps after the mean on average, and the one above 347
+registers of the ``clk`` half of the APB block and the tap stage 35.6 ps
+after it, each below a pair of buffers a few um apart where the builder
+had padded the branch to the depth of the others. After the tree is built
+the flow therefore mends the tree in two steps, each reading the
+estimated wires again.
 
-That step reads estimated wires, and some leaves come out later once they
-are routed. On the layout of commit 7c6cdc4 sign-off read the ``in_ready``
+1. A branch whose registers come more than 25 ps after the mean on
+   average, and which starts with a buffer that drives a single buffer or
+   clock gate within 10 um, loses the first buffer of the pair, the
+   shallowest first. That takes the branch one buffer earlier and leaves
+   the load on the net above it as it was. A branch more than 20 ps late
+   whose buffer's pins see more than 45 ps of slew at the slow corner
+   takes the next buffer size.
+2. Registers more than 30 ps after the mean, and port registers more
+   than 20 ps after it, take their clock one level higher, port registers
+   first and each kind the latest first. Where at least three quarters of
+   a leaf's pins are late and one of them is a port register, the leaf's
+   buffer takes its input from the net above its driver, which moves the
+   whole leaf one buffer earlier for a single pin of load. Other late
+   registers move singly onto the net above their leaf buffer until that
+   net carries six registers, counting those it already has, and only
+   where the net's slew at the leaf buffer is at most 40 ps at the slow
+   corner, since the register then sees that edge.
+
+Moving a whole cluster of registers onto one net overloads its buffer and
+makes them later (229 registers on one net put port registers 92 ps after
+the mean on a trial layout), and eight single registers on one BUFx4 net
+brought its clock slew to 58.5 ps at TT on the layout of commit e7a2341.
+On the layout of commit 0130aeb, whose step counted only the registers it
+added itself, the tree stage and the routed repair each moved six
+registers onto one BUFx8 net that spans some 90 um, and sign-off read
+108.67 ps of clock slew at TT at its far pins against 60 ps. Leaves
+without a port register do not move whole, because the placement's
+repair then times long paths into them against their late clock: with
+every mostly late leaf moved, the input beat registers lost 40 ps of
+setup. On the layout of commit bf1e7eb the first step took out six buffers and
+resized none, and the second moved no register: by the flow's estimate no
+register was left more than 30 ps after the mean, and the port registers
+lay within 21.2 ps of it at both corners.
+
+The tree stage reads estimated wires, and some leaves come out later once
+they are routed. On the layout of commit 7c6cdc4 sign-off read the ``in_ready``
 register 49.9 ps after the mean at the slow corner, and two more port
 registers over 34 ps. The repair stage on the routed layout therefore
-repeats the step on extracted wires before its rounds: port registers
+repeats step 2 on extracted wires before its rounds: port registers
 more than 20 ps after the mean and other registers more than 40 ps after
 it take their clock one level higher, and the clock nets that changed are
 routed again. The layout tool's extraction reads these registers some
@@ -1296,11 +1320,26 @@ routed again. The layout tool's extraction reads these registers some
 allows for. The rounds then repair what the earlier clocks moved. Moving
 every mostly late leaf whole at this step was tried on the routed top of
 commit 530ecac: the 18 leaf buffers that it put on one net slowed that
-net, and a port register went to 40.8 ps after the mean. On the layout of
-commit 0130aeb no port register was over 20 ps, 44 other registers moved
-singly, and 334 more (up to 59.7 ps after the mean, in the sequencer and
-the ``clk`` half of the APB block) stayed on their leaves at the cap. They
-set the skew over both levels in the table above.
+net, and a port register went to 40.8 ps after the mean. On the layout
+of commit bf1e7eb no register was over these limits, and
+the port registers lay within 23.6 ps of the mean at the slow corner.
+
+The rounds read the output ports' setup worse than sign-off, because the
+layout tool counts an output budget from the early clock arrival at the
+reference register, where sign-off counts it from the late one: some
+50 ps at the slow corner. On the layout of bf1e7eb they stopped on the
+``in_ready`` port path for too little gain and left a path of the
+forward network that the final stage read at -4.8 ps without the step
+that follows. After the rounds and the hold trim, the cells on the worst path to each register endpoint
+still under the setup margin therefore take the SLVT flavour of the same
+cell, which keeps its footprint and pins, so no wire changes; a swap goes
+back where it leaves a hold check of the cell's outputs under the hold
+margin. On that layout 416 cells on 48 paths took SLVT and one went
+back.
+
+The final stage reports the largest clock-pin slew at each corner, the
+typical one included, and the CI's routing check fails a level over the
+60 ps that sign-off allows at the typical corner.
 
 Clock gating
 ------------
