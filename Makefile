@@ -126,7 +126,7 @@ $$($(1)_DIR)/route/route.odb: $$($(1)_DIR)/route/inputs.sha
 	  $$(PNR_RUN) $$(PNR_LOG) $$(@D)/route.log flow/route.tcl
 
 $$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/route.odb $$($(1)_SDC) $$($(1)_VIEWS) $$(LAYOUT_SCRIPTS) \
-    flow/settings/$(1).tcl flow/eco.tcl flow/port_clock.tcl flow/check_supplies.tcl $$(ECO_HOOK) $$(LOOP_HOOK) FORCE
+    flow/settings/$(1).tcl flow/eco.tcl flow/port_register_moves.tcl flow/port_clock.tcl flow/check_supplies.tcl $$(ECO_HOOK) $$(LOOP_HOOK) FORCE
 	$$(call stamp)
 
 $$($(1)_DIR)/eco/eco.odb: $$($(1)_DIR)/eco/inputs.sha

@@ -11,6 +11,11 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Output port registers moved toward their pins, before the clocks are checked again
+if {[info exists eco_port_register_moves] && [llength $eco_port_register_moves]} {
+    source $::env(FLOW_DIR)/port_register_moves.tcl
+}
+
 # Registers that the routed tree clocks late
 # The tree stage raises late registers on estimated wires, and some leaves come out later once routed and
 # extracted. Registers over the level's limits take their clock one level higher, as in the tree stage, and the
@@ -40,6 +45,20 @@ if {[info exists eco_late_register_limit]} {
 if {[info exists eco_input_hold_extra]} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_extra}] [get_ports $eco_input_hold_ports]
     report_worst_slack -min -digits 1
+}
+
+# Extra setup margin on the level's listed output ports, for the rounds and the rest of this stage. The port's
+# budget is read from its path, and the margin is added to it.
+if {[info exists eco_output_setup_extra]} {
+    foreach port $eco_output_setup_ports {
+        with_output_to_variable text {report_checks -to [get_ports $port] -path_delay max -format full -digits 4}
+        if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+output external delay} $text -> delay]} {
+            error "no output budget of $port in its path"
+        }
+        set_output_delay {*}[at_mean_arrival clk] -max [expr {-$delay + $eco_output_setup_extra}] [get_ports $port]
+        puts [format "output budget of %s for the rounds: %.1f ps" $port [expr {-$delay + $eco_output_setup_extra}]]
+    }
+    report_worst_slack -max -digits 1
 }
 
 # Repair rounds

@@ -120,6 +120,21 @@ set eco_setup_margin 9
 # sign-off). The rounds give those ports 10 ps more hold margin.
 set eco_input_hold_extra 10
 set eco_input_hold_ports {in_valid in_first in_data[*] out_ready}
+# The in_ready register takes its next state from the input framing counters in the middle of the strip and
+# from in_valid, and drives its west pin and the beat flags in the west band. The placer put it with the
+# counters, 263 um from its pin, where its port path took some 250 ps of buffers and the flat check read it at
+# -29.3 ps at SS (layouts of commit bf1e7eb). On the routed layout it moves to x = 200 um with its next-state
+# logic that lies within 20 um, the buffers of its connections are taken out for the rounds to buffer them again,
+# and it takes its clock from a leaf within 30 um. Moved in the placement stage instead, with the same logic, it
+# left the route stage's repair to string 45 buffers on one input beat register's wire (-245.6 ps).
+set eco_port_register_moves {in_ready 200.0}
+set eco_move_radius 20
+set eco_move_leaf_distance 30
+# The rounds read the in_ready port 10 to 12 ps better than the flat check does (-17.6 against -29.3 ps on the
+# layouts of commit bf1e7eb, +9.9 or more against +0.5 ps on a trial of the move), so they give it 12 ps more
+# setup margin.
+set eco_output_setup_extra 12
+set eco_output_setup_ports {in_ready}
 # Late registers on extracted wires: port registers more than 26 ps after the mean clock arrival at the slow
 # corner, where sign-off allows 34 ps at every corner, and other registers more than 40 ps after it take their
 # clock from one level higher. On the layout of commit 7c6cdc4, whose tree stage had raised registers over 30 ps
