@@ -496,28 +496,32 @@ tile's whole sign-off run tile-0be3791, with the same two figures.
        the builder had strung to pad it (commit ab035c8); on the netlist of
        254ff10 that took six buffers out and left no register over 30 ps
        after the mean. The final stage reports the clock slew at TT and the
-       CI fails a level over 60 ps (commit fb4f842). On the layout of bf1e7eb sign-off reads 35.2 ps of clock slew at TT and port registers within 20.9 ps of the mean, and the flat check reads 113.5 ps of skew. Closed.
+       CI fails a level over 60 ps (commit fb4f842). On the layout of aa6b500 sign-off reads 35.2 ps of clock slew at TT and port registers within 27.3 ps of the mean, and the flat check reads 115.6 ps of skew. Closed.
      - Sign-off's clock check in runs top-0130aeb (clock slew failed) and
-       top-bf1e7eb (passed: slew 35.2 ps, port register skew 20.9 ps at SS); own flat check on the layouts of 0130aeb
-       (skew 139.8 ps, failed) and bf1e7eb (skew 113.5 ps).
+       top-bf1e7eb and top-8967ffe (passed: slew 35.2 ps, port register skew 20.9 and 27.3 ps at SS); own flat check
+       on the layouts of 0130aeb (skew 139.8 ps, failed), bf1e7eb (113.5 ps) and aa6b500 (115.6 ps).
 
    * - R38
-     - The ``in_ready`` register sits with the framing logic in the middle
-       of the strip, 263 um from its pin, so its port path takes some
-       250 ps of buffers against the 340 ps that its budget leaves, and its
-       input paths come from the output stage's pointer in the east band.
-       Once the mended tree no longer raised its clock, the own flat check
-       read the port at -29.3 ps at SS.
+     - The ``in_ready`` register sat with the input framing counters in
+       the middle of the strip, 263 um from its west pin, so its port path
+       took some 250 ps of buffers against the 320 ps that its budget and
+       the uncertainty leave; its next state comes from those counters, the
+       output stage's pointer beside them and ``in_valid`` at the west
+       pins. Once the mended tree no longer raised its clock, the own flat
+       check read the port at -29.3 ps at SS (layouts of bf1e7eb).
      - medium
-     - Open. The final stage's reading of each corner on its own, as
-       sign-off times it, gives +6.1 ps; sign-off reads +6.1 ps as well (run top-bf1e7eb). The layout tool,
-       whose timer the flat check and the routed repair use, counts an
-       output budget from the early clock arrival at the reference
-       register. The register in the west band moved the beat registers'
-       placement (-360 ps after routing), and its clock one level up the
-       tree made its input paths miss by 60 ps, so neither was kept.
-     - Own flat check on the layouts of bf1e7eb (failed); final stage of
-       that layout; trials in runs/signoff_bf1e7eb.rst.
+     - Closed. The routed repair moves the register 62.9 um toward its pin
+       with its exclusive next-state logic near it, takes out the buffers
+       of its connections for its rounds to buffer them again, clocks it
+       from a leaf near its new place and gives the port 12 ps more setup
+       margin in the rounds (commit aa6b500). On that layout the flat check
+       reads setup +12.1 ps at SS, on a register path, with the port
+       above +16.1 ps; sign-off reads the port at +58.3 ps at SS. The register's
+       leaf comes 27 ps after the mean, and the net above it is too slewed
+       for a raise; sign-off reads the port registers within 27.3 ps of
+       the mean at SS, against 34 ps.
+     - Own flat check on the layouts of aa6b500; run top-8967ffe; trials
+       in runs/signoff_aa6b500.rst.
 
 Changes to the architecture get the same review, and their findings are
 added to this table.

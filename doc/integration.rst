@@ -12,7 +12,7 @@ are specified in the interface document, and the floorplan and clock plan
 in the specification.
 
 The figures below come from the sign-off runs of the layouts of commit
-bf1e7eb (runs tile-bf1e7eb and top-bf1e7eb, README), unless a figure names
+aa6b500 (runs tile-8967ffe and top-8967ffe, README), unless a figure names
 another run.
 
 Hand-off views
@@ -102,16 +102,16 @@ block's mean clock arrival, because the port budgets below count from it.
 ==========================================  ========  ========  ========  ===============
 figure                                      SS        TT        FF        run
 ==========================================  ========  ========  ========  ===============
-mean arrival at the top's registers, clk    408.1 ps  315.6 ps  265.3 ps  top-bf1e7eb
-mean arrival at the registers, pclk         113.4 ps  84.1 ps   68.5 ps   top-bf1e7eb
-mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-bf1e7eb
-insertion to any register, both levels      471.5 ps  n/a       314.6 ps  own flat check
-skew over both levels (limit 120 ps)        113.5 ps  n/a       86.5 ps   own flat check
+mean arrival at the top's registers, clk    408.4 ps  315.8 ps  265.4 ps  top-8967ffe
+mean arrival at the registers, pclk         113.4 ps  84.1 ps   68.5 ps   top-8967ffe
+mean arrival inside a tile, from its pin    158.2 ps  117.8 ps  96.3 ps   tile-8967ffe
+insertion to any register, both levels      473.8 ps  n/a       316.1 ps  own flat check
+skew over both levels (limit 120 ps)        115.6 ps  n/a       88.0 ps   own flat check
 ==========================================  ========  ========  ========  ===============
 
-The flat figures are from the own check on the layouts of commit bf1e7eb,
+The flat figures are from the own check on the layouts of commit aa6b500,
 with early and late arrivals and their 5% derates. The memories' clock
-pins are reached 347.0 to 454.7 ps after the ``clk`` pin at SS.
+pins are reached 347.2 to 454.9 ps after the ``clk`` pin at SS.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pin. Each
 is synchronized inside the block, so the chip need not align their release
@@ -154,8 +154,8 @@ the west edge, and the output side more because the demapper sits across
 the spine. The stream outputs come straight from registers. The clock
 uncertainty (20 ps for setup, 8 ps for hold) and 5% on-chip variation are
 taken inside the block's share. The registers on port paths lie within
-20.9 ps (SS) of the mean at the worst corner, against 34 ps (run
-top-bf1e7eb).
+27.3 ps (SS) of the mean at the worst corner, against 34 ps (run
+top-8967ffe); the latest is the ``in_ready`` register.
 
 Scan
 ====
@@ -214,9 +214,9 @@ traffic).
      - idle
      - run
    * - strip's standard cells
-     - 54.66 mW
+     - 54.64 mW
      - 3.89 mW
-     - top-bf1e7eb, idle power run of the same layout
+     - top-8967ffe, idle power run of the same layout
    * - of them, the strip's clock network
      - 8.02 mW
      - 2.34 mW
@@ -228,13 +228,13 @@ traffic).
    * - sixteen tiles
      - 220.32 mW (13.77 each)
      - 15.43 mW (0.96 each)
-     - tile-bf1e7eb, idle power run of the same layout
+     - tile-8967ffe, idle power run of the same layout
    * - of them, the tiles' clock networks
      - 27.18 mW
      - 7.09 mW
      - same
    * - whole block
-     - 290.92 mW
+     - 290.90 mW
      - 20.61 mW
      - sum of the rows above
    * - current per rail at 0.70 V
@@ -243,22 +243,22 @@ traffic).
      - power over the supply
 
 The power and drop checks add the memories' fixed 28 mW to their views'
-power in both runs, so the top's full-load run reads 318.92 mW (456 mA per
+power in both runs, so the top's full-load run reads 318.89 mW (456 mA per
 rail), with the memories at 43.94 mW. That figure is a floor set by the
 specification's memory power, not a measurement, and it is left out of the
 idle column.
 
 The idle power of the standard cells, tiles included, is 7.03% of their
-full-load power (19.32 of 274.98 mW), under the limit of 15%. The
+full-load power (19.32 of 274.95 mW), under the limit of 15%. The
 own checks count 97.91% of the 83,418 flops of both levels behind a clock
 gate (limit at least 95%) on the synthesized netlists. The tile's
 full-load figure comes from its own testbench's replay of lane 13, the
 busiest copy in the sustained workload, so the block's figure counts every
 tile at the busiest tile's power.
 
-The static drop is 0.205% (1.44 mV) in the tile (run tile-bf1e7eb) and
+The static drop is 0.205% (1.44 mV) in the tile (run tile-8967ffe) and
 1.59% (11.1 mV) on ``VDD`` and 1.31% on ``VSS`` at the top (run
-top-bf1e7eb, with the memories' 28 mW above), against 0.3% and 2.2%.
+top-8967ffe, with the memories' 28 mW above), against 0.3% and 2.2%.
 
 Known limitations
 =================
@@ -271,10 +271,10 @@ Known limitations
      - figure and effect
    * - SRAM timing views typical only
      - Paths to and from the memories are estimates, derated by 10% either
-       way. The top's worst setup slack is +6.1 ps at SS, at the
-       ``in_ready`` output port (run top-bf1e7eb).
+       way. The top's worst setup slack is +12.1 ps at SS, between
+       registers of the inverse network (run top-8967ffe).
    * - Clock slew at the top
-     - Sign-off reads 35.2 ps at TT (run top-bf1e7eb), against 60 ps.
+     - Sign-off reads 35.2 ps at TT (run top-8967ffe), against 60 ps.
        The flow's final stage, which counts the memories' clock pins too,
        reads 56.91 ps; the layout of 0130aeb had reached 108.67 ps.
    * - DRC on drawn windows
@@ -293,7 +293,7 @@ Known limitations
        spacing from the block's north and south edges, and do not abut the
        block there. The tile's GDS and LEF reach 9 to 23 nm past its north
        edge in the same way, inside the top. ``make handoff-check`` fails on
-       both (run handoff-bf1e7eb-dirty).
+       both (run handoff-8967ffe).
    * - Memories without layout
      - The ten memory cells of the top's GDS are empty, because the kit
        ships no layout for them. Their LEF and timing views come from the
@@ -301,11 +301,11 @@ Known limitations
    * - Timing models
      - The top's models read the setup of ``rst_n`` and ``presetn`` 58.3
        to 90.9 ps better than the layout (``make handoff-check`` on the
-       views of bf1e7eb; every other port agrees within 3.6 ps), because
+       views of aa6b500; every other port agrees within 3.7 ps), because
        the SDC bounds them with a ``set_max_delay`` that ignores clock
        latency, which a Liberty arc cannot carry. The layout has
        635.1 ps of slack on the worst path from a reset pin at SS
-       (recovery, shift mode, run top-bf1e7eb). The models leave
+       (recovery, shift mode, run top-8967ffe). The models leave
        out the clock-domain crossing's bounded paths,
        which the layout tool warns of, and keep the ``scan_en`` arcs
        (about 1 ns in the tile) that hold only in the shift mode. The SDC

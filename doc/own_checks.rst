@@ -173,13 +173,14 @@ passes through them is an estimate.
 Results
 =======
 
-``make own-checks`` inside ``make signoff`` from a clean checkout of commit
-ce7651b, on the layouts of the whole runs ``tile-ce7651b`` and
-``top-ce7651b`` and the idle power runs of the same layouts (``--only
-power`` on the bench's idle run at each level). Every figure below came out
-as at commit f971b51, whose layouts differ only in the top's power pins. The top's idle run counted
-each tile at the tile's full-load figure, and the ratio check replaces it
-with the tile's own idle figure for each copy, as it does for such a run.
+``make own-checks`` from a clean checkout of commit 8967ffe, on the
+layouts of commit aa6b500 in the whole runs ``tile-8967ffe`` and
+``top-8967ffe`` and the idle power runs of the same layouts (``--only
+power`` on the bench's idle run at each level); the idle power ratio and
+the drop split were read again after the top's whole run. The top's idle
+run counted each tile at the tile's full-load figure, and the ratio check
+replaces it with the tile's own idle figure for each copy, as it does for
+such a run.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +196,8 @@ with the tile's own idle figure for each copy, as it does for such a run.
      - pass
    * - scan, top
      - ``bic_top/final/final.def`` with the tile's ``final.def``
-     - chains 0 to 7 of 10,414 to 10,415 flops through two tiles each,
-       chain 8 (``pclk``) of 83, 83,402 in all, none failing
+     - chains 0 to 7 of 10,415 flops through two tiles each, chain 8
+       (``pclk``) of 84, 83,404 in all, none failing
      - pass
    * - reset X
      - RTL, and both levels' ``synth/synth.v``
@@ -209,7 +210,7 @@ with the tile's own idle figure for each copy, as it does for such a run.
      - pass
    * - SLVT, tile and both levels
      - both levels' ``final.def``
-     - 16.29% of 27,412 cells (tile), 19.33% of 591,867 (both levels)
+     - 16.29% of 27,412 cells (tile), 17.33% of 585,749 (both levels)
      - pass
    * - tile utilization
      - ``bic_tile/floorplan/floorplan.def``, ``place/place.def``
@@ -217,17 +218,26 @@ with the tile's own idle figure for each copy, as it does for such a run.
      - pass
    * - flat timing and clock
      - both levels' ``final.def`` with ``final.spef``
-     - setup +2.4 ps at SS and +130.4 ps at FF, hold +18.3 ps at SS and
-       +5.0 ps at FF; insertion 450.7 ps, register skew 110.7 ps at SS;
+     - setup +12.1 ps at SS and +140.5 ps at FF, hold +20.5 ps at SS and
+       +7.6 ps at FF; insertion 473.8 ps, register skew 115.6 ps at SS;
        with inputs switching together, setup -63.9 ps at SS (not judged)
      - pass
    * - idle power ratio
      - the top's whole run and idle run; the tile's whole run and idle run
-     - 7.17%: 21.18 of 295.63 mW
+     - 7.03%: 19.32 of 274.95 mW
      - pass
    * - static drop split
      - both levels' whole runs
-     - tile 0.205%, top 1.009%, sum 1.215%
+     - tile 0.205%, top 1.588%, sum 1.793%
+     - pass
+   * - reset-domain crossings, top
+     - ``bic_top/synth/synth.v``
+     - none in 20,667 registers, clock gates and macros
+     - pass
+   * - scan enable in the shift mode
+     - both levels' ``final.def`` with ``final.spef``
+     - tile 3,956 and top 20,643 endpoints timed; setup +8,643.7 and
+       +6,940.1 ps at SS, hold +27.4 and +64.8 ps at FF
      - pass
 
 On the top of commit b651cab, the one before the late registers were taken

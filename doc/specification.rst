@@ -1099,6 +1099,22 @@ the west pins and the output registers in one along the east pins, each
 as tall as the strip. The wire then runs between two registers of the
 strip, which have the whole cycle for it.
 
+The ``in_ready`` register takes its next state from the input framing
+counters in the middle of the strip and from ``in_valid``, and drives its
+west pin and the beat flags in the west band. The placer puts it with the
+counters, 263 um from its pin, where its port path took some 250 ps of
+buffers against the 320 ps that its budget and the uncertainty leave. The
+repair on the routed layout therefore moves it to x = 200 um at its own
+height, with the cells of its next-state logic that feed nothing else and
+lie within 20 um of it, takes out the buffers of its connections, which
+its rounds then buffer again for the new place, and clocks it from a leaf
+of the tree within 30 um. On the layout of commit aa6b500 the layout
+tool reads its input paths at +17.6 ps at SS from the beat flag in the
+west band and +38.9 ps from the output stage's pointer, and sign-off reads
+its port path at +58.3 ps (run top-8967ffe). Moved after global placement instead, with
+the same logic, the register left the route stage's repair to string 45
+buffers on the wire of one input beat register, 245.6 ps short.
+
 The vertical cut through the center of the strip carries the four-column
 rank of all four networks (1,536 wires) and the far half of every input
 and output beat (192 wires each way), about 1,900 wires in all. The strip's
@@ -1207,8 +1223,8 @@ their 5% derates.
 ===========================================  ========  =====================  ============
 quantity                                     target    as built               layout
 ===========================================  ========  =====================  ============
-insertion, ``clk`` pin to any register       650 ps    471.5 ps               bf1e7eb
-skew over the registers of both levels       120 ps    113.5 ps               bf1e7eb
+insertion, ``clk`` pin to any register       650 ps    473.8 ps               aa6b500
+skew over the registers of both levels       120 ps    115.6 ps               aa6b500
 earliest register of each tile               none      361.1 to 369.1 ps      a75aa78
 early arrival at the strip's registers       none      336.8 to 390.0 ps      a75aa78
 ===========================================  ========  =====================  ============
@@ -1233,7 +1249,9 @@ the layout of 0130aeb the skew was 139.8 ps, 19.8 ps over its target: the
 latest registers were the strip's, in the sequencer and the ``clk`` half
 of the APB block, which the tree clocked up to 60 ps after the top's mean,
 and the earliest the strip's registers beside the memories. With the
-late branches mended (below) it is 113.5 ps on the layout of bf1e7eb.
+late branches mended (below) it is 115.6 ps on the layout of aa6b500,
+from ``u_memories.eq_rx[44]`` (earliest) to ``u_memories.eq_tap[310]``
+(latest), both in the strip.
 
 Each memory clock pin (one on an SRAM, a read and a write clock on a
 register file) has a clock gate of its own, enabled by that port's access
@@ -1321,21 +1339,25 @@ allows for. The rounds then repair what the earlier clocks moved. Moving
 every mostly late leaf whole at this step was tried on the routed top of
 commit 530ecac: the 18 leaf buffers that it put on one net slowed that
 net, and a port register went to 40.8 ps after the mean. On the layout
-of commit bf1e7eb no register was over these limits, and
-the port registers lay within 23.6 ps of the mean at the slow corner.
+of commit aa6b500 two port registers were over the limit and stayed on
+their leaves, because the nets above them have more than the 40 ps of
+slew at their buffers that a raise allows: the ``in_ready`` register,
+moved in the same stage (see Floorplan), at 27.2 ps after the mean
+(51.4 ps of slew above it) and ``u_output.second_beat`` at 20.2 ps
+(47.0 ps).
 
 The rounds read the output ports' setup worse than sign-off, because the
 layout tool counts an output budget from the early clock arrival at the
 reference register, where sign-off counts it from the late one: some
-50 ps at the slow corner. On the layout of bf1e7eb they stopped on the
-``in_ready`` port path for too little gain and left a path of the
-forward network that the final stage read at -4.8 ps without the step
-that follows. After the rounds and the hold trim, the cells on the worst path to each register endpoint
-still under the setup margin therefore take the SLVT flavour of the same
-cell, which keeps its footprint and pins, so no wire changes; a swap goes
-back where it leaves a hold check of the cell's outputs under the hold
-margin. On that layout 416 cells on 48 paths took SLVT and one went
-back.
+50 ps at the slow corner. They can stop on an output port path for too
+little gain and leave register paths under the setup margin. After the
+rounds and the hold trim, the cells on the worst path to each register
+endpoint still under the setup margin therefore take the SLVT flavour of
+the same cell, which keeps its footprint and pins, so no wire changes; a
+swap goes back where it leaves a hold check of the cell's outputs under
+the hold margin. On the layout of commit aa6b500 the rounds ended at
++12.8 ps in their own reading, with the ``in_ready`` port's extra margin
+counted, and no register path was left under the margin.
 
 The final stage reports the largest clock-pin slew at each corner, the
 typical one included, and the CI's routing check fails a level over the
@@ -1403,7 +1425,11 @@ A positive gap means the rounds read more slack than sign-off. The
 output ports go the other way: the router's timer counts an output delay
 from the early clock arrival at its reference register, while sign-off
 takes the late one, so the rounds read those ports up to 56 ps worse
-than sign-off and repair them more than needed.
+than sign-off and repair them more than needed. The own flat check times
+in the same tool, one corner a session, and reads the ``in_ready`` port
+10 to 12 ps worse still than the rounds (-29.3 against -17.6 ps on the
+layouts of commit bf1e7eb), so the rounds give that port 12 ps more setup
+margin, for the rounds only.
 
 The streaming inputs go the other way, by more than the margin. On the top
 of commit 3f929db the rounds read the hold of ``in_data[234]`` 14.1 ps

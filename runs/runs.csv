@@ -82,3 +82,10 @@ top-bf1e7eb,bic_top,final,6.1,0,7.6,,0,,,tree stage takes 6 buffers of pairs out
 tile-bf1e7eb,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as 0130aeb (124c6514); commands of make signoff in a clean checkout; 1076 s with 4 jobs beside the top's run
 top-bf1e7eb,bic_top,signoff,6.1,0,7.6,,0,,,SIGNOFF PASS 29 passed; setup +6.1 ps at the in_ready output port (+11.8 ps between registers); clock slew 35.18 ps at TT; port register skew 20.9 ps at SS 19.6 at TT 19.9 at FF; 318.92 mW; drop 1.588%; bench runs 24.4 s; 10186 s with 8 jobs beside the tile's run own checks and make handoff
 handoff-bf1e7eb,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of bf1e7eb beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (58.3 to 90.9 ps) and the GDS past the outline as before
+trial-place-move,bic_top,route,-245.6,-5887.7,,,,,,trial: in_ready register and its exclusive next-state logic moved to x = 200 um after global placement; the route stage's repair strung 45 buffers on beat_data[333] to low_beat[333]; routed repair -160.2 ps; final stage -176.8 ps; not kept
+trial-eco-behind,bic_top,final,11.1,,7.6,,0,,,trial: in_ready moved on the routed layout of bf1e7eb with buffers from 5 um west of its new place eastward taken out; own flat check +0.5 ps at in_ready; not kept
+trial-eco-margin,bic_top,final,11.1,,7.6,,0,,,trial: the same with 12 ps more setup margin on in_ready in the rounds; own flat check +5.7 ps at in_ready; not kept
+top-aa6b500,bic_top,final,12.1,0,7.6,,0,,,routed repair moves in_ready 62.9 um toward its pin with 43 cells and takes 19 buffers of its connections out; 12 ps more margin on the port in the rounds; clock slew 56.91 ps at TT; own flat check +12.1 ps; same DEF (2d4d6d1c) from make ci in a clean checkout of 8967ffe
+tile-8967ffe,bic_tile,signoff,16.9,0,4.3,,0,,27412,SIGNOFF PASS 27 passed; same DEF as bf1e7eb (124c6514); commands of make signoff in a clean checkout; 1367 s with 4 jobs beside the top's run
+top-8967ffe,bic_top,signoff,12.1,0,7.6,,0,,,SIGNOFF PASS 29 passed; layouts of aa6b500; setup +12.1 ps between registers and +58.3 ps at the in_ready output port; clock slew 35.18 ps at TT; port register skew 27.3 ps at SS 21.4 at TT (in_ready) 19.9 at FF; 318.89 mW; drop 1.588%; bench runs 26.2 s; 10745 s with 8 jobs beside the tile's run own checks make handoff and make ci
+handoff-8967ffe,both,handoff,,,,,,,,make handoff and make handoff-check on the layouts of aa6b500 beside the top's sign-off: 26 views; all 12 SDC files read alone; 7962 port checks; check fails on the top's reset models (58.3 to 90.9 ps) and the GDS past the outline as before; other ports within 3.7 ps

@@ -25,18 +25,18 @@ bic_top,bench_pass_latency_cycles,99
 bic_top,bench_tap_read_clk_cycles,32
 bic_top,bench_workload_from_ns,7216.8
 bic_top,bench_workload_to_ns,7739.1
-bic_top,cell_area_um2,19224.1
+bic_top,cell_area_um2,19219.4
 bic_top,core_area_um2,176751
 bic_top,die_area_um2,176751
 bic_top,excepted_endpoints,336
 bic_top,exceptions,9
-bic_top,hold_slack_ns,0.007608
+bic_top,hold_slack_ns,0.007611
 bic_top,max_delays_ns,0.68
 bic_top,multicycles,3
 bic_top,period_ns,0.68
-bic_top,power_mw,318.916
-bic_top,setup_slack_ns,0.006137
+bic_top,power_mw,318.894
+bic_top,setup_slack_ns,0.012063
 bic_top,synth_cells,65334
 bic_top,throughput_gbps,13.7255
 bic_top,timed_endpoints,116164
-bic_top,wire_length_um,1.70294e+06
+bic_top,wire_length_um,1.70456e+06
